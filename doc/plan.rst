@@ -1,0 +1,389 @@
+=====================
+Shamal-EQ design plan
+=====================
+
+1 Design
+========
+
+Shamal-EQ is one slice of a 4x4 widely linear equalizer with
+transmitter-nonlinearity compensation, in ASAP7 at a core clock of
+1.125 GHz (888.9 ps). An 800G coherent DSP at 144 GBd runs 32 slices side by
+side. Each slice takes four new samples per rail per cycle on the rails XI,
+XQ, YI and YQ and returns four equalized samples and decisions per rail per
+cycle.
+
+The slice contains sixteen identical tiles (``eq_tile``), one for each
+output rail and phase, under a control top (``shamal_eq``). The tile is
+hardened once and placed sixteen times. The slice has one supply and no
+macros. The ports and the cycle-level behaviour are specified in the
+interface document (``doc/interface.rst``). This document gives the
+structure, the floorplan, the clocking and the derivation of sizes and
+budgets.
+
+2 Sizes
+=======
+
+The sizing parameter is ``TAPS``, the number of FIR taps for each pair of
+input and output rails. The main sizes follow from it as shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - ``TAPS = 5``
+   * - samples per rail in a word
+     - ``W = TAPS + 3``
+     - 8
+   * - sample bus
+     - ``32*W`` bits
+     - 256
+   * - coefficients per row
+     - ``K = 4*TAPS + 3``
+     - 23
+   * - FIR products per tile
+     - ``4*TAPS``, 8 x 10 bits
+     - 20
+   * - kernel products per tile
+     - 3, 8 x 10 bits
+     - 3
+   * - sum width
+     - 18-bit products, ``K`` terms
+     - 23 bits
+   * - integrators per slice
+     - ``4*K``, 16 bits
+     - 92
+
+``TAPS`` was planned at 5 and may be set from 3 to 7 after the first
+synthesis, to bring the tile nearest 28,000 cells. The counts measured at
+each setting are kept in the run table (``runs/``).
+
+3 Hierarchy
+===========
+
+The two implemented levels are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+     - Sign-off configuration
+   * - tile
+     - ``eq_tile``
+     - 16, in a 4x4 array
+     - 28,000 each
+     - ``signoff/eq_tile.toml``
+   * - top
+     - ``shamal_eq``
+     - 1
+     - 16,000 of its own
+     - ``signoff/shamal_eq.toml``
+
+The top contains the input and output port registers, the broadcast
+registers, four LMS engines (one for each row), the register ring and its
+handshakes, and the reset synchronizers.
+
+4 Data flow and pipeline
+========================
+
+All traffic between tiles is systolic along a row, from west to east. Each
+tile registers every bus it receives and drives the register out of its east
+edge, one cycle later. The sample word, the coefficient write and the
+gradient read travel together, so the tile in column ``c`` behaves exactly
+as the tile in column 0 did ``c`` cycles earlier, and every coefficient write
+takes effect on the same word in all four phases. The gradient sum gains
+each tile's accumulator on the way east, and the result bus collects one
+slot per phase, so that the east column receives the whole row aligned with
+no other delay registers.
+
+The latency budget is 12 cycles. The pipeline below uses 10, leaving two
+cycles of margin for timing closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - input port registers, west column
+   * - 1 + c
+     - tile sample register (S0), forwarded east
+   * - 2 + c
+     - window selection by ``tile_col``, operands (S1)
+   * - 3 + c
+     - FIR products and cube values (S2)
+   * - 4 + c
+     - FIR sum in carry-save form, kernel products (S3)
+   * - 5 + c
+     - carry-propagate sum (S4)
+   * - 6 + c
+     - rounding, saturation, slicer and error (S5), result slot ``c``
+   * - 9
+     - all four slots at the east edge of column 3
+   * - 10
+     - output port registers, east column
+
+A tree of 3:2 adders over 20 rows of 18 bits needs seven levels (about
+550 ps at the slow corner), and the 23-bit carry-propagate add about 280 ps,
+so the two cannot share one 888.9 ps cycle. S3 therefore ends in carry-save
+form and S4 completes the sum together with the kernel products. S5 takes
+the decision from thresholds on the sum and selects the error among four
+candidates computed in parallel, instead of rounding, slicing and
+subtracting in series.
+
+The cube of an 8-bit sample is a fixed function of 8 bits and is computed as
+logic in S2. The FIR operands are delayed from S1 and the cube values from
+S2 to meet their error at S5, and the accumulators update at the edge after
+S5.
+
+The coefficient update loop is: read launched by the engine (edge ``n``),
+four tile hops (``n + 1`` to ``n + 4``), gradient captured in the top
+(``n + 5``), integrator and row write (``n + 6``). Each index is read once
+per sweep of ``K`` cycles, so the loop of 6 cycles never overlaps the next
+read of the same index.
+
+5 Clocks, modes and resets
+==========================
+
+The clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 888.9 ps
+     - 10 ns
+     - tiles and core top
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - register ring, asynchronous to ``clk``
+
+In ``func`` ``scan_en`` is 0. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` is 1 and every clock gate is open. Setup uncertainty is 27 ps
+and hold uncertainty 8 ps in both modes, with 5% on-chip variation on cells
+and nets, early and late.
+
+Clock gates are the kit's ICG cells behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``. Each pipeline stage is gated by the valid of
+the word it captures, each coefficient register by its write, each
+accumulator by its read or its accumulation, and each integrator by its
+write. Every gate in front of registers with a reset value opens during
+reset. At idle only the valid pipeline, the sweep control, the core side of
+the ring handshakes and the ring stay clocked.
+
+``rst_n`` and ``ring_rst_n`` are each asserted asynchronously and released
+through a two-flop synchronizer, followed by two plain flip-flops whose
+output is the only reset that functional logic sees. An asynchronous
+assertion therefore never races a functional register. Functional
+registers use synchronous resets only, since the kit's scan flops have
+none, and datapath registers have no reset.
+
+All transfers between the ring and the core are four-phase level
+handshakes with the data held stable, so a reset of either side alone
+cannot create a transfer. The crossings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - reset synchronizer
+   * - ``ring_rst_n``
+     - pin
+     - ``ring_clk``
+     - reset synchronizer
+   * - ``strap_follower``
+     - pin
+     - ``clk``
+     - two-flop synchronizer, static
+   * - settings and access requests
+     - ``ring_clk``
+     - ``clk``
+     - two-flop synchronizer
+   * - settings and access data
+     - ``ring_clk``
+     - ``clk``
+     - held data, qualified by the request
+   * - settings and access acknowledges
+     - ``clk``
+     - ``ring_clk``
+     - two-flop synchronizer
+   * - returned integrator value
+     - ``clk``
+     - ``ring_clk``
+     - held data, qualified by the acknowledge
+   * - core reset state
+     - ``clk``
+     - ``ring_clk``
+     - two-flop synchronizer
+
+6 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The
+slice budgets are those of the specification, listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - ``func``
+     - ``shift``
+   * - west
+     - ``din_*``
+     - input 356 ps
+     - 3 ns
+   * - east
+     - ``dout_*``
+     - output 400 ps
+     - 3 ns
+   * - north
+     - ``bc_*``
+     - input and output 489 ps
+     - 3 ns
+   * - south
+     - ``ring_*``
+     - input and output 8 ns on ``ring_clk``
+     - 3 ns
+   * - south
+     - other synchronous ports
+     - half the period (444 ps)
+     - 3 ns
+
+Every slice port is registered next to its pin, so each budget leaves at
+least 400 ps for a wire and a register's setup or clock-to-output.
+
+The tile's own budgets cover a hop from one tile's east register to the next
+tile's west input across a channel of at most 12 um. A tile output must be
+valid 35% of the period after the clock (311 ps): its output delay is 60%
+of the period (533 ps), which leaves 356 ps for the register's
+clock-to-output and the wire to the pin. A tile input is allowed to arrive
+311 ps after the clock (input delay), which leaves 578 ps, less setup and
+uncertainty, for the logic behind the pin. The widest such logic is the
+gradient read (index decode, a ``K``-way select and the 18-bit add). The
+difference between 356 and 311 ps (45 ps) covers the channel wire and the
+skew between neighbouring tiles. The top's registers that drive tile
+(``r``, 0) sit in the columns beside the array and must meet the same
+311 ps at the tile pin, which bounds their wires at about 400 um with
+buffers.
+
+7 Floorplan
+===========
+
+The die is a rectangle near 1.4:1. The tiles stand in a 4x4 array, one row
+for each output rail (XI at the north) and one column for each phase (phase
+0 at the west). The regions are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west column
+     - input port registers and the vertical fan-out of the sample bus to the
+       four rows
+   * - tile array
+     - 16 tiles, all in R0, with plain channels of at most 12 um
+   * - east column
+     - output port registers, the four LMS engines beside their rows, the
+       broadcast registers at the north end, the ring and reset logic at the
+       south end
+
+Each tile has its sample, coefficient write, gradient and result buses on
+its west and east edges at the same height, so each hop across a vertical
+channel is a straight wire. A horizontal channel lies below every row, row 3
+included, so there are four. The coefficient write and gradient read of each
+row run from the east column back to tile (``r``, 0) in the channel below the
+row. The tile's clock pin is at the middle of its south edge with its clock
+gates beside it. The slice's ``clk`` enters the south edge at the vertical
+channel between tile columns 1 and 2, and the clock trunk runs up that
+channel and branches along the four horizontal channels to the tile clock
+pins. The ring, reset, strap and scan pins lie on the south edge near the
+columns they serve.
+
+The first outline estimate is a tile of about 86 x 62 um and a die of about
+415 x 297 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Sum
+     - um
+   * - die width
+     - west column + 4 tiles + 3 channels + east column, 35 + 4 x 86 + 3 x 12
+     - 415
+   * - die height
+     - 4 tiles + 4 channels + edge margin, 4 x 62 + 4 x 12 + 1
+     - 297
+
+The tile outline is set from the synthesized cell area at 58% utilization,
+and the die from the tiles, the channels and the top's columns. The
+measured outline is recorded at RTL freeze.
+
+In each tile the sample registers stand in bit-ordered columns beside the
+west pins, the coefficient registers beside the multipliers of their rail,
+and the accumulator registers beside the gradient sum. A placement script
+puts them on computed sites before global placement, and they must end
+within 2 um of those sites after routing.
+
+8 Layers and power
+==================
+
+Tiles route signals on M1 to M6 and the top on M1 to M7, where M7 is used
+over the tiles only for vertical top nets. M8 and M9 carry power. The
+tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top's grid is an M8 and M9 mesh, dropped to the tiles' M6 pins
+and to the top's own rows.
+
+The chip feeds the slice from its bump array, each rail's bumps on a 50 um
+pitch. Each bump is modelled as source points on the M9 straps under its
+pad. The static drop limit of 3% per rail is shared as 0.5% in the tile and
+2.5% in the top, because the drops of the two levels add.
+
+9 Verification
+==============
+
+A cycle-accurate model, written from the interface document, generates the
+stimulus and expected results of every bench run. The self-checking
+slice bench and the tile bench replay them and compare every output bit.
+The workload run holds valid high with adaptation on and prints the figures
+below, which the top's limits hold as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Goal
+   * - ``FIGURE samples_per_cycle N``
+     - equalized samples at ``dout_*``, all rails, per core cycle
+     - at least 16
+   * - ``FIGURE latency_cycles N``
+     - edges from sampling a word at ``din_*`` to launching it at ``dout_*``
+     - at most 12
+
+The sign-off command checks the rest at both levels. The project's own
+scripts cover the scan shift simulation of every chain, the four-state
+reset simulation, flat timing and skew across the hierarchy, the SLVT share
+at each level (at most 32%), tile utilization and channel widths,
+bit-slice register displacement, and idle power against full load (at most
+15%).
