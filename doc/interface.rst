@@ -5,8 +5,8 @@ Shamal-EQ interface and register behaviour
 Shamal-EQ is one slice of a 4x4 widely linear equalizer with
 transmitter-nonlinearity compensation. This document states what is seen at
 the ports of the slice (``shamal_eq``) and of its tile (``eq_tile``), cycle by
-cycle, fully enough to build a model and a testbench from it. Formats and
-budgets are derived in the plan (``doc/plan.rst``).
+cycle, fully enough to build a model and a testbench from it. Sizes and
+budgets are derived in the Shamal-EQ design plan.
 
 The sizing parameter is ``TAPS`` (5). With ``W = TAPS + 3`` samples per rail
 in a word, the sample bus is ``32*W`` bits (256) and a tile has
@@ -411,14 +411,15 @@ condition is false.
    * - ``grad_index_out``
      - ``grad_index_in`` when ``grad_rd_in``, else held
    * - ``grad_sum_out``, ``grad_seen_out``
-     - when ``grad_rd_in``: ``grad_sum_in + acc_i`` and
+     - when ``grad_rd_in``: ``grad_sum_in + acc_i`` (modulo ``2^18``; a
+       row's sum of four accumulators never wraps) and
        ``grad_seen_in | seen_i`` with ``i = grad_index_in`` (values before
        the edge), else held; ``rst`` clears both
    * - ``result_valid_out``
-     - ``rst ? 0 : v5`` (the valid of the tile's own stage S5)
+     - ``rst ? 0 : v4``; it is the tile's own S5 valid
    * - ``result_out``
-     - when ``v5``: slot ``tile_col`` takes ``{d, y}`` of the tile's word,
-       other slots take ``result_in``; else held
+     - when ``v4``: slot ``tile_col`` takes ``{d, y}`` of the word entering
+       S5, other slots take ``result_in``; else held
 
 An index of ``K`` or above in ``coef_index_in`` writes nothing; in
 ``grad_index_in`` it reads ``acc = 0`` and ``seen = 0``.

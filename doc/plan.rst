@@ -16,7 +16,7 @@ The slice contains sixteen identical tiles (``eq_tile``), one for each
 output rail and phase, under a control top (``shamal_eq``). The tile is
 hardened once and placed sixteen times. The slice has one supply and no
 macros. The ports and the cycle-level behaviour are specified in the
-interface document (``doc/interface.rst``). This document gives the
+Shamal-EQ interface document. This document gives the
 structure, the floorplan, the clocking and the derivation of sizes and
 budgets.
 
@@ -56,7 +56,7 @@ input and output rails. The main sizes follow from it as shown below.
 
 ``TAPS`` was planned at 5 and may be set from 3 to 7 after the first
 synthesis, to bring the tile nearest 28,000 cells. The counts measured at
-each setting are kept in the run table (``runs/``).
+each setting are kept in the run records.
 
 3 Hierarchy
 ===========
