@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# common.tcl: libraries, stage loading and flow checks
+# ----------------------------------------------------------------------------
+
+set design    $::env(DESIGN)
+set platform  $::env(PLATFORM_DIR)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+file delete $stage_dir/timing.rpt
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Loading
+# ============================================================================
+
+proc read_libraries {} {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    source $::platform/setRC.tcl
+    set_dont_use $::env(LAYOUT_DONT_USE)
+}
+
+proc open_stage {previous} {
+    read_db $previous/$::design.odb
+    read_libraries
+    read_constraints
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    apply_tool_settings
+}
+
+# Settings of the layout tool's own, which the tool's make include passes in.
+proc apply_tool_settings {} {
+    if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+        eval $::env(LAYOUT_TOOL_SETTINGS)
+    }
+}
+
+proc save_stage {args} {
+    write_db $::stage_dir/$::design.odb
+    if {"def" in $args} {
+        write_def $::stage_dir/$::design.def
+    }
+    if {"verilog" in $args} {
+        write_verilog $::stage_dir/$::design.v
+    }
+}
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# check_setup only prints, so its report is read back: any line in it is a
+# missing constraint, a loop or an unclocked register.
+proc check_constraints {} {
+    set report $::stage_dir/check_setup.rpt
+    check_setup -verbose > $report
+    set channel [open $report]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "constraints are incomplete, see $report"
+    }
+}
+
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        puts [join [lrange $open 0 19] "\n"]
+        error "[llength $open] supply pins are not connected"
+    }
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+proc report_stage {label} {
+    set channel [open $::stage_dir/timing.rpt a]
+    puts $channel [format "%-16s wns_ps %8.1f  tns_ps %10.1f" $label [worst_slack -max] [total_negative_slack -max]]
+    close $channel
+}

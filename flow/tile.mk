@@ -1,0 +1,211 @@
+# ----------------------------------------------------------------------------
+# tile.mk: equalizer tile from synthesis to placement
+# ----------------------------------------------------------------------------
+
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+# Each setting TILE_NAME reaches the stage scripts as the variable NAME.
+TILE_BUILD        ?= build/eq_tile
+FLOW_HOME         ?= /opt/orfs/flow
+TILE_DESIGN       := eq_tile
+TILE_FLOW_DIR     := flow
+TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_PLACE_SITE   := asap7sc7p5t
+TILE_THREADS      := 6
+TILE_SDC_FILE     := constraints/eq_tile.sdc
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+# Slow corner (SS, 0.63 V, 100 C) in the three flavors; RVT comes first and
+# sets the units.
+TILE_FLAVORS := R L SL
+TILE_LIB_DIR := $(TILE_PLATFORM_DIR)/lib/NLDM
+TILE_LEF_FILES := $(TILE_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,$(TILE_FLAVORS),$(TILE_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TILE_LIB_FILES := $(foreach flavor,$(TILE_FLAVORS), \
+    $(TILE_LIB_DIR)/asap7sc7p5t_AO_$(flavor)VT_SS_nldm_211120.lib.gz \
+    $(TILE_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)VT_SS_nldm_220122.lib.gz \
+    $(TILE_LIB_DIR)/asap7sc7p5t_OA_$(flavor)VT_SS_nldm_211120.lib.gz \
+    $(TILE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)VT_SS_nldm_220123.lib \
+    $(TILE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)VT_SS_nldm_211120.lib.gz)
+
+# ============================================================================
+# Settings by stage
+# ============================================================================
+
+# Synthesis
+# DFFHQx4 has no scan twin, and scan flops come in after the floorplan. The
+# smallest drive strengths crowd the pins of M1, as in the kit's own flow.
+# The sources are those of the tile's design description.
+TILE_RTL ?= $(if $(wildcard designs/eq_tile.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/eq_tile.json"))["files"]))'))
+TILE_RTL_FILES       = $(TILE_RTL)
+TILE_RESET_INPUTS   := rst
+TILE_DONT_USE       := DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+TILE_LAYOUT_DONT_USE := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Floorplan
+TILE_UTILIZATION     := 0.58
+TILE_ASPECT          := 86 62
+TILE_MARGIN_X        := 0.540
+TILE_MARGIN_Y        := 0.540
+TILE_STEP_X          := 0.432
+TILE_STEP_Y          := 2.160
+TILE_TAP_CELL        := TAPCELL_ASAP7_75t_R
+TILE_TAP_DISTANCE    := 25
+TILE_SIDE_PIN_LAYER  := M4
+TILE_SOUTH_PIN_LAYER := M5
+TILE_PIN_CORNER      := 1.0
+TILE_WEST_ORDER      := sample_valid sample result_valid result grad_seen grad_sum grad_rd \
+    grad_en grad_index coef_wr coef_index coef_value
+TILE_SOUTH_ORDER     := tile_row tile_col clk rst scan_en
+TILE_SOUTH_PITCH     := 1.5
+TILE_SIGNAL_LAYERS   := M2-M6
+TILE_CLOCK_LAYERS    := M4-M6
+
+# Scan
+TILE_SCAN_CHAINS := 8
+TILE_SCAN_LANES  := 3
+
+# Power grid
+TILE_PDN_RAIL_WIDTH         := 0.018
+TILE_PDN_VERTICAL_LAYER     := M5
+TILE_PDN_VERTICAL_WIDTH     := 0.120
+TILE_PDN_VERTICAL_SPACING   := 0.072
+TILE_PDN_VERTICAL_PITCH     := 2.700
+TILE_PDN_VERTICAL_OFFSET    := 0.300
+TILE_PDN_HORIZONTAL_LAYER   := M6
+TILE_PDN_HORIZONTAL_WIDTH   := 0.288
+TILE_PDN_HORIZONTAL_SPACING := 0.096
+TILE_PDN_HORIZONTAL_PITCH   := 5.400
+TILE_PDN_HORIZONTAL_OFFSET  := 0.513
+
+# Register placement
+TILE_REGISTER_SAMPLE           := sample_q
+TILE_REGISTER_COEF             := u_coefs.coef_q
+TILE_REGISTER_ACC              := u_gradient.acc_q
+TILE_REGISTER_SEEN             := u_gradient.seen_q
+TILE_REGISTER_COEF_BITS        := 10
+TILE_REGISTER_ACC_BITS         := 16
+TILE_REGISTER_SAMPLE_COLUMNS   := 2
+TILE_REGISTER_COEF_X           := 0.30
+TILE_REGISTER_ACC_X            := 0.75
+TILE_REGISTER_ACC_ROWS_PER_BIT := 2
+TILE_REGISTER_COLUMN_STEP      := 1.836
+TILE_REGISTER_COLUMN_GAP       := 0.324
+TILE_REGISTER_GATE_COLUMNS     := 8
+TILE_REGISTER_GATE_STEP        := 1.350
+
+# Placement
+TILE_PLACE_DENSITY := 0.66
+TILE_PLACE_SEED    := 1
+TILE_GATE_ADVANCE  := 100
+
+# Floorplan and scan check
+# The placed utilization is held within 4 points of the planned 58%.
+TILE_CHECK_UTILIZATION_MIN := 0.54
+TILE_CHECK_UTILIZATION_MAX := 0.62
+TILE_CHECK_DISPLACEMENT    := 2.0
+TILE_CHECK_TOP_LAYER       := M6
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+TILE_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE LEF_FILES LIB_FILES \
+    LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+TILE_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE
+TILE_FLOORPLAN := UTILIZATION ASPECT MARGIN_X MARGIN_Y STEP_X STEP_Y TAP_CELL TAP_DISTANCE \
+    SIDE_PIN_LAYER SOUTH_PIN_LAYER PIN_CORNER WEST_ORDER SOUTH_ORDER SOUTH_PITCH \
+    PDN_VERTICAL_PITCH PDN_VERTICAL_OFFSET PDN_VERTICAL_WIDTH PDN_VERTICAL_SPACING
+TILE_SCAN      := SCAN_CHAINS SCAN_LANES
+TILE_PDN       := $(patsubst TILE_%,%,$(sort $(filter TILE_PDN_%,$(.VARIABLES))))
+TILE_REGISTERS := $(patsubst TILE_%,%,$(sort $(filter TILE_REGISTER_%,$(.VARIABLES))))
+TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE
+TILE_CHECK     := UTILIZATION CHECK_UTILIZATION_MIN CHECK_UTILIZATION_MAX CHECK_TOP_LAYER \
+    CHECK_DISPLACEMENT SIDE_PIN_LAYER SOUTH_PIN_LAYER SOUTH_ORDER SOUTH_PITCH \
+    PDN_HORIZONTAL_LAYER SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS LEF_FILES
+TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN) $(TILE_PDN) $(TILE_REGISTERS) $(TILE_PLACE) $(TILE_CHECK))
+
+tile_exports = $(foreach name,$(TILE_ALL),$(name)='$(strip $(TILE_$(name)))')
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-clean FORCE
+
+tile-synth:     $(TILE_BUILD)/1_synth/eq_tile.v
+tile-floorplan: $(TILE_BUILD)/2_floorplan/eq_tile.odb
+tile-scan:      $(TILE_BUILD)/3_scan/eq_tile.odb
+tile-pdn:       $(TILE_BUILD)/4_pdn/eq_tile.odb
+tile-registers: $(TILE_BUILD)/5_registers/eq_tile.odb
+tile-place:     $(TILE_BUILD)/6_place/eq_tile.odb
+tile-check:     $(TILE_BUILD)/6_place/check.rpt
+
+# A stage runs again when the hash of its inputs and settings changes, not
+# when a file is only touched: the stamp keeps its date while its content
+# stays the same.
+define tile_stamp
+@mkdir -p $(@D)
+@{ $(foreach name,$(2),echo '$(name)=$(strip $(TILE_$(name)))';) sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Stage log, run time and a short tail on failure.
+define tile_run
+@echo "eq_tile: $(1)"
+@start=$$(date +%s); \
+ export $(tile_exports) STAGE_DIR=$(TILE_BUILD)/$(1) PREVIOUS_DIR=$(TILE_BUILD)/$(2) SYNTH_DIR=$(TILE_BUILD)/1_synth; \
+ { $(3); } > $(TILE_BUILD)/$(1)/log.txt 2>&1 \
+ || { tail -n 40 $(TILE_BUILD)/$(1)/log.txt; exit 1; }; \
+ echo "$$(( $$(date +%s) - start ))" > $(TILE_BUILD)/$(1)/seconds.txt
+endef
+
+TILE_COMMON := flow/tile.mk tools/tools.mk flow/common.tcl $(TILE_SDC_FILE)
+
+$(TILE_BUILD)/1_synth/inputs.sha: FORCE
+	$(call tile_stamp,$(TILE_RTL) $(TILE_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk,$(TILE_SYNTH))
+
+$(TILE_BUILD)/1_synth/eq_tile.v: $(TILE_BUILD)/1_synth/inputs.sha
+	$(call tile_run,1_synth,,$(call SYNTH_RUN,$(TILE_BUILD)/1_synth/run.json))
+
+$(TILE_BUILD)/2_floorplan/inputs.sha: $(TILE_BUILD)/1_synth/eq_tile.v FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/floorplan.tcl,$(TILE_KIT) $(TILE_FLOORPLAN))
+
+$(TILE_BUILD)/2_floorplan/eq_tile.odb: $(TILE_BUILD)/2_floorplan/inputs.sha
+	$(call tile_run,2_floorplan,1_synth,$(call PNR_RUN,flow/tile/floorplan.tcl,floorplan))
+
+$(TILE_BUILD)/3_scan/inputs.sha: $(TILE_BUILD)/2_floorplan/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/scan.tcl,$(TILE_KIT) $(TILE_SCAN))
+
+$(TILE_BUILD)/3_scan/eq_tile.odb: $(TILE_BUILD)/3_scan/inputs.sha
+	$(call tile_run,3_scan,2_floorplan,$(call PNR_RUN,flow/tile/scan.tcl,scan))
+
+$(TILE_BUILD)/4_pdn/inputs.sha: $(TILE_BUILD)/3_scan/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/pdn.tcl,$(TILE_KIT) $(TILE_PDN))
+
+$(TILE_BUILD)/4_pdn/eq_tile.odb: $(TILE_BUILD)/4_pdn/inputs.sha
+	$(call tile_run,4_pdn,3_scan,$(call PNR_RUN,flow/tile/pdn.tcl,pdn))
+
+$(TILE_BUILD)/5_registers/inputs.sha: $(TILE_BUILD)/4_pdn/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/place_registers.tcl,$(TILE_KIT) $(TILE_REGISTERS))
+
+$(TILE_BUILD)/5_registers/eq_tile.odb: $(TILE_BUILD)/5_registers/inputs.sha
+	$(call tile_run,5_registers,4_pdn,$(call PNR_RUN,flow/tile/place_registers.tcl,registers))
+
+$(TILE_BUILD)/6_place/inputs.sha: $(TILE_BUILD)/5_registers/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/place.tcl,$(TILE_KIT) $(TILE_PLACE))
+
+$(TILE_BUILD)/6_place/eq_tile.odb: $(TILE_BUILD)/6_place/inputs.sha
+	$(call tile_run,6_place,5_registers,$(call PNR_RUN,flow/tile/place.tcl,place))
+
+$(TILE_BUILD)/6_place/check.rpt: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py FORCE
+	@export $(tile_exports); python3 flow/check_floorplan.py \
+	    --def $(TILE_BUILD)/6_place/eq_tile.def \
+	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
+	    --report $@
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
+
+FORCE:
