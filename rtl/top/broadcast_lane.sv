@@ -49,13 +49,15 @@ module broadcast_lane (
 
   // Output lane
   logic out_enable;
+  logic out_data_enable;
   logic out_clk;
 
-  assign out_enable = follower ? capture_valid : leader_valid;
+  assign out_enable      = follower ? capture_valid : leader_valid;
+  assign out_data_enable = out_enable && !rst;
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_enable),
+    .enable      (out_data_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

@@ -21,6 +21,11 @@ module output_port (
     end
   end
 
+  // The data hold through a core reset, as dout_valid does not show them.
+  logic data_enable;
+
+  assign data_enable = result_valid && !rst;
+
   // One gate for each rail, slot c holding {decision, sample} of phase c
   for (genvar r = 0; r < 4; r++) begin : gen_rail
     logic        gated_clk;
@@ -29,7 +34,7 @@ module output_port (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (result_valid),
+      .enable      (data_enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
