@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 NPROC ?= 12
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tools/sim.mk

@@ -68,7 +68,8 @@
       "+case=core_reset",
       "+case=ring_reset",
       "+case=extremes",
-      "+case=collisions"
+      "+case=collisions",
+      "+case=both_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -39,7 +39,10 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=tile_random"
+      "+case=tile_xi",
+      "+case=tile_xq",
+      "+case=tile_yi",
+      "+case=tile_yq"
     ]
   },
   "spec": "doc/interface.rst",
