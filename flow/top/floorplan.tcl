@@ -1,0 +1,321 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl: slice die, tile array, rows, taps and pins
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+# Netlist
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_libraries
+read_verilog $::env(SYNTH_DIR)/$design.v
+link_design $design
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc tile {row column} {
+    global block
+    set inst [$block findInst u_tile_r${row}_c${column}]
+    if {$inst eq "NULL"} {
+        error "floorplan: no tile u_tile_r${row}_c${column} in the netlist"
+    }
+    return $inst
+}
+
+# ============================================================================
+# Placement grid
+# ============================================================================
+
+# A tile origin must sit on a site and on the tracks of every layer that
+# carries its pins, so that each pin lies on a track of the top.
+set tile_master [[tile 0 0] getMaster]
+foreach library [$db getLibs] {
+    foreach candidate [$library getSites] {
+        if {[$candidate getName] eq $::env(PLACE_SITE)} {
+            set site $candidate
+        }
+    }
+}
+set grid_x [$site getWidth]
+set grid_y [$site getHeight]
+
+proc gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+proc lcm {a b} {
+    return [expr {$a / [gcd $a $b] * $b}]
+}
+
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set grid_y [lcm $grid_y [$layer getPitchY]]
+            } else {
+                set grid_x [lcm $grid_x [$layer getPitchX]]
+            }
+        }
+    }
+}
+
+proc snap_down {value step} {
+    return [expr {int(floor(double($value) / $step)) * $step}]
+}
+
+# ============================================================================
+# Die
+# ============================================================================
+
+# West column: input port registers, the fan-out of the sample bus to the
+# four rows and the registers that launch each row's writes. East column:
+# output port registers, LMS engines, broadcast and ring. Channels take the
+# largest width on the grid up to their limit.
+set west_column  [snap_down [expr {$::env(WEST_COLUMN) * $dbu}] $grid_x]
+set east_column  [snap_down [expr {$::env(EAST_COLUMN) * $dbu}] $grid_x]
+set channel_max  [expr {$::env(CHANNEL_MAX) * $dbu}]
+set north_margin [expr {$::env(NORTH_MARGIN) * $dbu}]
+
+set tile_width  [$tile_master getWidth]
+set tile_height [$tile_master getHeight]
+set pitch_x [snap_down [expr {$tile_width + $channel_max}] $grid_x]
+set pitch_y [snap_down [expr {$tile_height + $channel_max}] $grid_y]
+set channel_x [expr {$pitch_x - $tile_width}]
+set channel_y [expr {$pitch_y - $tile_height}]
+
+set die_width  [expr {$west_column + 4 * $tile_width + 3 * $channel_x + $east_column}]
+set die_height [expr {4 * $pitch_y + $north_margin}]
+set die_width  [snap_down [expr {$die_width + [$site getWidth] - 1}] [$site getWidth]]
+set die_height [snap_down [expr {$die_height + 2 * [$site getHeight] - 1}] [expr {2 * [$site getHeight]}]]
+
+set die [list 0 0 [microns $die_width] [microns $die_height]]
+initialize_floorplan -die_area $die -core_area $die -site $::env(PLACE_SITE)
+source $platform/openRoad/make_tracks.tcl
+
+# The tile abstracts block M1 to M6, so over the tiles the router has M7
+# alone, in its preferred vertical direction.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# ============================================================================
+# Tile array
+# ============================================================================
+
+# Row 0 (XI) at the north, column 0 (phase 0) at the west, all in R0. Each
+# row has its horizontal channel below it.
+set halo_x $::env(HALO_X)
+set halo_y $::env(HALO_Y)
+for {set row 0} {$row < 4} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+        set x [expr {$west_column + $column * $pitch_x}]
+        set y [expr {$channel_y + (3 - $row) * $pitch_y}]
+        set inst [tile $row $column]
+        place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation R0 -exact
+        $inst setPlacementStatus FIRM
+        set x0 [expr {max(0.0, [microns $x] - $halo_x)}]
+        set y0 [expr {max(0.0, [microns $y] - $halo_y)}]
+        set x1 [expr {min([microns $die_width], [microns [expr {$x + $tile_width}]] + $halo_x)}]
+        set y1 [expr {min([microns $die_height], [microns [expr {$y + $tile_height}]] + $halo_y)}]
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ============================================================================
+# Regions of the control logic
+# ============================================================================
+
+# The registers of each function are held where the data flow puts them, and
+# their logic follows them. Each LMS engine sits in the east column beside
+# its row, with the broadcast lanes at the north end and the ring and resets
+# at the south end, each end one channel high. The registers that launch a
+# row's gradient read and coefficient write sit in the west column beside
+# tile (r, 0): the tile wants them 311 ps after the clock, which a wire
+# across the die cannot give, while their own inputs have a whole cycle. This
+# keeps most logic out of the channels, which carry the wires, the repeaters
+# and the clock tree. Regions must not overlap, or legalization fails.
+set array_east [expr {$west_column + 4 * $tile_width + 3 * $channel_x}]
+set west_right [expr {$west_column - round($halo_x * $dbu)}]
+set east_left  [expr {$array_east + round($halo_x * $dbu)}]
+
+# Band of a column beside a row: the row and the channel below it, with the
+# ends of the east column left out.
+proc band {row left right} {
+    global pitch_y die_height channel_y
+    set low [expr {$row == 3 ? $channel_y : (3 - $row) * $pitch_y}]
+    set high [expr {$row == 0 ? $die_height - $channel_y : (4 - $row) * $pitch_y}]
+    return [list $left $low $right $high]
+}
+
+set fences [list \
+    broadcast [list $east_left [expr {$die_height - $channel_y}] $die_width $die_height] {u_engine_?.u_broadcast.*} \
+    ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*}]
+for {set row 0} {$row < 4} {incr row} {
+    lappend fences launch_$row [band $row 0 $west_right] [lmap name {grad_read grad_index coef_wr coef_index coef_value} {
+        string cat u_engine_$row. $name *
+    }]
+    lappend fences engine_$row [band $row $east_left $die_width] u_engine_$row.*
+}
+
+set groups {}
+foreach {fence box patterns} $fences {
+    set region [odb::dbRegion_create $block $fence]
+    odb::dbBox_create $region {*}$box
+    dict set groups $fence [odb::dbGroup_create $region $fence]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach {fence box patterns} $fences {
+        if {1 in [lmap pattern $patterns { string match $pattern $name }]} {
+            [dict get $groups $fence] addInst $inst
+            break
+        }
+    }
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set array_south $channel_y
+set array_north [expr {$channel_y + 3 * $pitch_y + $tile_height}]
+set corner [expr {$::env(PIN_CORNER) * $dbu}]
+set side_layer $::env(SIDE_PIN_LAYER)
+set edge_layer $::env(EDGE_PIN_LAYER)
+
+proc port_names {pattern} {
+    return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+
+# Spreads ports evenly from low to high along one edge, in list order.
+proc spread {names edge layer low high} {
+    global die_width die_height
+    set count [llength $names]
+    set step [expr {double($high - $low) / max($count, 1)}]
+    set index 0
+    foreach name $names {
+        set along [microns [expr {$low + ($index + 0.5) * $step}]]
+        switch $edge {
+            west  { set location [list 0 $along] }
+            east  { set location [list [microns $die_width] $along] }
+            south { set location [list $along 0] }
+            north { set location [list $along [microns $die_height]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# West: samples in the height order of the sample bus on the tile's west
+# edge, so the fan-out to the four rows crosses itself least.
+set rails {xi xq yi yq}
+set rail_bits [llength [port_names din_xi*]]
+set order {}
+foreach mterm [$tile_master getMTerms] {
+    set name [$mterm getName]
+    if {[regexp {^sample_in\[(\d+)\]$} $name -> bit]} {
+        set port [format "din_%s\[%d\]" [lindex $rails [expr {$bit / $rail_bits}]] [expr {$bit % $rail_bits}]]
+    } elseif {$name eq "sample_valid_in"} {
+        set port din_valid
+    } else {
+        continue
+    }
+    lappend order [list [[$mterm getBBox] yMin] $port]
+}
+set west_ports [lmap entry [lsort -integer -index 0 $order] { lindex $entry 1 }]
+if {[llength $west_ports] != [llength [port_names din_*]]} {
+    error "floorplan: the tile's sample bus does not match the din ports"
+}
+spread $west_ports west $side_layer $array_south $array_north
+
+# East: each rail's samples and decisions beside its row; the valid in the
+# middle of the array.
+for {set row 0} {$row < 4} {incr row} {
+    set rail [lindex $rails $row]
+    set low [expr {$channel_y + (3 - $row) * $pitch_y}]
+    spread [concat [port_names dout_${rail}*] [port_names dout_dec_${rail}*]] east $side_layer $low [expr {$low + $tile_height}]
+}
+set middle [expr {$channel_y + 2 * $pitch_y}]
+spread dout_valid east $side_layer [expr {$middle - $channel_y}] $middle
+
+# North: broadcast lanes over the east column, lane by lane, each input
+# beside its output for the follower's repeat.
+set north_ports {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach direction {in out} {
+        lappend north_ports "bc_${direction}_valid\[$lane\]"
+        for {set bit 0} {$bit < 5} {incr bit} {
+            lappend north_ports [format "bc_%s_index\[%d\]" $direction [expr {5 * $lane + $bit}]]
+        }
+        for {set bit 0} {$bit < 10} {incr bit} {
+            lappend north_ports [format "bc_%s_coef\[%d\]" $direction [expr {10 * $lane + $bit}]]
+        }
+    }
+}
+spread $north_ports north $edge_layer [expr {$array_east + $corner}] [expr {$die_width - $corner}]
+
+# South: clk in the middle of the channel between tile columns 1 and 2,
+# where the clock trunk rises, and scan_en beside it.
+set trunk [expr {$west_column + 2 * $pitch_x - $channel_x}]
+spread clk south $edge_layer $trunk [expr {$trunk + $channel_x}]
+spread scan_en south $edge_layer $trunk [expr {$trunk + $channel_x / 2}]
+
+# South, west column: the tile chains enter tile (r, 0).
+set tile_scan_in {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    lappend tile_scan_in "scan_in\[$chain\]"
+}
+spread $tile_scan_in south $edge_layer $corner [expr {$west_column - $corner}]
+
+# South, east column: ring, resets, strap and the remaining chains.
+set east_south [concat {ring_clk ring_rst_n ring_frame ring_in ring_out rst_n strap_follower} \
+    {scan_in[32] scan_in[33] scan_in[34]} [port_names scan_out*]]
+spread $east_south south $edge_layer [expr {$array_east + $corner}] [expr {$die_width - $corner}]
+
+set unplaced [lmap bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "floorplan: ports without a pin: $unplaced"
+}
+
+# ============================================================================
+# Results
+# ============================================================================
+
+save_stage
+
+set report [open $stage_dir/floorplan.rpt w]
+puts $report [format "%-24s %10s" item um]
+puts $report [format "%-24s %10.3f" "die width" [microns $die_width]]
+puts $report [format "%-24s %10.3f" "die height" [microns $die_height]]
+puts $report [format "%-24s %10.3f" "aspect" [expr {double($die_width) / $die_height}]]
+puts $report [format "%-24s %10.3f" "tile width" [microns $tile_width]]
+puts $report [format "%-24s %10.3f" "tile height" [microns $tile_height]]
+puts $report [format "%-24s %10.3f" "west column" [microns $west_column]]
+puts $report [format "%-24s %10.3f" "east column" [microns [expr {$die_width - $array_east}]]]
+puts $report [format "%-24s %10.3f" "vertical channel" [microns $channel_x]]
+puts $report [format "%-24s %10.3f" "horizontal channel" [microns $channel_y]]
+puts $report [format "%-24s %10.3f" "north margin" [microns [expr {$die_height - $array_north}]]]
+puts $report [format "%-24s %10.3f" "grid x" [microns $grid_x]]
+puts $report [format "%-24s %10.3f" "grid y" [microns $grid_y]]
+close $report
