@@ -1,0 +1,456 @@
+===========================
+Shamal-EQ verification plan
+===========================
+
+The slice (``shamal_eq``) and its tile (``eq_tile``) are checked bit for bit
+against a cycle-accurate reference model. The model is written from the
+interface specification (Shamal-EQ interface and register behaviour) and the
+plan, never from the RTL. It produces the stimulus and the expected outputs of
+every case in ``tests/cases/``, and the slice and tile testbenches replay
+these cases on the RTL and on netlists.
+
+1 Reference model
+=================
+
+1.1 Structure
+-------------
+
+The model is written in Python with NumPy, is deterministic, and takes
+``TAPS`` from 3 to 7 as a parameter. The slice model holds sixteen tile
+models and connects them as the plan does, so both testbenches are compared
+against the same tile code. The model lives in ``tests/model/`` in the
+following files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``arithmetic.py``
+     - sizes, cube, sum, output rounding, slicer, error and LMS update
+   * - ``tile_model.py``
+     - the tile at its ports: forwarded buses, stages S0 to S5, coefficients,
+       accumulators and seen bits
+   * - ``slice_model.py``
+     - the top in the core domain (ports, sweep, slots, row writes,
+       broadcast, core side of the ring), reset synchronizers, and the event
+       loop of both clocks
+   * - ``ring_side.py``
+     - ring register, frame fields, settings and access machines with their
+       synchronizers
+   * - ``stimulus.py``
+     - stimulus builders, sample sources and ring frames
+   * - ``vectors.py``
+     - packing of the case files
+   * - ``generate_cases.py``
+     - the cases of sections 3 and 4
+   * - ``test_model.py``
+     - the model's own tests (section 2)
+
+1.2 Clocks and resets
+---------------------
+
+Both clocks are simulated together on a grid of a quarter of the core period.
+Core edge ``n`` lies at ``4n + 2`` and ring edge ``m`` at ``90m + 45``, so the
+two never coincide and every event is taken in time order. The first flop of
+a two-flop synchronizer samples the other domain's register as it stands at
+that edge.
+
+The functional registers of a domain are reset at edge ``E`` when its reset
+input was sampled low at any of the edges ``E - 4`` to ``E - 2``. This gives
+the edge counts of the specification: reset from ``A + 2``, still reset at
+``R + 3``, and functional from ``F = R + 4``. The core's reset state seen by
+the ring (``crs``) is the reset state of the next core edge.
+
+1.3 Unknown values
+------------------
+
+Every register starts unknown. Registers with a reset are known from the
+first reset edge of their domain, and datapath registers from their first
+capture. An output field is compared only when every value it depends on is
+known. A field is ``dout_valid``, one rail of ``dout_*`` (40 bits), one rail
+of ``dout_dec_*`` (8 bits), one lane of ``bc_out_valid``, ``bc_out_index`` or
+``bc_out_coef``, ``ring_out``, or one tile output port. The model also leaves
+the following values unknown, because the specification does not fix them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Unknown
+   * - every core output
+     - after the two core edges following a fall of ``rst_n`` (``A`` and
+       ``A + 1``)
+   * - ``ring_out``
+     - after the two ring edges following a fall of ``ring_rst_n``
+   * - ``dout_*`` data, ``bc_out_index`` and ``bc_out_coef`` of each lane
+     - from ``A`` until the field's next valid word
+   * - a held tile register (``sample_out``, ``coef_index_out``,
+       ``coef_value_out``, ``grad_index_out``, ``result_out``) and a
+       coefficient
+     - when its capture condition holds at an edge with ``rst``, until it is
+       next captured
+
+1.4 Stimulus rules
+------------------
+
+The model stops with an error on stimulus whose outcome the specification
+leaves open, and on any use of an unknown control value. Every case obeys the
+rules of the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - Both resets are low at time 0, ``ring_rst_n`` for ring edges 0 to 2
+       and ``rst_n`` for core edges 0 to 59.
+     - The core must not leave reset before the ring reset has cleared the
+       request lines and both synchronizer flops have seen them low.
+   * - ``strap_follower`` changes only at edges where ``rst_n`` is sampled
+       low.
+     - The strap is static while ``rst_n`` is high.
+   * - No ring edge samples ``crs`` within three core edges of a change of
+       the core's reset state.
+     - The register that drives ``crs`` is not fixed, so a sample close to
+       the change can go either way.
+   * - Both flops of each request synchronizer agree at ``F``.
+     - Whether the core reset clears these flops is not fixed.
+   * - No transfer starts and no held ring field changes at the two ring
+       edges after ``ring_rst_n`` falls.
+     - The ring reset may take effect at either of these edges.
+   * - ``tile_row`` and ``tile_col`` change only after the tile pipeline has
+       drained.
+     - They are tied in the slice.
+
+Core resets in the leader cases last 60 core cycles, so the ring samples the
+core's reset state at two ring edges at least.
+
+2 Model tests
+=============
+
+The model's own tests are run by ``make model-test`` in under 30 seconds.
+Each review finding has a check and a deliberately wrong variant that the
+check must reject, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Check
+     - Wrong variant that must fail
+   * - DR-3
+     - Rail XI adapts on a channel with a 0.25 post-cursor at tap step 7,
+       then holds at step 13. Every coefficient of row XI must end within
+       0.02 of the truncated inverse of the channel, and the mean of those
+       whose ideal value is 0 within 0.005.
+     - both engine shifts floored, which leaves that mean at 0.008
+   * - DR-7
+     - Symbols exactly on the levels with identity coefficients give an
+       error of 0. With every rail adapting at leak 0, every integrator must
+       keep its identity value.
+     - a leak of 0 taken as a shift of 0
+   * - DR-8
+     - For ``TAPS`` from 3 to 7 and every phase, every FIR operand and every
+       sample of the cube window lies inside the word.
+     - a cube window centred on the newest sample
+   * - DR-10
+     - Every rail adapts with leak 3, then the input stops for 1,800 cycles.
+       The integrators after the pipeline has drained must equal those at
+       the end of the gap.
+     - an engine that updates when the read saw no valid word
+
+Further tests check the arithmetic corner values, the reset edge counts, the
+frame fields, the field widths of the vector format, the 10-cycle latency
+with a word on every cycle, and the coefficients in use. A word accepted at
+edge ``n`` must see the FIR writes that leave the top at ``n + 1`` and the
+kernel writes that leave at ``n + 2``, in all four phases. A last test checks
+that a tile read loses and repeats no product.
+
+3 Slice cases
+=============
+
+3.1 Cases
+---------
+
+The slice cases are listed in the following table. Every case starts with
+both resets, and every leader case programs the ring with at least one
+frame, so its first adaptation starts near core edge 1,950.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Core cycles
+     - Ring cycles
+     - Content
+     - Findings
+   * - ``workload``
+     - 5,100
+     - 226
+     - Leader, all rails adapting at tap step 8 and kernel step 7, one rail
+       with leak 14, a word on every cycle for 3,150 cycles of adaptation on
+       a channel with crosstalk, a post-cursor and cubic compression. The
+       kernel coefficients settle away from 0. Info line 3 is 1.
+     - DR-3, DR-9
+   * - ``gaps``
+     - 4,800
+     - 213
+     - Leader with leak on three rails, bursts of valid words with gaps of 1
+       to 5 cycles and of 100 to 400 cycles during adaptation.
+     - DR-1, DR-10
+   * - ``leak_zero``
+     - 2,700
+     - 120
+     - Leader at leak 0 and step 4 on symbols exactly on the levels, so
+       every update has a gradient of 0 and no coefficient may move.
+     - DR-7
+   * - ``follower``
+     - 3,900
+     - 173
+     - Follower with random broadcast loads on all lanes, indices of ``K``
+       and above, dense loads around both refreshes, a core reset of 6
+       cycles, idle entry and exit through the ring, and the repeat on
+       ``bc_out``.
+     -
+   * - ``ring``
+     - 9,080
+     - 403
+     - Leader with tap step 0 on XI and a full-scale burst, leak 0 and
+       non-zero, one rail frozen, a seed, a frame while both transfers are
+       busy, idle entry with a readback, idle exit with a kernel seed, a last
+       readback, and 78 edges of shifting to read the last capture out.
+     - DR-4
+   * - ``core_reset``
+     - 4,400
+     - 195
+     - A core reset of 60 cycles in mid-traffic with adaptation on, ``din``
+       and ``bc_in`` offered at ``F``, the refresh, and the settings sent
+       again by the ring. A second reset turns the slice into a follower
+       with loads from ``F`` on.
+     - DR-1, DR-4
+   * - ``ring_reset``
+     - 5,800
+     - 257
+     - A ring reset while a seed and a settings transfer wait for their
+       acknowledge, the seed completing on the core side, a frame at the
+       first functional ring edge (all zero, so every rail adapts at step 0),
+       and a readback.
+     - DR-4
+   * - ``extremes``
+     - 3,000
+     - 133
+     - Follower loaded with crafted coefficients: every level and threshold
+       tie, output and error saturation both ways, the largest sum
+       (23 x 512 x 128), kernels alone with every cube extreme, then random
+       coefficients and indices.
+     - DR-9
+   * - ``collisions``
+     - 9,300
+     - 413
+     - A seed beyond ``K``, a seed and a readback of a coefficient that the
+       engine updates at the same slot, a core reset into a follower during
+       which a seed is framed and lands in the refresh, a refused access
+       frame, and a seed against a broadcast load of the same row and index.
+     -
+   * - ``both_resets``
+     - 3,400
+     - 151
+     - Both resets together in mid-traffic with adaptation on. The ring
+       leaves reset first, sees the core still in reset, and sends its safe
+       settings after the core's release.
+     - DR-4
+
+3.2 Coverage
+------------
+
+The model counts the following points while it generates the cases. The
+table gives the cases that reach each point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Cases
+   * - every decision level
+     - every slice case
+   * - ``y`` at 192, 0 and -192
+     - every slice case but ``leak_zero``
+   * - ``y`` saturated high and low, error saturated
+     - ``extremes``, ``follower``, ``ring``, ``core_reset``,
+       ``ring_reset``, ``collisions``, tile cases
+   * - integrator saturated
+     - ``ring``
+   * - step 0 with a gradient of 4,096 or more
+     - ``ring``, ``ring_reset``
+   * - update skipped because the read saw no valid word
+     - ``gaps``
+   * - seed over an engine update
+     - ``ring``, ``ring_reset``, ``collisions``
+   * - seed over the refresh, seed over a broadcast load
+     - ``collisions``
+   * - refresh over a broadcast load
+     - ``follower``, ``core_reset``, ``collisions``
+   * - broadcast load with an index of ``K`` or above
+     - ``follower``, ``core_reset``, ``extremes``, ``collisions``
+   * - readback of a coefficient written at the same edge
+     - ``ring``, ``ring_reset``, ``collisions``
+   * - access with an index of ``K`` or above
+     - ``collisions``
+   * - frame while the settings or the access transfer is busy
+     - ``ring``, ``collisions``
+   * - accumulator saturated
+     - tile cases
+
+4 Tile cases
+============
+
+There are four tile cases, ``tile_xi``, ``tile_xq``, ``tile_yi`` and
+``tile_yq``, one for each value of ``tile_row``, of 1,161 cycles each. Each
+case visits all four values of ``tile_col`` and, at every position, writes
+every coefficient in random order together with indices of ``K`` and 31.
+Samples, coefficient writes, gradient reads with random indices, the
+gradient enable, ``grad_sum_in``, ``grad_seen_in`` and ``result_in`` are
+random. ``grad_sum_in`` stays within three accumulators' range, so the sum
+never wraps. The second position saturates the accumulators both ways with
+full-scale coefficients and no reads, then reads every index. The third
+position has a reset of 2 cycles in mid-traffic.
+
+5 Vector format
+===============
+
+5.1 Timing
+----------
+
+The core period in ps is ``Pc = 4 * round(period_ns * 250)``, which is 888
+for 0.8889 ns. The timing of stimulus and comparison is given in the
+following table, in which ``n`` counts core edges and ``m`` ring edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - core rising edge ``n``
+     - ``n * Pc + Pc / 2``
+   * - stimulus for core edge ``n``
+     - ``n * Pc``
+   * - core outputs after edge ``n`` compared
+     - ``(n + 1) * Pc``
+   * - ring rising edge ``m``
+     - ``(22.5 * m + 11.25) * Pc``
+   * - ring falling edge, and stimulus for ring edge ``m``
+     - ``22.5 * m * Pc``
+   * - ``ring_out`` after ring edge ``m`` compared
+     - ``22.5 * (m + 1) * Pc``
+
+Both clocks start low at time 0. The testbench ties ``scan_en`` and
+``scan_in`` to 0.
+
+5.2 Slice case files
+--------------------
+
+Each case is a folder ``tests/cases/<case>/`` of ``$readmemh`` files. Every
+line holds one word in hexadecimal, most significant bit first, with its
+fields packed in the order given and zero-padded on the left to whole hex
+digits. The files contain no comments or underscores. Lane or sample ``j`` of
+a bus lies in its bits ``[w*j+w-1:w*j]`` for a field width ``w``, as at the
+ports. The slice files are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Bits
+     - Fields
+   * - ``info.hex``
+     - 4
+     - 32
+     - core cycles ``N``, ring cycles ``M``, ``Pc`` in ps, 1 for the
+       workload case and 0 otherwise
+   * - ``core_in.hex``
+     - ``N``
+     - 323
+     - ``rst_n``, ``strap_follower``, ``din_valid``, ``din_yq[63:0]``,
+       ``din_yi``, ``din_xq``, ``din_xi``, ``bc_in_valid[3:0]``,
+       ``bc_in_index[19:0]``, ``bc_in_coef[39:0]``
+   * - ``core_out.hex``, ``core_mask.hex``
+     - ``N``
+     - 257
+     - ``dout_valid``, ``dout_yq[39:0]``, ``dout_yi``, ``dout_xq``,
+       ``dout_xi``, ``dout_dec_yq[7:0]``, ``dout_dec_yi``, ``dout_dec_xq``,
+       ``dout_dec_xi``, ``bc_out_valid[3:0]``, ``bc_out_index[19:0]``,
+       ``bc_out_coef[39:0]``
+   * - ``ring_in.hex``
+     - ``M``
+     - 3
+     - ``ring_rst_n``, ``ring_frame``, ``ring_in``
+   * - ``ring_out.hex``
+     - ``M``
+     - 2
+     - ``mask``, ``ring_out``
+
+Line ``n`` of ``core_in.hex`` is applied before core edge ``n``, and line
+``n`` of ``core_out.hex`` is the value after it. ``M`` is
+``floor(N / 22.5)``, so the last ring comparison falls inside the case.
+
+5.3 Tile case files
+-------------------
+
+A tile case folder is named ``tile_<name>`` and uses the core timing alone.
+Its files are listed in the following table, with widths for ``TAPS = 5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Bits
+     - Fields
+   * - ``info.hex``
+     - 4
+     - 32
+     - ``N``, 0, ``Pc`` in ps, 0
+   * - ``tile_in.hex``
+     - ``N``
+     - 353
+     - ``rst``, ``tile_row[1:0]``, ``tile_col[1:0]``, ``sample_valid_in``,
+       ``sample_in[255:0]``, ``coef_wr_in``, ``coef_index_in[4:0]``,
+       ``coef_value_in[9:0]``, ``grad_rd_in``, ``grad_index_in[4:0]``,
+       ``grad_en_in``, ``grad_sum_in[17:0]``, ``grad_seen_in``,
+       ``result_in[47:0]``
+   * - ``tile_out.hex``, ``tile_mask.hex``
+     - ``N``
+     - 348
+     - ``sample_valid_out``, ``sample_out[255:0]``, ``coef_wr_out``,
+       ``coef_index_out[4:0]``, ``coef_value_out[9:0]``, ``grad_rd_out``,
+       ``grad_index_out[4:0]``, ``grad_en_out``, ``grad_sum_out[17:0]``,
+       ``grad_seen_out``, ``result_valid_out``, ``result_out[47:0]``
+
+5.4 Masks
+---------
+
+A mask bit of 1 means that the bit is compared, and 0 that the model does
+not know it (section 1.3). Masks cover whole fields. In ``ring_out.hex`` the
+upper bit is the mask of ``ring_out``.
+
+6 Regeneration
+==============
+
+``make cases`` rewrites every case from the generator, and ``make
+model-test`` runs the model's tests. Both targets are defined in
+``tests/model/cases.mk`` and need only Python 3 with NumPy, and pytest for
+the tests. The generator takes ``--only`` with case names, ``--jobs`` for
+parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
+case has a fixed seed, so the files are identical from run to run. The ten
+slice cases hold 51,480 core cycles and all cases take 12.3 MB.
+
+7 Limits
+========
+
+Accumulator saturation cannot be reached in the slice. Every index is read,
+and so cleared, every ``K`` cycles, and ``K`` words of at most 1,024 each
+stay below 32,767 for every ``TAPS`` up to 7. The tile cases cover it. The
+cases replay functional mode only, and scan is checked by its own shift
+simulation.

@@ -1,0 +1,504 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# generate_cases.py: writes the slice and tile replay cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import multiprocessing
+import os
+import shutil
+
+import numpy as np
+
+from arithmetic import Sizes, identity_index
+from ring_side import READBACK, RING_BITS, SEED
+from stimulus import (
+    FIRST_FRAME_EDGE,
+    POWER_UP_CORE_EDGES,
+    SYMBOL_LEVELS,
+    SampleStream,
+    SliceStimulus,
+    TileStimulus,
+    channel_samples,
+    frame,
+    next_core_edge,
+    settings,
+    uniform_samples,
+)
+from vectors import write_slice_case, write_tile_case
+
+FROZEN = settings(freeze=1, tap_step=8, kernel_step=8, leak=0)
+MODERATE = settings(freeze=0, tap_step=8, kernel_step=10, leak=0)
+
+
+def frame_edge(number):
+    """Ring edge of the n-th back-to-back frame after power-up."""
+    return FIRST_FRAME_EDGE + number * (RING_BITS + 1)
+
+
+def settings_start(ring_edge):
+    """First core edge that uses settings framed at ring_edge, going straight through."""
+    return next_core_edge(ring_edge + 1) + 3
+
+
+# ----------------------------------------------------------------------------
+# Slice cases
+# ----------------------------------------------------------------------------
+
+def case_workload(sizes, seed):
+    cycles = 5100
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    stream = SampleStream(sizes, channel_samples(stimulus.rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    stimulus.random_broadcast(POWER_UP_CORE_EDGES, cycles, 0.02)
+    rails = [settings(0, 8, 7, 0), settings(0, 8, 7, 0), settings(0, 9, 8, 14), settings(0, 8, 7, 0)]
+    start = settings_start(stimulus.send_frame(frame_edge(0), frame(rails)))
+    assert cycles - start >= 3000
+    return stimulus, True
+
+
+def case_gaps(sizes, seed):
+    cycles = 4800
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    rails = [settings(0, 8, 10, 9), settings(0, 8, 10, 0), settings(0, 7, 9, 12), settings(0, 8, 10, 5)]
+    start = settings_start(stimulus.send_frame(frame_edge(0), frame(rails)))
+
+    # bursts with short gaps, and long gaps of several sweeps once adapting
+    pattern = []
+    edge = POWER_UP_CORE_EDGES
+    long_gaps = 0
+    while len(pattern) < cycles - edge:
+        pattern += [1] * int(rng.integers(5, 160))
+        if edge + len(pattern) > start and rng.random() < 0.35:
+            pattern += [0] * int(rng.integers(100, 400))
+            long_gaps += 1
+        else:
+            pattern += [0] * int(rng.integers(1, 6))
+    assert long_gaps >= 3
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(edge, cycles, stream, pattern)
+    return stimulus, False
+
+
+def case_leak_zero(sizes, seed):
+    """Symbols exactly on the levels give an error of 0, so with leak 0 nothing may move."""
+    cycles = 2700
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    symbols = SYMBOL_LEVELS[rng.integers(0, 4, size=(4, 4 * cycles + 16))]
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, symbols))
+    stimulus.send_frame(frame_edge(0), frame([settings(0, 4, 4, 0)] * 4))
+    return stimulus, False
+
+
+def follower_load(rng, sizes, lane):
+    """Mostly an equalizer near identity, sometimes any coefficient or index."""
+    if rng.random() < 0.2:
+        return int(rng.integers(0, 32)), int(rng.integers(-512, 512))
+    index = int(rng.integers(0, sizes.count))
+    if index == identity_index(sizes, lane):
+        return index, int(rng.integers(200, 300))
+    return index, int(np.clip(rng.normal(0, 24), -512, 511))
+
+
+def case_follower(sizes, seed):
+    cycles = 3900
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stimulus.follower(0)
+    pattern = (rng.random(cycles) < 0.9).astype(int)
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, uniform_samples(rng, 4 * cycles + 16)),
+                     pattern[POWER_UP_CORE_EDGES:])
+
+    # park the follower through the ring, then wake it
+    stimulus.send_frame(frame_edge(0), frame(idle=1))
+    stimulus.send_frame(frame_edge(1), frame(idle=0))
+
+    fall, rise = stimulus.clear_core_reset(1700, 6)
+    busy = [(POWER_UP_CORE_EDGES + 2, POWER_UP_CORE_EDGES + sizes.count + 12),
+            (fall - 4, rise + sizes.count + 12)]
+    for edge in range(POWER_UP_CORE_EDGES, cycles):
+        probability = 0.8 if any(first <= edge < stop for first, stop in busy) else 0.15
+        for lane in range(4):
+            if rng.random() < probability:
+                stimulus.broadcast(edge, lane, *follower_load(rng, sizes, lane))
+    return stimulus, False
+
+
+def case_ring(sizes, seed):
+    cycles = 9080
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    pattern = (rng.random(cycles) < 0.95).astype(int)
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream, pattern[POWER_UP_CORE_EDGES:])
+    stimulus.random_broadcast(POWER_UP_CORE_EDGES, cycles, 0.01)
+
+    # step 0, leak 0 and non-zero, one rail frozen, seed of the frozen rail
+    first = [settings(0, 0, 15, 0), settings(0, 9, 11, 6), settings(1, 8, 8, 0), settings(0, 12, 12, 1)]
+    edge = stimulus.send_frame(frame_edge(0), frame(first, op=SEED, rail=2, index=7, value=4660))
+
+    # full-scale words while XI adapts its taps at step 0, to saturate its integrators
+    burst = settings_start(edge) + 300
+    for offset in range(160):
+        stimulus.core[burst + offset].din_valid = 1
+        stimulus.core[burst + offset].din = extreme_word(rng, sizes, [127] if offset < 80 else [-128])
+
+    # a frame while both transfers are busy, holding whatever the ring has shifted
+    stimulus.raise_frame(edge + 2)
+
+    # idle entry with a readback of the seeded coefficient
+    second = [settings(0, 6, 15, 0), settings(0, 9, 11, 6), settings(1, 8, 8, 0), settings(0, 12, 12, 1)]
+    edge = stimulus.send_frame(edge + 3 + RING_BITS, frame(second, idle=1, op=READBACK, rail=2, index=7))
+
+    # idle exit, every rail adapting, seed of a kernel coefficient
+    third = [settings(0, 7, 9, 3), settings(0, 9, 11, 6), settings(0, 8, 8, 15), settings(0, 12, 12, 1)]
+    edge = stimulus.send_frame(edge + 1 + RING_BITS, frame(third, op=SEED, rail=0, index=22, value=-3000))
+
+    # readback of the seeded kernel coefficient, then shift its capture out
+    edge = stimulus.send_frame(edge + 1 + RING_BITS, frame(third, op=READBACK, rail=0, index=22))
+    assert edge + RING_BITS < len(stimulus.ring)
+    return stimulus, False
+
+
+def case_core_reset(sizes, seed):
+    cycles = 4400
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    stimulus.random_broadcast(POWER_UP_CORE_EDGES, cycles, 0.02)
+    rails = [settings(0, 8, 10, 0), settings(0, 8, 10, 7), settings(0, 9, 11, 0), settings(0, 8, 10, 0)]
+    stimulus.send_frame(frame_edge(0), frame(rails))
+
+    # leader reset with adaptation on, offers in the first functional cycle
+    fall, rise = stimulus.clear_core_reset(2700, 60)
+    for lane in range(4):
+        stimulus.broadcast(rise + 4, lane, lane, 100 + lane)
+
+    # reset into a follower, with loads from the first functional cycle on
+    fall, rise = stimulus.clear_core_reset(3400, 60)
+    stimulus.follower(fall)
+    for edge in range(rise + 4, rise + 4 + sizes.count + 10):
+        for lane in range(4):
+            if edge == rise + 4 or rng.random() < 0.5:
+                stimulus.broadcast(edge, lane, *follower_load(rng, sizes, lane))
+    for edge in range(rise + 4 + sizes.count + 10, cycles):
+        for lane in range(4):
+            if rng.random() < 0.1:
+                stimulus.broadcast(edge, lane, *follower_load(rng, sizes, lane))
+    return stimulus, False
+
+
+def case_ring_reset(sizes, seed):
+    cycles = 5800
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    rails = [settings(0, 8, 10, 0), settings(0, 8, 10, 0), settings(0, 9, 11, 0), settings(0, 8, 10, 0)]
+    stimulus.send_frame(frame_edge(0), frame(rails))
+
+    # seed and new leak, with the ring reset while both transfers wait for ack
+    leaky = [settings(0, 8, 10, 11), settings(0, 8, 10, 11), settings(0, 9, 11, 11), settings(0, 8, 10, 11)]
+    edge = stimulus.send_frame(frame_edge(1), frame(leaky, op=SEED, rail=1, index=4, value=9000))
+    stimulus.ring_reset(edge + 2, edge + 5)
+
+    # a frame at the first functional ring edge, which holds only zeros
+    edge = stimulus.raise_frame(edge + 5 + 4)
+
+    # settings again with a readback of the seeded coefficient
+    edge = stimulus.send_frame(edge + 1 + RING_BITS, frame(rails, op=READBACK, rail=1, index=4))
+    assert edge < len(stimulus.ring)
+    return stimulus, False
+
+
+def extreme_word(rng, sizes, values):
+    return tuple(tuple(int(value) for value in rng.choice(values, size=sizes.width)) for rail in range(4))
+
+
+def case_extremes(sizes, seed):
+    cycles = 3000
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    count = sizes.count
+    stimulus.follower(0)
+    enabled = POWER_UP_CORE_EDGES + 4 + count + 6
+
+    def words(first, stop, values):
+        for edge in range(first, stop):
+            stimulus.core[edge].din_valid = 1
+            stimulus.core[edge].din = extreme_word(rng, sizes, values)
+
+    def load_all(first, coefficient):
+        """One index per edge on every lane; coefficient(lane, index) gives the value."""
+        for index in range(count):
+            for lane in range(4):
+                stimulus.broadcast(first + index, lane, index, coefficient(lane, index))
+        return first + count
+
+    # identity: every level and threshold tie, error limits
+    ties = [48, 47, 0, -1, -48, -49, 49, 1, -47, 127, -128, 72, -72, 24, -24, 96, -97]
+    words(enabled, 600, ties)
+
+    # every coefficient +511 or -512: y and the error saturate both ways
+    edge = load_all(600, lambda lane, index: 511)
+    words(edge, edge + 200, [127, 126, -128, -127, 0, 64])
+    edge = load_all(edge + 200, lambda lane, index: -512)
+    words(edge, edge + 200, [127, -128])
+    words(edge + 40, edge + 60, [-128])
+    words(edge + 80, edge + 100, [127])
+
+    # kernels only, with every cube extreme
+    edge = load_all(edge + 200, lambda lane, index: 0)
+    edge = load_all(edge, lambda lane, index: (-512, 511, 300)[index - 4 * sizes.taps]
+                    if index >= 4 * sizes.taps else 0)
+    words(edge, edge + 200, [127, -128, 100, -100, 50, -50, 0, 10])
+
+    # identity with kernels, then random coefficients, while words flow
+    edge = load_all(edge + 200, lambda lane, index: 256 if index == identity_index(sizes, lane)
+                    else (40, -90, 25)[index - 4 * sizes.taps] if index >= 4 * sizes.taps else 0)
+    words(edge, cycles, list(range(-128, 128)))
+    for edge in range(edge + 200, cycles - 20):
+        for lane in range(4):
+            if rng.random() < 0.2:
+                stimulus.broadcast(edge, lane, int(rng.integers(0, 32)), int(rng.integers(-512, 512)))
+    return stimulus, False
+
+
+def case_collisions(sizes, seed):
+    cycles = 9300
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    rails = [MODERATE, MODERATE, FROZEN, FROZEN]
+
+    # settings with a seed beyond K, then seed and readback against engine updates
+    stimulus.send_frame(frame_edge(0), frame(rails, op=SEED, rail=1, index=29, value=777))
+    stimulus.send_frame(frame_edge(1), frame(rails, op=SEED, rail=0, index=3, value=2000))
+    stimulus.send_frame(frame_edge(2), frame(rails, op=READBACK, rail=0, index=3))
+
+    # reset into a follower; the seed framed meanwhile lands in the refresh
+    reset_frame = frame_edge(3)
+    fall = next_core_edge(reset_frame - 12)
+    release = next_core_edge(reset_frame + 12)
+    fall, rise = stimulus.clear_core_reset(fall, release - fall)
+    stimulus.follower(fall)
+    stimulus.send_frame(reset_frame, frame(rails, op=SEED, rail=2, index=10, value=-7000))
+
+    # Two more strobes: the second finds the settings machine idle and the
+    # access waiting for the core, so its capture frames a seed that is refused.
+    stimulus.raise_frame(reset_frame + 1)
+    stimulus.raise_frame(reset_frame + 2)
+
+    # seed against a follower's broadcast load, placed after a first run
+    seed_frame = reset_frame + 3 + RING_BITS
+    stimulus.send_frame(seed_frame, frame(rails, op=SEED, rail=3, index=5, value=1234))
+    for edge in range(rise + 4, cycles):
+        for lane in range(4):
+            if rng.random() < 0.05:
+                stimulus.broadcast(edge, lane, *follower_load(rng, sizes, lane))
+    first = stimulus.run()
+    performed = [event[1] for event in first.find("seed_performed") if event[3]["rail"] == 3]
+    assert len(performed) == 1
+    slot_edge = performed[0]
+    stimulus.broadcast(slot_edge - 1, 3, 5, -300)
+    stimulus.broadcast(slot_edge - 1, 2, 5, 77)
+    stimulus.broadcast(slot_edge - 2, 3, 5, 12)
+    stimulus.broadcast(slot_edge, 3, 6, -45)
+    assert len(stimulus.ring) >= seed_frame + 4
+    return stimulus, False
+
+
+def case_both_resets(sizes, seed):
+    cycles = 3400
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    stimulus.send_frame(frame_edge(0), frame([MODERATE] * 4))
+
+    # both resets together; the ring comes out first and sees the core still in reset
+    ring_fall = 105
+    stimulus.ring_reset(ring_fall, ring_fall + 3)
+    fall = next_core_edge(ring_fall) - 1
+    release = next_core_edge(ring_fall + 9)
+    stimulus.clear_core_reset(fall, release - fall)
+    return stimulus, False
+
+
+SLICE_CASES = {
+    "workload": (case_workload, 1),
+    "gaps": (case_gaps, 2),
+    "leak_zero": (case_leak_zero, 10),
+    "follower": (case_follower, 3),
+    "ring": (case_ring, 4),
+    "core_reset": (case_core_reset, 5),
+    "ring_reset": (case_ring_reset, 6),
+    "extremes": (case_extremes, 7),
+    "collisions": (case_collisions, 8),
+    "both_resets": (case_both_resets, 9),
+}
+
+
+# ----------------------------------------------------------------------------
+# Tile cases
+# ----------------------------------------------------------------------------
+
+NOTHING = ()
+
+
+def tile_case(sizes, seed, row):
+    stimulus = TileStimulus(sizes, seed)
+    rng = stimulus.rng
+    count = sizes.count
+    columns = [(row + offset) % 4 for offset in range(4)]
+    grad_limit = 3 * 32768
+
+    def random_coefficient():
+        if rng.random() < 0.1:
+            return int(rng.integers(-512, 512))
+        return int(np.clip(rng.normal(0, 40), -512, 511))
+
+    def random_word(values=None):
+        if values is None:
+            return tuple(tuple(int(value) for value in rng.integers(-128, 128, size=sizes.width)) for rail in range(4))
+        return tuple(tuple(int(value) for value in rng.choice(values, size=sizes.width)) for rail in range(4))
+
+    def cycle(col, rst=0, valid=None, write=None, read=None, enable=None, values=None):
+        """
+        One edge of random traffic. write is (index, value) and read an index;
+        None leaves the choice to chance and NOTHING forbids the access.
+        """
+        if valid is None:
+            valid = int(rng.random() < 0.8)
+        if write is None:
+            write = (int(rng.integers(0, 32)), random_coefficient()) if rng.random() < 0.08 else NOTHING
+        if read is None:
+            read = int(rng.integers(0, 32)) if rng.random() < 0.3 else NOTHING
+        if enable is None:
+            enable = int(rng.random() < 0.85)
+        stimulus.add(
+            rst=rst,
+            tile_row=row,
+            tile_col=col,
+            sample_valid_in=valid,
+            sample_in=random_word(values),
+            coef_wr_in=int(write != NOTHING),
+            coef_index_in=write[0] if write != NOTHING else int(rng.integers(0, 32)),
+            coef_value_in=write[1] if write != NOTHING else int(rng.integers(-512, 512)),
+            grad_rd_in=int(read != NOTHING),
+            grad_index_in=read if read != NOTHING else int(rng.integers(0, 32)),
+            grad_en_in=enable,
+            grad_sum_in=int(rng.integers(-grad_limit, grad_limit)),
+            grad_seen_in=int(rng.integers(0, 2)),
+            result_in=tuple((int(rng.integers(0, 4)), int(rng.integers(-512, 512))) for slot in range(4)),
+        )
+
+    for position, col in enumerate(columns):
+        if position == 0:
+            for edge in range(3):
+                cycle(col, rst=1, valid=0, write=NOTHING, read=NOTHING)
+
+        # every coefficient in random order, and indices beyond K
+        for index in list(rng.permutation(count)) + [count, 31]:
+            cycle(col, write=(int(index), random_coefficient()))
+
+        for edge in range(150):
+            cycle(col)
+
+        if position == 1:
+            # accumulator saturation both ways: large coefficients, no reads, then a sweep
+            for coefficient in (511, -512):
+                for index in range(count):
+                    cycle(col, write=(index, coefficient), read=NOTHING)
+                for edge in range(50):
+                    cycle(col, valid=1, write=NOTHING, read=NOTHING, enable=1, values=[127])
+                # indices beyond K stop at 31, the largest that the 5-bit bus carries
+                for index in list(range(count)) + sorted({count, 31}):
+                    cycle(col, write=NOTHING, read=index, enable=1)
+
+        if position == 2:
+            # reset in mid-traffic, then traffic straight on
+            for edge in range(2):
+                cycle(col, rst=1, write=NOTHING)
+            for edge in range(20):
+                cycle(col)
+
+        for edge in range(50):
+            cycle(col)
+
+        # The position inputs are static in the slice, so they change only
+        # after the pipeline has drained.
+        for edge in range(10):
+            cycle(col, valid=0)
+    return stimulus
+
+
+TILE_CASES = {
+    "tile_xi": 0,
+    "tile_xq": 1,
+    "tile_yi": 2,
+    "tile_yq": 3,
+}
+
+
+# ----------------------------------------------------------------------------
+# Driver
+# ----------------------------------------------------------------------------
+
+def build(job):
+    name, output, taps = job
+    sizes = Sizes(taps)
+    folder = os.path.join(output, name)
+    if name in SLICE_CASES:
+        function, seed = SLICE_CASES[name]
+        stimulus, workload = function(sizes, seed)
+        trace = stimulus.run()
+        write_slice_case(folder, sizes, stimulus.core, stimulus.ring, trace, workload)
+        return name, len(stimulus.core), len(stimulus.ring), dict(trace.coverage)
+    row = TILE_CASES[name]
+    stimulus = tile_case(sizes, 100 + row, row)
+    outputs, coverage = stimulus.run()
+    write_tile_case(folder, sizes, stimulus.inputs, outputs)
+    return name, len(stimulus.inputs), 0, dict(coverage)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the replay cases from the model.")
+    parser.add_argument("--output", default="tests/cases")
+    parser.add_argument("--taps", type=int, default=5)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--coverage", action="store_true", help="print the model's coverage counts")
+    args = parser.parse_args()
+
+    names = list(SLICE_CASES) + list(TILE_CASES)
+    if args.only:
+        names = [name for name in names if name in args.only]
+    else:
+        for name in os.listdir(args.output) if os.path.isdir(args.output) else []:
+            if os.path.isfile(os.path.join(args.output, name, "info.hex")):
+                shutil.rmtree(os.path.join(args.output, name))
+    jobs = [(name, args.output, args.taps) for name in names]
+    if args.jobs > 1:
+        with multiprocessing.Pool(args.jobs) as pool:
+            results = pool.map(build, jobs)
+    else:
+        results = [build(job) for job in jobs]
+
+    total = 0
+    for name, core_cycles, ring_count, coverage in results:
+        if name in SLICE_CASES:
+            total += core_cycles
+        print(f"{name:12s} {core_cycles:6d} core cycles {ring_count:4d} ring cycles")
+        if args.coverage:
+            for point in sorted(coverage):
+                print(f"    {point:32s} {coverage[point]}")
+    print(f"{'slice total':12s} {total:6d} core cycles")
+
+
+if __name__ == "__main__":
+    main()

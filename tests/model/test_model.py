@@ -1,0 +1,371 @@
+# ----------------------------------------------------------------------------
+# test_model.py: checks of the reference model itself
+# ----------------------------------------------------------------------------
+
+import copy
+from functools import lru_cache
+
+import numpy as np
+import pytest
+
+from arithmetic import (
+    Sizes,
+    cube,
+    cube_centre,
+    cube_positions,
+    fir_position,
+    identity_integrators,
+    lms_step,
+    lms_update,
+    saturate,
+    slicer_error,
+    slicer_level,
+    slice_output,
+)
+from ring_side import RING_BITS, Frame, RailSettings, pack_frame, unpack_frame
+from slice_model import Core, Slice, reset_schedule
+from stimulus import (
+    FIRST_FRAME_EDGE,
+    POWER_UP_CORE_EDGES,
+    SYMBOL_LEVELS,
+    SampleStream,
+    SliceStimulus,
+    TileStimulus,
+    frame,
+    settings,
+)
+from tile_model import Tile, TileInputs
+from vectors import core_input_fields, core_output_fields, field_bits, tile_input_fields, tile_output_fields
+
+FROZEN = settings(freeze=1, tap_step=8, kernel_step=8, leak=0)
+
+
+# ----------------------------------------------------------------------------
+# Deliberately wrong variants
+# ----------------------------------------------------------------------------
+
+def floor_update(integrator, gradient, step, leak):
+    """Both shifts without the rounding constant."""
+    step_term = gradient >> step
+    leak_term = 0 if leak == 0 else integrator >> leak
+    return saturate(integrator - leak_term - step_term, 16)
+
+
+def wiping_update(integrator, gradient, step, leak):
+    """A leak of 0 taken as a shift of 0, which subtracts the whole integrator."""
+    return saturate(integrator - (integrator >> leak) - lms_step(gradient, step), 16)
+
+
+class UnseenCore(Core):
+    """An engine that updates even when its read saw no valid word."""
+
+    def read_saw_word(self, row):
+        return 1
+
+
+def newest_centre(sizes, phase):
+    return phase + sizes.taps - 1
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+
+def test_cube_range():
+    values = [cube(sample) for sample in range(-128, 128)]
+    assert min(values) == -128
+    assert max(values) == 125
+    assert cube(-128) == -128
+    assert cube(127) == 125
+
+
+def test_slicer_thresholds_and_gray_code():
+    expected = {192: 288, 191: 96, 0: 96, -1: -96, -192: -96, -193: -288}
+    for y, level in expected.items():
+        assert slicer_level(y) == level
+    assert [slice_output(64 * y)[1] for y in (-300, -100, 100, 300)] == [0b00, 0b01, 0b11, 0b10]
+    assert slicer_error(511, 288) == 7
+    assert slicer_error(-512, -288) == -8
+    assert slicer_error(96 + 8, 96) == 1
+    assert slicer_error(96 + 7, 96) == 0
+
+
+def test_lms_update_rounds_half_up_both_ways():
+    assert lms_update(0, 5, 1, 0) == -3
+    assert lms_update(0, -5, 1, 0) == 2
+    assert lms_update(100, 0, 4, 0) == 100
+    assert lms_update(-32768, 65536, 0, 0) == -32768
+    assert lms_update(1000, 0, 0, 2) == 750
+
+
+def test_reset_schedule_edge_counts():
+    levels = [1] * 10 + [0] + [1] * 10
+    schedule = reset_schedule(levels, 21)
+    assert [edge for edge, value in enumerate(schedule) if value] == [12, 13, 14]
+
+
+def test_frame_fields_round_trip():
+    content = Frame((RailSettings(1, 2, 3, 4), RailSettings(0, 15, 0, 15),
+                     RailSettings(1, 0, 15, 0), RailSettings(0, 8, 8, 1)), 1, 2, 3, 17, -12345)
+    word = pack_frame(content)
+    assert word >> RING_BITS == 0
+    assert word >> 77 == 1
+    assert unpack_frame(word) == content
+
+
+def test_vector_widths():
+    sizes = Sizes(5)
+    stimulus = SliceStimulus(sizes, 100, 0)
+    assert field_bits(core_input_fields(stimulus.core[0], sizes)) == 323
+    assert field_bits(core_output_fields(Slice(sizes).core.outputs())) == 257
+    assert field_bits(tile_input_fields(TileInputs(sample_in=stimulus.core[0].din), sizes)) == 353
+    assert field_bits(tile_output_fields(Tile(sizes), sizes)) == 348
+
+
+# ----------------------------------------------------------------------------
+# Slice timing
+# ----------------------------------------------------------------------------
+
+def test_latency_throughput_and_identity():
+    sizes = Sizes(5)
+    cycles = 300
+    stimulus = SliceStimulus(sizes, cycles, 1)
+    samples = np.random.default_rng(2).integers(-128, 128, size=(4, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, samples))
+    trace = stimulus.run()
+
+    first_accepted = POWER_UP_CORE_EDGES + 4 + sizes.count + 6
+    valid = [edge for edge, outputs in enumerate(trace.core) if outputs.dout_valid]
+    assert valid[0] == first_accepted + 10
+    assert valid == list(range(first_accepted + 10, cycles))
+
+    centre = cube_centre(sizes, 0)
+    for edge in valid[:50]:
+        word = stimulus.core[edge - 10].din
+        for rail in range(4):
+            expected = tuple(saturate(4 * word[rail][centre + phase], 10) for phase in range(4))
+            assert trace.core[edge].dout_sample[rail] == expected
+
+
+def test_coefficients_in_use_follow_the_write_edge():
+    """Words accepted at n see FIR writes leaving at n + 1 and kernel writes leaving at n + 2."""
+    sizes = Sizes(5)
+    cycles = 2600
+    stimulus = SliceStimulus(sizes, cycles, 41)
+    samples = np.random.default_rng(42).integers(-128, 128, size=(4, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, samples))
+    stimulus.send_frame(FIRST_FRAME_EDGE, frame([settings(0, 3, 3, 2)] * 4))
+
+    coefficients = {}
+
+    def watch(edge, core):
+        if core.integrators[0][0] is not None:
+            coefficients[edge] = [[value >> 6 for value in row] for row in core.integrators]
+
+    trace = stimulus.run(watch=watch)
+    assert trace.coverage["write_update"] > 1000
+
+    fir_count = sizes.fir_count
+    checked = 0
+    for edge in range(2000, cycles):
+        outputs = trace.core[edge]
+        if not outputs.dout_valid:
+            continue
+        accepted = edge - 10
+        word = stimulus.core[accepted].din
+        for row in range(4):
+            fir = coefficients[accepted + 1][row][:fir_count]
+            kernel = coefficients[accepted + 2][row][fir_count:]
+            for phase in range(4):
+                total = sum(fir[rail * sizes.taps + tap] * word[rail][fir_position(sizes, phase, tap)]
+                            for rail in range(4) for tap in range(sizes.taps))
+                total += sum(kernel[j] * cube(word[row][position])
+                             for j, position in enumerate(cube_positions(sizes, phase)))
+                assert outputs.dout_sample[row][phase] == slice_output(total)[0]
+                checked += 1
+    assert checked > 4000
+
+
+def test_tile_read_loses_and_repeats_nothing():
+    sizes = Sizes(5)
+    stimulus = TileStimulus(sizes, 3)
+    rng = stimulus.rng
+    stimulus.add(rst=1)
+    for index in range(sizes.count):
+        stimulus.add(coef_wr_in=1, coef_index_in=index, coef_value_in=int(rng.integers(-20, 21)))
+    for edge in range(400):
+        stimulus.add(sample_valid_in=int(rng.random() < 0.7),
+                     sample_in=tuple(tuple(int(v) for v in rng.integers(-128, 128, sizes.width)) for rail in range(4)),
+                     grad_en_in=1, grad_rd_in=int(rng.random() < 0.8), grad_index_in=int(rng.integers(0, sizes.count)))
+
+    tile = Tile(sizes)
+    read_total = [0] * sizes.count
+    added_total = [0] * sizes.count
+    for inputs in stimulus.inputs:
+        if not inputs.rst and tile.result_valid_out and inputs.grad_en_in:
+            slicer, operands = tile.stage[5]
+            for k in range(sizes.count):
+                added_total[k] += slicer[2] * operands[k]
+        if inputs.grad_rd_in and not inputs.rst:
+            read_total[inputs.grad_index_in] += tile.acc[inputs.grad_index_in]
+        tile.step(inputs)
+    for k in range(sizes.count):
+        assert read_total[k] + tile.acc[k] == added_total[k]
+
+
+# ----------------------------------------------------------------------------
+# DR-3: rounding of the engine shifts
+# ----------------------------------------------------------------------------
+
+POST_CURSOR = 0.25
+
+
+def ideal_taps(sizes):
+    """Zero-forcing inverse of a post-cursor channel, row XI, truncated to the taps."""
+    ideal = np.zeros(sizes.count)
+    main = (sizes.taps - 1) // 2
+    for delay in range(sizes.taps - main):
+        ideal[main + delay] = (-POST_CURSOR) ** delay
+    return ideal
+
+
+@lru_cache(maxsize=None)
+def adaptation_run(update):
+    """XI adapts its taps at step 7 to settle, then holds at step 13 on the same channel."""
+    sizes = Sizes(5)
+    cycles = 16000
+    stimulus = SliceStimulus(sizes, cycles, 11)
+    rng = np.random.default_rng(5)
+    symbols = SYMBOL_LEVELS[rng.integers(0, 4, (4, 4 * cycles + 16))].astype(float)
+    received = symbols.copy()
+    received[:, 1:] += POST_CURSOR * symbols[:, :-1]
+    received += rng.normal(0.0, 3.0, received.shape)
+    samples = np.clip(np.rint(received), -128, 127).astype(int)
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, samples))
+
+    settle = stimulus.send_frame(FIRST_FRAME_EDGE, frame([settings(0, 7, 15, 0), FROZEN, FROZEN, FROZEN]))
+    stimulus.send_frame(settle + 200, frame([settings(0, 13, 15, 0), FROZEN, FROZEN, FROZEN]))
+    model = Slice(sizes, update)
+    stimulus.run(model)
+    return np.array(model.core.integrators[0]) / 16384
+
+
+def settled_faults(coefficients, ideal, tolerance=0.02, bias_limit=0.005):
+    faults = [f"coefficient {k} is {value:.4f}, ideal {ideal[k]:.4f}"
+              for k, value in enumerate(coefficients) if abs(value - ideal[k]) > tolerance]
+    zero = coefficients[ideal == 0]
+    if abs(zero.mean()) > bias_limit:
+        faults.append(f"coefficients with an ideal of 0 have a mean of {zero.mean():.4f}")
+    return faults
+
+
+def test_dr3_settled_taps_near_ideal():
+    coefficients = adaptation_run(lms_update)
+    assert settled_faults(coefficients, ideal_taps(Sizes(5))) == []
+
+
+def test_dr3_floor_rounding_biases_taps():
+    coefficients = adaptation_run(floor_update)
+    faults = settled_faults(coefficients, ideal_taps(Sizes(5)))
+    assert any("mean" in fault for fault in faults)
+
+
+# ----------------------------------------------------------------------------
+# DR-8: operand windows
+# ----------------------------------------------------------------------------
+
+def window_faults(sizes, centre=cube_centre):
+    faults = []
+    for phase in range(4):
+        for tap in range(sizes.taps):
+            position = fir_position(sizes, phase, tap)
+            if not 0 <= position < sizes.width:
+                faults.append(f"phase {phase} tap {tap} reads sample {position}")
+        middle = centre(sizes, phase)
+        for position in (middle - 1, middle, middle + 1):
+            if not 0 <= position < sizes.width:
+                faults.append(f"phase {phase} cube reads sample {position}")
+    return faults
+
+
+@pytest.mark.parametrize("taps", range(3, 8))
+def test_dr8_windows_inside_word(taps):
+    sizes = Sizes(taps)
+    assert window_faults(sizes) == []
+    for phase in range(4):
+        middle = cube_centre(sizes, phase)
+        assert cube_positions(sizes, phase) == (middle - 1, middle, middle + 1)
+
+
+def test_dr8_check_catches_newest_sample_centre():
+    assert window_faults(Sizes(4), newest_centre) != []
+
+
+# ----------------------------------------------------------------------------
+# DR-10: a valid gap with adaptation on
+# ----------------------------------------------------------------------------
+
+def gap_run(core_type):
+    sizes = Sizes(5)
+    cycles = 4600
+    gap = 2800
+    stimulus = SliceStimulus(sizes, cycles, 21)
+    rng = np.random.default_rng(22)
+    samples = np.clip(rng.normal(0, 50, (4, 4 * cycles + 16)), -128, 127).astype(int)
+    stimulus.traffic(POWER_UP_CORE_EDGES, gap, SampleStream(sizes, samples))
+    stimulus.send_frame(FIRST_FRAME_EDGE, frame([settings(0, 8, 10, 3)] * 4))
+
+    snapshots = {}
+
+    def watch(edge, core):
+        if edge in (gap + 60, cycles - 1):
+            snapshots[edge] = copy.deepcopy(core.integrators)
+
+    model = Slice(sizes, core_type=core_type)
+    trace = stimulus.run(model, watch)
+    assert trace.coverage["write_update"] > 0
+    return snapshots[gap + 60], snapshots[cycles - 1]
+
+
+def gap_faults(before, after):
+    return [(row, k) for row in range(4) for k in range(len(before[row])) if before[row][k] != after[row][k]]
+
+
+def test_dr10_coefficients_hold_through_gap():
+    assert gap_faults(*gap_run(Core)) == []
+
+
+def test_dr10_check_catches_update_without_words():
+    assert gap_faults(*gap_run(UnseenCore)) != []
+
+
+# ----------------------------------------------------------------------------
+# DR-7: leak 0 with no gradient
+# ----------------------------------------------------------------------------
+
+def exact_level_run(update):
+    """Symbols exactly on the levels with identity coefficients give an error of 0 everywhere."""
+    sizes = Sizes(5)
+    cycles = 3000
+    stimulus = SliceStimulus(sizes, cycles, 31)
+    rng = np.random.default_rng(32)
+    samples = SYMBOL_LEVELS[rng.integers(0, 4, (4, 4 * cycles + 16))]
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, SampleStream(sizes, samples))
+    stimulus.send_frame(FIRST_FRAME_EDGE, frame([settings(0, 8, 8, 0)] * 4))
+    model = Slice(sizes, update)
+    trace = stimulus.run(model)
+    assert trace.coverage["write_update"] > 0
+    return model.core.integrators
+
+
+def leak_faults(sizes, integrators):
+    return [(row, k) for row in range(4) for k, value in enumerate(integrators[row])
+            if value != identity_integrators(sizes, row)[k]]
+
+
+def test_dr7_leak_zero_holds_every_coefficient():
+    assert leak_faults(Sizes(5), exact_level_run(lms_update)) == []
+
+
+def test_dr7_check_catches_wiping_leak():
+    assert leak_faults(Sizes(5), exact_level_run(wiping_update)) != []
