@@ -63,6 +63,7 @@
     "plusargs": [
       "+case=workload",
       "+case=gaps",
+      "+case=leak_zero",
       "+case=follower",
       "+case=ring",
       "+case=core_reset",

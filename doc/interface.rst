@@ -8,9 +8,10 @@ the ports of the slice (``shamal_eq``) and of its tile (``eq_tile``), cycle by
 cycle, fully enough to build a model and a testbench from it. Sizes and
 budgets are derived in the Shamal-EQ design plan.
 
-The sizing parameter is ``TAPS`` (5). With ``W = TAPS + 3`` samples per rail
-in a word, the sample bus is ``32*W`` bits (256) and a tile has
-``K = 4*TAPS + 3`` coefficients (23). Figures in brackets are for ``TAPS = 5``.
+The sizing parameter is ``TAPS``, set to 7 after trial synthesis. With
+``W = TAPS + 3`` samples per rail in a word, the sample bus is ``32*W`` bits
+(320) and a tile has ``K = 4*TAPS + 3`` coefficients (31). Figures in
+brackets are for ``TAPS = 7``.
 
 1 Conventions
 =============
@@ -66,7 +67,7 @@ The slice has the following ports. Every input is driven by
      - the word on ``din_*`` is valid
    * - ``din_xi``, ``din_xq``, ``din_yi``, ``din_yq``
      - in
-     - 8W [64]
+     - 8W [80]
      - west
      - clk
      - samples of each rail, sample ``j`` in bits ``[8j+7:8j]``
@@ -183,7 +184,7 @@ assigned as follows.
      - ``q_j``, the cube of ``x_r[c - 1 + j]``
 
 The cube window is centred on ``c = p + TAPS - 1 - floor((TAPS - 1) / 2)``
-(``p + 2``), so ``g[0]`` takes the oldest of the three samples.
+(``p + 3``), so ``g[0]`` takes the oldest of the three samples.
 
 3.2 Output
 ----------
@@ -332,7 +333,7 @@ a row. The tile has the following ports.
      - sample word valid
    * - ``sample_in``, ``sample_out``
      - in, out
-     - 32W [256]
+     - 32W [320]
      - west, east
      - ``{x_yq, x_yi, x_xq, x_xi}``, each 8W bits as at ``din_*``
    * - ``coef_wr_in``, ``coef_wr_out``
@@ -375,11 +376,11 @@ a row. The tile has the following ports.
      - 1
      - west, east
      - set when any accumulated word was valid
-   * - ``result_valid_in``, ``result_valid_out``
-     - in, out
+   * - ``result_valid_out``
+     - out
      - 1
-     - west, east
-     - result bus valid
+     - east
+     - result bus valid, made afresh by each tile
    * - ``result_in``, ``result_out``
      - in, out
      - 48
@@ -566,6 +567,11 @@ lane's valid is low, its index and coefficient hold their last values.
 --------------
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer.
+It must stay low for at least two ``ring_clk`` periods (40 ns), so that the
+ring side sees every core reset. At power-up both resets are asserted
+together, and ``rst_n`` must stay low until three ``ring_clk`` rising edges
+have passed with ``ring_rst_n`` low, so that the ring's requests are known
+before the core leaves reset.
 Let ``A`` be the first edge after ``rst_n`` falls; functional registers are
 reset at every edge from ``A + 2`` until release. Let ``R`` be the first edge
 at which ``rst_n`` is sampled high; registers are still reset at edge
@@ -587,7 +593,9 @@ side sends its held settings again (section 8.3). ``dout_valid`` and
 edge counts. A ring reset clears the ring register, both transfer machines,
 their pending flags and ``req``, the ``last_*`` fields and the
 synchronizers of the ring side, and loads the held settings with the safe
-values. The core keeps running with the settings it holds, and
+values. The ring register itself loads the safe settings with ``idle = 0``
+and ``op = 0`` in its shifted fields and zeros elsewhere, so a frame strobe
+before the host has shifted a whole frame changes nothing. The core keeps running with the settings it holds, and
 a transfer that the core had already taken completes on the core side.
 
 8 Register ring
@@ -646,7 +654,8 @@ The ring side has two transfer machines, for settings and for accesses,
 each in state ``IDLE``, ``REQ`` or ``REL``, with a ``pending`` flag and a
 ``req`` output to the core. ``ack_s`` is the core's ``ack`` after a
 two-flop synchronizer on ``ring_clk``, and ``crs`` is the core's reset
-state after another. All values on the right are those before the edge. At
+state (its functional reset, high after edge ``A + 1`` through edge
+``R + 3``) after another. All values on the right are those before the edge. At
 each ring edge that is not in ring reset:
 
 .. code-block:: text

@@ -31,19 +31,19 @@ input and output rails. The main sizes follow from it as shown below.
 
    * - Quantity
      - Formula
-     - ``TAPS = 5``
+     - ``TAPS = 7``
    * - samples per rail in a word
      - ``W = TAPS + 3``
-     - 8
+     - 10
    * - sample bus
      - ``32*W`` bits
-     - 256
+     - 320
    * - coefficients per row
      - ``K = 4*TAPS + 3``
-     - 23
+     - 31
    * - FIR products per tile
      - ``4*TAPS``, 8 x 10 bits
-     - 20
+     - 28
    * - kernel products per tile
      - 3, 8 x 10 bits
      - 3
@@ -52,11 +52,12 @@ input and output rails. The main sizes follow from it as shown below.
      - 23 bits
    * - integrators per slice
      - ``4*K``, 16 bits
-     - 92
+     - 124
 
 ``TAPS`` was planned at 5 and may be set from 3 to 7 after the first
-synthesis, to bring the tile nearest 28,000 cells. The counts measured at
-each setting are kept in the run records.
+synthesis, to bring the tile nearest 28,000 cells. Trial synthesis gave
+8,961 cells at three taps, 13,291 at five and 17,963 at seven (run record
+R01), so ``TAPS`` is 7.
 
 3 Hierarchy
 ===========

@@ -8,7 +8,7 @@ module eq_tile_tb;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int TAPS = 5;
+  localparam int TAPS = eq_pkg::TAPS;
   localparam int W = TAPS + 3;
   localparam int K = 4 * TAPS + 3;
   localparam int SAMPLE_BITS = 32 * W;
@@ -33,7 +33,6 @@ module eq_tile_tb;
     logic                   grad_en_in;
     logic [17:0]            grad_sum_in;
     logic                   grad_seen_in;
-    logic                   result_valid_in;
     logic [47:0]            result_in;
   } tile_in_t;
 
@@ -86,7 +85,6 @@ module eq_tile_tb;
   wire                    grad_en_out;
   wire  [17:0]            grad_sum_out;
   wire                    grad_seen_out;
-  logic                   result_valid_in;
   logic [47:0]            result_in;
   wire                    result_valid_out;
   wire  [47:0]            result_out;
@@ -119,7 +117,6 @@ module eq_tile_tb;
     .grad_en_out      (grad_en_out),
     .grad_sum_out     (grad_sum_out),
     .grad_seen_out    (grad_seen_out),
-    .result_valid_in  (result_valid_in),
     .result_in        (result_in),
     .result_valid_out (result_valid_out),
     .result_out       (result_out)
@@ -304,7 +301,6 @@ module eq_tile_tb;
     grad_en_in <= line.grad_en_in;
     grad_sum_in <= line.grad_sum_in;
     grad_seen_in <= line.grad_seen_in;
-    result_valid_in <= line.result_valid_in;
     result_in <= line.result_in;
   endtask
 

@@ -8,7 +8,7 @@ module shamal_eq_tb;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int TAPS = 5;
+  localparam int TAPS = eq_pkg::TAPS;
   localparam int W = TAPS + 3;
   localparam int K = 4 * TAPS + 3;
   localparam int RAIL_BITS = 8 * W;

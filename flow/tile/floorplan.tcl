@@ -85,6 +85,8 @@ tapcell \
 # track, so tiles abut along a row with straight wires. Buses run from the
 # north edge down in the order of TILE_WEST_ORDER. Scan chain i enters at
 # height (i + 0.5) / chains, beside the flops that it will be stitched to.
+# An output with no west partner (the result valid, which each tile makes
+# afresh) takes its slot in the same order on the east edge alone.
 proc bus_of {name} {
     regsub {\[[0-9]+\]$} $name {} base
     return $base
@@ -110,7 +112,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[string match *_out $bus]} {
         set partner [regsub {_out(\[[0-9]+\])?$} $name {_in\1}]
         if {[$block findBTerm $partner] eq "NULL"} {
-            error "$name has no west partner $partner"
+            lappend west $name
         }
     } elseif {$bus in $::env(SOUTH_ORDER)} {
         lappend south $name
@@ -120,7 +122,7 @@ foreach bterm [$block getBTerms] {
 }
 
 proc rank_of {bus} {
-    set rank [lsearch -exact $::env(WEST_ORDER) [regsub {_in$} $bus {}]]
+    set rank [lsearch -exact $::env(WEST_ORDER) [regsub {_(in|out)$} $bus {}]]
     if {$rank < 0} {
         error "bus $bus is missing from TILE_WEST_ORDER"
     }
@@ -179,6 +181,10 @@ for {set slot 0} {$slot < $count} {incr slot} {
     set index [expr {round(double($slot) * ([llength $side_tracks] - 1) / max($count - 1, 1))}]
     set y [expr {double([lindex $side_tracks $index]) / $dbu}]
     set name [lindex $slots $slot]
+    if {[string match *_out [bus_of $name]]} {
+        place_pin -pin_name $name -layer $::env(SIDE_PIN_LAYER) -location [list $die_width $y] -force_to_die_boundary
+        continue
+    }
     set partner [regsub {_in(\[[0-9]+\])?$} $name {_out\1}]
     place_pin -pin_name $name -layer $::env(SIDE_PIN_LAYER) -location [list 0 $y] -force_to_die_boundary
     place_pin -pin_name $partner -layer $::env(SIDE_PIN_LAYER) -location [list $die_width $y] -force_to_die_boundary

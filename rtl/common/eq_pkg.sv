@@ -9,7 +9,7 @@ package eq_pkg;
   // --------------------------------------------------------------------------
 
   // Taps per pair of input and output rails, 3 to 7
-  localparam int TAPS      = 5;
+  localparam int TAPS      = 7;
 
   localparam int RAILS     = 4;
   localparam int PHASES    = 4;

@@ -37,7 +37,6 @@ module eq_tile
   output logic [GRAD_SUM_BITS-1:0] grad_sum_out,
   output logic                     grad_seen_out,
 
-  input  logic                     result_valid_in,
   input  logic [RESULT_BITS-1:0]   result_in,
   output logic                     result_valid_out,
   output logic [RESULT_BITS-1:0]   result_out
@@ -48,13 +47,11 @@ module eq_tile
   // --------------------------------------------------------------------------
 
   // The chains are stitched after placement, so scan_in has no load here.
-  // result_valid_in is not read, because the tile's own S4 valid already
-  // tells when result_in carries the other slots of the same word.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [SCAN_CHAINS:0] unused;
+  logic [SCAN_CHAINS-1:0] unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused   = {result_valid_in, scan_in};
+  assign unused   = scan_in;
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------

@@ -77,7 +77,7 @@ module ring_side (
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ring <= 78'd0;
+      ring <= {SAFE_SETTINGS, 25'd0};
     end else if (ring_frame) begin
       ring <= {held_settings, set_busy, access_busy, last_rail, last_index, last_value};
     end else begin

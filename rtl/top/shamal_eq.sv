@@ -246,7 +246,6 @@ module shamal_eq
     assign grad_en_bus[r][0]      = grad_read[r];
     assign grad_sum_bus[r][0]     = 18'd0;
     assign grad_seen_bus[r][0]    = 1'b0;
-    assign result_valid_bus[r][0] = 1'b0;
     assign result_bus[r][0]       = 48'd0;
     assign scan_bus[r][0]         = scan_in[8*r +: 8];
     assign scan_out[8*r +: 8]     = scan_bus[r][4];
@@ -442,7 +441,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[0][1]),
     .grad_seen_in     (grad_seen_bus[0][0]),
     .grad_seen_out    (grad_seen_bus[0][1]),
-    .result_valid_in  (result_valid_bus[0][0]),
     .result_valid_out (result_valid_bus[0][1]),
     .result_in        (result_bus[0][0]),
     .result_out       (result_bus[0][1])
@@ -476,7 +474,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[0][2]),
     .grad_seen_in     (grad_seen_bus[0][1]),
     .grad_seen_out    (grad_seen_bus[0][2]),
-    .result_valid_in  (result_valid_bus[0][1]),
     .result_valid_out (result_valid_bus[0][2]),
     .result_in        (result_bus[0][1]),
     .result_out       (result_bus[0][2])
@@ -510,7 +507,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[0][3]),
     .grad_seen_in     (grad_seen_bus[0][2]),
     .grad_seen_out    (grad_seen_bus[0][3]),
-    .result_valid_in  (result_valid_bus[0][2]),
     .result_valid_out (result_valid_bus[0][3]),
     .result_in        (result_bus[0][2]),
     .result_out       (result_bus[0][3])
@@ -544,7 +540,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[0][4]),
     .grad_seen_in     (grad_seen_bus[0][3]),
     .grad_seen_out    (grad_seen_bus[0][4]),
-    .result_valid_in  (result_valid_bus[0][3]),
     .result_valid_out (result_valid_bus[0][4]),
     .result_in        (result_bus[0][3]),
     .result_out       (result_bus[0][4])
@@ -578,7 +573,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[1][1]),
     .grad_seen_in     (grad_seen_bus[1][0]),
     .grad_seen_out    (grad_seen_bus[1][1]),
-    .result_valid_in  (result_valid_bus[1][0]),
     .result_valid_out (result_valid_bus[1][1]),
     .result_in        (result_bus[1][0]),
     .result_out       (result_bus[1][1])
@@ -612,7 +606,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[1][2]),
     .grad_seen_in     (grad_seen_bus[1][1]),
     .grad_seen_out    (grad_seen_bus[1][2]),
-    .result_valid_in  (result_valid_bus[1][1]),
     .result_valid_out (result_valid_bus[1][2]),
     .result_in        (result_bus[1][1]),
     .result_out       (result_bus[1][2])
@@ -646,7 +639,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[1][3]),
     .grad_seen_in     (grad_seen_bus[1][2]),
     .grad_seen_out    (grad_seen_bus[1][3]),
-    .result_valid_in  (result_valid_bus[1][2]),
     .result_valid_out (result_valid_bus[1][3]),
     .result_in        (result_bus[1][2]),
     .result_out       (result_bus[1][3])
@@ -680,7 +672,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[1][4]),
     .grad_seen_in     (grad_seen_bus[1][3]),
     .grad_seen_out    (grad_seen_bus[1][4]),
-    .result_valid_in  (result_valid_bus[1][3]),
     .result_valid_out (result_valid_bus[1][4]),
     .result_in        (result_bus[1][3]),
     .result_out       (result_bus[1][4])
@@ -714,7 +705,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[2][1]),
     .grad_seen_in     (grad_seen_bus[2][0]),
     .grad_seen_out    (grad_seen_bus[2][1]),
-    .result_valid_in  (result_valid_bus[2][0]),
     .result_valid_out (result_valid_bus[2][1]),
     .result_in        (result_bus[2][0]),
     .result_out       (result_bus[2][1])
@@ -748,7 +738,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[2][2]),
     .grad_seen_in     (grad_seen_bus[2][1]),
     .grad_seen_out    (grad_seen_bus[2][2]),
-    .result_valid_in  (result_valid_bus[2][1]),
     .result_valid_out (result_valid_bus[2][2]),
     .result_in        (result_bus[2][1]),
     .result_out       (result_bus[2][2])
@@ -782,7 +771,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[2][3]),
     .grad_seen_in     (grad_seen_bus[2][2]),
     .grad_seen_out    (grad_seen_bus[2][3]),
-    .result_valid_in  (result_valid_bus[2][2]),
     .result_valid_out (result_valid_bus[2][3]),
     .result_in        (result_bus[2][2]),
     .result_out       (result_bus[2][3])
@@ -816,7 +804,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[2][4]),
     .grad_seen_in     (grad_seen_bus[2][3]),
     .grad_seen_out    (grad_seen_bus[2][4]),
-    .result_valid_in  (result_valid_bus[2][3]),
     .result_valid_out (result_valid_bus[2][4]),
     .result_in        (result_bus[2][3]),
     .result_out       (result_bus[2][4])
@@ -850,7 +837,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[3][1]),
     .grad_seen_in     (grad_seen_bus[3][0]),
     .grad_seen_out    (grad_seen_bus[3][1]),
-    .result_valid_in  (result_valid_bus[3][0]),
     .result_valid_out (result_valid_bus[3][1]),
     .result_in        (result_bus[3][0]),
     .result_out       (result_bus[3][1])
@@ -884,7 +870,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[3][2]),
     .grad_seen_in     (grad_seen_bus[3][1]),
     .grad_seen_out    (grad_seen_bus[3][2]),
-    .result_valid_in  (result_valid_bus[3][1]),
     .result_valid_out (result_valid_bus[3][2]),
     .result_in        (result_bus[3][1]),
     .result_out       (result_bus[3][2])
@@ -918,7 +903,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[3][3]),
     .grad_seen_in     (grad_seen_bus[3][2]),
     .grad_seen_out    (grad_seen_bus[3][3]),
-    .result_valid_in  (result_valid_bus[3][2]),
     .result_valid_out (result_valid_bus[3][3]),
     .result_in        (result_bus[3][2]),
     .result_out       (result_bus[3][3])
@@ -952,7 +936,6 @@ module shamal_eq
     .grad_sum_out     (grad_sum_bus[3][4]),
     .grad_seen_in     (grad_seen_bus[3][3]),
     .grad_seen_out    (grad_seen_bus[3][4]),
-    .result_valid_in  (result_valid_bus[3][3]),
     .result_valid_out (result_valid_bus[3][4]),
     .result_in        (result_bus[3][3]),
     .result_out       (result_bus[3][4])
