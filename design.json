@@ -75,7 +75,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "tests/model/slice_model.py",
-  "macros": [],
+  "macros": [
+    "eq_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/top.mk",

@@ -620,6 +620,36 @@ module shamal_eq_tb;
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
+  // Core and ring drivers, one process each. Two initial blocks rather than
+  // fork and join, which the sign-off tool's Verilator build options break.
+  logic core_done = 1'b0;
+  logic ring_done = 1'b0;
+
+  initial begin
+    wait (clocks_ready);
+    for (int n = 1; n <= core_cycles; n++) begin
+      #(period_ps * 1ps);
+      compare_core(n - 1);
+      check_ports(n - 1);
+      if (n < core_cycles) begin
+        apply_core(n);
+      end
+    end
+    core_done = 1'b1;
+  end
+
+  initial begin
+    wait (clocks_ready);
+    for (int m = 1; m <= ring_cycles; m++) begin
+      #((period_ps * 45 / 2) * 1ps);
+      compare_ring(m - 1);
+      if (m < ring_cycles) begin
+        apply_ring(m);
+      end
+    end
+    ring_done = 1'b1;
+  end
+
   initial begin
     errors = 0;
     offers = 0;
@@ -644,27 +674,7 @@ module shamal_eq_tb;
     end
     clocks_ready = 1;
 
-    fork
-      begin
-        for (int n = 1; n <= core_cycles; n++) begin
-          #(period_ps * 1ps);
-          compare_core(n - 1);
-          check_ports(n - 1);
-          if (n < core_cycles) begin
-            apply_core(n);
-          end
-        end
-      end
-      begin
-        for (int m = 1; m <= ring_cycles; m++) begin
-          #((period_ps * 45 / 2) * 1ps);
-          compare_ring(m - 1);
-          if (m < ring_cycles) begin
-            apply_ring(m);
-          end
-        end
-      end
-    join
+    wait (core_done && ring_done);
 
     if (workload) begin
       real samples_per_cycle;
