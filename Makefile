@@ -11,6 +11,7 @@ include tests/model/cases.mk
 include tb/sim.mk
 include flow/tile.mk
 include flow/top.mk
+include tests/checks.mk
 
 SIGNOFF := signoff
 
@@ -22,7 +23,7 @@ all: tile-place top-place
 # Continuous integration
 # ============================================================================
 
-check: check-model check-bench check-flow check-early
+check: check-model check-bench check-flow check-early check-own
 	@echo "check: every step passed"
 
 check-model:
@@ -32,7 +33,7 @@ check-bench:
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench --out build/signoff/ci_shamal_eq
 
-check-flow: tile-check
+check-flow: tile-check top-check
 
 check-early: tile-place top-synth
 	$(SIGNOFF) run signoff/eq_tile.toml --early $(TILE_BUILD)/6_place/eq_tile.def --out build/signoff/early_eq_tile
