@@ -140,6 +140,87 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
     -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ============================================================================
+# Tile reset flops
+# ============================================================================
+
+# Each tile's reset flop (tile_rst[4r + c]) stands in the channel row below
+# the tile's halo, under the tile's rst pin. FIRM holds it there through
+# placement, while repair may still size it. Twelve free sites on its right
+# leave room for its scan twin at the largest drive (0.6 um wider).
+set rst_pin    [[$tile_master findMTerm rst] getBBox]
+set site_width [$site getWidth]
+set drive_gap  [expr {12 * $site_width}]
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc site_is_free {x y width height} {
+    foreach box $::taken {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+for {set row 0} {$row < 4} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+        set index [expr {4 * $row + $column}]
+        set flops [lmap inst [$block getInsts] {
+            if {![string match "tile_rst\\\[$index\\\]*" [string map {\\ {}} [$inst getName]]]} continue
+            set inst
+        }]
+        if {[llength $flops] != 1} {
+            error "floorplan: expected one reset flop tile_rst\[$index\], found [llength $flops]"
+        }
+        set flop [lindex $flops 0]
+        lassign [[tile $row $column] getLocation] tile_x tile_y
+        set pin_x   [expr {$tile_x + ([$rst_pin xMin] + [$rst_pin xMax]) / 2}]
+        set ceiling [expr {$tile_y - round($halo_y * $dbu)}]
+        set width   [[$flop getMaster] getWidth]
+        set height  [[$flop getMaster] getHeight]
+
+        # Row segment under the pin, nearest below the halo
+        set chosen ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if {[$box yMax] <= $ceiling && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x
+                && ($chosen eq "" || [$box yMax] > [[$chosen getBBox] yMax])} {
+                set chosen $candidate
+            }
+        }
+        if {$chosen eq ""} {
+            error "floorplan: no row below the rst pin of tile ($row, $column)"
+        }
+        set box [$chosen getBBox]
+        set origin [expr {[$box xMin] + $site_width * round(double($pin_x - $width / 2 - [$box xMin]) / $site_width)}]
+        set placed 0
+        for {set step 0} {$step < 200 && !$placed} {incr step} {
+            foreach x [list [expr {$origin + $step * $site_width}] [expr {$origin - $step * $site_width}]] {
+                if {$x >= [$box xMin] && $x + $width + $drive_gap <= [$box xMax]
+                    && [site_is_free $x [$box yMin] [expr {$width + $drive_gap}] $height]} {
+                    $flop setOrient [$chosen getOrient]
+                    $flop setLocation $x [$box yMin]
+                    $flop setPlacementStatus FIRM
+                    lappend taken [list $x [$box yMin] [expr {$x + $width + $drive_gap}] [$box yMax]]
+                    set placed 1
+                    break
+                }
+            }
+        }
+        if {!$placed} {
+            error "floorplan: no free site for tile_rst\[$index\] below tile ($row, $column)"
+        }
+    }
+}
+
+# ============================================================================
 # Regions of the control logic
 # ============================================================================
 
@@ -147,14 +228,22 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 # their logic follows them. Each LMS engine sits in the east column beside
 # its row, with the broadcast lanes at the north end and the ring and resets
 # at the south end, each end one channel high. The registers that launch a
-# row's gradient read and coefficient write sit in the west column beside
-# tile (r, 0): the tile wants them 311 ps after the clock, which a wire
-# across the die cannot give, while their own inputs have a whole cycle. This
+# row's gradient read sit in the west column beside tile (r, 0): the tile
+# wants them 311 ps after the clock, which a wire across the die cannot
+# give, while their own inputs have a whole cycle. The row write stays with
+# its engine instead, since the LMS update that feeds it takes most of the
+# cycle and the tile takes the write about 600 ps after the clock. This
 # keeps most logic out of the channels, which carry the wires, the repeaters
 # and the clock tree. Regions must not overlap, or legalization fails.
 set array_east [expr {$west_column + 4 * $tile_width + 3 * $channel_x}]
 set west_right [expr {$west_column - round($halo_x * $dbu)}]
-set east_left  [expr {$array_east + round($halo_x * $dbu)}]
+
+# A lane along the array's east edge is left out of the regions. Cells
+# outside a region cannot be placed in it, so without the lane the nets from
+# the east pins of column 3 to the south pins (scan_out) find no room for a
+# repeater beside the tile and run 60 um unbuffered to the next channel.
+set east_lane [snap_down [expr {$::env(EAST_LANE) * $dbu}] $grid_x]
+set east_left [expr {$array_east + round($halo_x * $dbu) + $east_lane}]
 
 # Band of a column beside a row: the row and the channel below it, with the
 # ends of the east column left out.
@@ -169,7 +258,7 @@ set fences [list \
     broadcast [list $east_left [expr {$die_height - $channel_y}] $die_width $die_height] {u_engine_?.u_broadcast.*} \
     ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*}]
 for {set row 0} {$row < 4} {incr row} {
-    lappend fences launch_$row [band $row 0 $west_right] [lmap name {grad_read grad_index coef_wr coef_index coef_value} {
+    lappend fences launch_$row [band $row 0 $west_right] [lmap name {grad_read grad_index} {
         string cat u_engine_$row. $name *
     }]
     lappend fences engine_$row [band $row $east_left $die_width] u_engine_$row.*
@@ -313,6 +402,7 @@ puts $report [format "%-24s %10.3f" "tile width" [microns $tile_width]]
 puts $report [format "%-24s %10.3f" "tile height" [microns $tile_height]]
 puts $report [format "%-24s %10.3f" "west column" [microns $west_column]]
 puts $report [format "%-24s %10.3f" "east column" [microns [expr {$die_width - $array_east}]]]
+puts $report [format "%-24s %10.3f" "east lane" [microns $east_lane]]
 puts $report [format "%-24s %10.3f" "vertical channel" [microns $channel_x]]
 puts $report [format "%-24s %10.3f" "horizontal channel" [microns $channel_y]]
 puts $report [format "%-24s %10.3f" "north margin" [microns [expr {$die_height - $array_north}]]]

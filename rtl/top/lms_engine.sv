@@ -59,6 +59,10 @@ module lms_engine
   localparam logic [4:0] INDEX_COUNT    = 5'(K);
   localparam int         IDENTITY_INDEX = RAIL * TAPS + (TAPS - 1) / 2;
 
+  // First prefetch index after a reset, as in the sweep, five places behind
+  // the read counter
+  localparam int         PREFETCH_START = K - 5;
+
   // --------------------------------------------------------------------------
   // Read stage
   // --------------------------------------------------------------------------
@@ -189,10 +193,7 @@ module lms_engine
   // Integrators
   // --------------------------------------------------------------------------
 
-  // Padded to the 32 values of the index, so that every read is defined
-  logic [31:0][15:0] integrator;
-
-  assign integrator[31:K] = '0;
+  logic [K-1:0][15:0] integrator;
 
   for (genvar k = 0; k < K; k++) begin : gen_integrator
     localparam logic [15:0] IDENTITY = k == IDENTITY_INDEX ? 16'd16384 : 16'd0;
@@ -229,6 +230,8 @@ module lms_engine
   // early. Seeds, refreshes and updates only write the current slot's index,
   // so a broadcast load is the one write that must be forwarded into the
   // prefetch.
+  logic [K-1:0]       prefetch_select;
+  logic [15:0]        prefetch_stored;
   logic               prefetch_enable;
   logic               prefetch_load;
   logic [15:0]        prefetch_value;
@@ -237,9 +240,28 @@ module lms_engine
   logic               leak_round;
   logic               prefetch_clk;
 
+  // The integrator select is a one-hot copy of the sweep's prefetch index,
+  // held by each engine, so that no single register fans out to all four
+  // engines' K integrators. It starts where the sweep's index starts and
+  // moves on at every edge, as the index does.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_select <= K'(1) << PREFETCH_START;
+    end else begin
+      prefetch_select <= {prefetch_select[K-2:0], prefetch_select[K-1]};
+    end
+  end
+
+  always_comb begin
+    prefetch_stored = '0;
+    for (int k = 0; k < K; k++) begin
+      prefetch_stored = prefetch_stored | (integrator[k] & {16{prefetch_select[k]}});
+    end
+  end
+
   assign prefetch_enable = refresh_next || return_rd || access_active;
   assign prefetch_load   = load_write && load_index == prefetch_index;
-  assign prefetch_value  = prefetch_load ? {load_coef, 6'd0} : integrator[prefetch_index];
+  assign prefetch_value  = prefetch_load ? {load_coef, 6'd0} : prefetch_stored;
   assign leak_scaled     = $signed({prefetch_value, 1'b0}) >>> leak_next;
 
   clock_gate u_prefetch_gate (

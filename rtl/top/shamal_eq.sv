@@ -48,12 +48,13 @@ module shamal_eq
 
   // Two plain flops follow each synchronizer, so that the asynchronous
   // assertion reaches no functional register directly.
-  logic core_rst_n_sync;
-  logic core_rst_stage;
-  logic core_rst;
-  logic ring_rst_n_sync;
-  logic ring_rst_stage;
-  logic ring_rst;
+  logic        core_rst_n_sync;
+  logic        core_rst_stage;
+  logic        core_rst;
+  logic [15:0] tile_rst;
+  logic        ring_rst_n_sync;
+  logic        ring_rst_stage;
+  logic        ring_rst;
 
   reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -61,9 +62,14 @@ module shamal_eq
     .rst_n_sync (core_rst_n_sync)
   );
 
+  // Tile (r, c) takes its reset from tile_rst[4r + c], a flop of its own
+  // that is placed beside its rst pin, since one flop cannot reach all 16
+  // tiles in time. Every copy loads from core_rst_stage, as core_rst does, so
+  // the tiles and the top see the reset on the same edges.
   always_ff @(posedge clk) begin
     core_rst_stage <= !core_rst_n_sync;
     core_rst       <= core_rst_stage;
+    tile_rst       <= {16{core_rst_stage}};
   end
 
   reset_sync u_ring_reset_sync (
@@ -415,7 +421,7 @@ module shamal_eq
 
   eq_tile u_tile_r0_c0 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[0][0]),
     .scan_out         (scan_bus[0][1]),
@@ -448,7 +454,7 @@ module shamal_eq
 
   eq_tile u_tile_r0_c1 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[0][1]),
     .scan_out         (scan_bus[0][2]),
@@ -481,7 +487,7 @@ module shamal_eq
 
   eq_tile u_tile_r0_c2 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[0][2]),
     .scan_out         (scan_bus[0][3]),
@@ -514,7 +520,7 @@ module shamal_eq
 
   eq_tile u_tile_r0_c3 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[0][3]),
     .scan_out         (scan_bus[0][4]),
@@ -547,7 +553,7 @@ module shamal_eq
 
   eq_tile u_tile_r1_c0 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[4]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[1][0]),
     .scan_out         (scan_bus[1][1]),
@@ -580,7 +586,7 @@ module shamal_eq
 
   eq_tile u_tile_r1_c1 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[5]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[1][1]),
     .scan_out         (scan_bus[1][2]),
@@ -613,7 +619,7 @@ module shamal_eq
 
   eq_tile u_tile_r1_c2 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[6]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[1][2]),
     .scan_out         (scan_bus[1][3]),
@@ -646,7 +652,7 @@ module shamal_eq
 
   eq_tile u_tile_r1_c3 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[7]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[1][3]),
     .scan_out         (scan_bus[1][4]),
@@ -679,7 +685,7 @@ module shamal_eq
 
   eq_tile u_tile_r2_c0 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[8]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[2][0]),
     .scan_out         (scan_bus[2][1]),
@@ -712,7 +718,7 @@ module shamal_eq
 
   eq_tile u_tile_r2_c1 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[9]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[2][1]),
     .scan_out         (scan_bus[2][2]),
@@ -745,7 +751,7 @@ module shamal_eq
 
   eq_tile u_tile_r2_c2 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[10]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[2][2]),
     .scan_out         (scan_bus[2][3]),
@@ -778,7 +784,7 @@ module shamal_eq
 
   eq_tile u_tile_r2_c3 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[11]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[2][3]),
     .scan_out         (scan_bus[2][4]),
@@ -811,7 +817,7 @@ module shamal_eq
 
   eq_tile u_tile_r3_c0 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[12]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[3][0]),
     .scan_out         (scan_bus[3][1]),
@@ -844,7 +850,7 @@ module shamal_eq
 
   eq_tile u_tile_r3_c1 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[13]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[3][1]),
     .scan_out         (scan_bus[3][2]),
@@ -877,7 +883,7 @@ module shamal_eq
 
   eq_tile u_tile_r3_c2 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[14]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[3][2]),
     .scan_out         (scan_bus[3][3]),
@@ -910,7 +916,7 @@ module shamal_eq
 
   eq_tile u_tile_r3_c3 (
     .clk              (clk),
-    .rst              (core_rst),
+    .rst              (tile_rst[15]),
     .scan_en          (scan_en),
     .scan_in          (scan_bus[3][3]),
     .scan_out         (scan_bus[3][4]),
