@@ -20,6 +20,15 @@ SIGNOFF := signoff
 all: tile-place top-place
 
 # ============================================================================
+# Pictures
+# ============================================================================
+
+# The README's picture of the placed slice, generated from the top's DEF
+doc/images/shamal_eq_placed.png: $(TOP_BUILD)/4_place/shamal_eq.odb
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/4_place/shamal_eq.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -30,11 +39,11 @@ check-model:
 	python3 -m pytest -q tests/model
 
 check-bench:
-	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench --out build/signoff/ci_eq_tile
-	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench --out build/signoff/ci_shamal_eq
+	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
+	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
 
 check-flow: tile-check top-check
 
-check-early: tile-place top-synth
+check-early: tile-place top-place
 	$(SIGNOFF) run signoff/eq_tile.toml --early $(TILE_BUILD)/6_place/eq_tile.def --out build/signoff/early_eq_tile
-	$(SIGNOFF) run signoff/shamal_eq.toml --early $(TOP_BUILD)/1_synth/shamal_eq.v --out build/signoff/early_shamal_eq
+	$(SIGNOFF) run signoff/shamal_eq.toml --early $(TOP_BUILD)/4_place/shamal_eq.def -D tile_views=$(TOP_VIEWS) --out build/signoff/early_shamal_eq

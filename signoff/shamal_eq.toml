@@ -6,6 +6,10 @@ include  = "signoff/shamal_eq.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The tile's final views; an early run may point at the placed tile's views.
+[vars]
+tile_views = "build/eq_tile/final"
+
 [files]
 synth = "build/shamal_eq/1_synth/shamal_eq.v"
 def   = "build/shamal_eq/final/shamal_eq.def"
@@ -29,9 +33,9 @@ sdc  = ["constraints/shamal_eq.sdc"]
 
 [[macro]]
 name = "eq_tile"
-lef  = "build/eq_tile/final/eq_tile.lef"
+lef  = "$tile_views/eq_tile.lef"
 gds  = "build/eq_tile/final/eq_tile.gds"
-lib  = { slow = "build/eq_tile/final/eq_tile_SS.lib", typical = "build/eq_tile/final/eq_tile_TT.lib", fast = "build/eq_tile/final/eq_tile_FF.lib" }
+lib  = { slow = "$tile_views/eq_tile_SS.lib", typical = "$tile_views/eq_tile_TT.lib", fast = "$tile_views/eq_tile_FF.lib" }
 
 # ============================================================================
 # Crossings (plan section 5)
