@@ -17,7 +17,7 @@ progress.
 
 ## Targets and results
 
-The figures below come from commit `COMMIT` unless a row names another, and
+The figures below come from commit `569bad3` unless a row names another, and
 from the run named in the row (run records in `runs/`).
 
 | Target | Limit | Measured | Run |
