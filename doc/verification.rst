@@ -234,15 +234,15 @@ frame, so its first adaptation starts near core edge 1,950.
      - 257
      - A ring reset while a seed and a settings transfer wait for their
        acknowledge, the seed completing on the core side, a frame at the
-       first functional ring edge (all zero, so every rail adapts at step 0),
-       and a readback.
+       first functional ring edge (the safe settings that the ring register
+       resets to, so nothing changes), and a readback.
      - DR-4
    * - ``extremes``
      - 3,000
      - 133
      - Follower loaded with crafted coefficients: every level and threshold
        tie, output and error saturation both ways, the largest sum
-       (23 x 512 x 128), kernels alone with every cube extreme, then random
+       (``K`` x 512 x 128), kernels alone with every cube extreme, then random
        coefficients and indices.
      - DR-9
    * - ``collisions``
@@ -371,8 +371,8 @@ ports. The slice files are listed in the following table.
        workload case and 0 otherwise
    * - ``core_in.hex``
      - ``N``
-     - 323
-     - ``rst_n``, ``strap_follower``, ``din_valid``, ``din_yq[63:0]``,
+     - 387
+     - ``rst_n``, ``strap_follower``, ``din_valid``, ``din_yq[79:0]``,
        ``din_yi``, ``din_xq``, ``din_xi``, ``bc_in_valid[3:0]``,
        ``bc_in_index[19:0]``, ``bc_in_coef[39:0]``
    * - ``core_out.hex``, ``core_mask.hex``
@@ -399,7 +399,7 @@ Line ``n`` of ``core_in.hex`` is applied before core edge ``n``, and line
 -------------------
 
 A tile case folder is named ``tile_<name>`` and uses the core timing alone.
-Its files are listed in the following table, with widths for ``TAPS = 5``.
+Its files are listed in the following table, with widths for ``TAPS = 7``.
 
 .. list-table::
    :header-rows: 1
@@ -414,16 +414,16 @@ Its files are listed in the following table, with widths for ``TAPS = 5``.
      - ``N``, 0, ``Pc`` in ps, 0
    * - ``tile_in.hex``
      - ``N``
-     - 353
+     - 416
      - ``rst``, ``tile_row[1:0]``, ``tile_col[1:0]``, ``sample_valid_in``,
-       ``sample_in[255:0]``, ``coef_wr_in``, ``coef_index_in[4:0]``,
+       ``sample_in[319:0]``, ``coef_wr_in``, ``coef_index_in[4:0]``,
        ``coef_value_in[9:0]``, ``grad_rd_in``, ``grad_index_in[4:0]``,
        ``grad_en_in``, ``grad_sum_in[17:0]``, ``grad_seen_in``,
        ``result_in[47:0]``
    * - ``tile_out.hex``, ``tile_mask.hex``
      - ``N``
-     - 348
-     - ``sample_valid_out``, ``sample_out[255:0]``, ``coef_wr_out``,
+     - 412
+     - ``sample_valid_out``, ``sample_out[319:0]``, ``coef_wr_out``,
        ``coef_index_out[4:0]``, ``coef_value_out[9:0]``, ``grad_rd_out``,
        ``grad_index_out[4:0]``, ``grad_en_out``, ``grad_sum_out[17:0]``,
        ``grad_seen_out``, ``result_valid_out``, ``result_out[47:0]``
