@@ -32,8 +32,17 @@ doc/images/shamal_eq_placed.png: $(TOP_BUILD)/4_place/shamal_eq.odb
 # Continuous integration
 # ============================================================================
 
-check: check-model check-bench check-flow check-early check-own
-	@echo "check: every step passed"
+CHECK_STEPS := check-model check-bench check-flow check-early check-own
+
+# Every step runs, also after a failure, and the last line counts them.
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 check-model:
 	python3 -m pytest -q tests/model

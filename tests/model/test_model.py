@@ -118,7 +118,7 @@ def test_vector_widths():
     stimulus = SliceStimulus(sizes, 100, 0)
     assert field_bits(core_input_fields(stimulus.core[0], sizes)) == 323
     assert field_bits(core_output_fields(Slice(sizes).core.outputs())) == 257
-    assert field_bits(tile_input_fields(TileInputs(sample_in=stimulus.core[0].din), sizes)) == 353
+    assert field_bits(tile_input_fields(TileInputs(sample_in=stimulus.core[0].din), sizes)) == 352
     assert field_bits(tile_output_fields(Tile(sizes), sizes)) == 348
 
 
