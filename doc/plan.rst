@@ -320,7 +320,7 @@ channel and branches along the four horizontal channels to the tile clock
 pins. The ring, reset, strap and scan pins lie on the south edge near the
 columns they serve.
 
-The first outline estimate is a tile of about 86 x 62 um and a die of about
+The first outline estimate was a tile of about 86 x 62 um and a die of about
 415 x 297 um:
 
 .. list-table::
@@ -337,8 +337,35 @@ The first outline estimate is a tile of about 86 x 62 um and a die of about
      - 297
 
 The tile outline is set from the synthesized cell area at 58% utilization,
-and the die from the tiles, the channels and the top's columns. The
-measured outline is recorded at RTL freeze.
+counting each flop at the size of its scan twin, and the die from the
+tiles, the channels and the top's columns, all on the placement grid
+(0.432 um by 2.160 um). At seven taps the tile's synthesized area of
+2,540 um2 (2,767 um2 with scan flops) gives the outline below. The outline
+is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - um
+   * - tile
+     - 81.648 x 60.480
+   * - west column
+     - 14.688
+   * - east column, with a lane of 2.592 for repeaters
+     - 19.872
+   * - vertical channels
+     - 11.664
+   * - horizontal channels, one below each row
+     - 10.800
+   * - die
+     - 396.144 x 286.200 (aspect 1.384)
+
+Each tile's reset comes from a flop of its own in the channel below the
+tile's reset pin. The gradient read registers of each row stand in the west
+column beside tile (``r``, 0), because a wire back across the die missed the
+tile's input budget; the row write registers stay beside their engine, since
+the tile takes a write late in the cycle.
 
 In each tile the sample registers stand in bit-ordered columns beside the
 west pins, the coefficient registers beside the multipliers of their rail,
