@@ -29,16 +29,42 @@ PNR_CHECKS_scan      :=
 PNR_CHECKS_pdn       := power_grid
 PNR_CHECKS_registers :=
 PNR_CHECKS_place     := placement clocked timed
+PNR_CHECKS_cts       := placement clocked timed
+PNR_CHECKS_route     := placement routed route_violations clocked timed
+PNR_CHECKS_finish    := placement power_grid routed route_violations clocked timed
+PNR_CHECKS_views     :=
 
 PNR_CHECKS_top_abstract  :=
 PNR_CHECKS_top_floorplan :=
 PNR_CHECKS_top_pdn       := power_grid
 PNR_CHECKS_top_place     := placement clocked timed
+PNR_CHECKS_top_scan      := placement clocked timed
+PNR_CHECKS_top_cts       := placement clocked timed
+PNR_CHECKS_top_route     := placement routed route_violations clocked timed
+PNR_CHECKS_top_finish    := placement routed route_violations clocked timed
 
 # The tile's timing view notes inputs that the top ties or joins (STA-3792,
 # STA-3793): column 0's gradient sum and result inputs, the position inputs
 # and the shared read and enable of a row. The specification ties them.
 PNR_ALLOW_top_place := STA-3792 STA-3793
+PNR_ALLOW_top_scan  := STA-3792 STA-3793
+PNR_ALLOW_top_cts    = STA-3792 STA-3793 $(PNR_SCENE_ALLOW)
+PNR_ALLOW_top_route  = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
+PNR_ALLOW_top_finish = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
+
+# Stages that time the slow and fast corners in one session read the same
+# cells twice (STA-9719), and the fast RVT file lacks some XOR and XNOR
+# arcs of the slow one (STA-1122), which sign-off's own timing passes by
+# as well. Constraints read again once both scenes of a mode stand are
+# the mode's, for both of its scenes, though the timer notes that a command
+# naming no scene takes the first (STA-1556).
+PNR_SCENE_ALLOW    := STA-9719 STA-1122 STA-1556
+PNR_ALLOW_cts      := $(PNR_SCENE_ALLOW)
+
+# The technology LEF's density rules on M5 and Pad (DRT-9890) concern metal
+# fill over a whole die, which no stage of a block adds.
+PNR_ALLOW_route    := $(PNR_SCENE_ALLOW) DRT-9890
+PNR_ALLOW_finish   := $(PNR_SCENE_ALLOW) DRT-9890
 
 # Commands of the layout tool's own that a stage runs once its design is
 # loaded (LAYOUT_TOOL_SETTINGS). Repair keeps the AND or OR gate of a
