@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# tile.mk: equalizer tile from synthesis to placement
+# tile.mk: equalizer tile from synthesis to GDS and views
 # ----------------------------------------------------------------------------
 
 ifndef PNR_RUN
@@ -33,6 +33,18 @@ TILE_LIB_FILES := $(foreach flavor,$(TILE_FLAVORS), \
     $(TILE_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)VT_SS_nldm_220123.lib \
     $(TILE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)VT_SS_nldm_211120.lib.gz)
 
+# From the clock tree on, the slow and fast corners are timed together and
+# the views are written at every corner. In their sequential files the
+# clock gate's open arc is mended as sign-off mends it: held open by the
+# test enable, the gate otherwise passes no rising edge, and the registers
+# behind it go untimed in shift mode. The copies lie in the build folder.
+TILE_KIT_DIR        := $(TILE_BUILD)/kit
+tile_corner_libs     = $(foreach lib,$(subst _SS_,_$(1)_,$(TILE_LIB_FILES)), \
+    $(if $(findstring _SEQ_,$(lib)),$(TILE_KIT_DIR)/$(notdir $(lib)),$(lib)))
+TILE_SLOW_LIB_FILES := $(strip $(call tile_corner_libs,SS))
+TILE_FAST_LIB_FILES := $(strip $(call tile_corner_libs,FF))
+TILE_MENDED_LIBS    := $(filter $(TILE_KIT_DIR)/%,$(foreach corner,SS TT FF,$(call tile_corner_libs,$(corner))))
+
 # ============================================================================
 # Settings by stage
 # ============================================================================
@@ -64,7 +76,7 @@ TILE_WEST_ORDER      := sample_valid sample result_valid result grad_seen grad_s
 TILE_SOUTH_ORDER     := tile_row tile_col clk rst scan_en
 TILE_SOUTH_PITCH     := 1.5
 TILE_SIGNAL_LAYERS   := M2-M6
-TILE_CLOCK_LAYERS    := M4-M6
+TILE_CLOCK_LAYERS    := M5-M6
 
 # Scan
 TILE_SCAN_CHAINS := 8
@@ -102,21 +114,54 @@ TILE_REGISTER_GATE_STEP        := 1.350
 # Placement
 TILE_PLACE_DENSITY := 0.66
 TILE_PLACE_SEED    := 1
+TILE_PORT_BUFFER   := BUFx2_ASAP7_75t_R
 TILE_GATE_ADVANCE  := 100
 
+# Clock tree and repair
+# The tree is estimated with the RC of its own layers, horizontal first.
+# Hold repair alone may use the kit's delay cells.
+TILE_CTS_WIRE_LAYERS  := M6 M5
+TILE_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
+TILE_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TILE_CTS_MAX_SKEW     := 30
+TILE_CTS_SETUP_MARGIN := 10
+TILE_CTS_HOLD_MARGIN  := 10
+TILE_HOLD_CELLS       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Routing
+# The global router's capacity already leaves out the tracks under the
+# grid's rails and straps, 26 to 32% of each layer. No further share is
+# taken off: at 10% the accumulator block overflowed and detailed routing
+# kept a short, at the kit flow's 25% 150 edges overflowed, and with none
+# the tile routes clean.
+TILE_ROUTE_ADJUSTMENTS  := M2-M6 0.0
+TILE_ROUTE_SETUP_MARGIN := 10
+TILE_ROUTE_HOLD_MARGIN  := 5
+
+# Finish
+# Plain fillers of each flavor close every row, since a gap takes the
+# implant of its neighbours. The views are written at each corner.
+TILE_FILL_CELLS         := $(foreach flavor,$(TILE_FLAVORS),FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+TILE_VIEW_CORNERS       := SS TT FF
+TILE_KLAYOUT_TECH       := $(TILE_PLATFORM_DIR)/KLayout/asap7.lyt
+TILE_GDS_FILES          := $(foreach flavor,$(TILE_FLAVORS),$(TILE_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+TILE_PICTURE_RESOLUTION := 0.1
+
 # Floorplan and scan check
-# The placed utilization is held within 4 points of the planned 58%.
-TILE_CHECK_UTILIZATION_MIN := 0.54
-TILE_CHECK_UTILIZATION_MAX := 0.62
-TILE_CHECK_DISPLACEMENT    := 2.0
-TILE_CHECK_TOP_LAYER       := M6
+# The placed utilization is held within 4 points of the planned 58%. The
+# tree and hold repair add about 3 points, which the routed check allows.
+TILE_CHECK_UTILIZATION_MIN  := 0.54
+TILE_CHECK_UTILIZATION_MAX  := 0.62
+TILE_ROUTED_UTILIZATION_MAX := 0.66
+TILE_CHECK_DISPLACEMENT     := 2.0
+TILE_CHECK_TOP_LAYER        := M6
 
 # ============================================================================
 # Stages
 # ============================================================================
 
 TILE_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE LEF_FILES LIB_FILES \
-    LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+    SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 TILE_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE
 TILE_FLOORPLAN := UTILIZATION ASPECT MARGIN_X MARGIN_Y STEP_X STEP_Y TAP_CELL TAP_DISTANCE \
     SIDE_PIN_LAYER SOUTH_PIN_LAYER PIN_CORNER WEST_ORDER SOUTH_ORDER SOUTH_PITCH \
@@ -124,15 +169,19 @@ TILE_FLOORPLAN := UTILIZATION ASPECT MARGIN_X MARGIN_Y STEP_X STEP_Y TAP_CELL TA
 TILE_SCAN      := SCAN_CHAINS SCAN_LANES
 TILE_PDN       := $(patsubst TILE_%,%,$(sort $(filter TILE_PDN_%,$(.VARIABLES))))
 TILE_REGISTERS := $(patsubst TILE_%,%,$(sort $(filter TILE_REGISTER_%,$(.VARIABLES))))
-TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE
+TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE PORT_BUFFER
+TILE_CTS       := $(patsubst TILE_%,%,$(sort $(filter TILE_CTS_%,$(.VARIABLES)))) HOLD_CELLS
+TILE_ROUTE     := $(patsubst TILE_%,%,$(sort $(filter TILE_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
+TILE_FINISH    := FILL_CELLS
 TILE_CHECK     := UTILIZATION CHECK_UTILIZATION_MIN CHECK_UTILIZATION_MAX CHECK_TOP_LAYER \
     CHECK_DISPLACEMENT SIDE_PIN_LAYER SOUTH_PIN_LAYER SOUTH_ORDER SOUTH_PITCH \
     PDN_HORIZONTAL_LAYER SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS LEF_FILES
-TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN) $(TILE_PDN) $(TILE_REGISTERS) $(TILE_PLACE) $(TILE_CHECK))
+TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN) $(TILE_PDN) $(TILE_REGISTERS) $(TILE_PLACE) $(TILE_CTS) \
+    $(TILE_ROUTE) $(TILE_FINISH) $(TILE_CHECK))
 
 tile_exports = $(foreach name,$(TILE_ALL),$(name)='$(strip $(TILE_$(name)))')
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-cts tile-route tile-final tile-clean FORCE
 
 tile-synth:     $(TILE_BUILD)/1_synth/eq_tile.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan/eq_tile.odb
@@ -141,6 +190,11 @@ tile-pdn:       $(TILE_BUILD)/4_pdn/eq_tile.odb
 tile-registers: $(TILE_BUILD)/5_registers/eq_tile.odb
 tile-place:     $(TILE_BUILD)/6_place/eq_tile.odb
 tile-check:     $(TILE_BUILD)/6_place/check.rpt
+tile-cts:       $(TILE_BUILD)/7_cts/eq_tile.odb
+tile-route:     $(TILE_BUILD)/8_route/eq_tile.odb
+tile-final:     $(TILE_BUILD)/final/eq_tile.odb $(TILE_BUILD)/final/eq_tile.gds \
+    $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_BUILD)/final/eq_tile_$(corner).lib) \
+    $(TILE_BUILD)/final/eq_tile.png $(TILE_BUILD)/final/check.rpt
 
 # A stage runs again when the hash of its inputs and settings changes, not
 # when a file is only touched: the stamp keeps its date while its content
@@ -198,6 +252,58 @@ $(TILE_BUILD)/6_place/inputs.sha: $(TILE_BUILD)/5_registers/eq_tile.odb FORCE
 
 $(TILE_BUILD)/6_place/eq_tile.odb: $(TILE_BUILD)/6_place/inputs.sha
 	$(call tile_run,6_place,5_registers,$(call PNR_RUN,flow/tile/place.tcl,place))
+
+# Sequential Liberty with the clock gate's open arc mended
+$(TILE_KIT_DIR)/%.lib: $(TILE_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+
+$(TILE_BUILD)/7_cts/inputs.sha: $(TILE_BUILD)/6_place/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
+	$(call tile_stamp,$< $(TILE_MENDED_LIBS) $(TILE_COMMON) flow/tile/cts.tcl,$(TILE_KIT) $(TILE_CTS))
+
+$(TILE_BUILD)/7_cts/eq_tile.odb: $(TILE_BUILD)/7_cts/inputs.sha
+	$(call tile_run,7_cts,6_place,$(call PNR_RUN,flow/tile/cts.tcl,cts))
+
+$(TILE_BUILD)/8_route/inputs.sha: $(TILE_BUILD)/7_cts/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/route.tcl,$(TILE_KIT) $(TILE_ROUTE))
+
+$(TILE_BUILD)/8_route/eq_tile.odb: $(TILE_BUILD)/8_route/inputs.sha
+	$(call tile_run,8_route,7_cts,$(call PNR_RUN,flow/tile/route.tcl,route))
+
+$(TILE_BUILD)/final/inputs.sha: $(TILE_BUILD)/8_route/eq_tile.odb FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/finish.tcl,$(TILE_KIT) $(TILE_FINISH))
+
+$(TILE_BUILD)/final/eq_tile.odb: $(TILE_BUILD)/final/inputs.sha
+	$(call tile_run,final,8_route,$(call PNR_RUN,flow/tile/finish.tcl,finish))
+
+# Timing views, one session for each corner
+$(TILE_BUILD)/views/inputs.sha: $(TILE_BUILD)/final/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
+	$(call tile_stamp,$< $(TILE_BUILD)/final/eq_tile.spef $(TILE_MENDED_LIBS) $(TILE_COMMON) flow/tile/views.tcl,$(TILE_KIT))
+
+$(TILE_BUILD)/final/eq_tile_%.lib: $(TILE_BUILD)/views/inputs.sha
+	@mkdir -p $(TILE_BUILD)/views/$*
+	$(call tile_run,views/$*,,export VIEW_CORNER=$* FINAL_DIR=$(TILE_BUILD)/final \
+	    LIB_FILES='$(strip $(call tile_corner_libs,$*))'; $(call PNR_RUN,flow/tile/views.tcl,views))
+
+# GDS, merged by KLayout from the DEF and the kit's cells
+$(TILE_BUILD)/final/eq_tile.gds: $(TILE_BUILD)/final/eq_tile.odb flow/tile/stream.py
+	python3 flow/tile/stream.py --def $(TILE_BUILD)/final/eq_tile.def --technology $(TILE_KLAYOUT_TECH) \
+	    --lef $(TILE_LEF_FILES) --cells $(TILE_GDS_FILES) --out $@ \
+	    > $(TILE_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(TILE_BUILD)/final/stream.log; exit 1; }
+
+# Picture, drawn by OpenROAD from the DEF
+$(TILE_BUILD)/final/eq_tile.png: $(TILE_BUILD)/final/eq_tile.odb flow/tile/picture.tcl
+	LEF_FILES='$(strip $(TILE_LEF_FILES))' PICTURE_DEF=$(TILE_BUILD)/final/eq_tile.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=$(TILE_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/tile/picture.tcl > $(TILE_BUILD)/final/picture.log 2>&1
+
+# The routed design against the floorplan and scan targets. Utilization is
+# that of the routed cells, with the tree and the repairs, before fill.
+$(TILE_BUILD)/final/check.rpt: $(TILE_BUILD)/8_route/eq_tile.odb flow/check_floorplan.py FORCE
+	@export $(tile_exports) CHECK_UTILIZATION_MAX=$(TILE_ROUTED_UTILIZATION_MAX); python3 flow/check_floorplan.py \
+	    --def $(TILE_BUILD)/8_route/eq_tile.def \
+	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
+	    --report $@
 
 $(TILE_BUILD)/6_place/check.rpt: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py FORCE
 	@export $(tile_exports); python3 flow/check_floorplan.py \

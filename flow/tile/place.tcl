@@ -171,6 +171,11 @@ report_stage global
 # Repair
 # ============================================================================
 
+# Every switching port gets a buffer of its own. This follows the chains,
+# so that the scan outputs get one too, and the neighbouring tile's timing
+# then sees one cell at the edge instead of the logic behind it.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
