@@ -28,6 +28,12 @@ doc/images/shamal_eq_placed.png: $(TOP_BUILD)/4_place/shamal_eq.odb
 	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/4_place/shamal_eq.def PICTURE=$@ \
 	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
+# The run record's picture of the routed tile
+runs/images/eq_tile_routed.png: $(TILE_BUILD)/final/eq_tile.odb
+	mkdir -p runs/images
+	LEF_FILES='$(strip $(TILE_LEF_FILES))' PICTURE_DEF=$(TILE_BUILD)/final/eq_tile.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=0.12 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/tile/picture.tcl > $(TILE_BUILD)/final/run_picture.log 2>&1
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

@@ -1,0 +1,96 @@
+==============
+Shamal-EQ runs
+==============
+
+The following table lists every run that decided something, with the stage
+it reached and its figures. Slack is in ps at the slow corner for setup and
+at the fast corner for hold; a dash means the stage does not give the
+figure. Each run has a record of its own in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - ``1d0d5e4``
+     - tile, TAPS 3 to 7
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,272 to 2,532
+   * - R02
+     - ``446ab06``
+     - tile, TAPS 5
+     - placement
+     - +26.5
+     - 0
+     - --
+     - 0
+     - --
+     - 1,898 synthesized
+   * - R02
+     - ``446ab06``
+     - top, TAPS 5
+     - placement
+     - -4.7
+     - -4.7
+     - --
+     - --
+     - --
+     - --
+   * - R02
+     - ``c00d9fc``
+     - tile, TAPS 7
+     - placement
+     - +27.6
+     - 0
+     - --
+     - 0
+     - --
+     - 2,540 synthesized
+   * - R02
+     - ``c00d9fc``
+     - top, TAPS 7
+     - placement
+     - -96.0
+     - -4,068.6
+     - --
+     - --
+     - --
+     - --
+   * - R03
+     - ``569bad3``
+     - top
+     - placement
+     - +31.1
+     - 0
+     - +5.3 (ideal clocks)
+     - --
+     - --
+     - --
+   * - R04
+     - ``9e1288e``
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +26.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 3,061
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, written by the sign-off command with ``--record``, and
+``signoff/`` excerpts of those runs' reports.

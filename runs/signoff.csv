@@ -1,0 +1,13 @@
+name,figure,value
+eq_tile,cell_area_um2,3061.33
+eq_tile,core_area_um2,4785.74
+eq_tile,die_area_um2,4938.07
+eq_tile,excepted_endpoints,0
+eq_tile,exceptions,2
+eq_tile,hold_slack_ns,0.006553
+eq_tile,period_ns,0.8889
+eq_tile,power_mw,13.8062
+eq_tile,setup_slack_ns,0.026673
+eq_tile,synth_cells,18110
+eq_tile,timed_endpoints,13446
+eq_tile,wire_length_um,132630
