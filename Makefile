@@ -12,12 +12,38 @@ include tb/sim.mk
 include flow/tile.mk
 include flow/top.mk
 include tests/checks.mk
+include tests/flat_power.mk
 
 SIGNOFF := signoff
 
-.PHONY: all check check-model check-bench check-flow check-early signoff
+.PHONY: all views signoff check check-model check-bench check-flow check-early
 
-all: tile-place top-place
+all: views
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS := build/views
+
+views: tile-final top-final
+	mkdir -p $(VIEWS)
+	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
+	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
+	    $(TILE_BUILD)/final/eq_tile_FF.lib $(VIEWS)/
+	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.v $(TOP_BUILD)/final/shamal_eq.spef $(VIEWS)/
+	cp constraints/eq_tile.sdc constraints/shamal_eq.sdc $(VIEWS)/
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from its sources to GDS, the sign-off command on each, then
+# the project's own checks on the routed databases.
+signoff: views
+	$(SIGNOFF) run signoff/eq_tile.toml --out build/signoff/eq_tile
+	$(SIGNOFF) run signoff/shamal_eq.toml --out build/signoff/shamal_eq
+	$(MAKE) check-own check-flat check-idle-power
 
 # ============================================================================
 # Pictures

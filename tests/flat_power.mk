@@ -1,0 +1,280 @@
+# ----------------------------------------------------------------------------
+# flat_power.mk: flat timing and skew, idle against full power
+# ----------------------------------------------------------------------------
+
+ifndef TOP_BUILD
+include flow/top.mk
+endif
+ifndef FLAT_RUN
+include tools/flat.mk
+endif
+
+FLAT_BUILD    ?= build/flat
+POWER_BUILD   ?= build/power
+SIGNOFF_BUILD ?= build/signoff
+
+# Timing at the slow and fast corners, power at the typical one
+FLAT_CORNERS := SS FF
+POWER_CORNER := TT
+
+.PHONY: check-flat check-flat-fault check-idle-power check-idle-power-fault
+
+.PRECIOUS: $(FLAT_BUILD)/%/database.sha $(FLAT_BUILD)/%/netlist.v $(FLAT_BUILD)/%/parasitics.spef \
+    $(FLAT_BUILD)/timed/%.v $(FLAT_BUILD)/liberty/%.lib $(POWER_BUILD)/%/activity.vcd
+
+# ============================================================================
+# Level netlists and parasitics
+# ============================================================================
+
+# Each level is read from the netlist and parasitics that the sign-off
+# command leaves after a finished whole run of that level, else from those
+# of the flow's final stage, else from the final or placed layout. A routed
+# layout is extracted here and a placed one estimated.
+FLAT_LEVELS           := eq_tile shamal_eq
+FLAT_FINAL_eq_tile    := $(TILE_BUILD)/final
+FLAT_FINAL_shamal_eq  := $(TOP_BUILD)/final
+FLAT_PLACED_eq_tile   := $(TILE_BUILD)/6_place/eq_tile.odb
+FLAT_PLACED_shamal_eq := $(TOP_BUILD)/4_place/shamal_eq.odb
+
+flat_signoff  = $(and $(wildcard $(SIGNOFF_BUILD)/$(1)/report.json),$(wildcard $(SIGNOFF_BUILD)/$(1)/layout/final.v))
+flat_flow     = $(and $(wildcard $(FLAT_FINAL_$(1))/$(1).v),$(wildcard $(FLAT_FINAL_$(1))/$(1).spef))
+flat_source   = $(if $(call flat_signoff,$(1)),signoff,$(if $(call flat_flow,$(1)),flow,views))
+flat_database = $(firstword $(wildcard $(FLAT_FINAL_$(1))/$(1).odb $(FLAT_FINAL_$(1))/$(1).def $(FLAT_PLACED_$(1))))
+
+# Netlist, parasitics at a corner, and their origin, for each source
+flat_netlist_signoff = $(SIGNOFF_BUILD)/$(1)/layout/final.v
+flat_netlist_flow    = $(FLAT_FINAL_$(1))/$(1).v
+flat_netlist_views   = $(FLAT_BUILD)/$(1)/netlist.v
+flat_spef_signoff    = $(SIGNOFF_BUILD)/$(1)/parasitics/$(2).spef
+flat_spef_flow       = $(FLAT_FINAL_$(1))/$(1).spef
+flat_spef_views      = $(FLAT_BUILD)/$(1)/parasitics.spef
+flat_wires_signoff   = extracted by the sign-off command
+flat_wires_flow      = extracted by the flow
+flat_wires_views     = $$(cat $(FLAT_BUILD)/$(1)/wires.txt)
+
+# Each level's source is chosen once, as make starts, since sign-off runs
+# and the flow may write new files meanwhile.
+$(foreach level,$(FLAT_LEVELS),$(eval FLAT_SOURCE_$(level) := $(call flat_source,$(level))))
+
+# flat_netlist(level), flat_spef(level, corner), flat_wires(level)
+flat_netlist = $(call flat_netlist_$(FLAT_SOURCE_$(1)),$(1))
+flat_spef    = $(call flat_spef_$(FLAT_SOURCE_$(1)),$(1),$(2))
+flat_wires   = $(1) $(call flat_wires_$(FLAT_SOURCE_$(1)),$(1))
+
+FLAT_WIRES = $(call flat_wires,eq_tile); $(call flat_wires,shamal_eq)
+
+# The views are made again when the layout's content changes, not when it
+# is only touched.
+$(FLAT_BUILD)/%/database.sha: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(call flat_database,$*)" || { echo "$*: no final or placed layout"; exit 1; }
+	@sha256sum $(call flat_database,$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLAT_BUILD)/%/parasitics.spef: $(FLAT_BUILD)/%/netlist.v ;
+
+$(FLAT_BUILD)/%/netlist.v: $(FLAT_BUILD)/%/database.sha tests/flat/level_views.tcl
+	@echo "$*: netlist and parasitics of $(call flat_database,$*)"
+	@export LIB_FILES='$(strip $(TILE_LIB_FILES))' LEF_FILES='$(strip $(TOP_LEF_FILES))' \
+	    PLATFORM_DIR=$(TILE_PLATFORM_DIR) LEVEL_DATABASE=$(call flat_database,$*) \
+	    LEVEL_NETLIST=$@ LEVEL_SPEF=$(@D)/parasitics.spef LEVEL_NOTE=$(@D)/wires.txt; \
+	$(call FLAT_RUN,tests/flat/level_views.tcl,$(@D)) > $(@D)/views.log 2>&1 \
+	    || { tail -n 20 $(@D)/views.log; exit 1; }
+
+# Copies of the chosen netlists and parasitics, made again only when their
+# content changes. Every run reads the copies, so that a level that the flow
+# or a sign-off run writes meanwhile cannot mix two layouts.
+FLAT_INPUT := $(FLAT_BUILD)/input
+
+define flat_copy_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $$< $$@ || cp $$< $$@
+endef
+
+$(foreach level,$(FLAT_LEVELS),$(eval $(call flat_copy_rule,$(FLAT_INPUT)/$(level).v,$(call flat_netlist,$(level)))))
+$(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS) $(POWER_CORNER), \
+    $(eval $(call flat_copy_rule,$(FLAT_INPUT)/$(level)_$(corner).spef,$(call flat_spef,$(level),$(corner))))))
+
+# Taps, fillers and decaps have no timing view and are left out of the
+# netlists that the timer links.
+FLAT_TIMED := $(FLAT_BUILD)/timed
+
+$(FLAT_TIMED)/%.v: $(FLAT_INPUT)/%.v
+	@mkdir -p $(@D)
+	@sed -E '/^ *(TAPCELL|FILLER|DECAP)\w* \S+ \(\);$$/d' $< > $@
+
+# ============================================================================
+# Flat timing and skew
+# ============================================================================
+
+FLAT_MODES           := func shift
+FLAT_THREADS         := 3
+FLAT_SKEW_LIMIT_PS   := 100
+FLAT_FAULT_PERIOD_PS := 700
+
+# The timer passes no rising edge through the kit's clock gate while its
+# enable or test enable is held at 1, as scan_en is in shift mode, and the
+# registers behind it would go untimed. Copies of the sequential libraries
+# drop the condition of that arc, as the sign-off command's own timing does.
+FLAT_LIBERTY := $(FLAT_BUILD)/liberty
+flat_libs = $(foreach lib,$(call top_corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIBERTY)/$(notdir $(lib)),$(lib)))
+
+$(FLAT_LIBERTY)/%.lib: $(TILE_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	@! cmp -s $< $@ || { echo "$<: no clock gate arc to change"; exit 1; }
+
+FLAT_RUNS   := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
+FLAT_INPUTS  = $(FLAT_TIMED)/eq_tile.v $(FLAT_TIMED)/shamal_eq.v \
+    $(foreach level,$(FLAT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(FLAT_INPUT)/$(level)_$(corner).spef)) \
+    $(foreach corner,$(FLAT_CORNERS),$(call flat_libs,$(corner))) \
+    tests/flat/flat_timing.tcl tests/flat/slice_design.tcl tools/flat.mk
+
+# One session for each corner and mode. The folder's name ends in
+# CORNER_MODE, and a run writes its report whatever its verdict.
+FLAT_SESSION_SDC = $(TOP_SDC_FILE)
+
+# corner and mode of a session, from its folder's name
+flat_corner = $(firstword $(subst _, ,$(notdir $*)))
+flat_mode   = $(lastword $(subst _, ,$(notdir $*)))
+
+$(FLAT_BUILD)/%/report.txt: $(FLAT_INPUTS) $(TOP_SDC_FILE)
+	@mkdir -p $(@D)
+	@echo "flat timing: $(flat_corner) $(flat_mode)"
+	@start=$$(date +%s); \
+	export FLAT_CORNER=$(flat_corner) SIGNOFF_MODE=$(flat_mode) FLAT_SDC=$(FLAT_SESSION_SDC) FLAT_REPORT=$@ \
+	    FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT_PS) FLAT_THREADS=$(FLAT_THREADS) FLAT_WIRES="$(FLAT_WIRES)" \
+	    FLAT_TILE_FROM=$(call flat_netlist,eq_tile) FLAT_TOP_FROM=$(call flat_netlist,shamal_eq) \
+	    SLICE_LIB_FILES='$(strip $(call flat_libs,$(flat_corner)))' \
+	    SLICE_TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v SLICE_TOP_NETLIST=$(FLAT_TIMED)/shamal_eq.v \
+	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(flat_corner).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(flat_corner).spef; \
+	$(call FLAT_RUN,tests/flat/flat_timing.tcl,$(@D)) > $(@D)/log.txt 2>&1 \
+	    || { tail -n 20 $(@D)/log.txt; rm -f $@; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(@D)/seconds.txt
+
+FLAT_REPORTS := $(FLAT_RUNS:%=$(FLAT_BUILD)/%/report.txt)
+
+check-flat: $(FLAT_REPORTS)
+	@for report in $^; do cat $$report; echo "($$(cat $$(dirname $$report)/seconds.txt) s)"; echo; done
+	@passed=$$(cat $^ | grep -c '^FLAT PASS'); failed=$$(cat $^ | grep -c '^FLAT FAIL'); \
+	echo "check-flat: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $^)
+
+# The same check on a copy of the top's constraints with a core period of
+# 700 ps. This target passes only when the check fails on setup.
+FLAT_FAULT_SDC    := $(FLAT_BUILD)/fault/shamal_eq.sdc
+FLAT_FAULT_REPORT := $(FLAT_BUILD)/fault/SS_func/report.txt
+
+$(FLAT_FAULT_SDC): $(TOP_SDC_FILE)
+	@mkdir -p $(@D)
+	@sed -E 's/(set core_period +)888\.9$$/\1$(FLAT_FAULT_PERIOD_PS)/' $< > $@
+	@grep -q 'set core_period *$(FLAT_FAULT_PERIOD_PS)$$' $@ || { echo "$<: no core period of 888.9 to change"; exit 1; }
+
+$(FLAT_FAULT_REPORT): $(FLAT_FAULT_SDC)
+$(FLAT_FAULT_REPORT): FLAT_SESSION_SDC = $(FLAT_FAULT_SDC)
+
+check-flat-fault: $(FLAT_FAULT_REPORT)
+	@cat $<
+	@grep -qE '^setup +\S+ +\S+ +\S+ +FAIL' $< && grep -q '^FLAT FAIL' $< \
+	    || { echo "check-flat-fault: the check missed the tighter period"; exit 1; }
+	@echo "check-flat-fault: the flat check caught the tighter period"
+
+# ============================================================================
+# Idle power against full load
+# ============================================================================
+
+# The whole slice runs at gate level, the top's netlist over every tile's
+# netlist: the bench's workload case for full load, the idle stimulus for
+# idle. Power is taken at the typical corner over a window of each dump.
+POWER_LIMIT_PCT   := 15
+POWER_PERIOD_PS   := 888
+POWER_PERIOD_NS   := 0.8889
+POWER_FULL_FROM   := 4000
+POWER_FULL_CYCLES := 1000
+POWER_IDLE_CYCLES := 4500
+POWER_THREADS     := 3
+POWER_SIM_SECONDS := 1800
+POWER_SIM_CACHE   ?= $(POWER_BUILD)/sim-cache
+POWER_KIT_CELLS   := $(POWER_BUILD)/kit_cells.v
+POWER_NETLISTS    := $(FLAT_INPUT)/eq_tile.v $(FLAT_INPUT)/shamal_eq.v
+
+$(POWER_KIT_CELLS): tests/scan/kit_cells.py
+	@mkdir -p $(@D)
+	@python3 tests/scan/kit_cells.py --models $(TILE_PLATFORM_DIR)/verilog/stdcell --output $@
+
+$(POWER_BUILD)/%/activity.vcd: SIM_CACHE = $(POWER_SIM_CACHE)
+
+# $(1) sources, $(2) top, $(3) plusargs, $(4) line that ends a good run
+define power_sim
+	@mkdir -p $(@D) $(SIM_CACHE)
+	@printf '%s\n' $(1) > $(@D)/files.f
+	@echo "power: $(2) on the gate-level slice"
+	@start=$$(date +%s); \
+	timeout $(POWER_SIM_SECONDS) $(call power_sim_run,$(@D)/files.f,$(2),$(3) +vcd=$@.part) > $(@D)/sim.log 2>&1; \
+	status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(@D)/sim_seconds.txt; \
+	if [ $$status -ne 0 ] || ! grep -q '$(4)' $(@D)/sim.log; then \
+	    tail -n 20 $(@D)/sim.log; echo "power: the $(2) run failed"; rm -f $@.part; exit 1; \
+	fi
+	@mv $@.part $@
+endef
+
+# The workload runs whole and is compared with the model, so the netlists
+# are checked too. The dump opens at POWER_FULL_FROM, within the sustained
+# adaptation of the case.
+POWER_FULL_FILES = $(POWER_KIT_CELLS) rtl/common/eq_pkg.sv $(POWER_NETLISTS) tb/shamal_eq_tb.sv tests/power/workload_dump.sv
+POWER_FULL_ARGS  = +case_dir=tests/cases +case=workload +period_ns=$(POWER_PERIOD_NS) +dump_from=$(POWER_FULL_FROM)
+POWER_IDLE_FILES = $(POWER_KIT_CELLS) $(POWER_NETLISTS) tests/power/idle_tb.sv
+
+$(POWER_BUILD)/full/activity.vcd: $(POWER_FULL_FILES) tests/cases/workload/core_in.hex
+	$(call power_sim,$(POWER_FULL_FILES),workload_dump,$(POWER_FULL_ARGS),^BENCH PASS)
+
+$(POWER_BUILD)/idle/activity.vcd: $(POWER_IDLE_FILES)
+	$(call power_sim,$(POWER_IDLE_FILES),idle_tb,+cycles=$(POWER_IDLE_CYCLES),^IDLE DONE)
+
+# The planted fault holds scan_en high through the idle window, which opens
+# every clock gate.
+$(POWER_BUILD)/fault/activity.vcd: $(POWER_IDLE_FILES)
+	$(call power_sim,$(POWER_IDLE_FILES),idle_tb,+cycles=$(POWER_IDLE_CYCLES) +gates_open,^IDLE DONE)
+
+# Power of one dump. Each run's dump scope and window length are set below.
+POWER_INPUTS = $(FLAT_TIMED)/eq_tile.v $(FLAT_TIMED)/shamal_eq.v \
+    $(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef $(FLAT_INPUT)/shamal_eq_$(POWER_CORNER).spef $(TOP_SDC_FILE) \
+    tests/power/slice_power.tcl tests/flat/slice_design.tcl tools/flat.mk
+
+$(POWER_BUILD)/full/power.json:  POWER_SCOPE  = workload_dump/bench/dut
+$(POWER_BUILD)/full/power.json:  POWER_CYCLES = $(POWER_FULL_CYCLES)
+$(POWER_BUILD)/idle/power.json:  POWER_SCOPE  = idle_tb/dut
+$(POWER_BUILD)/idle/power.json:  POWER_CYCLES = $(POWER_IDLE_CYCLES)
+$(POWER_BUILD)/fault/power.json: POWER_SCOPE  = idle_tb/dut
+$(POWER_BUILD)/fault/power.json: POWER_CYCLES = $(POWER_IDLE_CYCLES)
+
+$(POWER_BUILD)/%/power.json: $(POWER_BUILD)/%/activity.vcd $(POWER_INPUTS)
+	@echo "power: $* at $(POWER_CORNER)"
+	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$(@D) POWER_DESIGN_SCRIPT=tests/flat/slice_design.tcl \
+	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(POWER_CORNER)))' \
+	    SLICE_TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v SLICE_TOP_NETLIST=$(FLAT_TIMED)/shamal_eq.v \
+	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(POWER_CORNER).spef \
+	    POWER_SDC=$(TOP_SDC_FILE) POWER_SCOPE=$(POWER_SCOPE) POWER_VCD=$< \
+	    POWER_CYCLES=$(POWER_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS); \
+	$(call FLAT_RUN,tests/power/slice_power.tcl,$(@D)) > $(@D)/power.log 2>&1 \
+	    || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
+
+POWER_SIMULATED = the whole slice at gate level (shamal_eq over 16 eq_tile netlists): \
+    the workload case for full load, the idle stimulus for idle
+
+# power_ratio(idle run folder): the comparison, whose exit tells the verdict
+power_ratio = python3 tests/power/idle_ratio.py --full $(POWER_BUILD)/full --idle $(1) --limit $(POWER_LIMIT_PCT) \
+    --corner $(POWER_CORNER) --simulated "$(strip $(POWER_SIMULATED))" --wires "$(FLAT_WIRES)" --report $(1)/report.txt
+
+check-idle-power: $(POWER_BUILD)/full/power.json $(POWER_BUILD)/idle/power.json
+	@$(call power_ratio,$(POWER_BUILD)/idle)
+
+# The idle run with every clock gate held open. This target passes only
+# when the power check fails.
+check-idle-power-fault: $(POWER_BUILD)/full/power.json $(POWER_BUILD)/fault/power.json
+	@if $(call power_ratio,$(POWER_BUILD)/fault); then \
+	    echo "check-idle-power-fault: the check missed the open clock gates"; exit 1; \
+	fi
+	@echo "check-idle-power-fault: the power check caught the open clock gates"
