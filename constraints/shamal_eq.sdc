@@ -102,8 +102,8 @@ set_input_delay  {*}$core -min 0          [get_ports bc_in_*]
 set_output_delay {*}$core -max $north_out [get_ports bc_out_*]
 set_output_delay {*}$core -min 0          [get_ports bc_out_*]
 
-# South: reset, strap and scan
-set south_core_in [concat [get_ports {rst_n strap_follower scan_en}] $core_scan_in]
+# South: scan; the reset and the strap are asynchronous, below
+set south_core_in [concat [get_ports scan_en] $core_scan_in]
 set_input_delay  {*}$core -max $south_in  $south_core_in
 set_input_delay  {*}$core -min 0          $south_core_in
 set_output_delay {*}$core -max $south_out $core_scan_out
@@ -117,8 +117,8 @@ set_output_delay {*}$core -min 0          $core_scan_out
 set ring_in         [expr {$mode eq "func" ? 8000 : 3000}]
 set ring_out        [expr {$mode eq "func" ? 8000 : 3000}]
 
-# South: register ring
-set ring_inputs [get_ports {ring_in ring_frame ring_rst_n}]
+# South: register ring; the ring reset is asynchronous, below
+set ring_inputs [get_ports {ring_in ring_frame}]
 set_input_delay  {*}$ring -max $ring_in   $ring_inputs
 set_input_delay  {*}$ring -min 0          $ring_inputs
 set_output_delay {*}$ring -max $ring_out  [get_ports ring_out]
@@ -131,19 +131,39 @@ set_output_delay {*}$ring -max $south_out $ring_scan_out
 set_output_delay {*}$ring -min 0          $ring_scan_out
 
 # ============================================================================
+# Tile scan inputs
+# ============================================================================
+
+# In func mode scan_en holds the first scan flop of every tile chain on its
+# D input. The tile's timing model carries the arcs of both modes and cannot
+# see that case, so its scan inputs are cut in func mode alone. Shift mode
+# times them.
+if {$mode eq "func"} {
+    set_false_path -to [get_pins u_tile_r*_c*/scan_in*]
+}
+
+# ============================================================================
 # Asynchronous inputs
 # ============================================================================
 
 # rst_n and ring_rst_n assert the reset synchronizers asynchronously, and
 # strap_follower is static and enters a two-flop synchronizer. Their paths
 # are bounded to one period of the receiving clock instead of being timed
-# to an edge, and their hold checks do not apply.
+# to an edge, and their hold checks do not apply. Their input delays count
+# from the clock's edge at the pin, not from the registers' mean arrival:
+# the bound ignores the capture clock's latency but keeps a reference pin's,
+# which after the tree would take the whole latency of the tree off the
+# bound.
 set core_async [get_ports {rst_n strap_follower}]
+set_input_delay  -clock clk -max $south_in $core_async
+set_input_delay  -clock clk -min 0         $core_async
 set_max_delay -ignore_clock_latency $core_period -from $core_async
 set_false_path -hold -from $core_async
 
 # Same for the ring reset on the ring clock.
 set ring_async [get_ports ring_rst_n]
+set_input_delay  -clock ring_clk -max $ring_in $ring_async
+set_input_delay  -clock ring_clk -min 0        $ring_async
 set_max_delay -ignore_clock_latency $ring_period -from $ring_async
 set_false_path -hold -from $ring_async
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# top.mk: slice top from synthesis to placement
+# top.mk: slice top from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 # The top takes the kit, Liberty, flavors and flop rules of the tile.
@@ -29,6 +29,12 @@ TOP_VIEWS      := $(TOP_BUILD)/views
 TOP_CORNERS    := SS TT FF
 TOP_LEF_CORNER := SS
 
+# Once the routed tile has handed off its LEF and all three timing views,
+# the top takes those in place of views of the placed tile.
+TOP_TILE_FINAL       := $(TILE_BUILD)/final
+TOP_TILE_FINAL_VIEWS := $(TOP_TILE_FINAL)/eq_tile.lef $(foreach corner,$(TOP_CORNERS),$(TOP_TILE_FINAL)/eq_tile_$(corner).lib)
+TOP_TILE_FINAL_READY := $(if $(TOP_TILE_ODB),$(if $(filter-out $(wildcard $(TOP_TILE_FINAL_VIEWS)),$(TOP_TILE_FINAL_VIEWS)),,yes))
+
 # Liberty of one corner in the tile's flavors
 top_corner_libs = $(subst _SS_,_$(1)_,$(TILE_LIB_FILES))
 
@@ -38,6 +44,8 @@ top_corner_libs = $(subst _SS_,_$(1)_,$(TILE_LIB_FILES))
 
 TOP_LEF_FILES        = $(TILE_LEF_FILES) $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile.lef)
 TOP_LIB_FILES        = $(TILE_LIB_FILES) $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile_SS.lib)
+TOP_SLOW_LIB_FILES   = $(TILE_SLOW_LIB_FILES) $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile_SS.lib)
+TOP_FAST_LIB_FILES   = $(TILE_FAST_LIB_FILES) $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile_FF.lib)
 TOP_LAYOUT_DONT_USE := $(TILE_LAYOUT_DONT_USE)
 TOP_VIEW_INPUTS      = $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile.lef $(TOP_VIEWS)/eq_tile_SS.lib)
 
@@ -54,12 +62,16 @@ TOP_RESET_INPUTS := rst_n ring_rst_n
 TOP_DONT_USE     := $(TILE_DONT_USE)
 TOP_TILE_LIB      = $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile_SS.lib)
 TOP_TILE_LEF      = $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile.lef)
+TOP_TILE_FAST_LIB = $(if $(TOP_TILE_ODB),$(TOP_VIEWS)/eq_tile_FF.lib)
 
 # Floorplan
 TOP_WEST_COLUMN    := 15.0
 TOP_EAST_COLUMN    := 20.0
 TOP_EAST_LANE      := 2.6
 TOP_CHANNEL_MAX    := 12.0
+TOP_WEST_LANE      := 7.0
+TOP_EAST_MOUTH     := 20.0
+TOP_TRUNK_WINDOW   := 2.16
 TOP_NORTH_MARGIN   := 1.0
 TOP_HALO_X         := 1.0
 TOP_HALO_Y         := 0.54
@@ -77,12 +89,12 @@ TOP_PDN_STRAP_WIDTH   := 0.544
 TOP_PDN_STRAP_SPACING := 3.776
 TOP_PDN_STRAP_PITCH   := 8.64
 TOP_PDN_STRAP_OFFSET  := 1.0
-TOP_PDN_MESH_WIDTH    := 1.6
-TOP_PDN_M8_SPACING    := 8.4
-TOP_PDN_M8_PITCH      := 20.0
+TOP_PDN_MESH_WIDTH    := 2.0
+TOP_PDN_M8_SPACING    := 3.0
+TOP_PDN_M8_PITCH      := 10.0
 TOP_PDN_M8_OFFSET     := 4.0
-TOP_PDN_M9_SPACING    := 10.9
-TOP_PDN_M9_PITCH      := 25.0
+TOP_PDN_M9_SPACING    := 4.25
+TOP_PDN_M9_PITCH      := 12.5
 TOP_PDN_M9_OFFSET     := 5.0
 TOP_PDN_M6_M7_CUT     := 0.078
 TOP_PDN_M8_M9_CUT     := 0.114
@@ -93,6 +105,43 @@ TOP_PDN_M9_RESISTANCE := 8.9e-3
 TOP_PLACE_DENSITY      := 0.60
 TOP_PICTURE_RESOLUTION := 0.15
 
+# Scan
+# Chains run in lanes of eight rows, turning at each end. Chain 32 ends in
+# the lowest 8.64 um of the east column, beside its scan_out pin.
+TOP_SCAN_LANE_HEIGHT := 2.16
+TOP_SCAN_TAIL_HEIGHT := 8.64
+
+# Clock tree and repair
+# The trunk to the tiles is built of one cell, and each side that reaches
+# its registers early is delayed by the smallest buffer, to within the
+# balance tolerance (ps).
+TOP_CTS_WIRE_LAYERS       := M6 M5
+TOP_CTS_ROOT_BUFFER       := BUFx16f_ASAP7_75t_L
+TOP_CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_TRUNK_BUFFER      := BUFx12f_ASAP7_75t_L
+TOP_CTS_PAD_BUFFER        := BUFx2_ASAP7_75t_L
+TOP_CTS_MAX_SKEW          := 30
+TOP_CTS_BALANCE_TOLERANCE := 10
+TOP_CTS_SETUP_MARGIN      := 10
+TOP_CTS_HOLD_MARGIN       := 20
+
+# Routing
+# Signals route on M2 to M7 and reach the cells' pins from M2. Wires that
+# the router laid on M1 beside the cells' own M1 broke the kit's rule on V0
+# width (V0.M1.AUX.3) at sign-off.
+# Sign-off's extraction reads setup and hold about 11 ps worse than the
+# estimate on global routes, so both margins are 20 ps.
+TOP_ROUTE_ADJUSTMENTS  := M2-M7 0.0
+TOP_ROUTE_BOTTOM_LAYER := M2
+TOP_ROUTE_SETUP_MARGIN := 20
+TOP_ROUTE_HOLD_MARGIN  := 20
+
+# Finish
+# The slice's GDS takes the kit's cells and the routed tile's own GDS.
+TOP_FILL_CELLS         := $(TILE_FILL_CELLS)
+TOP_TILE_GDS           := $(TOP_TILE_FINAL)/eq_tile.gds
+TOP_FINAL_RESOLUTION   := 0.15
+
 # Floorplan check
 TOP_CHECK_ASPECT    := 1.4
 TOP_CHECK_TOLERANCE := 0.05
@@ -102,22 +151,31 @@ TOP_CHECK_LAYERS    := M1 M2 M3 M4 M5 M6 M7
 # Stages
 # ============================================================================
 
-TOP_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE SIGNOFF_MODE LEF_FILES LIB_FILES LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+TOP_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE SIGNOFF_MODE LEF_FILES LIB_FILES SLOW_LIB_FILES \
+    FAST_LIB_FILES LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 TOP_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE TILE_LIB TILE_LEF
-TOP_FLOORPLAN := WEST_COLUMN EAST_COLUMN EAST_LANE CHANNEL_MAX NORTH_MARGIN HALO_X HALO_Y TAP_CELL TAP_DISTANCE SIDE_PIN_LAYER EDGE_PIN_LAYER PIN_CORNER
+TOP_FLOORPLAN := WEST_COLUMN WEST_LANE EAST_MOUTH TRUNK_WINDOW EAST_COLUMN EAST_LANE CHANNEL_MAX NORTH_MARGIN HALO_X HALO_Y TAP_CELL TAP_DISTANCE SIDE_PIN_LAYER EDGE_PIN_LAYER PIN_CORNER
 TOP_PDN       := HALO_X HALO_Y $(patsubst TOP_%,%,$(sort $(filter TOP_PDN_%,$(.VARIABLES))))
 TOP_PLACE     := PLACE_DENSITY
-TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE))
+TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT
+TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES))))
+TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS
+TOP_FINISH    := FILL_CELLS
+TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH))
 
 top_exports = $(foreach name,$(TOP_ALL),$(name)='$(strip $(TOP_$(name)))')
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-picture top-check top-clean
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-picture top-check top-clean
 
 top-synth:     $(TOP_BUILD)/1_synth/shamal_eq.v
 top-views:     $(TOP_VIEWS)/eq_tile.lef
 top-floorplan: $(TOP_BUILD)/2_floorplan/shamal_eq.odb
 top-pdn:       $(TOP_BUILD)/3_pdn/shamal_eq.odb
 top-place:     $(TOP_BUILD)/4_place/shamal_eq.odb
+top-scan:      $(TOP_BUILD)/5_scan/shamal_eq.odb
+top-cts:       $(TOP_BUILD)/6_cts/shamal_eq.odb
+top-route:     $(TOP_BUILD)/7_route/shamal_eq.odb
+top-final:     $(TOP_BUILD)/final/shamal_eq.odb $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.png
 top-picture:   $(TOP_BUILD)/place.png
 top-check:     $(TOP_BUILD)/4_place/check.rpt
 
@@ -143,7 +201,18 @@ endef
 
 TOP_COMMON := tools/tools.mk flow/common.tcl $(TOP_SDC_FILE)
 
-# Tile views, one session for each corner
+# Tile views, one session for each corner, or the routed tile's own
+# The routed tile's files are hashed but never made from here, so the top
+# never runs the tile's stages.
+ifeq ($(TOP_TILE_FINAL_READY),yes)
+$(TOP_VIEWS)/inputs.sha: FORCE
+	$(call top_stamp,$(TOP_TILE_FINAL_VIEWS),)
+
+$(TOP_VIEWS)/eq_tile_%.lib: $(TOP_VIEWS)/inputs.sha
+	@echo "shamal_eq: views/$* from $(TOP_TILE_FINAL)"
+	@cp $(TOP_TILE_FINAL)/eq_tile_$*.lib $@
+	@if [ $* = $(TOP_LEF_CORNER) ]; then cp $(TOP_TILE_FINAL)/eq_tile.lef $(TOP_VIEWS)/eq_tile.lef; fi
+else
 $(TOP_VIEWS)/inputs.sha: $(TOP_TILE_ODB) FORCE
 	$(call top_stamp,$(TOP_TILE_ODB) $(TILE_SDC_FILE) flow/top/abstract.tcl tools/tools.mk flow/common.tcl,$(TOP_KIT))
 
@@ -151,6 +220,7 @@ $(TOP_VIEWS)/eq_tile_%.lib: $(TOP_VIEWS)/inputs.sha
 	$(call top_run,views/$*,,export VIEWS_DIR=$(TOP_VIEWS) TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TILE_SDC_FILE) \
 	    VIEW_CORNER=$* LEF_CORNER=$(TOP_LEF_CORNER) LIB_FILES='$(strip $(call top_corner_libs,$*))'; \
 	    $(call PNR_RUN,flow/top/abstract.tcl,top_abstract))
+endif
 
 $(TOP_VIEWS)/eq_tile.lef: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/eq_tile_$(corner).lib)
 	@test -f $@
@@ -185,6 +255,48 @@ $(TOP_BUILD)/4_place/inputs.sha: $(TOP_BUILD)/3_pdn/shamal_eq.odb FORCE
 
 $(TOP_BUILD)/4_place/shamal_eq.odb: $(TOP_BUILD)/4_place/inputs.sha
 	$(call top_run,4_place,3_pdn,$(call PNR_RUN,flow/top/place.tcl,top_place))
+
+# Scan
+$(TOP_BUILD)/5_scan/inputs.sha: $(TOP_BUILD)/4_place/shamal_eq.odb FORCE
+	$(call top_stamp,$< $(TOP_COMMON) flow/top/scan.tcl,$(TOP_KIT) $(TOP_SCAN))
+
+$(TOP_BUILD)/5_scan/shamal_eq.odb: $(TOP_BUILD)/5_scan/inputs.sha
+	$(call top_run,5_scan,4_place,$(call PNR_RUN,flow/top/scan.tcl,top_scan))
+
+# Clock tree
+$(TOP_BUILD)/6_cts/inputs.sha: $(TOP_BUILD)/5_scan/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl,$(TOP_KIT) $(TOP_CTS))
+
+$(TOP_BUILD)/6_cts/shamal_eq.odb: $(TOP_BUILD)/6_cts/inputs.sha
+	$(call top_run,6_cts,5_scan,$(call PNR_RUN,flow/top/cts.tcl,top_cts))
+
+# Routing
+$(TOP_BUILD)/7_route/inputs.sha: $(TOP_BUILD)/6_cts/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/route.tcl,$(TOP_KIT) $(TOP_ROUTE))
+
+$(TOP_BUILD)/7_route/shamal_eq.odb: $(TOP_BUILD)/7_route/inputs.sha
+	$(call top_run,7_route,6_cts,$(call PNR_RUN,flow/top/route.tcl,top_route))
+
+# Fill, final database, DEF and netlist
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/7_route/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/finish.tcl,$(TOP_KIT) $(TOP_FINISH))
+
+$(TOP_BUILD)/final/shamal_eq.odb: $(TOP_BUILD)/final/inputs.sha
+	$(call top_run,final,7_route,$(call PNR_RUN,flow/top/finish.tcl,top_finish))
+
+# GDS, merged by KLayout from the DEF, the kit's cells and the tile. The
+# tile's copies of kit cells are then joined to the kit's own.
+$(TOP_BUILD)/final/shamal_eq.gds: $(TOP_BUILD)/final/shamal_eq.odb flow/tile/stream.py flow/top/merge.py
+	{ python3 flow/tile/stream.py --def $(TOP_BUILD)/final/shamal_eq.def --technology $(TILE_KLAYOUT_TECH) \
+	    --lef $(TOP_LEF_FILES) --cells $(TILE_GDS_FILES) $(TOP_TILE_GDS) --out $@ \
+	    && python3 flow/top/merge.py --gds $@; } \
+	    > $(TOP_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/stream.log; rm -f $@; exit 1; }
+
+# Final picture
+$(TOP_BUILD)/final/shamal_eq.png: $(TOP_BUILD)/final/shamal_eq.odb flow/top/picture.tcl
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/final/shamal_eq.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=$(TOP_FINAL_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1
 
 # Picture, drawn by OpenROAD from the DEF
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/4_place/shamal_eq.odb flow/top/picture.tcl

@@ -101,8 +101,12 @@ set die_height [expr {4 * $pitch_y + $north_margin}]
 set die_width  [snap_down [expr {$die_width + [$site getWidth] - 1}] [$site getWidth]]
 set die_height [snap_down [expr {$die_height + 2 * [$site getHeight] - 1}] [expr {2 * [$site getHeight]}]]
 
-set die [list 0 0 [microns $die_width] [microns $die_height]]
-initialize_floorplan -die_area $die -core_area $die -site $::env(PLACE_SITE)
+# The rows stop one row short of the south and north edges. A supply rail
+# is centered on the edge of its row, so a row on the die's edge would put
+# half a rail, and the ends of the straps above it, outside the die.
+set die  [list 0 0 [microns $die_width] [microns $die_height]]
+set core [list 0 [microns [$site getHeight]] [microns $die_width] [microns [expr {$die_height - [$site getHeight]}]]]
+initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
 source $platform/openRoad/make_tracks.tcl
 
 # The tile abstracts block M1 to M6, so over the tiles the router has M7
@@ -138,6 +142,84 @@ for {set row 0} {$row < 4} {incr row} {
 
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ============================================================================
+# Channel blockages
+# ============================================================================
+
+# A cell in a vertical channel beside a tile can reach a cell at its own
+# height in the next vertical channel only around the tile, and the router
+# does not search that far: repeaters set there by repair crossed the tiles
+# at global route. The vertical channels therefore take cells only where
+# they meet the horizontal channels, and in three windows of the channel
+# between columns 1 and 2 at the split points of the clock trunk.
+proc tile_box {row column} {
+    set box [[tile $row $column] getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set blocked {}
+proc block {x0 y0 x1 y1} {
+    if {$x1 > $x0 && $y1 > $y0} {
+        create_blockage -region [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+        lappend ::blocked [list $x0 $y0 $x1 $y1]
+    }
+}
+
+for {set row 0} {$row < 4} {incr row} {
+    set center($row) [expr {[lindex [tile_box $row 0] 1] - $channel_y / 2}]
+}
+set north  [expr {($center(0) + $center(1)) / 2}]
+set south  [expr {($center(2) + $center(3)) / 2}]
+set window [expr {round($::env(TRUNK_WINDOW) * $dbu / 2)}]
+set splits [list $south [expr {($north + $south) / 2}] $north]
+
+for {set column 0} {$column < 3} {incr column} {
+    for {set row 0} {$row < 4} {incr row} {
+        lassign [tile_box $row $column] - y0 x0 y1
+        set x1 [lindex [tile_box $row [expr {$column + 1}]] 0]
+        set spans [list $y0 $y1]
+        if {$column == 1} {
+            set spans {}
+            set low $y0
+            foreach split $splits {
+                if {$split > $y0 && $split < $y1} {
+                    lappend spans $low [expr {$split - $window}]
+                    set low [expr {$split + $window}]
+                }
+            }
+            lappend spans $low $y1
+        }
+        foreach {low high} $spans {
+            block $x0 $low $x1 $high
+        }
+    }
+}
+
+# The east end of each horizontal channel is closed for EAST_MOUTH um. The
+# logic between the tiles' east pins and the engines otherwise gathers
+# there, where every wire of the row turns into the east column, and left
+# the mouths beyond what detailed routing can fill.
+set mouth [expr {round($::env(EAST_MOUTH) * $dbu)}]
+for {set row 0} {$row < 4} {incr row} {
+    set top  [lindex [tile_box $row 3] 1]
+    set east [lindex [tile_box $row 3] 2]
+    block [expr {$east - $mouth}] [expr {$top - $channel_y}] [expr {$east + round($halo_x * $dbu)}] $top
+}
+
+# Rows under a blockage hold no cells and need no taps.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach area $blocked {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
 
 # ============================================================================
 # Tile reset flops
@@ -238,10 +320,9 @@ for {set row 0} {$row < 4} {incr row} {
 set array_east [expr {$west_column + 4 * $tile_width + 3 * $channel_x}]
 set west_right [expr {$west_column - round($halo_x * $dbu)}]
 
-# A lane along the array's east edge is left out of the regions. Cells
-# outside a region cannot be placed in it, so without the lane the nets from
-# the east pins of column 3 to the south pins (scan_out) find no room for a
-# repeater beside the tile and run 60 um unbuffered to the next channel.
+# A lane along the array's east edge is left out of the regions, so that
+# the nets from the east pins of column 3 to the south pins (scan_out) find
+# room for repeaters beside the tile.
 set east_lane [snap_down [expr {$::env(EAST_LANE) * $dbu}] $grid_x]
 set east_left [expr {$array_east + round($halo_x * $dbu) + $east_lane}]
 
@@ -254,24 +335,37 @@ proc band {row left right} {
     return [list $left $low $right $high]
 }
 
+# The launch registers take the half of the west column next to the tiles.
+# The half beside the pins holds the input port registers and the
+# repeaters of the sample bus, which the launch regions keep out.
+set west_lane [snap_down [expr {$::env(WEST_LANE) * $dbu}] $grid_x]
+
 set fences [list \
     broadcast [list $east_left [expr {$die_height - $channel_y}] $die_width $die_height] {u_engine_?.u_broadcast.*} \
     ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*}]
 for {set row 0} {$row < 4} {incr row} {
-    lappend fences launch_$row [band $row 0 $west_right] [lmap name {grad_read grad_index} {
+    lappend fences launch_$row [band $row $west_lane $west_right] [lmap name {grad_read grad_index} {
         string cat u_engine_$row. $name *
     }]
-    lappend fences engine_$row [band $row $east_left $die_width] u_engine_$row.*
+    lappend fences engine_$row [band $row $east_left $die_width] [list u_engine_$row.* u_output_port.gen_rail?$row?.*]
 }
 
+# A region holds its members and keeps other cells out. In the east column
+# that kept out the engines' own logic, which synthesis names without the
+# module, and every repeater, which piled up in the east lane and the
+# mouths of the channels, so the regions there let other cells in. The
+# launch regions stay closed, which keeps the west lane for the sample bus.
 set groups {}
 foreach {fence box patterns} $fences {
     set region [odb::dbRegion_create $block $fence]
+    if {![string match launch_* $fence]} {
+        $region setRegionType SUGGESTED
+    }
     odb::dbBox_create $region {*}$box
     dict set groups $fence [odb::dbGroup_create $region $fence]
 }
 foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     foreach {fence box patterns} $fences {
         if {1 in [lmap pattern $patterns { string match $pattern $name }]} {
             [dict get $groups $fence] addInst $inst

@@ -33,6 +33,9 @@ add_pdn_stripe -grid slice -layer M7 \
     -offset  $::env(PDN_STRAP_OFFSET)
 
 # Mesh
+# The straps take the layers' widest wire, 2 um, four of each net in every
+# 50 um bump pitch. At 1.6 um and two of each net, the drop from the bumps
+# down the M9 straps alone took the slice past its 2.5% share.
 add_pdn_stripe -grid slice -layer M8 \
     -width   $::env(PDN_MESH_WIDTH) \
     -spacing $::env(PDN_M8_SPACING) \

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# route.tcl: global route, repair and detailed route of the slice
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+open_scenes $::env(PREVIOUS_DIR)
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route \
+    -congestion_report_file $stage_dir/congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_scenes global
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Slew and load were repaired on the tree. A second repair_design here
+# also sharpens every net into or over a tile (RSZ-9972), which added some
+# 5,800 buffers and left the mouths of the channels beyond what detailed
+# routing can fill.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_scenes repaired
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route \
+    -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) \
+    -top_routing_layer $top \
+    -output_drc $stage_dir/drc.rpt \
+    -verbose 1
+
+global_connect
+check_supplies
+check_placement
+check_constraints
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage def
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# M7 over a tile carries top nets north and south only. Every horizontal
+# M7 segment that lies over a tile is listed, from the routed DEF.
+set tiles [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+}]
+set channel [open $stage_dir/$design.def]
+set text [read $channel]
+close $channel
+set crossings [open $stage_dir/m7_over_tiles.rpt w]
+set count 0
+foreach {- x0 y x1} [regexp -all -inline {M7 \( (-?\d+) (-?\d+) \) \( (-?\d+) \* \)} $text] {
+    foreach tile $tiles {
+        if {min($x0, $x1) < [$tile xMax] && max($x0, $x1) > [$tile xMin] && $y > [$tile yMin] && $y < [$tile yMax]} {
+            puts $crossings [format "%10.3f %10.3f %10.3f" [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y) / $dbu}]]
+            incr count
+            break
+        }
+    }
+}
+puts $crossings "horizontal M7 segments over tiles: $count"
+close $crossings
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_scenes routed
+report_checks -path_delay max -scenes func_slow -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $stage_dir/paths.rpt
+report_checks -path_delay min -scenes func_fast -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $stage_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
+report_clock_skew -digits 1 > $stage_dir/skew.rpt
+report_clock_skew -hold -digits 1 >> $stage_dir/skew.rpt
