@@ -137,7 +137,9 @@ set_output_delay {*}$ring -min 0          $ring_scan_out
 # In func mode scan_en holds the first scan flop of every tile chain on its
 # D input. The tile's timing model carries the arcs of both modes and cannot
 # see that case, so its scan inputs are cut in func mode alone. Shift mode
-# times them.
+# times them. Proof that the cut paths are false: the tile's netlist is
+# proved equal to its RTL, which never reads scan_in, with scan_en held at
+# 0 and scan_in free (check-equiv).
 if {$mode eq "func"} {
     set_false_path -to [get_pins u_tile_r*_c*/scan_in*]
 }

@@ -15,7 +15,10 @@ read_sdc $::env(FLAT_SDC)
 
 # The top's constraints cut the tiles' scan inputs in func mode at the
 # tile's pins, which are module pins in the flat netlist, so no path ends
-# there. The same paths are cut through them.
+# there. The same paths are cut through them. The timer keeps the scan
+# flops' SI arcs with scan_en at 0; the proof that these paths are false
+# is the equivalence of the tile's netlist with its RTL, with scan_en held
+# at 0 and scan_in free (check-equiv).
 if {$mode eq "func"} {
     set_false_path -through [get_pins u_tile_r*_c*/scan_in*]
 }
