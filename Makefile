@@ -49,9 +49,9 @@ signoff: views
 # Pictures
 # ============================================================================
 
-# The README's picture of the placed slice, generated from the top's DEF
-doc/images/shamal_eq_placed.png: $(TOP_BUILD)/4_place/shamal_eq.odb
-	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/4_place/shamal_eq.def PICTURE=$@ \
+# The README's picture of the routed slice, generated from the top's DEF
+doc/images/shamal_eq_routed.png: $(TOP_BUILD)/final/shamal_eq.odb
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/final/shamal_eq.def PICTURE=$@ \
 	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
 # The run record's picture of the routed tile

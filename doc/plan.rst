@@ -361,6 +361,12 @@ is frozen with the RTL.
    * - die
      - 396.144 x 286.200 (aspect 1.384)
 
+The RTL is frozen at commit ``569bad3``, with the tile synthesized to
+18,110 cells and 2,540 um2 at seven taps, the tile outline of 81.648 x
+60.480 um at 57.8% utilization, and a die of 396.144 x 286.200 um
+(113,376 um2). A later change of the RTL needs a reason from a report, a
+review or a failing test.
+
 Each tile's reset comes from a flop of its own in the channel below the
 tile's reset pin. The gradient read registers of each row stand in the west
 column beside tile (``r``, 0), because a wire back across the die missed the

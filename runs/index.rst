@@ -90,6 +90,16 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,061
+   * - R05
+     - ``1b73661``
+     - top
+     - sign-off, FAIL on ``record`` alone
+     - +42.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,222 of its own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

@@ -11,6 +11,8 @@ eq_tile,setup_slack_ns,0.026673
 eq_tile,synth_cells,18110
 eq_tile,timed_endpoints,13446
 eq_tile,wire_length_um,132630
+shamal_eq,bench_latency_cycles,10
+shamal_eq,bench_samples_per_cycle,16
 shamal_eq,cell_area_um2,3222.19
 shamal_eq,core_area_um2,113162
 shamal_eq,die_area_um2,113376

@@ -1,0 +1,61 @@
+=========================================
+R05 Top scan, clock trunk, routing and GDS
+=========================================
+
+The placed top of run R03 was taken through scan insertion of its own
+registers, the clock trunk, routing, fill and the GDS merge with the
+routed tile of run R04, and then through the whole sign-off run (commit
+``1b73661``).
+
+The flow's own stage figures are given in the following table, in ps;
+setup is at SS and hold at FF, both in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Hold WNS
+   * - scan, ideal clocks
+     - +38.1
+     - --
+   * - tree only
+     - -37.3
+     - -54.4
+   * - tree, repaired
+     - +13.1
+     - +20.0
+   * - global route
+     - -85.8
+     - -40.9
+   * - global route, repaired
+     - +15.5
+     - +20.0
+
+The trunk rises in the channel between tile columns 1 and 2 and reaches
+the tile clock pins with 219.7 ps of latency; the top's own registers sit
+up to 469 ps, balanced to the tiles' own insertion delay of about 190 ps
+at SS. Flat timing over both levels gives 66.8 ps of skew over all 53,069
+registers of the slice (``check-flat``), against the limit of 100 ps.
+
+The first whole sign-off run passed every check but two: one DRC marker of
+rule V0.M1.AUX.3 at (352.38, 220.72) um, in the channel below row 0, which
+no stock block carries, and ``record``, since ``runs/signoff.csv`` had no
+row for the top. The layout was finished again and the figures recorded
+by a run of the timing, power, placement and routing checks with
+``--record``: setup +42.3 ps, hold +10.5 ps, 235.9 mW on the workload with
+each tile at its own 13.8 mW, 8,197 synthesized cells of the top's own.
+
+The flow's final report still reads a hold slack of -36 ps at FF where
+sign-off reads +10.5 ps with the same database; the difference was not
+traced in this run.
+
+The second whole run, on the finished layout, passed every check but
+``record``: the bench's two figures (16 samples per cycle, latency 10)
+were not in the run table yet. DRC found no marker beyond those of stock
+blocks, IR drop was 2.13% against 2.5%, skew at the top's own registers
+45.7 ps, coverage 99.4% of lines and 98.2% of branches, and 86.7% and 90%
+of the drawn mutants were caught. Two mutants survived within the bars
+(``!difference[19]`` stuck at 0 in the LMS update, and
+``u_ring_side.access_release`` stuck at 0) and need better tests. The
+bench figures were then written by a bench run with ``--record``.

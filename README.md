@@ -9,46 +9,67 @@ tiles (`eq_tile`, one per output rail and phase) sit in a 4x4 array under a
 control top (`shamal_eq`) that holds the port registers, four LMS engines,
 the coefficient broadcast, the register ring and the resets.
 
-![Placed slice top, 16 tiles in a 4x4 array](doc/images/shamal_eq_placed.png)
+![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans and meet timing there; clock trees, routing and sign-off are in
-progress.
+The design is **not signed off**. The tile passes sign-off. The top's whole
+run passes every check but `record`: the run table of sign-off figures had
+no row for the bench's two figures when that run started (they have been
+recorded since), and the next whole run compares them. That item stands in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit `569bad3` unless a row names another, and
-from the run named in the row (run records in `runs/`).
+Figures come from the whole sign-off runs of the tile (commit `9e1288e`,
+run R04) and the top (commit `1b73661`, run R05) and from the runs named in
+each row (records in `runs/`, report excerpts in `runs/signoff/`). The
+slice has 297,808 cells in all at seven taps, against the estimate of
+465,000, because the tile synthesizes to 18,110 cells where 28,000 were
+estimated (run R01).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 16 samples per cycle | 16.0 | bench `workload` (Verilator) |
-| Latency, sample in to equalized out | at most 12 cycles | 10 | bench `workload` |
-| Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7 (nearest) | R01 |
-| Tile utilization at RTL freeze | 58% | 57.8% floorplan, 60.4% placed | R02 |
-| Channels between tiles | at most 12 um | 11.7 um vertical, 10.8 um horizontal | R02 |
-| Die outline | near 1.4:1 | 396.1 x 286.2 um (1.38) | R02 |
-| Tile setup slack, placed, SS | at least -44 ps at this stage | +27.6 ps | R02 |
-| Top setup slack, placed, SS | at least -44 ps at this stage | +31.1 ps | R03 |
-| SLVT share | at most 32% per level | tile 15.4%, top 11.4% (placed) | `check-vt` |
-| Bench, coverage, mutants | pass | pass at both levels | sign-off `--only` |
-| Clock skew through the hierarchy | at most 100 ps | not measured yet | |
-| Static IR drop | 0.5% tile, 2.5% top | not measured yet | |
-| Idle power | at most 15% of full load | not measured yet | |
-| Register displacement after routing | at most 2 um | not measured yet | |
-| Setup and hold at sign-off, both modes, SS and FF | met | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Target | Limit | Tile | Top or slice | Run |
+|---|---|---|---|---|
+| Throughput | at least 16 samples per cycle | | 16.0 | bench `workload`, RTL and routed netlists |
+| Clock skew at the top's own registers | within the port limit | 24.4 ps | 45.7 ps | sign-off |
+| Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
+| Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
+| Top's own size | about 16,000 cells | | 8,196 synthesized | R03 |
+| Tile utilization | 58% at RTL freeze | 57.8% floorplan, 64.4% routed | | R04 |
+| Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
+| Outline | near 1.4:1 | 81.6 x 60.5 um | 396.1 x 286.2 um (1.38) | R02 |
+| Setup slack, SS, both modes | at least 0 | +26.7 ps | +42.3 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +6.6 ps | +10.5 ps | sign-off |
+| Flat setup and hold across the levels | at least 0 | | +9.0 / +1.8 ps at SS, +6.6 ps hold at FF | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | 24.4 ps in the tile | 66.8 ps over all 53,069 registers | `check-flat` |
+| SLVT share | at most 32% per level | 18.2% | 22.7% of the top's own cells | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.32% | 2.13%, bumps as points on M9 | sign-off |
+| Idle power | at most 15% of full load | | 3.0% (8.6 of 282.8 mW) | `check-idle-power` |
+| Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
+| DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 99.4%, 98.2%, 86.7% and 90% | sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | FAIL on `record` alone (see below) | sign-off |
 
 ## Status
 
 Closed: the specification, the plan and its review table, the reference
-model, the RTL at full size, the slice and tile benches (all runs pass,
-bit-exact against the model), the tap count, both floorplans and
-placements, the project's reset, scan, SLVT and equivalence checks.
+model, the RTL at full size (frozen at commit `569bad3`: tile 18,110
+cells and 2,540 um2, tile outline 81.6 x 60.5 um at 57.8%, die 396.1 x
+286.2 um, 113,376 um2), the slice and
+tile benches, the tap count, both floorplans, the tile through sign-off,
+the top through routing, and the project's reset, scan, SLVT, flat timing,
+idle power and equivalence checks.
 
-Open: clock trees, routing, hand-off views and the whole sign-off run at
-both levels, with the targets that only they measure (skew, IR drop, idle
-power, register displacement, DRC and LVS).
+Open:
+
+* the top's `record` item (above);
+* two mutants survive at the top within the bars: `!difference[19]`
+  stuck at 0 in the LMS update (`rtl/top/lms_engine.sv`, line 298) and
+  `u_ring_side.access_release` stuck at 0 (`rtl/top/ring_side.sv`, line
+  182); each needs a better test;
+* the flow's own final timing report of the top reads a hold slack of
+  -36 ps at FF where sign-off reads +10.5 ps on the same database; the
+  difference is not traced yet;
+* the top scan shift simulation (`check-scan-top`) is not written; the
+  tile's chains are simulated (`check-scan-tile`).
 
 ## Use
 
