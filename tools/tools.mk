@@ -42,6 +42,7 @@ PNR_CHECKS_top_scan      := placement clocked timed
 PNR_CHECKS_top_cts       := placement clocked timed
 PNR_CHECKS_top_route     := placement routed route_violations clocked timed
 PNR_CHECKS_top_finish    := placement routed route_violations clocked timed
+PNR_CHECKS_top_lef       :=
 
 # The tile's timing view notes inputs that the top ties or joins (STA-3792,
 # STA-3793): column 0's gradient sum and result inputs, the position inputs
