@@ -31,7 +31,8 @@ views: tile-final top-final
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
 	    $(TILE_BUILD)/final/eq_tile_FF.lib $(VIEWS)/
-	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.v $(TOP_BUILD)/final/shamal_eq.spef $(VIEWS)/
+	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
+	    $(TOP_BUILD)/final/shamal_eq.spef $(VIEWS)/
 	cp constraints/eq_tile.sdc constraints/shamal_eq.sdc $(VIEWS)/
 
 # ============================================================================

@@ -175,7 +175,8 @@ top-place:     $(TOP_BUILD)/4_place/shamal_eq.odb
 top-scan:      $(TOP_BUILD)/5_scan/shamal_eq.odb
 top-cts:       $(TOP_BUILD)/6_cts/shamal_eq.odb
 top-route:     $(TOP_BUILD)/7_route/shamal_eq.odb
-top-final:     $(TOP_BUILD)/final/shamal_eq.odb $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.png
+top-final:     $(TOP_BUILD)/final/shamal_eq.odb $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.png \
+    $(TOP_BUILD)/lef/shamal_eq.lef
 top-picture:   $(TOP_BUILD)/place.png
 top-check:     $(TOP_BUILD)/4_place/check.rpt
 
@@ -291,6 +292,10 @@ $(TOP_BUILD)/final/shamal_eq.gds: $(TOP_BUILD)/final/shamal_eq.odb flow/tile/str
 	    --lef $(TOP_LEF_FILES) --cells $(TILE_GDS_FILES) $(TOP_TILE_GDS) --out $@ \
 	    && python3 flow/top/merge.py --gds $@; } \
 	    > $(TOP_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/stream.log; rm -f $@; exit 1; }
+
+# Abstract of the routed slice
+$(TOP_BUILD)/lef/shamal_eq.lef: $(TOP_BUILD)/final/shamal_eq.odb flow/top/lef.tcl
+	$(call top_run,lef,final,$(call PNR_RUN,flow/top/lef.tcl,top_lef))
 
 # Final picture
 $(TOP_BUILD)/final/shamal_eq.png: $(TOP_BUILD)/final/shamal_eq.odb flow/top/picture.tcl

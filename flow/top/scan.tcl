@@ -33,7 +33,7 @@ foreach cell [all_registers -clock ring_clk -cells] {
 # reset synchronizers keep their asynchronous reset and stay out of scan.
 # Each scan flop takes its flop's place, status and region, so the reset
 # flops under the tiles stay FIRM, on the free sites that the floorplan left
-# beside them, and fenced flops stay in their fences.
+# beside them, and the members of a region stay in it.
 set unscanned {u_core_reset_sync.* u_ring_reset_sync.*}
 set swapped {}
 set refused {}
