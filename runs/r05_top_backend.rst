@@ -38,6 +38,30 @@ up to 469 ps, balanced to the tiles' own insertion delay of about 190 ps
 at SS. Flat timing over both levels gives 66.8 ps of skew over all 53,069
 registers of the slice (``check-flat``), against the limit of 100 ps.
 
+Five runs decided the settings:
+
+* Global routing first left 156 to 2,401 edges over capacity, worst at
+  (373.9, 151.6) um at 141%. Closed regions kept the engines' logic and
+  every repeater out of the east column, so they piled into the channel
+  mouths, and repeaters in the vertical channels at mid-tile height had
+  nets crossing the tiles. Opening the east regions to other cells, a west
+  lane, blockages on the vertical channels away from the crossings and on
+  the east mouths of the horizontal channels gave no overflow and a clean
+  detailed route.
+* A second repair at global route added 5,852 buffers and pushed the
+  mouths to 159% of what detailed routing can fill; it was removed, and
+  the electrical checks still pass.
+* The trunk nets carried their drivers' names, and the extracted
+  parasitics of those nets were dropped, so the tile clock pins read
+  102 ps instead of about 250 ps. Renamed nets took sign-off's setup and
+  hold from -20.2 and -14.5 ps to +4.3 and +1.8 ps.
+* The first GDS merge placed flipped cells one row off (LVS failed on
+  709,386 cells) because KLayout had no LEF sizes, and IR failed at 3.16%
+  on 1.6 um M9 straps at a 25 um pitch. The stream now reads every LEF,
+  and 2.0 um straps at half the pitch gave 2.13%.
+* M1 wires laid by the router broke ``V0.M1.AUX.3``. Routing on M2 to M7
+  leaves no M1 wire, and DRC then passed.
+
 The first whole sign-off run passed every check but two: one DRC marker of
 rule V0.M1.AUX.3 at (352.38, 220.72) um, in the channel below row 0, which
 no stock block carries, and ``record``, since ``runs/signoff.csv`` had no
