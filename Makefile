@@ -44,7 +44,7 @@ views: tile-final top-final
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --out build/signoff/shamal_eq
-	$(MAKE) check-own check-flat check-idle-power
+	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-idle-power
 
 # ============================================================================
 # Pictures

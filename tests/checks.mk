@@ -26,7 +26,7 @@ CHECK_VT_DESIGNS   ?= $(TILE_BUILD)/6_place/eq_tile.def $(TOP_BUILD)/4_place/sha
 
 check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-vt
+.PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-scan-top check-scan-top-fault check-vt
 
 check-own: check-reset check-reset-fault check-scan-tile check-scan-fault check-vt check-equiv
 
@@ -118,6 +118,45 @@ check-scan-fault: $(CHECK_SCAN)/kit_cells.v $(CHECK_SCAN)/tile_lengths.txt
 	@printf '%s\n' $(CHECK_SCAN)/kit_cells.v $(CHECK_SCAN_FAULT)/eq_tile.v tests/scan/tile_scan_tb.sv > $(CHECK_SCAN_FAULT)/tile_scan_tb.f
 	$(call check_sim,$(CHECK_SCAN_FAULT)/tile_scan_tb.f,tile_scan_tb,$(CHECK_SCAN_FAULT)/tile.log,FAIL,$$(cat $(CHECK_SCAN)/tile_lengths.txt))
 	@echo "check-scan-fault: the scan check caught the broken chain"
+
+# ============================================================================
+# Slice scan shift simulation
+# ============================================================================
+
+# The slice check reads the routed netlists, which the continuous
+# integration flow does not build, so it is not part of check-own.
+CHECK_SCAN_TOP       := $(CHECK_BUILD)/scan_top
+CHECK_SCAN_TOP_FAULT := $(CHECK_SCAN_TOP)/fault
+CHECK_TOP_NETLIST    := $(TOP_BUILD)/final/shamal_eq.v
+CHECK_TILE_NETLIST   := $(TILE_BUILD)/final/eq_tile.v
+
+check-scan-top check-scan-top-fault: SIM_CACHE = $(CHECK_SCAN_TOP)/sim-cache/$@
+
+# Chain lengths and polarity traced through the top and tile netlists, as
+# plusargs, with a table of every flop's place in its chain
+$(CHECK_SCAN_TOP)/chains.txt: tests/scan/trace_chains.py $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	@mkdir -p $(@D)
+	python3 tests/scan/trace_chains.py --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
+	    --top shamal_eq --models $(CHECK_KIT_MODELS) --plusargs $@ --table $(CHECK_SCAN_TOP)/chains.tsv \
+	    --report $(CHECK_SCAN_TOP)/chains.rpt
+
+check-scan-top: $(CHECK_SCAN)/kit_cells.v $(CHECK_SCAN_TOP)/chains.txt
+	@printf '%s\n' $(CHECK_SCAN)/kit_cells.v $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) tests/scan/slice_scan_tb.sv \
+	    > $(CHECK_SCAN_TOP)/slice_scan_tb.f
+	$(call check_sim,$(CHECK_SCAN_TOP)/slice_scan_tb.f,slice_scan_tb,$(CHECK_SCAN_TOP)/slice.log,PASS,$$(cat $(CHECK_SCAN_TOP)/chains.txt))
+
+# The same testbench on a copy of the top netlist in which one flop of
+# chain 33 is bypassed, with the lengths of the intact chains. This target
+# passes only when the scan check fails.
+check-scan-top-fault: $(CHECK_SCAN)/kit_cells.v $(CHECK_SCAN_TOP)/chains.txt
+	@rm -rf $(CHECK_SCAN_TOP_FAULT)
+	@mkdir -p $(CHECK_SCAN_TOP_FAULT)
+	@python3 tests/scan/break_chain.py --netlist $(CHECK_TOP_NETLIST) --chains $(CHECK_SCAN_TOP)/chains.tsv \
+	    --chain 33 --position 100 --output $(CHECK_SCAN_TOP_FAULT)/shamal_eq.v
+	@printf '%s\n' $(CHECK_SCAN)/kit_cells.v $(CHECK_TILE_NETLIST) $(CHECK_SCAN_TOP_FAULT)/shamal_eq.v \
+	    tests/scan/slice_scan_tb.sv > $(CHECK_SCAN_TOP_FAULT)/slice_scan_tb.f
+	$(call check_sim,$(CHECK_SCAN_TOP_FAULT)/slice_scan_tb.f,slice_scan_tb,$(CHECK_SCAN_TOP_FAULT)/slice.log,FAIL,$$(cat $(CHECK_SCAN_TOP)/chains.txt))
+	@echo "check-scan-top-fault: the slice scan check caught the bypassed flop"
 
 # ============================================================================
 # Threshold voltage shares

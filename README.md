@@ -55,8 +55,9 @@ model, the RTL at full size (frozen at commit `569bad3`: tile 18,110
 cells and 2,540 um2, tile outline 81.6 x 60.5 um at 57.8%, die 396.1 x
 286.2 um, 113,376 um2), the slice and
 tile benches, the tap count, both floorplans, the tile through sign-off,
-the top through routing, and the project's reset, scan, SLVT, flat timing,
-idle power and equivalence checks.
+the top through routing, and the project's reset, scan (all 35 chains of
+the routed slice, 53,259 flops), SLVT, flat timing, idle power and
+equivalence checks.
 
 Open:
 
@@ -68,8 +69,6 @@ Open:
 * the flow's own final timing report of the top reads a hold slack of
   -36 ps at FF where sign-off reads +10.5 ps on the same database; the
   difference is not traced yet;
-* the top scan shift simulation (`check-scan-top`) is not written; the
-  tile's chains are simulated (`check-scan-tile`).
 
 ## Use
 
