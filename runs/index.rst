@@ -91,9 +91,9 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 3,061
    * - R05
-     - ``1b73661``
+     - ``82d48f3``
      - top
-     - sign-off, FAIL on ``record`` alone
+     - sign-off, SIGNOFF PASS
      - +42.3
      - 0
      - +10.5

@@ -83,3 +83,9 @@ of the drawn mutants were caught. Two mutants survived within the bars
 (``!difference[19]`` stuck at 0 in the LMS update, and
 ``u_ring_side.access_release`` stuck at 0) and need better tests. The
 bench figures were then written by a bench run with ``--record``.
+
+A third whole run on the same layout, with the bench figures in the run
+table, ended in SIGNOFF PASS with every check passing (commit
+``82d48f3``). Flat timing on its netlists and parasitics gives setup
++118.4 ps at SS and hold +6.6 ps at FF between registers, and 57.7 ps of
+skew over the slice.

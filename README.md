@@ -11,16 +11,16 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-The design is **not signed off**. The tile passes sign-off. The top's whole
-run passes every check but `record`: the run table of sign-off figures had
-no row for the bench's two figures when that run started (they have been
-recorded since), and the next whole run compares them. That item stands in
-`signoff/pending`.
+Both levels pass their whole sign-off runs (SIGNOFF PASS for `eq_tile` and
+for `shamal_eq`), and the project's own checks pass on the routed slice.
+The design is **not yet declared signed off**: those runs were made level
+by level in a working build, and one `make signoff` from a clean checkout,
+which the declaration needs, has not been run yet.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of the tile (commit `9e1288e`,
-run R04) and the top (commit `1b73661`, run R05) and from the runs named in
+run R04) and the top (commit `82d48f3`, run R05) and from the runs named in
 each row (records in `runs/`, report excerpts in `runs/signoff/`). The
 slice has 297,808 cells in all at seven taps, against the estimate of
 465,000, because the tile synthesizes to 18,110 cells where 28,000 were
@@ -38,15 +38,15 @@ estimated (run R01).
 | Outline | near 1.4:1 | 81.6 x 60.5 um | 396.1 x 286.2 um (1.38) | R02 |
 | Setup slack, SS, both modes | at least 0 | +26.7 ps | +42.3 ps | sign-off |
 | Hold slack, SS and FF, both modes | at least 0 | +6.6 ps | +10.5 ps | sign-off |
-| Flat setup and hold across the levels | at least 0 | | +9.0 / +1.8 ps at SS, +6.6 ps hold at FF | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | 24.4 ps in the tile | 66.8 ps over all 53,069 registers | `check-flat` |
+| Flat setup and hold across the levels | at least 0 | | setup +118.4 ps at SS, hold +6.6 ps at FF | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | 24.4 ps in the tile | 57.7 ps over all 53,069 registers | `check-flat` |
 | SLVT share | at most 32% per level | 18.2% | 22.7% of the top's own cells | `check-vt` on the routed DEFs |
 | Static IR drop | 0.5% tile, 2.5% top | 0.32% | 2.13%, bumps as points on M9 | sign-off |
 | Idle power | at most 15% of full load | | 3.0% (8.6 of 282.8 mW) | `check-idle-power` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 99.4%, 98.2%, 86.7% and 90% | sign-off |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | FAIL on `record` alone (see below) | sign-off |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ## Status
 
@@ -61,14 +61,15 @@ equivalence checks.
 
 Open:
 
-* the top's `record` item (above);
+* one `make signoff` from a clean checkout, to declare the design signed
+  off;
 * two mutants survive at the top within the bars: `!difference[19]`
   stuck at 0 in the LMS update (`rtl/top/lms_engine.sv`, line 298) and
   `u_ring_side.access_release` stuck at 0 (`rtl/top/ring_side.sv`, line
   182); each needs a better test;
 * the flow's own final timing report of the top reads a hold slack of
   -36 ps at FF where sign-off reads +10.5 ps on the same database; the
-  difference is not traced yet;
+  difference is not traced yet.
 
 ## Use
 
