@@ -84,7 +84,10 @@ scan and SLVT checks, and the equivalence proof of the placed tile.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | every bench run, in the four-state simulator and Verilator |
 | `make tile-place`, `make top-place` | each level from synthesis through placement |
+| `make tile-final`, `make top-final` | each level to its routed database and GDS |
 | `make check` | the continuous-integration checks |
+| `make views` | both levels to GDS, and the hand-off views in `build/views` |
+| `make signoff` | `make views`, the sign-off command on each level, and the project's own checks on the routed slice |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3 with NumPy and
