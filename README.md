@@ -67,6 +67,11 @@ Open:
   stuck at 0 in the LMS update (`rtl/top/lms_engine.sv`, line 298) and
   `u_ring_side.access_release` stuck at 0 (`rtl/top/ring_side.sv`, line
   182); each needs a better test;
+* the early sign-off run of the placed top finds 23.1% of its rows over
+  30 um from a tap (at most 2%): the blocked stretches of the vertical
+  channels keep their rows but lose their taps, though no cell stands
+  there; it stands in `signoff/pending` and needs the taps kept or the
+  rows cut there;
 * the flow's own final timing report of the top reads a hold slack of
   -36 ps at FF where sign-off reads +10.5 ps on the same database; the
   difference is not traced yet.
