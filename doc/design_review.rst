@@ -11,7 +11,7 @@ mode changes, and one for the budgets. A second reading of the plan followed
 (findings SR-1 to SR-5). Each finding below gives the failing case, its
 severity, the fix now in the plan or the interface document, and the bench
 run or check that covers it. Bench runs are named as in the Shamal-EQ
-verification plan, section 2.
+verification plan, section 3.1.
 
 .. list-table::
    :header-rows: 1
