@@ -70,7 +70,9 @@
       "+case=ring_reset",
       "+case=extremes",
       "+case=collisions",
-      "+case=both_resets"
+      "+case=both_resets",
+      "+case=saturation",
+      "+case=release_window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,8 +123,8 @@ rules of the following table.
        drained.
      - They are tied in the slice.
 
-Core resets in the leader cases last 60 core cycles, so the ring samples the
-core's reset state at two ring edges at least.
+Core resets in the leader cases last at least 60 core cycles, so the ring
+samples the core's reset state at two ring edges at least.
 
 2 Model tests
 =============
@@ -175,7 +175,7 @@ that a tile read loses and repeats no product.
 
 The slice cases are listed in the following table. Every case starts with
 both resets, and every leader case programs the ring with at least one
-frame, so its first adaptation starts near core edge 1,950.
+frame, so adaptation starts near core edge 1,950 at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +260,23 @@ frame, so its first adaptation starts near core edge 1,950.
        leaves reset first, sees the core still in reset, and sends its safe
        settings after the core's release.
      - DR-4
+   * - ``saturation``
+     - 3,100
+     - 137
+     - Leader with every rail adapting at tap step 1, one rail with leak 12,
+       on words of at most 12 for 750 cycles of adaptation. Every main tap
+       climbs to full scale, and each later update of it overflows upwards
+       and must leave the integrator at 32,767. Channel words at the full
+       levels then bring the taps back down.
+     -
+   * - ``release_window``
+     - 3,850
+     - 171
+     - Leader with a readback framed during a core reset of 1,671 cycles and
+       performed in the refresh after release. A seed is framed at the middle
+       of the three ring edges in which the ring side waits for the
+       acknowledge to fall, and must be refused.
+     -
 
 3.2 Coverage
 ------------
@@ -278,9 +295,9 @@ table gives the cases that reach each point.
      - every slice case but ``leak_zero``
    * - ``y`` saturated high and low, error saturated
      - ``extremes``, ``follower``, ``ring``, ``core_reset``,
-       ``ring_reset``, ``collisions``, tile cases
+       ``ring_reset``, ``collisions``, ``saturation``, tile cases
    * - integrator saturated
-     - ``ring``
+     - ``ring``, ``saturation``
    * - step 0 with a gradient of 4,096 or more
      - ``ring``, ``ring_reset``
    * - update skipped because the read saw no valid word
@@ -294,11 +311,11 @@ table gives the cases that reach each point.
    * - broadcast load with an index of ``K`` or above
      - ``follower``, ``core_reset``, ``extremes``, ``collisions``
    * - readback of a coefficient written at the same edge
-     - ``ring``, ``ring_reset``, ``collisions``
+     - ``ring``, ``ring_reset``, ``collisions``, ``release_window``
    * - access with an index of ``K`` or above
      - ``collisions``
    * - frame while the settings or the access transfer is busy
-     - ``ring``, ``collisions``
+     - ``ring``, ``collisions``, ``release_window``
    * - accumulator saturated
      - tile cases
 
@@ -306,7 +323,7 @@ table gives the cases that reach each point.
 ============
 
 There are four tile cases, ``tile_xi``, ``tile_xq``, ``tile_yi`` and
-``tile_yq``, one for each value of ``tile_row``, of 1,161 cycles each. Each
+``tile_yq``, one for each value of ``tile_row``, of 1,223 cycles each. Each
 case visits all four values of ``tile_col`` and, at every position, writes
 every coefficient in random order together with indices of ``K`` and 31.
 Samples, coefficient writes, gradient reads with random indices, the
@@ -443,8 +460,8 @@ model-test`` runs the model's tests. Both targets are defined in
 ``tests/model/cases.mk`` and need only Python 3 with NumPy, and pytest for
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
-case has a fixed seed, so the files are identical from run to run. The ten
-slice cases hold 51,480 core cycles and all cases take 12.3 MB.
+case has a fixed seed, so the files are identical from run to run. The twelve
+slice cases hold 58,430 core cycles and all cases take 15.0 MB.
 
 7 Limits
 ========

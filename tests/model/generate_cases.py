@@ -329,6 +329,67 @@ def case_both_resets(sizes, seed):
     return stimulus, False
 
 
+def case_saturation(sizes, seed):
+    cycles = 3100
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+
+    # Words of at most 12 leave every output short of the inner level even at
+    # a gain of 2, so each main tap climbs to full scale and every later update
+    # overflows it upwards. Channel words at the full levels then pull it back.
+    loud = 2700
+    quiet = SampleStream(sizes, uniform_samples(rng, 4 * cycles + 16, -12, 12))
+    stimulus.traffic(POWER_UP_CORE_EDGES, loud, quiet)
+    stimulus.traffic(loud, cycles, SampleStream(sizes, channel_samples(rng, 4 * cycles + 16)))
+    rails = [settings(0, 1, 8, 0), settings(0, 1, 9, 12), settings(0, 1, 10, 0), settings(0, 1, 8, 0)]
+    stimulus.send_frame(frame_edge(0), frame(rails))
+
+    # main tap of every lane broadcast at full scale
+    trace = stimulus.run()
+    for lane in range(4):
+        main = identity_index(sizes, lane)
+        full = [outputs for outputs in trace.core[:loud]
+                if outputs.bc_out_valid[lane] and outputs.bc_out_index[lane] == main
+                and outputs.bc_out_coef[lane] == 511]
+        assert len(full) >= 5
+    return stimulus, False
+
+
+def case_release_window(sizes, seed):
+    cycles = 3850
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+    rails = [MODERATE, FROZEN, MODERATE, FROZEN]
+
+    # The readback waits out a core reset and is done at its refresh slot,
+    # index + 10 edges after release. That slot is placed just after ring
+    # edge frame_edge(1) - 5, which centres the release window on the next
+    # frame edge.
+    index = identity_index(sizes, 3)
+    stimulus.send_frame(frame_edge(0), frame(rails, op=READBACK, rail=3, index=index))
+    fall = next_core_edge(frame_edge(0)) - 40
+    release = next_core_edge(frame_edge(1) - 5) - 10 - index
+    stimulus.clear_core_reset(fall, release - fall)
+
+    # The ring samples the acknowledge at the first ring edge after the
+    # readback and drops the request two edges later. The three edges after
+    # that are the release window, and a seed framed at its middle edge must
+    # be refused.
+    performed = [event[1] for event in stimulus.run().find("readback_performed")]
+    assert len(performed) == 1
+    sampled = next(edge for edge in range(frame_edge(0), len(stimulus.ring)) if next_core_edge(edge) > performed[0])
+    refused = sampled + 4
+    assert refused >= frame_edge(1)
+    stimulus.send_frame(refused, frame(rails, op=SEED, rail=1, index=4, value=9000))
+    assert not stimulus.run().find("seed_performed")
+
+    # room for a wrongly taken seed to reach bc_out
+    assert next_core_edge(refused + 1) + 3 * sizes.count < cycles
+    return stimulus, False
+
+
 SLICE_CASES = {
     "workload": (case_workload, 1),
     "gaps": (case_gaps, 2),
@@ -340,6 +401,8 @@ SLICE_CASES = {
     "extremes": (case_extremes, 7),
     "collisions": (case_collisions, 8),
     "both_resets": (case_both_resets, 9),
+    "saturation": (case_saturation, 11),
+    "release_window": (case_release_window, 12),
 }
 
 
