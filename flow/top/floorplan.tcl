@@ -137,13 +137,6 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # ============================================================================
-# Rows and taps
-# ============================================================================
-
-tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $halo_x -halo_width_y $halo_y
-
-# ============================================================================
 # Channel blockages
 # ============================================================================
 
@@ -206,20 +199,48 @@ for {set row 0} {$row < 4} {incr row} {
     block [expr {$east - $mouth}] [expr {$top - $channel_y}] [expr {$east + round($halo_x * $dbu)}] $top
 }
 
-# Rows under a blockage hold no cells and need no taps.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-        continue
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# Rows are cut out of the blocked stretches before the taps go in. A row
+# left under a blockage holds no cells but still counts as a row without a
+# tap, and a tap placed there sits under the blockage, which legalization
+# refuses.
+proc cut_row {row x0 x1} {
+    global block
+    set box    [$row getBBox]
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set origin [$box xMin]
+    set y      [$box yMin]
+    set left   [expr {($x0 - $origin) / $width}]
+    set right  [expr {($x1 - $origin + $width - 1) / $width}]
+    set sites  [$row getSiteCount]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+        odb::dbRow_create $block ${name}_a $site $origin $y $orient HORIZONTAL $left $width
     }
-    set box [$inst getBBox]
-    foreach area $blocked {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            odb::dbInst_destroy $inst
-            break
+    if {$right < $sites} {
+        odb::dbRow_create $block ${name}_b $site [expr {$origin + $right * $width}] $y $orient HORIZONTAL \
+            [expr {$sites - $right}] $width
+    }
+}
+
+foreach area $blocked {
+    lassign $area x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y1 && [$box yMax] > $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+            cut_row $row $x0 $x1
         }
     }
 }
+
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo_x -halo_width_y $halo_y
 
 # ============================================================================
 # Tile reset flops
