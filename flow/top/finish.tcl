@@ -29,6 +29,10 @@ save_stage def verilog
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
+
+# Timed straight after extraction, this session read hold 45 ps short of
+# the written parasitics at every scene, so the report reads them back.
+read_spef $stage_dir/$design.spef
 report_scenes final
 
 set report [open $stage_dir/final.rpt w]
