@@ -41,6 +41,7 @@ PNR_CHECKS_top_place     := placement clocked timed
 PNR_CHECKS_top_scan      := placement clocked timed
 PNR_CHECKS_top_cts       := placement clocked timed
 PNR_CHECKS_top_route     := placement routed route_violations clocked timed
+PNR_CHECKS_top_eco       := placement routed route_violations clocked timed
 PNR_CHECKS_top_finish    := placement routed route_violations clocked timed
 PNR_CHECKS_top_lef       :=
 
@@ -51,6 +52,7 @@ PNR_ALLOW_top_place := STA-3792 STA-3793
 PNR_ALLOW_top_scan  := STA-3792 STA-3793
 PNR_ALLOW_top_cts    = STA-3792 STA-3793 $(PNR_SCENE_ALLOW)
 PNR_ALLOW_top_route  = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
+PNR_ALLOW_top_eco    = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
 PNR_ALLOW_top_finish = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
 
 # Stages that time the slow and fast corners in one session read the same
