@@ -136,6 +136,11 @@ TOP_ROUTE_BOTTOM_LAYER := M2
 TOP_ROUTE_SETUP_MARGIN := 20
 TOP_ROUTE_HOLD_MARGIN  := 20
 
+# ECO
+# Sign-off reads hold about 9 ps worse than the flow's own extraction, and
+# the routed slice missed it by up to 12 ps at SS before this stage.
+TOP_ECO_HOLD_MARGIN := 20
+
 # Finish
 # The slice's GDS takes the kit's cells and the routed tile's own GDS.
 TOP_FILL_CELLS         := $(TILE_FILL_CELLS)
@@ -160,12 +165,13 @@ TOP_PLACE     := PLACE_DENSITY
 TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT
 TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES))))
 TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS
+TOP_ECO       := ECO_HOLD_MARGIN CTS_WIRE_LAYERS
 TOP_FINISH    := FILL_CELLS
-TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_FINISH))
+TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINISH))
 
 top_exports = $(foreach name,$(TOP_ALL),$(name)='$(strip $(TOP_$(name)))')
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-route top-final top-picture top-check top-clean
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-picture top-check top-clean
 
 top-synth:     $(TOP_BUILD)/1_synth/shamal_eq.v
 top-views:     $(TOP_VIEWS)/eq_tile.lef
@@ -175,6 +181,7 @@ top-place:     $(TOP_BUILD)/4_place/shamal_eq.odb
 top-scan:      $(TOP_BUILD)/5_scan/shamal_eq.odb
 top-cts:       $(TOP_BUILD)/6_cts/shamal_eq.odb
 top-route:     $(TOP_BUILD)/7_route/shamal_eq.odb
+top-eco:       $(TOP_BUILD)/8_eco/shamal_eq.odb
 top-final:     $(TOP_BUILD)/final/shamal_eq.odb $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/final/shamal_eq.png \
     $(TOP_BUILD)/lef/shamal_eq.lef
 top-picture:   $(TOP_BUILD)/place.png
@@ -278,12 +285,19 @@ $(TOP_BUILD)/7_route/inputs.sha: $(TOP_BUILD)/6_cts/shamal_eq.odb $(TILE_MENDED_
 $(TOP_BUILD)/7_route/shamal_eq.odb: $(TOP_BUILD)/7_route/inputs.sha
 	$(call top_run,7_route,6_cts,$(call PNR_RUN,flow/top/route.tcl,top_route))
 
+# Hold repair on the routed database
+$(TOP_BUILD)/8_eco/inputs.sha: $(TOP_BUILD)/7_route/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/eco.tcl,$(TOP_KIT) $(TOP_ECO))
+
+$(TOP_BUILD)/8_eco/shamal_eq.odb: $(TOP_BUILD)/8_eco/inputs.sha
+	$(call top_run,8_eco,7_route,$(call PNR_RUN,flow/top/eco.tcl,top_eco))
+
 # Fill, final database, DEF and netlist
-$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/7_route/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+$(TOP_BUILD)/final/inputs.sha: $(TOP_BUILD)/8_eco/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
 	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/finish.tcl,$(TOP_KIT) $(TOP_FINISH))
 
 $(TOP_BUILD)/final/shamal_eq.odb: $(TOP_BUILD)/final/inputs.sha
-	$(call top_run,final,7_route,$(call PNR_RUN,flow/top/finish.tcl,top_finish))
+	$(call top_run,final,8_eco,$(call PNR_RUN,flow/top/finish.tcl,top_finish))
 
 # GDS, merged by KLayout from the DEF, the kit's cells and the tile. The
 # tile's copies of kit cells are then joined to the kit's own.
