@@ -40,10 +40,14 @@ views: tile-final top-final
 # ============================================================================
 
 # Every level from its sources to GDS, the sign-off command on each, then
-# the project's own checks on the routed databases.
+# the project's own checks on the routed databases. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: views
-	$(SIGNOFF) run signoff/eq_tile.toml --out build/signoff/eq_tile
-	$(SIGNOFF) run signoff/shamal_eq.toml --out build/signoff/shamal_eq
+	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
+	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-idle-power
 
 # ============================================================================
