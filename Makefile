@@ -26,7 +26,11 @@ all: views
 
 VIEWS := build/views
 
-views: tile-final top-final
+# The top is made in a second call, once the routed tile's views stand.
+# Its flow picks the tile's views when make reads the makefiles, so in one
+# call from a clean checkout it would take the placed tile's instead.
+views: tile-final
+	$(MAKE) --no-print-directory top-final
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
