@@ -53,6 +53,7 @@ signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-idle-power
+	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 
 # ============================================================================
 # Pictures
