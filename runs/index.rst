@@ -100,6 +100,16 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,222 of its own
+   * - R06
+     - ``ab6b82a``
+     - tile and top, ``make signoff`` from a clean checkout
+     - sign-off, SIGNOFF PASS at both levels
+     - +8.1
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 3,194 of its own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

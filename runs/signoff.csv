@@ -13,16 +13,16 @@ eq_tile,timed_endpoints,13446
 eq_tile,wire_length_um,132630
 shamal_eq,bench_latency_cycles,10
 shamal_eq,bench_samples_per_cycle,16
-shamal_eq,cell_area_um2,3222.19
+shamal_eq,cell_area_um2,3193.66
 shamal_eq,core_area_um2,113162
 shamal_eq,die_area_um2,113376
 shamal_eq,excepted_endpoints,1108
 shamal_eq,exceptions,11
-shamal_eq,hold_slack_ns,0.010484
+shamal_eq,hold_slack_ns,0.018957
 shamal_eq,max_delays_ns,30.8889
 shamal_eq,period_ns,0.8889
-shamal_eq,power_mw,235.928
-shamal_eq,setup_slack_ns,0.042288
+shamal_eq,power_mw,235.471
+shamal_eq,setup_slack_ns,0.008079
 shamal_eq,synth_cells,8197
 shamal_eq,timed_endpoints,27248
-shamal_eq,wire_length_um,385547
+shamal_eq,wire_length_um,380308

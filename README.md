@@ -11,17 +11,15 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Both levels pass their whole sign-off runs (SIGNOFF PASS for `eq_tile` and
-for `shamal_eq`), and the project's own checks pass on the routed slice.
-The design is **not yet declared signed off**: those runs were made level
-by level in a working build, and one `make signoff` from a clean checkout,
-which the declaration needs, has not been run yet.
+The design is signed off at both levels. One `make signoff` from a clean
+checkout of commit `ab6b82a` rebuilt the tile and the top to GDS, ended in
+SIGNOFF PASS for `eq_tile` and for `shamal_eq`, and passed every one of the
+project's own checks (run R06).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the tile (commit `9e1288e`,
-run R04) and the top (commit `82d48f3`, run R05) and from the runs named in
-each row (records in `runs/`, report excerpts in `runs/signoff/`). The
+Figures come from that run (commit `ab6b82a`, record `runs/r06_clean_signoff.rst`,
+report excerpts in `runs/signoff/`), unless a row names another run. The
 slice has 297,808 cells in all at seven taps, against the estimate of
 465,000, because the tile synthesizes to 18,110 cells where 28,000 were
 estimated (run R01).
@@ -29,23 +27,23 @@ estimated (run R01).
 | Target | Limit | Tile | Top or slice | Run |
 |---|---|---|---|---|
 | Throughput | at least 16 samples per cycle | | 16.0 | bench `workload`, RTL and routed netlists |
-| Clock skew at the top's own registers | within the port limit | 24.4 ps | 45.7 ps | sign-off |
+| Clock skew at the top's own registers | within the port limit | 24.4 ps | 34.5 ps | sign-off |
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
 | Top's own size | about 16,000 cells | | 8,196 synthesized | R03 |
 | Tile utilization | 58% at RTL freeze | 57.8% floorplan, 64.4% routed | | R04 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.6 x 60.5 um | 396.1 x 286.2 um (1.38) | R02 |
-| Setup slack, SS, both modes | at least 0 | +26.7 ps | +42.3 ps | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +6.6 ps | +10.5 ps | sign-off |
-| Flat setup and hold across the levels | at least 0 | | setup +118.4 ps at SS, hold +6.6 ps at FF | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | 24.4 ps in the tile | 57.7 ps over all 53,069 registers | `check-flat` |
-| SLVT share | at most 32% per level | 18.2% | 22.7% of the top's own cells | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.32% | 2.13%, bumps as points on M9 | sign-off |
-| Idle power | at most 15% of full load | | 3.0% (8.6 of 282.8 mW) | `check-idle-power` |
+| Setup slack, SS, both modes | at least 0 | +26.7 ps | +8.1 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +6.6 ps | +19.0 ps | sign-off |
+| Flat setup and hold across the levels | at least 0 | | setup +123.1 ps at SS, hold +6.6 ps at FF, register to register | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | 24.4 ps in the tile | 53.9 ps over all 53,069 registers | `check-flat` |
+| SLVT share | at most 32% per level | 18.19% | 18.57% of the top's own cells | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.32% | 1.79%, bumps as points on M9 | sign-off |
+| Idle power | at most 15% of full load | | 3.04% (8.6 of 283.1 mW) | `check-idle-power` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 99.4%, 98.2%, 86.7% and 90% | sign-off |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 99.4%, 98.2%, 93.3% and 90% | sign-off |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ## Status
@@ -53,28 +51,26 @@ estimated (run R01).
 Closed: the specification, the plan and its review table, the reference
 model, the RTL at full size (frozen at commit `569bad3`: tile 18,110
 cells and 2,540 um2, tile outline 81.6 x 60.5 um at 57.8%, die 396.1 x
-286.2 um, 113,376 um2), the slice and
-tile benches, the tap count, both floorplans, the tile through sign-off,
-the top through routing, and the project's reset, scan (all 35 chains of
-the routed slice, 53,259 flops), SLVT, flat timing, idle power and
-equivalence checks.
+286.2 um, 113,376 um2), the slice and tile benches, the tap count, both
+floorplans, both levels through sign-off, `make signoff` from a clean
+checkout, and the project's reset, scan (all 35 chains of the routed
+slice, 53,259 flops), SLVT, flat timing, idle power and equivalence
+checks.
 
 Open:
 
-* one `make signoff` from a clean checkout, to declare the design signed
-  off;
-* two mutants survive at the top within the bars: `!difference[19]`
-  stuck at 0 in the LMS update (`rtl/top/lms_engine.sv`, line 298) and
-  `u_ring_side.access_release` stuck at 0 (`rtl/top/ring_side.sv`, line
-  182); each needs a better test;
-* the early sign-off run of the placed top finds 23.1% of its rows over
-  30 um from a tap (at most 2%): the blocked stretches of the vertical
-  channels keep their rows but lose their taps, though no cell stands
-  there; it stands in `signoff/pending` and needs the taps kept or the
-  rows cut there;
-* the flow's own final timing report of the top reads a hold slack of
-  -36 ps at FF where sign-off reads +10.5 ps on the same database; the
-  difference is not traced yet.
+* the mutation run of R06 drew four mutants that survive within the bars:
+  negative saturation of a tile's gradient accumulator
+  (`rtl/tile/tile_gradient.sv`, line 117), reset of the accumulator's
+  clock-gate enable (line 105), and two terms of the ring side's settings
+  release (`rtl/top/ring_side.sv`, lines 128 and 133); each needs a
+  better test;
+* flat timing of all paths reads the `func` budget of four `scan_out`
+  ports 15.7 ps short at SS, because it counts from the mean arrival over
+  every register of the slice where sign-off counts from the top's own;
+  the script shows the figure and does not judge it, and the ports carry
+  nothing in `func`;
+* the top's setup margin at sign-off is 8.1 ps.
 
 ## Use
 
@@ -89,10 +85,10 @@ scan and SLVT checks, and the equivalence proof of the placed tile.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | every bench run, in the four-state simulator and Verilator |
 | `make tile-place`, `make top-place` | each level from synthesis through placement |
-| `make tile-final`, `make top-final` | each level to its routed database and GDS |
+| `make tile-final`, `make top-final` | each level to its routed database and GDS; from a clean checkout `make top-final` alone takes the placed tile's views |
 | `make check` | the continuous-integration checks |
 | `make views` | both levels to GDS, and the hand-off views in `build/views` |
-| `make signoff` | `make views`, the sign-off command on each level, and the project's own checks on the routed slice |
+| `make signoff` | `make views`, the sign-off command on each level, and the project's own checks on the routed slice; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3 with NumPy and
