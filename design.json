@@ -72,7 +72,9 @@
       "+case=collisions",
       "+case=both_resets",
       "+case=saturation",
-      "+case=release_window"
+      "+case=release_window",
+      "+case=accumulators",
+      "+case=request_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -174,8 +174,9 @@ that a tile read loses and repeats no product.
 ---------
 
 The slice cases are listed in the following table. Every case starts with
-both resets, and every leader case programs the ring with at least one
-frame, so adaptation starts near core edge 1,950 at the earliest.
+both resets. Every leader case but ``request_reset`` programs the ring with
+at least one whole frame, so its adaptation starts near core edge 1,950 at
+the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +278,29 @@ frame, so adaptation starts near core edge 1,950 at the earliest.
        of the three ring edges in which the ring side waits for the
        acknowledge to fall, and must be refused.
      -
+   * - ``accumulators``
+     - 3,330
+     - 148
+     - Leader on crafted words that hold the XI errors near -8. XI adapts at
+       tap step 15, pauses and restarts at tap step 8, set by strobes after
+       26 and 13 edges of shifting. The read after the pause returns up to
+       two sweeps of products, so accumulators of row XI overflow both ways
+       and must stop at -32,768 and 32,767. A strobe in the middle of the
+       settings release phase must be refused. A core reset of 60 cycles
+       then lands while the accumulators of row XI hold large sums, with no
+       valid word and no read at hand, and the first updates after the
+       restart must not see them.
+     -
+   * - ``request_reset``
+     - 1,300
+     - 57
+     - Leader whose core enters a reset of 536 cycles between a strobe and
+       the settings request that the strobe raises. The request waits for
+       the acknowledge and must be cleared by a ring reset of 3 cycles. A
+       strobe after 12 edges of shifting the ring's reset value, still in
+       the core reset, sets every rail adapting and must be taken and sent
+       once the core is out of reset.
+     -
 
 3.2 Coverage
 ------------
@@ -292,16 +316,20 @@ table gives the cases that reach each point.
    * - every decision level
      - every slice case
    * - ``y`` at 192, 0 and -192
-     - every slice case but ``leak_zero``
-   * - ``y`` saturated high and low, error saturated
+     - every slice case but ``leak_zero`` and ``accumulators``
+   * - ``y`` saturated high and low
      - ``extremes``, ``follower``, ``ring``, ``core_reset``,
-       ``ring_reset``, ``collisions``, ``saturation``, tile cases
+       ``collisions``, ``saturation``, ``accumulators``,
+       ``request_reset``, tile cases
+   * - error saturated
+     - the cases of the row above and ``ring_reset``
    * - integrator saturated
-     - ``ring``, ``saturation``
+     - ``ring``, ``saturation``, ``accumulators``
    * - step 0 with a gradient of 4,096 or more
-     - ``ring``, ``ring_reset``
+     - ``ring``, ``accumulators``, ``request_reset``
    * - update skipped because the read saw no valid word
-     - ``gaps``
+     - every slice case but ``follower`` and ``extremes``, most in
+       ``gaps``
    * - seed over an engine update
      - ``ring``, ``ring_reset``, ``collisions``
    * - seed over the refresh, seed over a broadcast load
@@ -315,9 +343,9 @@ table gives the cases that reach each point.
    * - access with an index of ``K`` or above
      - ``collisions``
    * - frame while the settings or the access transfer is busy
-     - ``ring``, ``collisions``, ``release_window``
+     - ``ring``, ``collisions``, ``release_window``, ``accumulators``
    * - accumulator saturated
-     - tile cases
+     - ``accumulators``, tile cases
 
 4 Tile cases
 ============
@@ -460,14 +488,15 @@ model-test`` runs the model's tests. Both targets are defined in
 ``tests/model/cases.mk`` and need only Python 3 with NumPy, and pytest for
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
-case has a fixed seed, so the files are identical from run to run. The twelve
-slice cases hold 58,430 core cycles and all cases take 15.0 MB.
+case has a fixed seed, so the files are identical from run to run. The
+fourteen slice cases hold 63,060 core cycles and all cases take 16.0 MB.
 
 7 Limits
 ========
 
-Accumulator saturation cannot be reached in the slice. Every index is read,
-and so cleared, every ``K`` cycles, and ``K`` words of at most 1,024 each
-stay below 32,767 for every ``TAPS`` up to 7. The tile cases cover it. The
-cases replay functional mode only, and scan is checked by its own shift
-simulation.
+While a rail adapts, every index is read, and so cleared, every ``K``
+cycles, and ``K`` words of at most 1,024 each stay below 32,767 for every
+``TAPS`` up to 7. Accumulator saturation is therefore reached in the slice
+only across a pause in adaptation. The pause skips one read of every index,
+so the read after it can return up to ``2K - 1`` products. The cases replay
+functional mode only, and scan is checked by its own shift simulation.

@@ -390,6 +390,118 @@ def case_release_window(sizes, seed):
     return stimulus, False
 
 
+def strobe_after(stimulus, edge, shifts):
+    """Shift zeros for the given number of ring edges after edge, then raise ring_frame."""
+    for position in range(edge + 1, edge + 1 + shifts):
+        stimulus.ring[position].ring_in = 0
+    return stimulus.raise_frame(edge + shifts + 1)
+
+
+def case_accumulators(sizes, seed):
+    cycles = 3330
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    width = sizes.width
+    main_yi = identity_index(sizes, 2)
+    late_yq = 3 * sizes.taps + 4
+
+    # XI at -128 holds every XI error at -8 near identity. The YI samples
+    # give products of both signs, so the accumulators overflow both ways.
+    driven = ((-128,) * width, (0,) * width, (127,) * (width - 3) + (-128,) * 3, (127,) * width)
+    loud = ((127,) * width, (0,) * width, (127,) * width, (127,) * width)
+    for edge in range(POWER_UP_CORE_EDGES, cycles):
+        stimulus.core[edge].din_valid = 1
+        stimulus.core[edge].din = driven
+
+    # XI adapts slowly, and XQ holds the settings that XI restarts with
+    slow = settings(0, 15, 15, 0)
+    restart = settings(0, 8, 15, 0)
+    first = stimulus.send_frame(frame_edge(0) + 2, frame([slow, restart, FROZEN, FROZEN]))
+
+    # A strobe in the middle of the release phase must be refused. Its
+    # capture holds the settings just framed, and the next strobes use it.
+    refused = stimulus.raise_frame(first + 5)
+
+    # After 26 shifts each field of the capture lies two rails up, so XI
+    # takes the frozen YI field and pauses. After 13 more each field of the
+    # next capture lies one rail up, so XI restarts at tap step 8. The pause
+    # skips one read of every index, and the read after it returns the
+    # products of up to two sweeps.
+    pause = strobe_after(stimulus, refused, 26)
+    strobe_after(stimulus, pause, 13)
+
+    # Words at +127 fill the accumulators after the read of late_yq in tile
+    # (0, 2), and stop before the reset, which lands ahead of that tile's
+    # next read of it. No gate is open at the first reset edge.
+    fall, rise = stimulus.clear_core_reset(3124, 60)
+    for edge in range(fall - 40, fall - 10):
+        stimulus.core[edge].din = loud
+    for edge in range(fall - 10, fall):
+        stimulus.core[edge].din_valid = 0
+
+    lowest = 0
+    highest = 0
+    at_reset = None
+
+    def watch(edge, core):
+        nonlocal lowest, highest, at_reset
+        row = core.tiles[0]
+        lowest = min(lowest, row[2].acc[main_yi] or 0)
+        highest = max(highest, max(acc or 0 for tile in row for acc in tile.acc))
+        if edge == fall + 1:
+            arriving = row[1].grad_rd_out and row[1].grad_index_out == late_yq
+            at_reset = (row[2].acc[late_yq], row[2].result_valid_out, arriving)
+
+    # XI adapts, pauses and restarts, and the strobe between is refused
+    trace = stimulus.run(watch=watch)
+    loads = [event[3]["rails"][0] for event in trace.find("settings_loaded")]
+    assert loads == [slow, FROZEN, restart, restart]
+    assert trace.coverage["frame_settings_busy"] == 1
+
+    # both overflows in row XI, and a reset that closes no open gate
+    assert lowest == -32768 and highest == 32767
+    held, valid, arriving = at_reset
+    assert held >= 16384 and not valid and not arriving
+
+    # updates of both indices broadcast after the overflow and after the reset
+    restarted = trace.find("settings_loaded")[2][1]
+    for index, after in ((main_yi, restarted), (late_yq, rise)):
+        assert any(outputs.bc_out_valid[0] and outputs.bc_out_index[0] == index
+                   for outputs in trace.core[after:after + 2 * sizes.count])
+    return stimulus, False
+
+
+def case_request_reset(sizes, seed):
+    cycles = 1300
+    stimulus = SliceStimulus(sizes, cycles, seed)
+    rng = stimulus.rng
+    stream = SampleStream(sizes, channel_samples(rng, 4 * cycles + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, cycles, stream)
+
+    # The core enters reset between a strobe and its settings request, before
+    # the ring has seen the reset, so the request waits for an acknowledge
+    # through the ring reset.
+    strobe = stimulus.raise_frame(16)
+    fall = next_core_edge(strobe) + 4
+    reset_first, reset_stop = strobe + 2, strobe + 5
+    stimulus.ring_reset(reset_first, reset_stop)
+
+    # Twelve shifts of the ring's reset value, counted from the first ring
+    # edge out of reset, leave every rail adapting. The strobe lands while
+    # the core is still in reset.
+    second = stimulus.raise_frame(reset_stop + 4 + 12)
+    release = next_core_edge(second + 3)
+    fall, rise = stimulus.clear_core_reset(fall, release - fall)
+    assert fall + 2 < next_core_edge(strobe + 1) and rise > next_core_edge(second)
+
+    trace = stimulus.run()
+    requests = [event[1] for event in trace.events if event[2] == "settings_request"]
+    loads = trace.find("settings_loaded")
+    assert requests[0] == strobe + 1 and len(loads) == 1 and loads[0][1] > rise
+    assert loads[0][3]["rails"][0] == settings(0, 12, 4, 0)
+    assert any(outputs.bc_out_valid[0] for outputs in trace.core[loads[0][1]:])
+    return stimulus, False
+
+
 SLICE_CASES = {
     "workload": (case_workload, 1),
     "gaps": (case_gaps, 2),
@@ -403,6 +515,8 @@ SLICE_CASES = {
     "both_resets": (case_both_resets, 9),
     "saturation": (case_saturation, 11),
     "release_window": (case_release_window, 12),
+    "accumulators": (case_accumulators, 13),
+    "request_reset": (case_request_reset, 14),
 }
 
 
