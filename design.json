@@ -72,9 +72,7 @@
       "+case=collisions",
       "+case=both_resets",
       "+case=saturation",
-      "+case=release_window",
-      "+case=accumulators",
-      "+case=request_reset"
+      "+case=release_window"
     ]
   },
   "spec": "doc/interface.rst",

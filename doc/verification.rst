@@ -174,9 +174,9 @@ that a tile read loses and repeats no product.
 ---------
 
 The slice cases are listed in the following table. Every case starts with
-both resets. Every leader case but ``request_reset`` programs the ring with
-at least one whole frame, so its adaptation starts near core edge 1,950 at
-the earliest.
+both resets. Every leader case but the part ``request_reset`` of ``release_window``
+programs the ring with at least one whole frame, so its adaptation starts
+near core edge 1,950 at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -262,45 +262,44 @@ the earliest.
        settings after the core's release.
      - DR-4
    * - ``saturation``
-     - 3,100
-     - 137
+     - 6,435
+     - 286
      - Leader with every rail adapting at tap step 1, one rail with leak 12,
        on words of at most 12 for 750 cycles of adaptation. Every main tap
        climbs to full scale, and each later update of it overflows upwards
        and must leave the integrator at 32,767. Channel words at the full
-       levels then bring the taps back down.
+       levels then bring the taps back down. From core edge 3,105 the part
+       ``accumulators`` follows, from both resets: a leader on crafted words
+       that hold the XI errors near -8. XI adapts at tap step 15, pauses and
+       restarts at tap step 8, set by strobes after 26 and 13 edges of
+       shifting. The read after the pause returns up to two sweeps of
+       products, so accumulators of row XI overflow both ways and must stop
+       at -32,768 and 32,767. A strobe in the middle of the settings release
+       phase must be refused. A core reset of 60 cycles then lands while the
+       accumulators of row XI hold large sums, with no valid word and no
+       read at hand, and the first updates after the restart must not see
+       them.
      -
    * - ``release_window``
-     - 3,850
-     - 171
+     - 5,170
+     - 229
      - Leader with a readback framed during a core reset of 1,671 cycles and
        performed in the refresh after release. A seed is framed at the middle
        of the three ring edges in which the ring side waits for the
-       acknowledge to fall, and must be refused.
+       acknowledge to fall, and must be refused. From core edge 3,870 the
+       part ``request_reset`` follows, from both resets: a leader whose core
+       enters a reset of 536 cycles between a strobe and the settings
+       request that the strobe raises. The request waits for the
+       acknowledge and must be cleared by a ring reset of 3 cycles. A strobe
+       after 12 edges of shifting the ring's reset value, still in the core
+       reset, sets every rail adapting and must be taken and sent once the
+       core is out of reset.
      -
-   * - ``accumulators``
-     - 3,330
-     - 148
-     - Leader on crafted words that hold the XI errors near -8. XI adapts at
-       tap step 15, pauses and restarts at tap step 8, set by strobes after
-       26 and 13 edges of shifting. The read after the pause returns up to
-       two sweeps of products, so accumulators of row XI overflow both ways
-       and must stop at -32,768 and 32,767. A strobe in the middle of the
-       settings release phase must be refused. A core reset of 60 cycles
-       then lands while the accumulators of row XI hold large sums, with no
-       valid word and no read at hand, and the first updates after the
-       restart must not see them.
-     -
-   * - ``request_reset``
-     - 1,300
-     - 57
-     - Leader whose core enters a reset of 536 cycles between a strobe and
-       the settings request that the strobe raises. The request waits for
-       the acknowledge and must be cleared by a ring reset of 3 cycles. A
-       strobe after 12 edges of shifting the ring's reset value, still in
-       the core reset, sets every rail adapting and must be taken and sent
-       once the core is out of reset.
-     -
+
+A case of two parts runs the second from both resets, as at power-up, and
+the first part is padded with idle inputs to a whole number of 45 core
+cycles, so that the second keeps the phase of its core and ring edges. The
+bench runs of the slice are limited to twelve, so the parts share runs.
 
 3.2 Coverage
 ------------
@@ -316,17 +315,16 @@ table gives the cases that reach each point.
    * - every decision level
      - every slice case
    * - ``y`` at 192, 0 and -192
-     - every slice case but ``leak_zero`` and ``accumulators``
+     - every slice case but ``leak_zero``
    * - ``y`` saturated high and low
      - ``extremes``, ``follower``, ``ring``, ``core_reset``,
-       ``collisions``, ``saturation``, ``accumulators``,
-       ``request_reset``, tile cases
+       ``collisions``, ``saturation``, ``release_window``, tile cases
    * - error saturated
      - the cases of the row above and ``ring_reset``
    * - integrator saturated
-     - ``ring``, ``saturation``, ``accumulators``
+     - ``ring``, ``saturation``
    * - step 0 with a gradient of 4,096 or more
-     - ``ring``, ``accumulators``, ``request_reset``
+     - ``ring``, ``saturation``, ``release_window``
    * - update skipped because the read saw no valid word
      - every slice case but ``follower`` and ``extremes``, most in
        ``gaps``
@@ -343,9 +341,9 @@ table gives the cases that reach each point.
    * - access with an index of ``K`` or above
      - ``collisions``
    * - frame while the settings or the access transfer is busy
-     - ``ring``, ``collisions``, ``release_window``, ``accumulators``
+     - ``ring``, ``collisions``, ``saturation``, ``release_window``
    * - accumulator saturated
-     - ``accumulators``, tile cases
+     - ``saturation``, tile cases
 
 4 Tile cases
 ============
@@ -489,7 +487,7 @@ model-test`` runs the model's tests. Both targets are defined in
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
 case has a fixed seed, so the files are identical from run to run. The
-fourteen slice cases hold 63,060 core cycles and all cases take 16.0 MB.
+twelve slice cases hold 63,085 core cycles and all cases take 16.1 MB.
 
 7 Limits
 ========

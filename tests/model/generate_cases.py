@@ -12,6 +12,7 @@ import numpy as np
 
 from arithmetic import Sizes, identity_index
 from ring_side import READBACK, RING_BITS, SEED
+from slice_model import CoreInputs, RingInputs
 from stimulus import (
     FIRST_FRAME_EDGE,
     POWER_UP_CORE_EDGES,
@@ -22,6 +23,7 @@ from stimulus import (
     channel_samples,
     frame,
     next_core_edge,
+    ring_cycles,
     settings,
     uniform_samples,
 )
@@ -502,6 +504,30 @@ def case_request_reset(sizes, seed):
     return stimulus, False
 
 
+def joined(first, second):
+    """Two cases in one bench run, the second from both resets as at power-up.
+
+    The first is padded with idle inputs to a whole number of 45 core cycles,
+    two ring cycles, so the second keeps the phase of core and ring edges
+    that it was built with. Both resets restore every state that the second
+    case depends on (interface sections 7.1 and 7.2).
+    """
+    def case(sizes, seed):
+        head, _ = first[0](sizes, first[1])
+        tail, _ = second[0](sizes, second[1])
+        length = -(-len(head.core) // 45) * 45
+        last = head.core[-1]
+        head.core += [CoreInputs(strap_follower=last.strap_follower, din=last.din)
+                      for edge in range(length - len(head.core))]
+        head.ring += [RingInputs() for edge in range(ring_cycles(length) - len(head.ring))]
+        assert len(head.ring) == ring_cycles(length)
+        head.core += tail.core
+        head.ring += tail.ring
+        assert len(head.ring) == ring_cycles(len(head.core))
+        return head, False
+    return case
+
+
 SLICE_CASES = {
     "workload": (case_workload, 1),
     "gaps": (case_gaps, 2),
@@ -513,10 +539,8 @@ SLICE_CASES = {
     "extremes": (case_extremes, 7),
     "collisions": (case_collisions, 8),
     "both_resets": (case_both_resets, 9),
-    "saturation": (case_saturation, 11),
-    "release_window": (case_release_window, 12),
-    "accumulators": (case_accumulators, 13),
-    "request_reset": (case_request_reset, 14),
+    "saturation": (joined((case_saturation, 11), (case_accumulators, 13)), 11),
+    "release_window": (joined((case_release_window, 12), (case_request_reset, 14)), 12),
 }
 
 
