@@ -110,6 +110,16 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,194 of its own
+   * - R07
+     - ``60b565c``
+     - tile and top, ``make signoff`` from a clean checkout
+     - sign-off, SIGNOFF PASS at both levels
+     - +8.1
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - 3,194 of its own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
