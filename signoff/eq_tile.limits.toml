@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the tile at 58% utilization, 81.648 x 60.480 um
+[[goal]]
+figure = "die_area_um2"
+max = 4940.0

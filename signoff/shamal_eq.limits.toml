@@ -84,3 +84,9 @@ min = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12.0
+
+# Outline at RTL freeze: 396.144 x 286.200 um, from the tiles at 58%
+# utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 113400.0

@@ -35,6 +35,7 @@ estimated (run R01).
 | Tile utilization | 58% at RTL freeze | 57.8% floorplan, 64.4% routed | | R04 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.6 x 60.5 um | 396.1 x 286.2 um (1.38) | R02 |
+| Outline area, frozen with the RTL | at most 4,940 um2 tile, 113,400 um2 top | 4,938.1 um2 | 113,376.4 um2 | DEFs of R06; goal `die_area_um2` judged from the next sign-off run |
 | Setup slack, SS, both modes | at least 0 | +26.7 ps | +8.1 ps | sign-off |
 | Hold slack, SS and FF, both modes | at least 0 | +6.6 ps | +19.0 ps | sign-off |
 | Flat setup and hold across the levels | at least 0 | | setup +123.1 ps at SS, hold +6.6 ps at FF, register to register | `check-flat` |
