@@ -59,20 +59,54 @@ set_load 10 [all_outputs]
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
 
-# Every tile port has the same budget, whichever edge it is on. In func an
-# input arrives 311 ps (35% of the period) after the clock and an output is
-# needed 533 ps (60%) before the next clock. In shift both take 3 ns.
-if {$mode eq "func"} {
-    set input_budget 311
-    set output_budget 533
-} else {
-    set input_budget 3000
-    set output_budget 3000
+# Each interface joins a tile's east registers to the next tile's west
+# logic. In func an output must be valid 45 ps (wire and neighbour skew)
+# before the next tile's input delay, and an output may change no earlier
+# than 30 ps (neighbour skew) after the next tile's input minimum. Shift
+# gives every port 4 ns out and 6.1 ns in. Values in ps.
+set interfaces {
+    sample      {sample_valid_in sample_in*}
+                {sample_valid_out sample_out*}
+    coefficient {coef_wr_in coef_index_in* coef_value_in*}
+                {coef_wr_out coef_index_out* coef_value_out*}
+    read        {grad_rd_in grad_index_in* grad_en_in}
+                {grad_rd_out grad_index_out* grad_en_out}
+    sum         {grad_sum_in* grad_seen_in}
+                {grad_sum_out* grad_seen_out}
+    result      {result_in*}
+                {result_out* result_valid_out}
+    scan        {scan_in*}
+                {scan_out*}
+    control     {rst scan_en tile_row* tile_col*}
+                {}
 }
-set_input_delay {*}$outside -max $input_budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $output_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+#                 input          output
+#                 max    min     max    min
+set budgets {
+    sample        430    10      477   -32
+    coefficient   375    15      532   -37
+    read          311    15      596   -37
+    sum           353   -13      554    -9
+    result        476    20      431   -42
+    scan          311    -2      431   -20
+    control       311     0        -     -
+}
+
+foreach {interface input_max input_min output_max output_min} $budgets {
+    dict set budget $interface [list $input_max $input_min $output_max $output_min]
+}
+foreach {interface inputs outputs} $interfaces {
+    lassign [dict get $budget $interface] input_max input_min output_max output_min
+    if {$mode eq "shift"} {
+        set input_max  6100
+        set output_max 4000
+    }
+    set_input_delay {*}$outside -max $input_max [get_ports $inputs]
+    set_input_delay {*}$outside -min $input_min [get_ports $inputs]
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $output_max [get_ports $outputs]
+        set_output_delay {*}$outside -min $output_min [get_ports $outputs]
+    }
+}

@@ -272,19 +272,76 @@ slice budgets are those of the specification, listed below.
 Every slice port is registered next to its pin, so each budget leaves at
 least 400 ps for a wire and a register's setup or clock-to-output.
 
-The tile's own budgets cover a hop from one tile's east register to the next
-tile's west input across a channel of at most 12 um. A tile output must be
-valid 35% of the period after the clock (311 ps): its output delay is 60%
-of the period (533 ps), which leaves 356 ps for the register's
-clock-to-output and the wire to the pin. A tile input is allowed to arrive
-311 ps after the clock (input delay), which leaves 578 ps, less setup and
-uncertainty, for the logic behind the pin. The widest such logic is the
-gradient read (index decode, a ``K``-way select and the 18-bit add). The
-difference between 356 and 311 ps (45 ps) covers the channel wire and the
-skew between neighbouring tiles. The top's registers that drive tile
-(``r``, 0) sit in the columns beside the array and must meet the same
-311 ps at the tile pin, which bounds their wires at about 400 um with
-buffers.
+The tile's own budgets cover a hop from one tile's east registers to the
+next tile's west logic across a channel of at most 12 um. Both tiles count
+from their own mean clock arrival, and the top's trunk gives neighbouring
+tiles their clock within 2.2 ps of each other, or 30 ps once the 5% early
+and late derates act on the 185 ps of trunk at SS (19 ps at FF, run R06).
+A hop meets setup when the latest time at which the driving tile's output
+is valid, plus 45 ps for the channel wire and the neighbour skew, is no
+later than the next tile's input delay. An output delay ``D_out`` lets an
+output become valid ``888.9 - 27 - D_out`` ps after the clock, so the two
+budgets of an interface must add up to at least 906.9 ps. A hop meets hold
+when the earliest change of the output, less 30 ps of neighbour skew, is no
+earlier than the next tile's minimum input delay. An output minimum delay
+``m`` holds the earliest change at ``8 - m`` ps after the clock.
+
+Each interface splits its cycle by the logic on each side, in the middle
+of the margins that the routed tile of run R04 showed on each side. The
+gradient read keeps the input delay of 311 ps, since the index decode, the
+``K``-way select and the 18-bit add behind its pins are the widest logic
+at a tile input. The budgets of each interface are listed in the following
+table, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Input delay, max and min
+     - Output delay, max and min
+     - Output valid, plus 45
+   * - sample
+     - ``sample_*``
+     - 430, 10
+     - 477, -32
+     - 429.9
+   * - coefficient write
+     - ``coef_*``
+     - 375, 15
+     - 532, -37
+     - 374.9
+   * - gradient read
+     - ``grad_rd_*``, ``grad_index_*``, ``grad_en_*``
+     - 311, 15
+     - 596, -37
+     - 310.9
+   * - gradient sum
+     - ``grad_sum_*``, ``grad_seen_*``
+     - 353, -13
+     - 554, -9
+     - 352.9
+   * - result
+     - ``result_*``, ``result_valid_out``
+     - 476, 20
+     - 431, -42
+     - 475.9
+   * - scan
+     - ``scan_*``
+     - 311, -2
+     - 431, -20
+     - (shift only)
+   * - control from the top
+     - ``rst``, ``scan_en``, ``tile_row``, ``tile_col``
+     - 311, 0
+     - --
+     - --
+
+In ``shift`` every tile input has a delay of 6.1 ns and every output 4 ns,
+which leaves 82 ps over the 45 ps of a hop at the 10 ns shift period. The
+minimum delays are the same in both modes. The top's registers that drive
+tile (``r``, 0) and capture from tile (``r``, 3) are timed against the
+tiles' own timing views, not against these budgets.
 
 7 Floorplan
 ===========
