@@ -38,8 +38,13 @@ check-equiv: $(TILE_BUILD)/6_place/eq_tile.odb
 	    $(addprefix --lib ,$(TILE_LIB_FILES)) --clock clk --constant scan_en=0 --remove-port scan_out \
 	    --budget-s $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS) || exit 1; \
 	cd "$$(realpath $(EQUIV_BUILD))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	grep -h 'Verdict' run.log || tail -n 20 run.log; \
-	echo "check-equiv: eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	    echo "EQUIV PASS eq_tile: placed netlist equal to the RTL with scan_en held at 0 ($$seconds s)"; \
+	else \
+	    tail -n 20 run.log; \
+	    echo "EQUIV FAIL eq_tile: no proof of the placed netlist against the RTL, exit $$status ($$seconds s)"; \
+	fi; \
 	exit $$status
 
 endif

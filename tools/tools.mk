@@ -75,7 +75,18 @@ PNR_ALLOW_finish   := $(PNR_SCENE_ALLOW) DRT-9890
 # checker can pair the resets.
 PNR_SETTINGS := set_opt_config -keep_reset_gates 1
 
+# Options of the tool's own for the hold repair of a stage
+# (HOLD_REPAIR_OPTIONS). By default its hold repair also pads ends that
+# already meet the margin, on the segment next to the end, which the late
+# paths into that end share: at the top that took 544 of 571 buffers in one
+# repair and most of the setup margin of the step path. At the top, only
+# ends that miss the margin get delay.
+PNR_HOLD_OPTIONS_top_cts   := -hold_missed_only
+PNR_HOLD_OPTIONS_top_route := -hold_missed_only
+PNR_HOLD_OPTIONS_top_eco   := -hold_missed_only
+
 # $(1) is the stage script, $(2) the stage; the run script goes into the
 # stage folder.
 PNR_RUN = printf 'check_run $(if $(PNR_ALLOW_$(2)),-allow {$(PNR_ALLOW_$(2))}) {%s}\nsource %s\n' '$(PNR_CHECKS_$(2))' '$(1)' > $$STAGE_DIR/run.tcl \
-    && LAYOUT_TOOL_SETTINGS='$(PNR_SETTINGS)' $(PNR) --no-guess -exit $$STAGE_DIR/run.tcl
+    && LAYOUT_TOOL_SETTINGS='$(PNR_SETTINGS)' HOLD_REPAIR_OPTIONS='$(PNR_HOLD_OPTIONS_$(2))' \
+    $(PNR) --no-guess -exit $$STAGE_DIR/run.tcl
