@@ -88,6 +88,14 @@ proc apply_tool_settings {} {
     }
 }
 
+# Hold repair options of the layout tool's own for this stage, if any
+proc hold_repair_options {} {
+    if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+        return $::env(HOLD_REPAIR_OPTIONS)
+    }
+    return {}
+}
+
 proc save_stage {args} {
     write_db $::stage_dir/$::design.odb
     if {"def" in $args} {

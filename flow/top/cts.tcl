@@ -250,7 +250,7 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 
 estimate_parasitics -placement

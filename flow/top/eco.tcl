@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 
 # Every net on a new or moved cell loses its wires, so that the router

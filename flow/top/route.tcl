@@ -28,12 +28,12 @@ report_scenes global
 # ============================================================================
 
 # Slew and load were repaired on the tree. A second repair_design here
-# also sharpens every net into or over a tile (RSZ-9972), which added some
+# also sharpens every net into or over a tile, which added some
 # 5,800 buffers and left the mouths of the channels beyond what detailed
 # routing can fill.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental
 
