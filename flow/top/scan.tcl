@@ -171,6 +171,36 @@ foreach inst $swapped {
     }
 }
 
+# Chains 0 to 31 leave the last tile of their row on its east edge, up to
+# 290 um from their pins on the south edge. Each ends on the top's own flop
+# nearest its pin, so that scan_out is registered beside its pin like every
+# other slice port. No synchronizer flop ends a chain.
+proc distance {flop x y} {
+    return [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+}
+
+set row_ends [dict create]
+for {set chain 0} {$chain < 32} {incr chain} {
+    set pin [[$block findBTerm scan_out\[$chain\]] getBBox]
+    set best -1
+    set index 0
+    foreach flop $core {
+        if {![string match *_sync.* [lindex $flop 2]]} {
+            set gap [distance $flop [$pin xCenter] [$pin yCenter]]
+            if {$best < 0 || $gap < $best_gap} {
+                set best $index
+                set best_gap $gap
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "scan: no flop to end chain $chain"
+    }
+    dict set row_ends $chain [lindex $core $best]
+    set core [lreplace $core $best $best]
+}
+
 # In func mode the scan inputs are timed on the core clock like D, so each
 # chain must start and end near its pins on the south edge of the east
 # column: the pin has half a period to reach the first flop, and the last
@@ -299,6 +329,32 @@ dict for {chain order} $chains {
 
     set clock [expr {$chain == 34 ? "ring_clk" : "clk"}]
     puts $report [format "%-6d %-9s %6d %10.1f" $chain $clock [llength $order] [expr {double($length) / $dbu}]]
+}
+
+# The row chain's net from the tile, buffered or not, moves from the port
+# buffer to the end flop, whose output takes the port buffer.
+dict for {chain flop} $row_ends {
+    lassign $flop x y name inst
+    set scan_out [$block findBTerm scan_out\[$chain\]]
+    set buffer ""
+    foreach iterm [[$scan_out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] has no port buffer"
+    }
+    set input [$buffer findITerm A]
+    set from_tile [$input getNet]
+    $input disconnect
+    [$inst findITerm SI] connect $from_tile
+    [$inst findITerm SE] connect $scan_enable
+    $input connect [output_net $inst QN]
+    puts $chain_table "$chain\t0\t$name"
+    set pin [$scan_out getBBox]
+    set length [expr {abs([$pin xCenter] - $x) + abs([$pin yCenter] - $y)}]
+    puts $report [format "%-6d %-9s %6d %10.1f   ends on %s" $chain clk 1 [expr {double($length) / $dbu}] $name]
 }
 close $chain_table
 close $report
