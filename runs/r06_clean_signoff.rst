@@ -7,7 +7,7 @@ its rows lay over 30 um from a tap. The floorplan removed the taps under
 the blocked stretches of the vertical channels and the east mouths of the
 horizontal channels, whose rows stayed. Keeping those taps was tried first
 and failed legalization, since a fixed cell under a placement blockage is
-refused (DPL-0033 on 5,404 taps). The floorplan now cuts the rows out of
+refused (5,404 taps). The floorplan now cuts the rows out of
 every blocked stretch before ``tapcell``, which caps and taps each piece
 that is left (3,881 row pieces before the cut around the tiles, 2,191
 after, 1,071 taps). The early run then passes ``placement``.
