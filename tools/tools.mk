@@ -44,6 +44,7 @@ PNR_CHECKS_top_route     := placement routed route_violations clocked timed
 PNR_CHECKS_top_eco       := placement routed route_violations clocked timed
 PNR_CHECKS_top_finish    := placement routed route_violations clocked timed
 PNR_CHECKS_top_lef       :=
+PNR_CHECKS_top_views     :=
 
 # The tile's timing view notes inputs that the top ties or joins (STA-3792,
 # STA-3793): column 0's gradient sum and result inputs, the position inputs
@@ -54,6 +55,11 @@ PNR_ALLOW_top_cts    = STA-3792 STA-3793 $(PNR_SCENE_ALLOW)
 PNR_ALLOW_top_route  = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
 PNR_ALLOW_top_eco    = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
 PNR_ALLOW_top_finish = STA-3792 STA-3793 $(PNR_SCENE_ALLOW) DRT-9890
+
+# The slice's timing views, its mode constraints and their check load the
+# tiles through their views too. write_timing_model notes that it leaves
+# out the exceptions that name an end (LPN-0006).
+PNR_ALLOW_top_views  = STA-3792 STA-3793 LPN-0006
 
 # Stages that time the slow and fast corners in one session read the same
 # cells twice (STA-9719), and the fast RVT file lacks some XOR and XNOR
