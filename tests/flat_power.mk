@@ -17,7 +17,7 @@ SIGNOFF_BUILD ?= build/signoff
 FLAT_CORNERS := SS FF
 POWER_CORNER := TT
 
-.PHONY: check-flat check-flat-fault check-idle-power check-idle-power-fault
+.PHONY: check-flat check-flat-fault check-flat-port-fault check-idle-power check-idle-power-fault
 
 .PRECIOUS: $(FLAT_BUILD)/%/database.sha $(FLAT_BUILD)/%/netlist.v $(FLAT_BUILD)/%/parasitics.spef \
     $(FLAT_BUILD)/timed/%.v $(FLAT_BUILD)/liberty/%.lib $(POWER_BUILD)/%/activity.vcd
@@ -112,6 +112,7 @@ FLAT_MODES           := func shift
 FLAT_THREADS         := 3
 FLAT_SKEW_LIMIT_PS   := 100
 FLAT_FAULT_PERIOD_PS := 700
+FLAT_FAULT_EAST_PS   := 800
 
 # The timer passes no rising edge through the kit's clock gate while its
 # enable or test enable is held at 1, as scan_en is in shift mode, and the
@@ -179,6 +180,32 @@ check-flat-fault: $(FLAT_FAULT_REPORT)
 	@grep -qE '^setup +\S+ +\S+ +\S+ +FAIL' $< && grep -q '^FLAT FAIL' $< \
 	    || { echo "check-flat-fault: the check missed the tighter period"; exit 1; }
 	@echo "check-flat-fault: the flat check caught the tighter period"
+
+# The same check on a copy of the top's constraints with an east output
+# budget of 800 ps in func mode, which no output register can meet, and the
+# paths between registers as they are. This target passes only when the
+# check fails on the ports alone and names a dout_ port as the worst end.
+FLAT_PORT_FAULT_SDC    := $(FLAT_BUILD)/port_fault/shamal_eq.sdc
+FLAT_PORT_FAULT_REPORT := $(FLAT_BUILD)/port_fault/SS_func/report.txt
+
+$(FLAT_PORT_FAULT_SDC): $(TOP_SDC_FILE)
+	@mkdir -p $(@D)
+	@sed -E 's/^(set east_out +\[expr \{\$$mode eq "func" \? +)400 /\1$(FLAT_FAULT_EAST_PS) /' $< > $@
+	@grep -qE '^set east_out +\[expr \{\$$mode eq "func" \? +$(FLAT_FAULT_EAST_PS) ' $@ \
+	    || { rm -f $@; echo "$<: no east output budget of 400 to change"; exit 1; }
+
+$(FLAT_PORT_FAULT_REPORT): $(FLAT_PORT_FAULT_SDC)
+$(FLAT_PORT_FAULT_REPORT): FLAT_SESSION_SDC = $(FLAT_PORT_FAULT_SDC)
+
+check-flat-port-fault: $(FLAT_PORT_FAULT_REPORT)
+	@cat $<
+	@grep -qE '^setup all +\S+ +\S+ +\S+ +FAIL' $< && grep -q '^FLAT FAIL' $< \
+	    || { echo "check-flat-port-fault: the check missed the east output budget"; exit 1; }
+	@grep -qE '^setup +\S+ +\S+ +\S+ +PASS' $< \
+	    || { echo "check-flat-port-fault: the paths between registers failed too"; exit 1; }
+	@grep -qE '^setup path +\S+ ps +\S+ to dout_' $< \
+	    || { echo "check-flat-port-fault: the worst path does not end at an east output"; exit 1; }
+	@echo "check-flat-port-fault: the flat check caught the east output budget"
 
 # ============================================================================
 # Idle power against full load

@@ -32,13 +32,13 @@ set setup_tns [total_negative_slack -max]
 set hold_wns  [worst_slack -min]
 set hold_tns  [total_negative_slack -min]
 
-# Paths between registers, across the levels, are this check's to judge.
-# The slice's port budgets count from the mean arrival at the top's own
-# registers, which its own sign-off run applies; here the mean runs over
-# every register of the flat slice, so port paths are shown, not judged.
+# Every path is judged, ports included, and the paths between registers
+# are judged apart as well. Port delays count from the mean clock arrival
+# over every register of the flat slice, not over the top's own registers
+# as in the top's sign-off, so a port path can read differently here.
 proc internal_slack {delay} {
     set paths [find_timing_paths -path_delay $delay -from [all_registers] -to [all_registers] \
-        -group_path_count 1 -endpoint_path_count 1]
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
         error "no path between registers for $delay"
     }
@@ -46,6 +46,29 @@ proc internal_slack {delay} {
 }
 set internal_setup [internal_slack max]
 set internal_hold  [internal_slack min]
+
+# Worst path of all, with its two ends
+proc worst_path {delay} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        error "no timed path for $delay"
+    }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+set setup_path [worst_path max]
+set hold_path  [worst_path min]
+
+# Reference pin of a clock's port delays, as the constraints set it
+proc budget_origin {options} {
+    if {[dict exists $options -reference_pin]} {
+        return "[dict get $options -clock] at [get_full_name [dict get $options -reference_pin]]"
+    }
+    return "[dict get $options -clock] at its port"
+}
+set budgets "from the mean clock arrival over all registers of the flat slice\
+    ([budget_origin $::core], [budget_origin $::ring])"
 
 # ============================================================================
 # Clock arrival
@@ -120,12 +143,19 @@ if {$propagated} {
 } else {
     lappend lines [format "%-10s %s" clocks "ideal, since [join $missing { and }] [expr {[llength $missing] > 1 ? {have} : {has}}] no clock tree yet"]
 }
+lappend lines [format "%-10s %s" budgets  $budgets]
 lappend lines ""
-lappend lines [format "%-10s %10s %12s %10s   %s" check "worst ps" "total ps" registers verdict]
-lappend lines [format "%-10s %10.1f %12s %10s   %s" setup $internal_setup "reg to reg" - [verdict [expr {$internal_setup >= 0}]]]
-lappend lines [format "%-10s %10.1f %12s %10s   %s" hold $internal_hold "reg to reg" - [verdict [expr {$internal_hold >= 0}]]]
-lappend lines [format "%-10s %10.1f %12.1f %10s   %s" "setup all" $setup_wns $setup_tns - "shown, ports too"]
-lappend lines [format "%-10s %10.1f %12.1f %10s   %s" "hold all" $hold_wns $hold_tns - "shown, ports too"]
+
+# A single token in the total column of the register rows keeps the fault
+# targets' patterns to those rows.
+set row "%-10s %10.1f %12s %10s   %-7s  %s"
+lappend lines [format "%-10s %10s %12s %10s   %-7s  %s" check "worst ps" "total ps" registers verdict paths]
+lappend lines [format $row setup $internal_setup - - [verdict [expr {$internal_setup >= 0}]] "reg to reg"]
+lappend lines [format $row hold $internal_hold - - [verdict [expr {$internal_hold >= 0}]] "reg to reg"]
+lappend lines [format $row "setup all" $setup_wns [format %.1f $setup_tns] - \
+    [verdict [expr {$setup_wns >= 0}]] "all, ports included"]
+lappend lines [format $row "hold all" $hold_wns [format %.1f $hold_tns] - \
+    [verdict [expr {$hold_wns >= 0}]] "all, ports included"]
 
 # The skew is judged on one arrival for each register, late or early. The
 # spread from the earliest early to the latest late arrival, which holds the
@@ -152,6 +182,18 @@ if {$propagated} {
         "[verdict 0], not measured"]
     lappend lines [format "%-10s %10s %12s %10d   %s" ports - - [dict size $at_ports] "not measured"]
 }
+
+# Ends of the worst path, where it is not between registers
+set ends {}
+foreach {label internal path} [list "setup path" $internal_setup $setup_path "hold path" $internal_hold $hold_path] {
+    if {[lindex $path 0] < $internal} {
+        lappend ends [format "%-10s %8.1f ps  %s to %s" $label {*}$path]
+    }
+}
+if {[llength $ends]} {
+    lappend lines "" {*}$ends
+}
+
 lappend lines ""
 lappend lines "FLAT [expr {$failed ? {FAIL} : {PASS}}] $corner $mode"
 
