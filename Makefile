@@ -13,6 +13,8 @@ include flow/tile.mk
 include flow/top.mk
 include tests/checks.mk
 include tests/flat_power.mk
+include flow/views.mk
+include doc/doc.mk
 
 SIGNOFF := signoff
 
@@ -37,7 +39,10 @@ views: tile-final
 	    $(TILE_BUILD)/final/eq_tile_FF.lib $(VIEWS)/
 	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
 	    $(TOP_BUILD)/final/shamal_eq.spef $(VIEWS)/
-	cp constraints/eq_tile.sdc constraints/shamal_eq.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory top-timing-views handoff-sdc doc/slice_pins.rst
+	cp $(TOP_BUILD)/final/shamal_eq_SS.lib $(TOP_BUILD)/final/shamal_eq_TT.lib $(TOP_BUILD)/final/shamal_eq_FF.lib \
+	    $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc \
+	    $(TOP_BUILD)/final/shamal_eq_func.sdc $(TOP_BUILD)/final/shamal_eq_shift.sdc $(VIEWS)/
 
 # ============================================================================
 # Sign-off
@@ -52,7 +57,8 @@ SIGNOFF_FLAGS ?=
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
-	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-idle-power
+	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
+	    check-views check-views-fault check-idle-power check-idle-power-fault
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 
 # ============================================================================

@@ -28,7 +28,7 @@ check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.l
 
 .PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-scan-top check-scan-top-fault check-vt
 
-check-own: check-reset check-reset-fault check-scan-tile check-scan-fault check-vt check-equiv
+check-own: check-reset check-reset-fault check-scan-tile check-scan-fault check-vt check-equiv check-equiv-fault
 
 # Each target keeps its own compiled work, so that they can run side by side.
 check-reset check-reset-fault check-scan-tile check-scan-fault: SIM_CACHE = $(CHECK_SIM_CACHE)/$@
