@@ -26,9 +26,9 @@ CHECK_VT_DESIGNS   ?= $(TILE_BUILD)/6_place/eq_tile.def $(TOP_BUILD)/4_place/sha
 
 check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-scan-top check-scan-top-fault check-vt
+.PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-scan-top check-scan-top-fault check-vt check-vt-fault
 
-check-own: check-reset check-reset-fault check-scan-tile check-scan-fault check-vt check-equiv check-equiv-fault
+check-own: check-reset check-reset-fault check-scan-tile check-scan-fault check-vt check-vt-fault check-equiv check-equiv-fault
 
 # Each target keeps its own compiled work, so that they can run side by side.
 check-reset check-reset-fault check-scan-tile check-scan-fault: SIM_CACHE = $(CHECK_SIM_CACHE)/$@
@@ -165,3 +165,11 @@ check-scan-top-fault: $(CHECK_SCAN)/kit_cells.v $(CHECK_SCAN_TOP)/chains.txt
 # The DEFs are written with the placed databases.
 check-vt: $(TILE_BUILD)/6_place/eq_tile.odb $(TOP_BUILD)/4_place/shamal_eq.odb
 	python3 tests/checks/vt_share.py --limit $(CHECK_VT_LIMIT_PCT) --lef $(TILE_LEF_FILES) -- $(CHECK_VT_DESIGNS)
+
+# The same check with a limit of 10%, under the share of both placed levels.
+# This target passes only when the check fails.
+check-vt-fault: $(TILE_BUILD)/6_place/eq_tile.odb $(TOP_BUILD)/4_place/shamal_eq.odb
+	@if python3 tests/checks/vt_share.py --limit 10 --lef $(TILE_LEF_FILES) -- $(CHECK_VT_DESIGNS); then \
+	    echo "check-vt-fault: the check passed a share over 10%"; exit 1; \
+	fi
+	@echo "check-vt-fault: the SLVT check caught the shares over 10%"
