@@ -741,5 +741,7 @@ In ``shift`` mode ``scan_en`` is 1 and every clock gate is open. The slice
 has 35 chains: chains 0 to 31 run through the tiles, eight chains per tile
 linked from tile ``(r, 0)`` to tile ``(r, 3)`` (chain ``8r + i`` is chain
 ``i`` of row ``r``); chains 32 and 33 hold the top's core registers; chain
-34 holds the ring registers. The reset synchronizers are not scanned. Before
+34 holds the ring registers. Each of chains 0 to 31 ends on one of the top's
+core registers beside its ``scan_out`` pin, so that every scan output is
+registered next to its pin. The reset synchronizers are not scanned. Before
 scan insertion ``scan_out`` is 0.
