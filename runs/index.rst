@@ -120,6 +120,26 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,194 of its own
+   * - R08
+     - ``4e1ec66`` to ``0ad5c55``
+     - tile and top, timing checks of the sign-off command alone
+     - routed, timing PASS at both levels
+     - +27.0 tile, +17.3 top
+     - 0
+     - +6.7 tile, +18.7 top
+     - 0
+     - 0
+     - 3,084 tile
+   * - R09
+     - ``68aef43``
+     - tile and top, ``make signoff`` from a clean checkout, release 1.0
+     - sign-off, SIGNOFF PASS at both levels
+     - +27.0 tile, +17.3 top
+     - 0
+     - +6.7 tile, +18.7 top
+     - 0
+     - 0
+     - 3,054 tile, 3,219 top's own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

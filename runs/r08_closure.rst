@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 R08 Tile budgets by interface, registered scan outputs, top setup path
-=====================================================================
+======================================================================
 
 The tile had one budget for every port: an input delay of 311 ps and an
 output delay of 533 ps. An output could then become valid 329 ps after the

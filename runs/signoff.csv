@@ -1,28 +1,28 @@
 name,figure,value
-eq_tile,cell_area_um2,3061.33
+eq_tile,cell_area_um2,3053.68
 eq_tile,core_area_um2,4785.74
 eq_tile,die_area_um2,4938.07
 eq_tile,excepted_endpoints,0
 eq_tile,exceptions,2
-eq_tile,hold_slack_ns,0.006553
+eq_tile,hold_slack_ns,0.006679
 eq_tile,period_ns,0.8889
-eq_tile,power_mw,13.8062
-eq_tile,setup_slack_ns,0.026673
-eq_tile,synth_cells,18110
+eq_tile,power_mw,13.8973
+eq_tile,setup_slack_ns,0.026989
+eq_tile,synth_cells,18002
 eq_tile,timed_endpoints,13446
-eq_tile,wire_length_um,132630
+eq_tile,wire_length_um,130614
 shamal_eq,bench_latency_cycles,10
 shamal_eq,bench_samples_per_cycle,16
-shamal_eq,cell_area_um2,3193.66
+shamal_eq,cell_area_um2,3218.74
 shamal_eq,core_area_um2,113162
 shamal_eq,die_area_um2,113376
 shamal_eq,excepted_endpoints,1108
 shamal_eq,exceptions,11
-shamal_eq,hold_slack_ns,0.018957
+shamal_eq,hold_slack_ns,0.018709
 shamal_eq,max_delays_ns,30.8889
 shamal_eq,period_ns,0.8889
-shamal_eq,power_mw,235.471
-shamal_eq,setup_slack_ns,0.008079
-shamal_eq,synth_cells,8197
+shamal_eq,power_mw,237.103
+shamal_eq,setup_slack_ns,0.01732
+shamal_eq,synth_cells,8183
 shamal_eq,timed_endpoints,27248
-shamal_eq,wire_length_um,380308
+shamal_eq,wire_length_um,388947
