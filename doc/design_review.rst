@@ -8,7 +8,8 @@ Shamal-EQ design review
 The plan was reviewed before design work by reading it against the
 requirements, one reading for ordinary operation, one for limits, errors and
 mode changes, and one for the budgets. A second reading of the plan followed
-(findings SR-1 to SR-5). Each finding below gives the failing case, its
+(findings SR-1 to SR-5). Reading the signed-off layouts against the
+plan gave findings LR-1 and LR-2. Each finding below gives the failing case, its
 severity, the fix now in the plan or the interface document, and the bench
 run or check that covers it. Bench runs are named as in the Shamal-EQ
 verification plan, section 3.1.
@@ -130,3 +131,23 @@ verification plan, section 3.1.
      - Idle disables input and adaptation only; the follower's repeat and
        loads, seeds and readbacks go on (interface section 8.5).
      - runs ``ring`` and ``follower``
+   * - LR-1
+     - A tile output could become valid 329 ps after the clock (output
+       delay 533 ps) while the next tile's input delay assumed 311 ps. An
+       east register at 329 ps and gradient-read logic of 551 ps, each
+       within its own tile's budget, need 329 + wire + 551 ps of an
+       862 ps cycle.
+     - serious
+     - Budgets for each interface whose input and output delays add up to
+       at least 906.9 ps, with 45 ps for the channel wire and neighbour
+       skew, and minimum delays that keep 30 ps of neighbour skew for hold
+       (plan section 6).
+     - sign-off of the tile, run R08
+   * - LR-2
+     - The row scan chains reached ``scan_out`` from tile (``r``, 3) over
+       up to 290 um, so the port was not registered beside its pin, and
+       flat timing read its ``func`` budget 15.7 ps short at SS.
+     - minor
+     - Each row chain ends on a top register beside its pin (interface
+       section 9).
+     - ``check-scan-top``, ``check-flat``, run R08

@@ -2,13 +2,51 @@
 Shamal-EQ integration notes
 ============================
 
+Shamal-EQ is one slice of a 4x4 widely linear equalizer with
+transmitter-nonlinearity compensation, in ASAP7 at a core clock of
+1.125 GHz (888.9 ps). The slice is one hardened block (``shamal_eq``) of
+396.144 x 286.200 um, in which sixteen tiles (``eq_tile``) stand in a 4x4
+array under the control top. An 800G coherent DSP at 144 GBd runs 32 slices
+side by side. The ports are listed in the interface specification,
+section 2, and the budgets are derived in the design plan, section 6.
+
 1 Arraying the slices
 =====================
 
-The DSP places 32 slices side by side, each fed by its own dispersion slice
-on the west and feeding its own carrier-recovery slice on the east. Every
-slice is the same hardened block. The following table lists what the chip
-connects between slices.
+All slices are the same hardened block. Each edge of the slice faces one
+neighbour, as listed in the following table. Budgets are those of ``func``
+mode and count from the mean clock arrival at the slice's registers. In
+``shift`` all ports have a budget of 3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Faces
+     - Ports
+     - Budget
+   * - west
+     - its dispersion slice
+     - ``din_valid``, ``din_xi``, ``din_xq``, ``din_yi``, ``din_yq``
+     - input 356 ps
+   * - east
+     - its carrier-recovery slice
+     - ``dout_valid``, ``dout_*``, ``dout_dec_*``
+     - output 400 ps
+   * - north
+     - the broadcast chain to the other slices
+     - ``bc_in_*``, ``bc_out_*``
+     - input and output 489 ps
+   * - south
+     - the ring, resets, clocks, scan and strap
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,
+       ``strap_follower``, ``ring_in``, ``ring_frame``, ``ring_out``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - ring ports 8 ns on ``ring_clk``, scan ports 444 ps, resets and
+       strap bounded to one period
+
+The chip connects the slices to each other as listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -16,84 +54,445 @@ connects between slices.
    * - Signal
      - Connection
    * - ``strap_follower``
-     - 0 on exactly one slice (the leader), 1 on all others
+     - 0 on one slice (the leader), 1 on all others
    * - ``bc_out_*`` to ``bc_in_*``
-     - a chain from the leader through every follower, north edge to north
-       edge; each follower repeats ``bc_in`` on ``bc_out`` one cycle later
+     - a chain from the leader through all followers, north edge to north
+       edge (section 3); the leader's ``bc_in_*`` are tied to 0
    * - ``ring_out`` to ``ring_in``
-     - a daisy chain through all 32 slices on ``ring_clk``
+     - a daisy chain through all 32 slices on ``ring_clk`` (section 4)
    * - ``ring_frame``, ``ring_clk``, ``ring_rst_n``
      - common to all slices
    * - ``clk``, ``rst_n``, ``scan_en``
      - common to all slices
    * - ``scan_in``, ``scan_out``
-     - 35 chains per slice, chained or muxed by the chip's test controller
+     - 35 chains per slice (section 8), chained or muxed by the chip's test
+       controller
 
-A broadcast write reaches follower ``i`` of the chain ``i`` cycles after
-the leader's update. A follower's coefficients therefore lag the leader's
-by a few cycles, which the LMS loop tolerates because each coefficient
-changes at most once per sweep of ``K`` cycles.
+2 Pins
+======
 
-2 Register ring
+The tables of this section are generated from the slice's LEF abstract and
+made again by make whenever the abstract changes.
+
+.. include:: slice_pins.rst
+
+The broadcast pins stand at the east end of the north edge, above the east
+column that holds the broadcast registers. Each lane ``r`` has a group of
+``bc_in`` valid, index and coefficient pins with the ``bc_out`` group just
+east of it, and the lanes repeat at about 4.46 um. ``clk`` and ``scan_en``
+enter the south edge at the vertical channel between tile columns 1 and 2.
+Chains 0 to 31 enter at the west end of the south edge, below the west
+column. The ring, reset and strap pins, ``scan_in`` 32 to 34 and all
+``scan_out`` pins stand at the east end of the south edge.
+
+3 Broadcast chain
+=================
+
+3.1 Operation
+-------------
+
+One slice, the leader, adapts. For each write of row ``r`` that the
+interface specification, section 6.2, marks for broadcast, the leader
+drives lane ``r`` of ``bc_out_*`` for one cycle. A follower captures
+``bc_in_*`` at each edge. One edge later it drives the captured word on
+``bc_out_*``, whatever its settings, and loads the coefficient into its
+integrator (the interface specification, sections 6.2 and 6.3). The leader
+ignores ``bc_in_*``, so the chain must start at the leader.
+
+A write that the leader makes at edge ``n`` is loaded by follower ``i`` of
+the chain at edge ``n + 2i``. The last of 32 slices loads it 62 cycles
+after the leader, two sweeps of ``K = 31`` cycles. Followers do not adapt,
+so this lag does not enter the LMS loop. A follower equalizes with the
+leader's coefficients of ``2i`` cycles before.
+
+3.2 Timing between slices
+-------------------------
+
+Each link runs from the register behind ``bc_out_*`` in one slice to the
+register behind ``bc_in_*`` in the next, and each slice counts its times
+from the mean clock arrival at its registers. An output budget ``D`` lets
+the output become valid ``888.9 - 27 - D`` ps after the clock, so the
+output budget of 489 ps makes ``bc_out_*`` valid 372.9 ps after the
+sending slice's clock. The next slice accepts ``bc_in_*`` until 489 ps
+after its clock. The 116.1 ps between the two are left for the wire and
+for the clock skew between the slices, where the sending slice's clock is
+the later one. Both
+minimum budgets are 0 ps, so ``bc_out_*`` changes no earlier than 8 ps
+after the clock (the hold uncertainty) and ``bc_in_*`` may change from
+0 ps on. The receiving slice's clock may then lag the sending slice's by
+8 ps plus the wire's minimum delay. All figures keep the receiving slice's
+setup uncertainty of 27 ps and hold uncertainty of 8 ps.
+
+The routed slice has more margin than its budgets. The following table
+gives the link's figures in ps from the budgets and from sign-off's timing
+of the routed slice of run R09, in ``func`` mode. Each figure is the worst
+over the pins of its direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budgets
+     - Run R09, SS
+     - Run R09, FF
+   * - ``bc_out_*`` valid after the sending slice's clock, latest
+     - 372.9
+     - 219.5
+     - 102.4
+   * - ``bc_in_*`` accepted after the receiving slice's clock, latest
+     - 489.0
+     - 568.9
+     - 700.5
+   * - left for the wire and the skew (setup)
+     - 116.1
+     - 349.4
+     - 598.1
+   * - ``bc_out_*`` change after the sending slice's clock, earliest
+     - 8.0
+     - 136.0
+     - 70.6
+   * - ``bc_in_*`` change accepted after the receiving slice's clock,
+       earliest
+     - 0.0
+     - -41.2
+     - -19.9
+   * - lag of the receiving slice's clock allowed beyond the wire's
+       minimum delay (hold)
+     - 8.0
+     - 177.2
+     - 90.5
+
+A link may therefore spend up to 349.4 ps at SS on the wire and the skew
+between neighbouring slices, against 116.1 ps from the budgets alone. Hold
+is tightest at FF, where the receiving slice's clock may lag the sending
+slice's by 90.5 ps plus the wire's minimum delay.
+
+4 Register ring
 ===============
 
-The host shifts 78 bits per slice, most significant bit first, starting
-with the slice farthest along the chain, and then raises ``ring_frame``
-for one ``ring_clk`` edge. The captured status comes back in the same
-shift. A transfer to the core completes within about 8 ``ring_clk``
-cycles, so a frame of 32 slices (2,496 shifts) never meets a busy
-transfer. Seeds and readbacks are taken by each slice at the next sweep
-slot of their index, within ``K`` core cycles.
+4.1 Frame
+---------
 
-3 Resets
+The ring is a daisy chain of the 78-bit ring registers of all slices on
+``ring_clk`` (50 MHz). ``ring_out`` of one slice drives ``ring_in`` of the
+next, and ``ring_frame``, ``ring_clk`` and ``ring_rst_n`` are common to all
+slices. The fields of a frame are given in the interface specification,
+section 8.1.
+
+The host shifts 78 bits per slice, most significant bit first, starting
+with the slice farthest along the chain, and then raises ``ring_frame`` for
+one ``ring_clk`` edge. At that edge each slice takes the settings, the
+idle bit and the access that were shifted in, and loads its status into the
+ring register. The status comes out during the next frame's shift, again
+farthest slice first. A frame of 32 slices is 2,496 shifts and one strobe,
+about 50 us at 50 MHz.
+
+A slice takes new settings only while its settings transfer is idle, and a
+new access only while its access transfer is idle and none is pending
+(the interface specification, section 8.2). Bits 24 and 23 of the status
+show the two transfers busy. A transfer crosses two two-flop synchronizers
+each way, and an access also waits up to ``K`` core cycles for the slot of
+its index, so a transfer ends within a few ``ring_clk`` cycles, far sooner
+than the next frame of 32 slices.
+
+4.2 Timing between slices
+-------------------------
+
+The ring ports have budgets of 8 ns each way on the 20 ns period. By the
+rule of section 3.2 an output becomes valid 11,973 ps after the clock while
+the next slice accepts its input only until 8,000 ps, so the budgets alone
+leave no time for the link. The link is closed by the slice's actual times.
+In sign-off's timing of the routed slice of run R09 at SS, ``ring_out`` is
+valid 179.9 ps after the mean ``ring_clk`` arrival, and every path from
+``ring_in`` has at least 11.5 ns of setup slack over its budget, which
+leaves more than 19.3 ns for the wire and the skew. At FF, ``ring_out``
+changes no earlier than 69.0 ps after the clock and ``ring_in`` accepts a
+change 24.5 ps before the receiving slice's clock. The receiving slice's
+``ring_clk`` may therefore lag the sending slice's by 93.5 ps plus the
+wire's minimum delay.
+
+5 Clocks
 ========
 
-Both resets are asynchronous, active low and synchronized inside the
-slice. ``rst_n`` must stay low for at least 40 ns, so that the ring side
-sees every core reset and sends its settings again. At power-up both are
-asserted together, and ``rst_n`` must be released only after three
-``ring_clk`` edges have passed with ``ring_rst_n`` low. After ``rst_n``
-rises, the slice drops input words for ``K + 10`` core cycles (41 at seven
-taps) while it writes every coefficient to its tiles. ``strap_follower``
-may change only while ``rst_n`` is low.
+The clocks of each mode are listed in the following table. They are
+asynchronous to each other, and all crossings between them are inside the
+slice (the design plan, section 5).
 
-4 Clocks and timing
-===================
+.. list-table::
+   :header-rows: 1
 
-``clk`` enters the south edge between tile columns 1 and 2. Port budgets
-count from the mean clock arrival at the slice's port registers, as listed
-in the plan's section 6. The chip's clock tree must present ``clk`` at
-every slice with the insertion delay given in the slice's timing view.
-``ring_clk`` is asynchronous to ``clk``; all crossings are inside the slice.
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Pin
+   * - ``clk``
+     - 888.9 ps
+     - 10 ns
+     - south edge, at the vertical channel between tile columns 1 and 2
+   * - ``ring_clk``
+     - 20 ns
+     - 10 ns
+     - south edge, beside the ring pins at the east end
 
-5 Power
-=======
+The slice's trunk carries ``clk`` up the channel between tile columns 1
+and 2 and along the four horizontal channels to the tiles. Port budgets
+count from the mean clock arrival at the top's own registers, as sign-off
+times the slice. The chip's clock tree must therefore take the slice's
+insertion delay into account, so that neighbouring slices and the
+dispersion and carrier-recovery slices meet the skew that section 3.2 and
+their budgets allow. Each slice is timed with 27 ps of setup and 8 ps of
+hold uncertainty and 5% on-chip variation on cells and nets.
 
-The slice has one supply. Its grid is an M8 and M9 mesh, which the chip's
-bumps feed from above on a 50 um pitch per rail. The static drop limit of
-3% per rail is shared as 0.5% inside each tile and 2.5% in the top.
+The insertion delay of each clock from its pin to the slice's registers is
+stated by the slice's Liberty view of each corner and listed in the
+following table, in ps, for run R09. The earliest and the latest register
+bound the spread. The view agrees with the routed slice's own timing within
+0.01 ps on these figures (``check-views``).
 
-6 Hand-off views
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest
+     - SS, latest
+     - FF, earliest
+     - FF, latest
+   * - ``clk``
+     - 348.8
+     - 435.1
+     - 211.1
+     - 270.3
+   * - ``ring_clk``
+     - 83.7
+     - 97.4
+     - 50.9
+     - 60.5
+
+6 Resets
+========
+
+Both resets are asynchronous, active low and synchronized inside the slice
+(the interface specification, section 7). Both clocks must run while a
+reset is asserted, because the functional registers reset synchronously.
+The power-up order is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Assert ``rst_n`` and ``ring_rst_n`` together.
+   * - 2
+     - Hold ``rst_n`` low until three ``ring_clk`` rising edges have passed
+       with ``ring_rst_n`` low, and for at least 40 ns.
+   * - 3
+     - Release ``ring_rst_n`` and ``rst_n``, in either order.
+
+A later core reset alone must hold ``rst_n`` low for at least 40 ns (two
+``ring_clk`` periods), so that the ring side sees it and sends its settings
+again once the core is out of reset. After ``rst_n`` rises, the slice drops
+input words for ``K + 10`` core cycles (41 at seven taps) while it writes
+all coefficients to its tiles. ``dout_valid`` and ``bc_out_valid`` are low
+through the reset and until their first word after it.
+
+A core reset loads every integrator with the identity. The leader's refresh
+after its reset broadcasts those values, so a core reset of the leader sets
+all followers to the identity as well. A follower reset alone also returns
+to the identity, and takes each coefficient again only when the leader
+broadcasts it, at an update, a seed or a refresh of the leader. The host
+can restore it sooner by seeding it through the ring. A ring reset alone
+clears the ring side and loads its held settings with the safe values,
+while the core keeps running with the settings it holds.
+
+7 Strap and idle
 ================
 
+``strap_follower`` is 0 on the leader and 1 on all other slices. It is
+static, may change only while ``rst_n`` is low and enters a two-flop
+synchronizer.
+
+In 400G mode the chip parks half its slices by setting the idle bit (bit 25
+of the frame) through the ring. While idle is 1, the slice drops its input
+words and no rail adapts. The follower's broadcast repeat and its loads,
+seeds and readbacks go on, so a parked follower stays trained and keeps the
+chain (the interface specification, section 8.5). At idle only the valid
+pipeline, the sweep control, the core side of the ring handshakes and the
+ring stay clocked (the design plan, section 5), and other clock gates open
+only for the broadcast repeats, loads, seeds and readbacks that go on. Both
+clocks must keep running in a parked slice, because it repeats the
+broadcast. Parking the leader stops adaptation in all slices, so the leader
+must be a slice that stays active in 400G mode.
+
+In run R09 the idle check measured 8.9 mW against 286.2 mW at full load
+(3.11%), both from gate-level simulations of the whole slice at TT
+(section 10). Its slice is a leader with the idle bit set, all rails
+frozen and no input, broadcast or ring traffic. A parked follower that
+repeats broadcast traffic draws more, which has not been measured.
+
+8 Scan
+======
+
+In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every
+clock gate is open. The slice has 35 chains, listed in the following table
+with their lengths in the routed slice of run R09. The reset synchronizers
+are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flops
+     - Polarity
+   * - 0 to 31
+     - ``clk``
+     - chain ``i`` of each tile of row ``r``, from tile (``r``, 0) to tile
+       (``r``, 3), as chain ``8r + i``
+     - 1,557 for ``i`` = 0, 2 and 5, 1,561 for the others
+     - inverted
+   * - 32
+     - ``clk``
+     - the top's core registers
+     - 1,581
+     - inverted
+   * - 33
+     - ``clk``
+     - the top's core registers
+     - 1,582
+     - true
+   * - 34
+     - ``ring_clk``
+     - the ring registers
+     - 192
+     - true
+
+Chains 0 to 31 each run through one row of four tiles, with 389 or 390
+flops in each tile, and end on one of the top's own registers beside their
+``scan_out`` pin. The slice holds 53,259 scan flops in all. Chains 0 to 32
+return the complement of the bits shifted in. In ``func`` mode
+``scan_en`` must be 0, and the scan outputs carry nothing.
+
+9 Power
+=======
+
+The slice has one supply and no macros. Its grid is a mesh of M9 and M8
+straps, dropped to the tiles' M6 pins and to the top's own rows (the design
+plan, section 8). The chip connects its bumps to the M9 straps, which
+section 2 lists with the other supply pins. The abstract also has pin
+shapes where the M8 straps and the M1 and M2 row rails meet the west and
+east edges.
+
+Sign-off models the chip's bumps on a 50 um pitch for each rail, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the
+slice's south-west corner. Each bump is three points, 6 um apart, on each
+M9 strap of its net under its 16 um pad, which gives 144 points for VDD and
+210 for VSS. The drop below holds for bumps at these places. A chip whose
+bumps fall elsewhere on a slice must check the drop again with its bump
+map.
+
+The static drop limit of 3% per rail is shared as 0.5% inside each tile and
+2.5% in the top, because the drops of the two levels add. The results of
+run R09 are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Static drop
+   * - tile
+     - 0.5%
+     - 0.27%
+   * - top
+     - 2.5%
+     - 2.09%
+   * - both levels
+     - 3%
+     - 2.36%
+
+Only static drop was checked, with ideal supplies at the bump points.
+Dynamic drop has not been analysed.
+
+10 Area and power
+=================
+
+The slice's area and power are listed in the following table, each with its
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - die
+     - 396.144 x 286.200 um (113,376 um2), frozen with the RTL
+     - R09
+   * - tile outline, 16 tiles
+     - 81.648 x 60.480 um (4,938 um2)
+     - R09
+   * - cell area of the top's own cells
+     - 3,218.7 um2
+     - R09
+   * - cell area of one tile
+     - 3,053.7 um2
+     - R09
+   * - full load, sign-off on the workload bench
+     - 237.1 mW at TT, each tile counted at the 13.9 mW of its own run
+     - R09
+   * - full load, whole slice at gate level
+     - 286.2 mW at TT
+     - R09
+   * - idle, whole slice at gate level
+     - 8.9 mW at TT, 3.11% of full load
+     - R09
+   * - leakage, whole slice at gate level
+     - 1.00 mW at full load and 1.02 mW at idle, at TT
+     - R09
+
+The two full-load figures come from different methods. Sign-off counts
+each tile at the power of the tile's run on its bench, while the idle check
+simulates the whole slice at gate level on the workload case. Power and
+leakage at SS and FF have not been measured.
+
+11 Hand-off views
+=================
+
 ``make views`` builds the following views of both levels from a clean
-checkout.
+checkout into ``build/views``. The release note lists them with their
+release.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Tile
-     - Top
+     - Slice
    * - GDS
      - ``eq_tile.gds``
      - ``shamal_eq.gds``
    * - LEF abstract
      - ``eq_tile.lef``
      - ``shamal_eq.lef``
-   * - Liberty, SS and FF (and TT)
-     - ``eq_tile_SS.lib``, ``eq_tile_FF.lib``
-     - --
-   * - netlist, SPEF, SDC
-     - yes
-     - yes
+   * - Liberty, SS, TT and FF, one corner a session
+     - ``eq_tile_SS.lib``, ``eq_tile_TT.lib``, ``eq_tile_FF.lib``
+     - ``shamal_eq_SS.lib``, ``shamal_eq_TT.lib``, ``shamal_eq_FF.lib``
+   * - netlist and SPEF
+     - ``eq_tile.v``, ``eq_tile.spef``
+     - ``shamal_eq.v``, ``shamal_eq.spef``
+   * - constraints of each mode, as read on the routed level
+     - ``eq_tile_func.sdc``, ``eq_tile_shift.sdc``
+     - ``shamal_eq_func.sdc``, ``shamal_eq_shift.sdc``
+
+The slice's Liberty views are written from the constraints of ``shift``
+mode without driving cells and without case analysis on ``scan_en``, so
+they carry the arcs of both modes. Their clock-to-output arcs leave each
+output port's own wire out of the load and read up to 11.6 ps early
+at SS and 5.8 ps at FF against the routed slice (run R09). A chip
+that times its links to the slice from the view should keep that much in
+hand on the outputs, or time them with the slice's netlist and SPEF. The
+view cannot hold the bound of ``rst_n``, ``ring_rst_n`` and
+``strap_follower``, which the constraints set by maximum delays, and gives
+them plain setup arcs.
