@@ -305,3 +305,71 @@ check-idle-power-fault: $(POWER_BUILD)/full/power.json $(POWER_BUILD)/fault/powe
 	    echo "check-idle-power-fault: the check missed the open clock gates"; exit 1; \
 	fi
 	@echo "check-idle-power-fault: the power check caught the open clock gates"
+
+# ============================================================================
+# Full load, idle and leakage at every corner
+# ============================================================================
+
+# The same two dumps priced at the slow, typical and fast corners, each
+# with that corner's parasitics of both levels. The typical figures are
+# those of the idle check above.
+POWER_REPORT_CORNERS := SS TT FF
+POWER_OTHER_CORNERS  := $(filter-out $(POWER_CORNER),$(POWER_REPORT_CORNERS))
+
+# power_corner_rule(run, corner)
+define power_corner_rule
+$(POWER_BUILD)/$(1)_$(2)/power.json: $(POWER_BUILD)/$(1)/activity.vcd $(FLAT_TIMED)/eq_tile.v $(FLAT_TIMED)/shamal_eq.v \
+    $(FLAT_INPUT)/eq_tile_$(2).spef $(FLAT_INPUT)/shamal_eq_$(2).spef $(TOP_SDC_FILE) \
+    tests/power/slice_power.tcl tests/flat/slice_design.tcl tools/flat.mk
+	@mkdir -p $$(@D)
+	@echo "power: $(1) at $(2)"
+	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$$(@D) POWER_DESIGN_SCRIPT=tests/flat/slice_design.tcl \
+	    SLICE_LIB_FILES='$$(strip $$(call top_corner_libs,$(2)))' \
+	    SLICE_TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v SLICE_TOP_NETLIST=$(FLAT_TIMED)/shamal_eq.v \
+	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(2).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(2).spef \
+	    POWER_SDC=$(TOP_SDC_FILE) POWER_SCOPE=$$(POWER_SCOPE_$(1)) POWER_VCD=$(POWER_BUILD)/$(1)/activity.vcd \
+	    POWER_CYCLES=$$(POWER_CYCLES_$(1)) POWER_PERIOD_PS=$(POWER_PERIOD_PS); \
+	$$(call FLAT_RUN,tests/power/slice_power.tcl,$$(@D)) > $$(@D)/power.log 2>&1 \
+	    || { tail -n 20 $$(@D)/power.log; rm -f $$@; exit 1; }
+endef
+
+POWER_SCOPE_full  := workload_dump/bench/dut
+POWER_SCOPE_idle  := idle_tb/dut
+POWER_CYCLES_full := $(POWER_FULL_CYCLES)
+POWER_CYCLES_idle := $(POWER_IDLE_CYCLES)
+
+$(foreach run,full idle,$(foreach corner,$(POWER_OTHER_CORNERS),$(eval $(call power_corner_rule,$(run),$(corner)))))
+
+power_corner_folder = $(POWER_BUILD)/$(1)$(if $(filter $(2),$(POWER_CORNER)),,_$(2))
+POWER_CORNER_RESULTS := $(foreach run,full idle,$(foreach corner,$(POWER_REPORT_CORNERS), \
+    $(call power_corner_folder,$(run),$(corner))/power.json))
+
+.PHONY: power-corners
+
+# The slice's power at every corner: a table, which fails on a missing or
+# unread figure.
+power-corners: $(POWER_CORNER_RESULTS)
+	@python3 tests/power/corner_table.py --report $(POWER_BUILD)/corners.txt \
+	    --simulated "$(strip $(POWER_SIMULATED))" --wires "$(FLAT_WIRES)" \
+	    $(foreach corner,$(POWER_REPORT_CORNERS),--corner $(corner) \
+	    $(call power_corner_folder,full,$(corner)) $(call power_corner_folder,idle,$(corner)))
+
+# ============================================================================
+# Power by group
+# ============================================================================
+
+# Each level's power by group and its registers' clock edges and changes,
+# from the tables and activity of its last sign-off run.
+POWER_GROUP_LEVELS := eq_tile shamal_eq
+power_group_netlist = $(if $(filter eq_tile,$(1)),$(TILE_BUILD),$(TOP_BUILD))/final/$(1).v
+
+.PHONY: power-groups
+
+power-groups:
+	@mkdir -p $(POWER_BUILD)
+	@$(foreach level,$(POWER_GROUP_LEVELS), \
+	    python3 tests/power/power_groups.py --instances build/signoff/$(level)/power/instances.tsv \
+	        --activity build/signoff/$(level)/activity/activity.tcl --netlist $(call power_group_netlist,$(level)) \
+	        --period-ns $(POWER_PERIOD_NS) --title "$(level): power by group at TT on the sign-off workload" \
+	        --report $(POWER_BUILD)/groups_$(level).txt > /dev/null || exit 1;)
+	@echo "power-groups: $(foreach level,$(POWER_GROUP_LEVELS),$(POWER_BUILD)/groups_$(level).txt)"
