@@ -58,7 +58,7 @@ signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
-	    check-views check-views-fault check-idle-power check-idle-power-fault power-corners power-groups
+	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 
 # ============================================================================

@@ -488,11 +488,14 @@ release.
 
 The slice's Liberty views are written from the constraints of ``shift``
 mode without driving cells and without case analysis on ``scan_en``, so
-they carry the arcs of both modes. Their clock-to-output arcs leave each
-output port's own wire out of the load and read up to 11.6 ps early
-at SS and 5.8 ps at FF against the routed slice (run R09). A chip
-that times its links to the slice from the view should keep that much in
-hand on the outputs, or time them with the slice's netlist and SPEF. The
-view cannot hold the bound of ``rst_n``, ``ring_rst_n`` and
-``strap_follower``, which the constraints set by maximum delays, and gives
-them plain setup arcs.
+they carry the arcs of both modes. The capacitance of each output pin is
+the routed wire between the pin and its driver inside the slice, and the
+load axis of the pin's clock-to-output and transition tables begins at
+that value. A timer adds the pin's capacitance to the load outside, so the
+tables give the driver and the wire together at every load. At 10 fF
+outside, clock-to-output agrees with the routed slice within 1.2 ps at SS
+and FF, and is at most 0.44 ps optimistic (``check-views``). A timer that
+left the capacitance of a driving pin out of the load would read these
+arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
+hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which
+the constraints set by maximum delays, and gives them plain setup arcs.

@@ -26,7 +26,7 @@ views_top_libs = $(strip $(call tile_corner_libs,$(1)) $(TOP_VIEWS)/eq_tile_$(1)
 
 VIEWS_TOP_INPUTS = $(VIEWS_TOP_FINAL)/shamal_eq.odb $(VIEWS_TOP_FINAL)/shamal_eq.spef $(TOP_COMMON)
 
-.PHONY: top-timing-views handoff-sdc check-views check-views-fault
+.PHONY: top-timing-views handoff-sdc check-views check-views-fault check-views-wire-fault
 
 # ============================================================================
 # Slice timing views
@@ -106,10 +106,14 @@ handoff-sdc: $(foreach mode,$(VIEWS_MODES),$(VIEWS_TILE_DIR)/eq_tile_$(mode).sdc
 # tiles through their views, and compared with the slice's view of that
 # corner. Outputs carry the constraints' load. A difference over the limit
 # fails the check, as does a port or an arc that one side lacks.
-VIEWS_CHECK_CORNERS := SS FF
-VIEWS_CHECK_LIMIT   ?= 5
-TOP_PORT_LOAD       := 10
-VIEWS_PORTS_SCRIPT  := tests/views/slice_ports.tcl
+# Clock-to-output also fails when it is optimistic by more than the
+# tolerance, which covers the interpolation between the load points of the
+# view's tables.
+VIEWS_CHECK_CORNERS    := SS FF
+VIEWS_CHECK_LIMIT      ?= 5
+VIEWS_OUTPUT_TOLERANCE ?= 1
+TOP_PORT_LOAD          := 10
+VIEWS_PORTS_SCRIPT     := tests/views/slice_ports.tcl
 
 define views_ports_rule
 $(VIEWS_TOP_STAGE)/ports_$(1)/inputs.sha: $(VIEWS_TOP_FINAL)/shamal_eq.odb $(TOP_VIEWS)/eq_tile_$(1).lib \
@@ -128,6 +132,7 @@ $(foreach corner,$(VIEWS_CHECK_CORNERS),$(eval $(call views_ports_rule,$(corner)
 # verdict
 views_compare = python3 tests/views/compare_view.py --corner $(1) --view $(2) \
     --ports $(VIEWS_TOP_STAGE)/ports_$(1)/ports.tsv --load $(TOP_PORT_LOAD) --limit $(VIEWS_CHECK_LIMIT) \
+    --tolerance $(VIEWS_OUTPUT_TOLERANCE) \
     --stamps $(VIEWS_TOP_STAGE)/shamal_eq_$(1)/inputs.sha $(VIEWS_TOP_STAGE)/ports_$(1)/inputs.sha \
     --table $(3)/compare_$(1).tsv --report $(3)/compare_$(1).txt
 
@@ -158,3 +163,24 @@ check-views-fault: $(VIEWS_TOP_DIR)/shamal_eq_SS.lib $(VIEWS_TOP_STAGE)/ports_SS
 	@grep -qE '^  overall .* din_valid ' $(VIEWS_FAULT)/compare_SS.txt \
 	    || { echo "check-views-fault: the check failed, but not on the changed arc"; exit 1; }
 	@echo "check-views-fault: the view check caught the changed arc of din_valid"
+
+# The same comparison on a copy of the slow view whose outputs have lost
+# their pin capacitance, which holds each output's routed wire inside the
+# slice. A timer then reads every clock-to-output table at the load
+# outside alone, without the wire. This target passes only when the check
+# fails on a clock-to-output kind.
+VIEWS_WIRE_FAULT := $(VIEWS_TOP_STAGE)/wire_fault
+VIEWS_OUTPUT_PIN := /direction : output;/,/^    \}/
+
+check-views-wire-fault: $(VIEWS_TOP_DIR)/shamal_eq_SS.lib $(VIEWS_TOP_STAGE)/ports_SS/ports.tsv
+	@mkdir -p $(VIEWS_WIRE_FAULT)
+	@sed -E -e '$(VIEWS_OUTPUT_PIN) s/^(\s*(rise_|fall_)?capacitance : )[0-9.]+/\10/' \
+	    -e '$(VIEWS_OUTPUT_PIN) s/^(\s*(rise|fall)_capacitance_range \()[0-9.]+, [0-9.]+/\10, 0/' \
+	    $< > $(VIEWS_WIRE_FAULT)/shamal_eq_SS.lib
+	@! cmp -s $< $(VIEWS_WIRE_FAULT)/shamal_eq_SS.lib || { echo "$<: no output pin capacitance to remove"; exit 1; }
+	@if $(call views_compare,SS,$(VIEWS_WIRE_FAULT)/shamal_eq_SS.lib,$(VIEWS_WIRE_FAULT)); then \
+	    echo "check-views-wire-fault: the check missed the outputs' wire"; exit 1; \
+	fi
+	@grep -qE '^  output_(max|min): ' $(VIEWS_WIRE_FAULT)/compare_SS.txt \
+	    || { echo "check-views-wire-fault: the check failed, but not on clock-to-output"; exit 1; }
+	@echo "check-views-wire-fault: the view check caught the outputs' wire left out"

@@ -10,10 +10,10 @@ from collections import defaultdict
 
 KINDS = ["setup", "hold", "output_max", "output_min", "insertion_max", "insertion_min"]
 
-# The view's clock-to-output tables leave the port's own wire out of the
-# load, so at the same load they read early by that wire's delay. They are
-# compared and shown, and the other kinds are judged against the limit.
-SHOWN_KINDS = ["output_max", "output_min"]
+# Optimistic side of each clock-to-output kind: a late arc that reads early,
+# or an early arc that reads late, since the chip's hold checks take the
+# early one.
+OPTIMISTIC_SIDE = {"output_max": -1, "output_min": +1}
 
 
 class ViewError(Exception):
@@ -191,13 +191,20 @@ def read_view(path, load):
         "related_pin_transition": 0.0,
         "constrained_pin_transition": 0.0,
         "input_net_transition": 0.0,
-        "total_output_net_capacitance": load,
     }
     figures = {}
     ports = set()
     for pin in pins:
         port = pin.names[0]
         ports.add(port)
+
+        # An output pin's own capacitance is its routed wire inside the slice,
+        # where the load axis of its tables begins. A timer adds it to the
+        # load outside, so the tables are read at the sum.
+        own = {"rise": 0.0, "fall": 0.0}
+        if pin.attributes.get("direction") == "output":
+            for edge in own:
+                own[edge] = float(pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", 0)))
         arcs = defaultdict(list)
         for timing in pin.find("timing"):
             arcs[(timing.attributes.get("timing_type", "combinational"),
@@ -213,6 +220,7 @@ def read_view(path, load):
                         key = (port, kind, clock, edge)
                         if key in figures:
                             raise ViewError(f"{path}: {port} has two {kind} arcs for {clock} {edge}")
+                        point["total_output_net_capacitance"] = load + own[edge]
                         figures[key] = Table(table, templates).value(point)
     return figures, ports
 
@@ -299,6 +307,8 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--load", type=float, required=True, help="output load of the slice session, fF")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference that passes, ps")
+    parser.add_argument("--tolerance", type=float, default=1.0,
+                        help="largest optimistic difference of clock-to-output that passes, ps")
     parser.add_argument("--stamps", nargs=2, help="input stamps of the view and of the slice session")
     parser.add_argument("--table", help="every figure, one line each")
     parser.add_argument("--report", help="copy of the printed result")
@@ -384,10 +394,7 @@ def main():
             continue
         worst = max(of_kind, key=lambda row: abs(row[3]))
         (port, _, clock, edge), _, _, difference, _ = worst
-        shown = "  shown, not judged" if kind in SHOWN_KINDS else ""
-        say(f"  {kind:<14} {difference:+8.2f}  {port} {clock} {edge} ({len(of_kind)} arcs){shown}")
-        if kind in SHOWN_KINDS:
-            continue
+        say(f"  {kind:<14} {difference:+8.2f}  {port} {clock} {edge} ({len(of_kind)} arcs)")
         if overall is None or abs(difference) > abs(overall[3]):
             overall = worst
     if overall is None:
@@ -402,6 +409,22 @@ def main():
         worst = max(bound, key=lambda row: abs(row[3]))
         say(f"  {'bound':<14} {worst[3]:+8.2f}  {worst[0][0]} {worst[0][1]} {worst[0][2]} {worst[0][3]}"
             f" ({len(bound)} arcs of {', '.join(ports_bound)}, not judged)")
+    say()
+
+    # Clock-to-output must also stay within the tolerance on its optimistic
+    # side, which the chip's own timing of the slice's links relies on.
+    say(f"Most optimistic clock-to-output, tolerance {arguments.tolerance:g} ps")
+    for kind, side in OPTIMISTIC_SIDE.items():
+        of_kind = [row for row in judged if row[0][1] == kind]
+        if not of_kind:
+            say(f"  {kind:<14} none")
+            continue
+        worst = max(of_kind, key=lambda row: side * row[3])
+        (port, _, clock, edge), _, _, difference, _ = worst
+        say(f"  {kind:<14} {difference:+8.2f}  {port} {clock} {edge}")
+        if side * difference > arguments.tolerance:
+            failures.append(f"{kind}: {port} {clock} {edge} reads {abs(difference):.2f} ps "
+                            f"{'early' if side < 0 else 'late'}, over the tolerance of {arguments.tolerance:g} ps")
     say()
 
     for failure in failures[:40]:

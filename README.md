@@ -49,7 +49,7 @@ cells where 28,000 were estimated (run R01).
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 95% | sign-off |
-| Timing view against the routed slice | | | judged kinds within 0.01 ps | `check-views` |
+| Timing view against the routed slice | | | within 0.01 ps, clock-to-output within 1.2 ps | `check-views` |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ## Status
@@ -70,9 +70,6 @@ Open or listed, each with its figure and reason in the release note:
 * one drawn mutant survives at the top, `ring_rst` stuck at 0 in the
   logic of `u_ring_side.set_release` (`rtl/top/ring_side.sv`, line 128);
   it is equivalent at every output (run R07);
-* the slice's Liberty view gives clock-to-output up to 11.6 ps early at
-  SS, because it leaves each output port's own wire out of the load; the
-  view check shows the figure and does not judge it;
 * flat hold at the broadcast inputs is the slice's thinnest margin,
   +1.1 ps at FF, since flat timing counts the budgets from the mean
   arrival over every register;
