@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tests/model/cases.mk
 include tb/sim.mk
+include flow/activity.mk
 include flow/tile.mk
 include flow/top.mk
 include tests/checks.mk

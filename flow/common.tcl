@@ -86,6 +86,11 @@ proc apply_tool_settings {} {
     if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
         eval $::env(LAYOUT_TOOL_SETTINGS)
     }
+    # The workload whose power the stage's repairs price, where the stage
+    # names one
+    if {[info exists ::env(LAYOUT_POWER_TEST)] && $::env(LAYOUT_POWER_TEST) ne ""} {
+        eval $::env(LAYOUT_POWER_TEST)
+    }
 }
 
 # Hold repair options of the layout tool's own for this stage, if any

@@ -5,6 +5,9 @@
 ifndef PNR_RUN
 include tools/tools.mk
 endif
+ifndef TILE_ACTIVITY
+include flow/activity.mk
+endif
 
 # Each setting TILE_NAME reaches the stage scripts as the variable NAME.
 TILE_BUILD        ?= build/eq_tile
@@ -119,10 +122,14 @@ TILE_GATE_ADVANCE  := 100
 
 # Clock tree and repair
 # The tree is estimated with the RC of its own layers, horizontal first.
+# Its cells go up to BUFx8, and a leaf drives up to 64 registers: each gated
+# branch took a BUFx16f at its root and BUFx12f leaves for 25 to 30
+# registers, and the tree 13.7% of the tile's power (runs R10 and R11).
 # Hold repair alone may use the kit's delay cells.
 TILE_CTS_WIRE_LAYERS  := M6 M5
-TILE_CTS_ROOT_BUFFER  := BUFx16f_ASAP7_75t_L
-TILE_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TILE_CTS_ROOT_BUFFER  := BUFx8_ASAP7_75t_L
+TILE_CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+TILE_CTS_CLUSTER_SIZE := 64
 TILE_CTS_MAX_SKEW     := 30
 TILE_CTS_SETUP_MARGIN := 10
 TILE_CTS_HOLD_MARGIN  := 10
@@ -162,7 +169,8 @@ TILE_CHECK_TOP_LAYER        := M6
 
 TILE_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE LEF_FILES LIB_FILES \
     SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
-TILE_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE
+TILE_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE \
+    ACTIVITY ACTIVITY_SCOPE
 TILE_FLOORPLAN := UTILIZATION ASPECT MARGIN_X MARGIN_Y STEP_X STEP_Y TAP_CELL TAP_DISTANCE \
     SIDE_PIN_LAYER SOUTH_PIN_LAYER PIN_CORNER WEST_ORDER SOUTH_ORDER SOUTH_PITCH \
     PDN_VERTICAL_PITCH PDN_VERTICAL_OFFSET PDN_VERTICAL_WIDTH PDN_VERTICAL_SPACING
@@ -217,8 +225,8 @@ endef
 
 TILE_COMMON := flow/tile.mk tools/tools.mk flow/common.tcl $(TILE_SDC_FILE)
 
-$(TILE_BUILD)/1_synth/inputs.sha: FORCE
-	$(call tile_stamp,$(TILE_RTL) $(TILE_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk,$(TILE_SYNTH))
+$(TILE_BUILD)/1_synth/inputs.sha: $(TILE_ACTIVITY) FORCE
+	$(call tile_stamp,$(TILE_RTL) $(TILE_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_ACTIVITY),$(TILE_SYNTH))
 
 $(TILE_BUILD)/1_synth/eq_tile.v: $(TILE_BUILD)/1_synth/inputs.sha
 	$(call tile_run,1_synth,,$(call SYNTH_RUN,$(TILE_BUILD)/1_synth/run.json))
@@ -258,14 +266,14 @@ $(TILE_KIT_DIR)/%.lib: $(TILE_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
 
-$(TILE_BUILD)/7_cts/inputs.sha: $(TILE_BUILD)/6_place/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
-	$(call tile_stamp,$< $(TILE_MENDED_LIBS) $(TILE_COMMON) flow/tile/cts.tcl,$(TILE_KIT) $(TILE_CTS))
+$(TILE_BUILD)/7_cts/inputs.sha: $(TILE_BUILD)/6_place/eq_tile.odb $(TILE_MENDED_LIBS) $(TILE_ACTIVITY) FORCE
+	$(call tile_stamp,$< $(TILE_MENDED_LIBS) $(TILE_COMMON) $(TILE_ACTIVITY) flow/tile/cts.tcl,$(TILE_KIT) $(TILE_CTS))
 
 $(TILE_BUILD)/7_cts/eq_tile.odb: $(TILE_BUILD)/7_cts/inputs.sha
 	$(call tile_run,7_cts,6_place,$(call PNR_RUN,flow/tile/cts.tcl,cts))
 
-$(TILE_BUILD)/8_route/inputs.sha: $(TILE_BUILD)/7_cts/eq_tile.odb FORCE
-	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/route.tcl,$(TILE_KIT) $(TILE_ROUTE))
+$(TILE_BUILD)/8_route/inputs.sha: $(TILE_BUILD)/7_cts/eq_tile.odb $(TILE_ACTIVITY) FORCE
+	$(call tile_stamp,$< $(TILE_COMMON) $(TILE_ACTIVITY) flow/tile/route.tcl,$(TILE_KIT) $(TILE_ROUTE))
 
 $(TILE_BUILD)/8_route/eq_tile.odb: $(TILE_BUILD)/8_route/inputs.sha
 	$(call tile_run,8_route,7_cts,$(call PNR_RUN,flow/tile/route.tcl,route))

@@ -114,16 +114,20 @@ TOP_SCAN_TAIL_HEIGHT := 8.64
 # Clock tree and repair
 # The trunk to the tiles is built of one cell, and each side that reaches
 # its registers early is delayed by the smallest buffer, to within the
-# balance tolerance (ps).
+# balance tolerance (ps). The own registers' trees go up to BUFx8, as the
+# tile's do (run R13). Hold repair may use the kit's delay cells, which
+# padded the same ends with 3,241 cells and 0.47 mW where buffers took
+# 4,068 and 1.05 mW (run R13).
 TOP_CTS_WIRE_LAYERS       := M6 M5
-TOP_CTS_ROOT_BUFFER       := BUFx16f_ASAP7_75t_L
-TOP_CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_ROOT_BUFFER       := BUFx8_ASAP7_75t_L
+TOP_CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 TOP_CTS_TRUNK_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_CTS_PAD_BUFFER        := BUFx2_ASAP7_75t_L
 TOP_CTS_MAX_SKEW          := 30
 TOP_CTS_BALANCE_TOLERANCE := 10
 TOP_CTS_SETUP_MARGIN      := 10
 TOP_CTS_HOLD_MARGIN       := 20
+TOP_HOLD_CELLS            := $(TILE_HOLD_CELLS)
 
 # Routing
 # Signals route on M2 to M7 and reach the cells' pins from M2. Wires that
@@ -163,9 +167,9 @@ TOP_FLOORPLAN := WEST_COLUMN WEST_LANE EAST_MOUTH TRUNK_WINDOW EAST_COLUMN EAST_
 TOP_PDN       := HALO_X HALO_Y $(patsubst TOP_%,%,$(sort $(filter TOP_PDN_%,$(.VARIABLES))))
 TOP_PLACE     := PLACE_DENSITY
 TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT
-TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES))))
-TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS
-TOP_ECO       := ECO_HOLD_MARGIN CTS_WIRE_LAYERS
+TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES)))) HOLD_CELLS
+TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
+TOP_ECO       := ECO_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
 TOP_FINISH    := FILL_CELLS
 TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINISH))
 
@@ -272,22 +276,22 @@ $(TOP_BUILD)/5_scan/shamal_eq.odb: $(TOP_BUILD)/5_scan/inputs.sha
 	$(call top_run,5_scan,4_place,$(call PNR_RUN,flow/top/scan.tcl,top_scan))
 
 # Clock tree
-$(TOP_BUILD)/6_cts/inputs.sha: $(TOP_BUILD)/5_scan/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
-	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl,$(TOP_KIT) $(TOP_CTS))
+$(TOP_BUILD)/6_cts/inputs.sha: $(TOP_BUILD)/5_scan/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_ACTIVITY) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) $(TOP_ACTIVITY) flow/top/cts.tcl,$(TOP_KIT) $(TOP_CTS))
 
 $(TOP_BUILD)/6_cts/shamal_eq.odb: $(TOP_BUILD)/6_cts/inputs.sha
 	$(call top_run,6_cts,5_scan,$(call PNR_RUN,flow/top/cts.tcl,top_cts))
 
 # Routing
-$(TOP_BUILD)/7_route/inputs.sha: $(TOP_BUILD)/6_cts/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
-	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/route.tcl,$(TOP_KIT) $(TOP_ROUTE))
+$(TOP_BUILD)/7_route/inputs.sha: $(TOP_BUILD)/6_cts/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_ACTIVITY) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_ACTIVITY) flow/top/route.tcl,$(TOP_KIT) $(TOP_ROUTE))
 
 $(TOP_BUILD)/7_route/shamal_eq.odb: $(TOP_BUILD)/7_route/inputs.sha
 	$(call top_run,7_route,6_cts,$(call PNR_RUN,flow/top/route.tcl,top_route))
 
 # Hold repair on the routed database
-$(TOP_BUILD)/8_eco/inputs.sha: $(TOP_BUILD)/7_route/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
-	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) flow/top/eco.tcl,$(TOP_KIT) $(TOP_ECO))
+$(TOP_BUILD)/8_eco/inputs.sha: $(TOP_BUILD)/7_route/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_ACTIVITY) FORCE
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_ACTIVITY) flow/top/eco.tcl,$(TOP_KIT) $(TOP_ECO))
 
 $(TOP_BUILD)/8_eco/shamal_eq.odb: $(TOP_BUILD)/8_eco/inputs.sha
 	$(call top_run,8_eco,7_route,$(call PNR_RUN,flow/top/eco.tcl,top_eco))

@@ -20,6 +20,7 @@ report_scenes placed
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -max_skew $::env(CTS_MAX_SKEW) \
     -no_gate_clones
 

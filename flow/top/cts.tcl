@@ -250,7 +250,10 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 
 estimate_parasitics -placement
+# The kit's delay cells pad hold as the tile's do, in place of buffers.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}[hold_repair_options]
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 
 estimate_parasitics -placement

@@ -20,6 +20,17 @@ write_spef $stage_dir/routed.spef
 read_spef $stage_dir/routed.spef
 report_scenes extracted
 
+# The tree was balanced on estimated wires. Where the tool's make include
+# names its own rebalancing, the routed tree is evened out on its
+# extracted wires, rerouted and extracted again before hold is repaired.
+if {[info exists ::env(LAYOUT_TREE_REBALANCE)] && $::env(LAYOUT_TREE_REBALANCE) ne ""} {
+    eval $::env(LAYOUT_TREE_REBALANCE)
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $stage_dir/routed.spef
+    read_spef $stage_dir/routed.spef
+    report_scenes rebalanced
+}
+
 # ============================================================================
 # Hold repair
 # ============================================================================
@@ -30,7 +41,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The kit's delay cells pad hold as the tile's do, in place of buffers.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 
 # Every net on a new or moved cell loses its wires, so that the router

@@ -23,6 +23,16 @@ global_route \
 estimate_parasitics -global_routing
 report_scenes global
 
+# The tree was balanced on the placement's estimate of its wires. The
+# global routes price each branch by its own layers and length, and the
+# tool's own rebalancing, where the tool's make include names it, evens the
+# branches out on them before hold is repaired.
+if {[info exists ::env(LAYOUT_TREE_REBALANCE)] && $::env(LAYOUT_TREE_REBALANCE) ne ""} {
+    eval $::env(LAYOUT_TREE_REBALANCE)
+    estimate_parasitics -global_routing
+    report_scenes rebalanced
+}
+
 # ============================================================================
 # Repair on global routes
 # ============================================================================
@@ -33,7 +43,10 @@ report_scenes global
 # routing can fill.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# The kit's delay cells pad hold as the tile's do, in place of buffers.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}[hold_repair_options]
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
 
