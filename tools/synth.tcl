@@ -50,8 +50,17 @@ if {[llength $gates]} {
 # The SDC sources sign-off's port budget helper, outside its own folder.
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Power, priced by a dump of the ports at work where the level names one.
+# The RTL's clock gates are the only ones.
+set power {}
+if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
+    read_activity -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)
+    set_clock_gating -off
+    set power [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+
 # Build
-synthesize -stages $out/stages
+synthesize -stages $out/stages {*}$power
 write_netlist $out/$design.v
 write_reference -findings $out/reference.findings $out/reference.v
 

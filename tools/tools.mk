@@ -12,7 +12,13 @@ SYNTH_SCRIPT := tools/synth.tcl
 # --no-guess turns an SDC line that matches nothing (SDC-002) into an error.
 # The run record states how the run ended and hashes its inputs and outputs.
 # $(1) is the run record, $(2) an optional script in place of SYNTH_SCRIPT.
-SYNTH_RUN = $(SYNTH) --no-guess --run-record $(1) $(if $(2),$(2),$(SYNTH_SCRIPT))
+SYNTH_RUN = SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
+    $(SYNTH) --no-guess --run-record $(1) $(if $(2),$(2),$(SYNTH_SCRIPT))
+
+# Where a level names a dump of its ports at work (ACTIVITY), synthesis
+# prices switching power by it: 1% of power is worth 1% of area. Clock
+# gates stay those of the RTL (run R12).
+SYNTH_POWER_WEIGHT := 1
 
 # ============================================================================
 # Layout
@@ -79,7 +85,25 @@ PNR_ALLOW_finish   := $(PNR_SCENE_ALLOW) DRT-9890
 # loaded (LAYOUT_TOOL_SETTINGS). Repair keeps the AND or OR gate of a
 # synchronous reset in front of its register, so that the equivalence
 # checker can pair the resets.
-PNR_SETTINGS := set_opt_config -keep_reset_gates 1
+#
+# In the tile, placement and repair also price power at 1% of area for 1%
+# of power, which prices the registers' clock pins by their clocks and
+# lines registers up for their clock (run R12). At the top the same price,
+# at 0.5 and at 1, cost 53 and 102 ps of setup slack on the engines' paths
+# to their broadcast registers (run R13), and it is left out there.
+PNR_SETTINGS = set_opt_config -keep_reset_gates 1 $(if $(filter top_%,$(2)),,-area_per_power 1)
+
+# Stages whose repairs price the power of the level's workload, played from
+# the dump of its ports (LAYOUT_POWER_TEST). It needs every input of every
+# cell driven, so it starts once the scan chains are stitched. In the
+# tile's placement it took power 0.12 mW lower but left registers on port
+# paths 42 ps from the mean arrival, and it is left out there (run R12).
+pnr_power_test = $(if $(1),set_power_test -input_vcd $(1) -scope $(2))
+PNR_POWER_TEST_cts       = $(call pnr_power_test,$(TILE_ACTIVITY),$(TILE_ACTIVITY_SCOPE))
+PNR_POWER_TEST_route     = $(call pnr_power_test,$(TILE_ACTIVITY),$(TILE_ACTIVITY_SCOPE))
+PNR_POWER_TEST_top_cts   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
+PNR_POWER_TEST_top_route = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
+PNR_POWER_TEST_top_eco   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
 
 # Options of the tool's own for the hold repair of a stage
 # (HOLD_REPAIR_OPTIONS). By default its hold repair also pads ends that
@@ -94,5 +118,7 @@ PNR_HOLD_OPTIONS_top_eco   := -hold_missed_only
 # $(1) is the stage script, $(2) the stage; the run script goes into the
 # stage folder.
 PNR_RUN = printf 'check_run $(if $(PNR_ALLOW_$(2)),-allow {$(PNR_ALLOW_$(2))}) {%s}\nsource %s\n' '$(PNR_CHECKS_$(2))' '$(1)' > $$STAGE_DIR/run.tcl \
-    && LAYOUT_TOOL_SETTINGS='$(PNR_SETTINGS)' HOLD_REPAIR_OPTIONS='$(PNR_HOLD_OPTIONS_$(2))' \
+    && LAYOUT_TOOL_SETTINGS='$(PNR_SETTINGS)' LAYOUT_POWER_TEST='$(PNR_POWER_TEST_$(2))' \
+    LAYOUT_TREE_REBALANCE='$(PNR_TREE_REBALANCE_$(2))' \
+    HOLD_REPAIR_OPTIONS='$(PNR_HOLD_OPTIONS_$(2))' \
     $(PNR) --no-guess -exit $$STAGE_DIR/run.tcl
