@@ -96,14 +96,24 @@ PNR_SETTINGS = set_opt_config -keep_reset_gates 1 $(if $(filter top_%,$(2)),,-ar
 # Stages whose repairs price the power of the level's workload, played from
 # the dump of its ports (LAYOUT_POWER_TEST). It needs every input of every
 # cell driven, so it starts once the scan chains are stitched. In the
-# tile's placement it took power 0.12 mW lower but left registers on port
-# paths 42 ps from the mean arrival, and it is left out there (run R12).
+# tile's placement it took out 325 of the 843 port buffers, which sign-off
+# wants at each port that switches, and left registers on port paths 42 ps
+# from the mean arrival; it is left out there (run R12).
 pnr_power_test = $(if $(1),set_power_test -input_vcd $(1) -scope $(2))
 PNR_POWER_TEST_cts       = $(call pnr_power_test,$(TILE_ACTIVITY),$(TILE_ACTIVITY_SCOPE))
 PNR_POWER_TEST_route     = $(call pnr_power_test,$(TILE_ACTIVITY),$(TILE_ACTIVITY_SCOPE))
 PNR_POWER_TEST_top_cts   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
 PNR_POWER_TEST_top_route = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
 PNR_POWER_TEST_top_eco   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
+
+# The tool's own rebalancing of a standing tree (LAYOUT_TREE_REBALANCE). The
+# top's own registers, balanced on the placement's estimate of the tree's
+# wires, lay 32 ps apart on that estimate and 51 ps once routed, each
+# branch shifted by its own wires (runs R10 and R13). Evened out on the
+# global routes, the same tree ended 51 ps apart where it had ended 60 ps
+# apart without. On the routed tree in the ECO stage the rebalancing kept
+# every round out, and it is not used there.
+PNR_TREE_REBALANCE_top_route := repair_clock_tree
 
 # Options of the tool's own for the hold repair of a stage
 # (HOLD_REPAIR_OPTIONS). By default its hold repair also pads ends that
