@@ -142,3 +142,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Full-load power on the tile's workload at the typical corner: 90% of the
+# 13.9 mW of release 1.0 (run R10)
+[[goal]]
+figure = "power_mw"
+max    = 12.5

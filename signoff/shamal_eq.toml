@@ -179,3 +179,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Full-load power on the slice's workload at the typical corner, the tiles
+# at their own sign-off figure: 90% of the 237.1 mW of release 1.0 (run
+# R10). The whole-slice gate-level figure of the idle check stands beside
+# it in the release note.
+[[goal]]
+figure = "power_mw"
+max    = 213.4
+
