@@ -55,6 +55,12 @@ set core_height [expr {$die_height - 2 * $margin_y}]
 set core_width [expr {$core_area / $core_height}]
 set die_width [expr {$step_x * ceil(($core_width + 2 * $margin_x) / $step_x)}]
 
+# Once the outline is frozen, it no longer follows the netlist's area.
+if {[info exists ::env(DIE_UM)] && $::env(DIE_UM) ne ""} {
+    lassign $::env(DIE_UM) die_width die_height
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
+
 initialize_floorplan \
     -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -20,17 +20,6 @@ write_spef $stage_dir/routed.spef
 read_spef $stage_dir/routed.spef
 report_scenes extracted
 
-# The tree was balanced on estimated wires. Where the tool's make include
-# names its own rebalancing, the routed tree is evened out on its
-# extracted wires, rerouted and extracted again before hold is repaired.
-if {[info exists ::env(LAYOUT_TREE_REBALANCE)] && $::env(LAYOUT_TREE_REBALANCE) ne ""} {
-    eval $::env(LAYOUT_TREE_REBALANCE)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $stage_dir/routed.spef
-    read_spef $stage_dir/routed.spef
-    report_scenes rebalanced
-}
-
 # ============================================================================
 # Hold repair
 # ============================================================================

@@ -23,16 +23,6 @@ global_route \
 estimate_parasitics -global_routing
 report_scenes global
 
-# The tree was balanced on the placement's estimate of its wires. The
-# global routes price each branch by its own layers and length, and the
-# tool's own rebalancing, where the tool's make include names it, evens the
-# branches out on them before hold is repaired.
-if {[info exists ::env(LAYOUT_TREE_REBALANCE)] && $::env(LAYOUT_TREE_REBALANCE) ne ""} {
-    eval $::env(LAYOUT_TREE_REBALANCE)
-    estimate_parasitics -global_routing
-    report_scenes rebalanced
-}
-
 # ============================================================================
 # Repair on global routes
 # ============================================================================
