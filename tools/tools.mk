@@ -106,15 +106,6 @@ PNR_POWER_TEST_top_cts   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_
 PNR_POWER_TEST_top_route = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
 PNR_POWER_TEST_top_eco   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_SCOPE))
 
-# The tool's own rebalancing of a standing tree (LAYOUT_TREE_REBALANCE). The
-# top's own registers, balanced on the placement's estimate of the tree's
-# wires, lay 32 ps apart on that estimate and 51 ps once routed, each
-# branch shifted by its own wires (runs R10 and R13). Evened out on the
-# global routes, the same tree ended 51 ps apart where it had ended 60 ps
-# apart without. On the routed tree in the ECO stage the rebalancing kept
-# every round out, and it is not used there.
-PNR_TREE_REBALANCE_top_route := repair_clock_tree
-
 # Options of the tool's own for the hold repair of a stage
 # (HOLD_REPAIR_OPTIONS). By default its hold repair also pads ends that
 # already meet the margin, on the segment next to the end, which the late
@@ -129,6 +120,5 @@ PNR_HOLD_OPTIONS_top_eco   := -hold_missed_only
 # stage folder.
 PNR_RUN = printf 'check_run $(if $(PNR_ALLOW_$(2)),-allow {$(PNR_ALLOW_$(2))}) {%s}\nsource %s\n' '$(PNR_CHECKS_$(2))' '$(1)' > $$STAGE_DIR/run.tcl \
     && LAYOUT_TOOL_SETTINGS='$(PNR_SETTINGS)' LAYOUT_POWER_TEST='$(PNR_POWER_TEST_$(2))' \
-    LAYOUT_TREE_REBALANCE='$(PNR_TREE_REBALANCE_$(2))' \
     HOLD_REPAIR_OPTIONS='$(PNR_HOLD_OPTIONS_$(2))' \
     $(PNR) --no-guess -exit $$STAGE_DIR/run.tcl
