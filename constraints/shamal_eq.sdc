@@ -80,6 +80,13 @@ set core_scan_out [get_ports $core_scan_out]
 set ring_scan_in  [get_ports {scan_in[34]}]
 set ring_scan_out [get_ports {scan_out[34]}]
 
+# Flat timing counts the budgets from the mean arrival over every register
+# of the slice, the tiles' too, which comes some 20 ps before the mean of
+# the top's own registers at FF. A stage of the flow may therefore ask for
+# that much more hold on the inputs that end at the top's own registers
+# (::port_hold_margin, ps); sign-off and the views set none.
+set port_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+
 # Budget              func   shift
 set west_in         [expr {$mode eq "func" ?  356 : 3000}]
 set east_out        [expr {$mode eq "func" ?  400 : 3000}]
@@ -98,14 +105,14 @@ set_output_delay {*}$core -min 0          [get_ports dout_*]
 
 # North: coefficient broadcast
 set_input_delay  {*}$core -max $north_in  [get_ports bc_in_*]
-set_input_delay  {*}$core -min 0          [get_ports bc_in_*]
+set_input_delay  {*}$core -min $port_hold [get_ports bc_in_*]
 set_output_delay {*}$core -max $north_out [get_ports bc_out_*]
 set_output_delay {*}$core -min 0          [get_ports bc_out_*]
 
 # South: scan; the reset and the strap are asynchronous, below
 set south_core_in [concat [get_ports scan_en] $core_scan_in]
 set_input_delay  {*}$core -max $south_in  $south_core_in
-set_input_delay  {*}$core -min 0          $south_core_in
+set_input_delay  {*}$core -min $port_hold $south_core_in
 set_output_delay {*}$core -max $south_out $core_scan_out
 set_output_delay {*}$core -min 0          $core_scan_out
 

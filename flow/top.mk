@@ -145,6 +145,13 @@ TOP_ROUTE_HOLD_MARGIN  := 20
 # the routed slice missed it by up to 12 ps at SS before this stage.
 TOP_ECO_HOLD_MARGIN := 20
 
+# Flat timing counts the input budgets from the mean arrival over every
+# register of the slice, about 20 ps before the top's own mean at FF. At
+# that mean the broadcast inputs and the scan input of chain 33 missed hold
+# by up to 6.4 ps (run R14), so the ECO pads the inputs that end at the
+# top's own registers by this much more (ps).
+TOP_ECO_PORT_HOLD_MARGIN := 15
+
 # Finish
 # The slice's GDS takes the kit's cells and the routed tile's own GDS.
 TOP_FILL_CELLS         := $(TILE_FILL_CELLS)
@@ -169,7 +176,7 @@ TOP_PLACE     := PLACE_DENSITY
 TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT
 TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
-TOP_ECO       := ECO_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
+TOP_ECO       := ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
 TOP_FINISH    := FILL_CELLS
 TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINISH))
 

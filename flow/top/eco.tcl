@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+
+# Hold repair here also keeps the margin that flat timing asks of the
+# inputs at the top's own registers (constraints/shamal_eq.sdc).
+set ::port_hold_margin $::env(ECO_PORT_HOLD_MARGIN)
 open_scenes $::env(PREVIOUS_DIR)
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
@@ -35,6 +39,10 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
+
+# The constraints as specified again, for the reports
+set ::port_hold_margin 0
+read_modes
 
 # Every net on a new or moved cell loses its wires, so that the router
 # lays it again to the pins as they now stand.
