@@ -125,47 +125,50 @@ setup uncertainty of 27 ps and hold uncertainty of 8 ps.
 
 The routed slice has more margin than its budgets. The following table
 gives the link's figures in ps from the budgets and from sign-off's timing
-of the routed slice of run R09, in ``func`` mode. Each figure is the worst
-over the pins of its direction.
+of the routed slice of run R14, in ``func`` mode (``make
+doc-link-figures``). Each figure is the worst over the pins of its
+direction.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Budgets
-     - Run R09, SS
-     - Run R09, FF
+     - Run R14, SS
+     - Run R14, FF
    * - ``bc_out_*`` valid after the sending slice's clock, latest
      - 372.9
-     - 219.5
-     - 102.4
+     - 248.0
+     - 120.1
    * - ``bc_in_*`` accepted after the receiving slice's clock, latest
      - 489.0
-     - 568.9
-     - 700.5
+     - 512.3
+     - 688.2
    * - left for the wire and the skew (setup)
      - 116.1
-     - 349.4
-     - 598.1
+     - 264.3
+     - 568.1
    * - ``bc_out_*`` change after the sending slice's clock, earliest
      - 8.0
-     - 136.0
-     - 70.6
+     - 128.2
+     - 68.3
    * - ``bc_in_*`` change accepted after the receiving slice's clock,
        earliest
      - 0.0
-     - -41.2
-     - -19.9
+     - -77.2
+     - -21.4
    * - lag of the receiving slice's clock allowed beyond the wire's
        minimum delay (hold)
      - 8.0
-     - 177.2
-     - 90.5
+     - 205.4
+     - 89.8
 
-A link may therefore spend up to 349.4 ps at SS on the wire and the skew
+A link may therefore spend up to 264.3 ps at SS on the wire and the skew
 between neighbouring slices, against 116.1 ps from the budgets alone. Hold
 is tightest at FF, where the receiving slice's clock may lag the sending
-slice's by 90.5 ps plus the wire's minimum delay.
+slice's by 89.8 ps plus the wire's minimum delay. Release 1.0 (run R09)
+left 349.4 ps and 90.5 ps: the top's ECO of release 1.1 pads the
+broadcast inputs for flat hold, which takes some of their setup.
 
 4 Register ring
 ===============
@@ -202,13 +205,13 @@ The ring ports have budgets of 8 ns each way on the 20 ns period. By the
 rule of section 3.2 an output becomes valid 11,973 ps after the clock while
 the next slice accepts its input only until 8,000 ps, so the budgets alone
 leave no time for the link. The link is closed by the slice's actual times.
-In sign-off's timing of the routed slice of run R09 at SS, ``ring_out`` is
-valid 179.9 ps after the mean ``ring_clk`` arrival, and every path from
-``ring_in`` has at least 11.5 ns of setup slack over its budget, which
-leaves more than 19.3 ns for the wire and the skew. At FF, ``ring_out``
-changes no earlier than 69.0 ps after the clock and ``ring_in`` accepts a
-change 24.5 ps before the receiving slice's clock. The receiving slice's
-``ring_clk`` may therefore lag the sending slice's by 93.5 ps plus the
+In sign-off's timing of the routed slice of run R14 at SS, ``ring_out`` is
+valid 210.1 ps after the mean ``ring_clk`` arrival, and every path from
+``ring_in`` has at least 11.4 ns of setup slack over its budget, which
+leaves more than 19.2 ns for the wire and the skew. At FF, ``ring_out``
+changes no earlier than 84.1 ps after the clock and ``ring_in`` accepts a
+change 27.5 ps before the receiving slice's clock. The receiving slice's
+``ring_clk`` may therefore lag the sending slice's by 111.6 ps plus the
 wire's minimum delay.
 
 5 Clocks
@@ -245,7 +248,7 @@ hold uncertainty and 5% on-chip variation on cells and nets.
 
 The insertion delay of each clock from its pin to the slice's registers is
 stated by the slice's Liberty view of each corner and listed in the
-following table, in ps, for run R09. The earliest and the latest register
+following table, in ps, for run R14. The earliest and the latest register
 bound the spread. The view agrees with the routed slice's own timing within
 0.01 ps on these figures (``check-views``).
 
@@ -258,15 +261,15 @@ bound the spread. The view agrees with the routed slice's own timing within
      - FF, earliest
      - FF, latest
    * - ``clk``
-     - 348.8
-     - 435.1
-     - 211.1
-     - 270.3
+     - 370.2
+     - 442.6
+     - 221.2
+     - 270.9
    * - ``ring_clk``
-     - 83.7
-     - 97.4
-     - 50.9
-     - 60.5
+     - 117.7
+     - 132.3
+     - 69.7
+     - 78.2
 
 6 Resets
 ========
@@ -324,8 +327,8 @@ clocks must keep running in a parked slice, because it repeats the
 broadcast. Parking the leader stops adaptation in all slices, so the leader
 must be a slice that stays active in 400G mode.
 
-In run R09 the idle check measured 8.9 mW against 286.2 mW at full load
-(3.11%), both from gate-level simulations of the whole slice at TT
+In run R14 the idle check measured 8.36 mW against 246.55 mW at full load
+(3.39%), both from gate-level simulations of the whole slice at TT
 (section 10). Its slice is a leader with the idle bit set, all rails
 frozen and no input, broadcast or ring traffic. A parked follower that
 repeats broadcast traffic draws more, which has not been measured.
@@ -335,7 +338,7 @@ repeats broadcast traffic draws more, which has not been measured.
 
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every
 clock gate is open. The slice has 35 chains, listed in the following table
-with their lengths in the routed slice of run R09. The reset synchronizers
+with their lengths in the routed slice of run R14. The reset synchronizers
 are not scanned.
 
 .. list-table::
@@ -394,7 +397,7 @@ map.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% in the top, because the drops of the two levels add. The results of
-run R09 are listed in the following table.
+run R14 are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -404,13 +407,13 @@ run R09 are listed in the following table.
      - Static drop
    * - tile
      - 0.5%
-     - 0.27%
+     - 0.26%
    * - top
      - 2.5%
-     - 2.09%
+     - 1.91%
    * - both levels
      - 3%
-     - 2.36%
+     - 2.17%
 
 Only static drop was checked, with ideal supplies at the bump points.
 Dynamic drop has not been analysed.
@@ -429,33 +432,38 @@ run.
      - Run
    * - die
      - 396.144 x 286.200 um (113,376 um2), frozen with the RTL
-     - R09
+     - R14
    * - tile outline, 16 tiles
      - 81.648 x 60.480 um (4,938 um2)
-     - R09
+     - R14
    * - cell area of the top's own cells
-     - 3,218.7 um2
-     - R09
+     - 3,112.4 um2
+     - R14
    * - cell area of one tile
-     - 3,053.7 um2
-     - R09
-   * - full load, sign-off on the workload bench
-     - 237.1 mW at TT, each tile counted at the 13.9 mW of its own run
-     - R09
+     - 3,102.3 um2
+     - R14
+   * - full load, sign-off on the workload benches, TT
+     - 215.6 mW: 16 tiles at the 12.625 mW of their own run and 13.6 mW of
+       the top's own cells
+     - R14
    * - full load, whole slice at gate level
-     - 286.2 mW at TT
-     - R09
+     - 202.7 mW at SS, 246.6 mW at TT, 320.4 mW at FF
+     - R14
    * - idle, whole slice at gate level
-     - 8.9 mW at TT, 3.11% of full load
-     - R09
-   * - leakage, whole slice at gate level
-     - 1.00 mW at full load and 1.02 mW at idle, at TT
-     - R09
+     - 10.8 mW at SS (5.34%), 8.4 mW at TT (3.39%), 10.7 mW at FF (3.35%)
+     - R14
+   * - leakage, whole slice at gate level, full load / idle
+     - 3.86 / 4.48 mW at SS, 0.52 / 0.58 mW at TT, 0.32 / 0.35 mW at FF
+     - R14
 
 The two full-load figures come from different methods. Sign-off counts
 each tile at the power of the tile's run on its bench, while the idle check
-simulates the whole slice at gate level on the workload case. Power and
-leakage at SS and FF have not been measured.
+simulates the whole slice at gate level on the workload case; ``make
+power-corners`` prices the same two simulations at SS and FF with each
+corner's extracted parasitics. SS is the kit's 0.63 V at 100 C, where
+leakage is about seven times that at TT. Release 1.0 took 237.1 mW by
+sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
+(run R10). Glitches are not counted by either method.
 
 11 Hand-off views
 =================
@@ -493,8 +501,8 @@ the routed wire between the pin and its driver inside the slice, and the
 load axis of the pin's clock-to-output and transition tables begins at
 that value. A timer adds the pin's capacitance to the load outside, so the
 tables give the driver and the wire together at every load. At 10 fF
-outside, clock-to-output agrees with the routed slice within 1.2 ps at SS
-and FF, and is at most 0.44 ps optimistic (``check-views``). A timer that
+outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
+and FF, and is at most 0.24 ps optimistic (``check-views``, run R14). A timer that
 left the capacitance of a driving pin out of the load would read these
 arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which

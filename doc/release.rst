@@ -1,6 +1,224 @@
-=============================
-Shamal-EQ release 1.0
-=============================
+==================
+Shamal-EQ releases
+==================
+
+Release 1.1
+===========
+
+Release 1.1 of the Shamal-EQ slice is the design at commit ``3d7946a``.
+It recovers full-load power at its causes: the tile's clock tree, power
+priced in the tile's layout and synthesis, the top's own trees, power
+priced in the top's repairs and delay cells for the top's hold repair
+(runs R10 to R13). Its figures come from run R14, a ``make signoff`` from
+a clean checkout of that commit. Both levels ended in SIGNOFF OPEN: every
+check passed but the two power goals, which stand in ``signoff/pending``
+with their best figures, and the slice's level check, which is open for
+the tile's goal alone. Every one of the project's own checks passed. This
+note, the README's figures and the run records were written after the run,
+in later commits that change no design, constraint or flow file; the
+reason of the slice's pending row was corrected in one of them, its
+figure unchanged. ``make views`` builds the same views as release 1.0
+(section 1.0.1). Release 1.0 stays buildable from commit ``68aef43``.
+
+1.1.1 Release 1.0 against 1.1
+-----------------------------
+
+Slack is sign-off's, in ps, setup at SS and hold at FF; power is at TT on
+each level's workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (R09)
+     - 1.1 (R14)
+     - Goal or limit
+   * - Tile power on its workload (mW)
+     - 13.897
+     - 12.625
+     - at most 12.5, pending
+   * - Slice power, tiles at their own figure (mW)
+     - 237.1
+     - 215.61
+     - at most 213.4, pending
+   * - Top's own cells (mW)
+     - 14.746
+     - 13.607
+     - --
+   * - Whole slice at gate level, full load at SS / TT / FF (mW)
+     - 243.64 / 286.21 / 373.46
+     - 202.71 / 246.55 / 320.37
+     - --
+   * - Idle at TT, share of full load
+     - 8.90 mW, 3.11%
+     - 8.36 mW, 3.39%
+     - at most 15%
+   * - Leakage at full load, SS / TT / FF (mW)
+     - 6.670 / 1.000 / 0.630
+     - 3.857 / 0.515 / 0.318
+     - --
+   * - Tile setup / hold
+     - +27.0 / +6.7
+     - +30.4 / +6.7
+     - at least 0
+   * - Top setup / hold
+     - +17.3 / +18.7
+     - +23.3 / +19.1
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +17.2 / +1.1
+     - +31.4 / +5.8
+     - at least 0
+   * - Flat skew SS / FF
+     - 75.8 / 52.1
+     - 64.2 / 46.8
+     - at most 100
+   * - Tile clock skew, all registers / port registers
+     - 27.8 / 15.5
+     - 33.8 / 22.3
+     - 44.4 at port registers
+   * - Top clock skew, own registers / port registers
+     - 51.0 / 21.5
+     - 44.8 / 21.2
+     - 44.4 at port registers
+   * - Static IR drop, tile / top
+     - 0.27% / 2.09%
+     - 0.26% / 1.91%
+     - 0.5% / 2.5%
+   * - SLVT share, tile / top
+     - 22.11% / 26.95%
+     - 8.44% / 16.45%
+     - at most 32%
+   * - Tile cell area, utilization
+     - 3,053.7 um2, 64.3%
+     - 3,102.3 um2, 65.3%
+     - --
+   * - Top's own cell area (um2)
+     - 3,218.7
+     - 3,112.4
+     - --
+   * - Outline, tile / slice (um2)
+     - 4,938.1 / 113,376.4
+     - 4,938.1 / 113,376.4
+     - 4,940 / 113,400
+   * - Cells at all levels
+     - 296,066
+     - 316,176
+     - --
+   * - Coverage lines / branches, mutants all / control, top
+     - 100 / 99.1%, 100 / 95%
+     - 100 / 99.1%, 100 / 95%
+     - 90%, 85% and 70%
+   * - View against the routed slice
+     - 0.01 ps, clock-to-output shown
+     - 1.25 ps, clock-to-output judged
+     - 5 ps, 1 ps optimistic
+   * - Verdict, tile / slice
+     - PASS / PASS
+     - OPEN / OPEN (power goals)
+     - PASS
+
+1.1.2 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - Power by group of both levels and by register group, the slice's
+       full load, idle and leakage at SS, TT and FF (``make power-groups``,
+       ``make power-corners``)
+     - R10, R14
+   * - Tile power 13.897 to 12.625 mW (-9.2%): the tree of BUFx4 and BUFx8
+       with leaves of up to 64 registers, power priced in placement and
+       repair, synthesis that prices switching power by the workload
+     - R11, R12, R14
+   * - Top's own power 14.746 to 13.607 mW: own trees of BUFx4 and BUFx8,
+       the workload priced in the tree, route and ECO repairs, the kit's
+       delay cells for hold
+     - R13, R14
+   * - Clock spread of the top's own registers traced: balanced on the
+       placement's estimate of the tree's wires, each branch shifted by its
+       own routed wires (9 to 36 ps in R10); 44.8 ps by sign-off, 52.1 ps of arrival at SS ps in 1.1
+     - R10, R13, R14
+   * - Slice's Liberty view: not optimistic; ``check-views`` reads
+       clock-to-output at the outside load plus the pin's own wire and
+       judges it, at most 0.24 ps optimistic, and
+       ``check-views-wire-fault`` fails on a view without the wire
+     - R10, R14
+   * - Flat hold at the inputs that end at the top's own registers: the
+       ECO pads them by 15 ps more, since flat timing counts their budgets
+       from the slice-wide mean arrival
+     - R14
+   * - Tile outline held at the frozen 81.648 x 60.480 um whatever later
+       synthesis gives
+     - R14
+
+1.1.3 Open and listed items
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Tile power goal, ``eq_tile:goals:power_mw`` (pending)
+     - 12.625 mW against 12.5
+     - Three attempts (the tree, power priced in layout, power priced in
+       synthesis) took 1.27 mW. The 3,117 registers, each clocked only
+       with its stage's valid or its word's enable, take 5.26 mW, and the
+       data logic on the workload's random data 3.34 mW (runs R10, R12).
+       Pricing the workload in placement reached 12.486 mW but took out
+       325 port buffers that sign-off wants and left registers on port
+       paths 41.7 ps from the mean; it is not kept.
+   * - Slice power goal, ``shamal_eq:goals:power_mw`` (pending)
+     - 215.61 mW against 213.4
+     - The tiles give 16 x 12.625 mW. Of the top's own 13.607 mW, the
+       sample broadcast's 1,758 repeaters take 3.7 mW and the own
+       registers' tree, which has to reach the tiles' latency, 2.3 mW.
+       Pricing power in the top's placement cost 53 to 102 ps of setup.
+   * - Level check of the slice
+     - open
+     - Open only for the tile's pending power goal.
+   * - Whole-slice gate-level power
+     - 246.55 mW at TT
+     - Simulates the slice's own workload, where sign-off counts each tile
+       at the figure of its own bench; both are listed.
+   * - Surviving mutant: ``ring_rst`` stuck at 0 in the logic of
+       ``u_ring_side.set_release`` (``ring_side.sv`` line 128)
+     - 1 of the drawn mutants of the top
+     - Equivalent at every output (run R07), as in 1.0.
+   * - Thinnest flat margins
+     - hold +5.8 ps at FF, setup +31.4 ps at SS
+     - The ECO's extra hold on the broadcast inputs costs their setup; the
+       top's worst setup path runs from ``bc_in_index``.
+   * - Tile clock skew
+     - 33.8 ps over all registers, 22.3 ps at port registers
+     - Above the tree's aim of 30 ps, within sign-off's bound (44.4 ps at
+       port registers) and the tile budgets' 30 ps.
+   * - Tile placed utilization
+     - 65.3%
+     - Within the flow check's 54 to 66%, near its top: synthesis that
+       prices power adds 4.8% of cell area into the frozen outline.
+   * - Sign-off notes
+     - 947 of 9,763 compare points; DRC on a draw of windows
+     - As in 1.0: part of the tile's compare points against its RTL rest on
+       random cycles (the own equivalence proof is complete), and the deck
+       runs on a draw of windows.
+   * - Ring budgets between slices
+     - 8 ns each way on a 20 ns period
+     - As in 1.0 (integration notes, section 4.2).
+   * - Power goals measured on random data
+     - tile bench: valid 80%, accumulation 85%, inputs random in every cycle
+     - The tile's figure counts the toggling of inputs that a slice holds
+       still between words (0.2 mW on the sample inputs, 0.15 mW on the
+       coefficient value inputs in R10); gating them would lower the tile's
+       figure and not the slice's, and was not done.
+
+Release 1.0
+===========
 
 Release 1.0 of the Shamal-EQ slice is the design at commit ``68aef43``:
 one slice of a 4x4 widely linear equalizer in ASAP7 at 1.125 GHz, sixteen
@@ -11,8 +229,8 @@ every one of the project's own checks. This note, the README's figures and
 the run record were written after the run, in later commits that change no
 design, constraint or flow file.
 
-1 Views
-=======
+1.0.1 Views
+-----------
 
 ``make views`` builds the following views from a clean checkout into
 ``build/views``.
@@ -44,12 +262,13 @@ design, constraint or flow file.
 
 The slice's Liberty views were compared with the routed slice's own timing
 at its ports at SS and FF (``check-views``). Input setup and hold and the
-clock insertion agree within 0.01 ps. The views' clock-to-output reads up
-to 11.6 ps early at SS and 5.8 ps at FF (``scan_out[22]``),
-because the view leaves each output port's own wire out of its load.
+clock insertion agree within 0.01 ps. The check read the views'
+clock-to-output up to 11.6 ps early at SS and 5.8 ps at FF
+(``scan_out[22]``); release 1.1 found that gap to be the check's own
+reading and closed it (section 1.1.2).
 
-2 Closed
-========
+1.0.2 Closed
+------------
 
 The following are closed in this release, each with the run that shows it.
 
@@ -76,8 +295,8 @@ The following are closed in this release, each with the run that shows it.
      - R09; the SLVT fault target was added after the release commit and
        run on the same layouts
 
-3 Open and listed items
-=======================
+1.0.3 Open and listed items
+---------------------------
 
 The following items stand open or are listed as weaknesses.
 
@@ -94,9 +313,9 @@ The following items stand open or are listed as weaknesses.
        least two ring edges, and the release clears at the second without
        its reset term (run R07).
    * - Clock-to-output of the slice's Liberty view
-     - up to 11.6 ps early at SS, 5.8 ps at FF
-     - The view leaves each output's own wire out of the load. It is shown
-       by ``check-views`` and not judged.
+     - up to 11.6 ps early at SS, 5.8 ps at FF, by the check of 1.0
+     - Read by the check at the outside load without the output pin's own
+       capacitance. Closed in release 1.1: the view holds the wire.
    * - Flat hold at the broadcast inputs
      - +1.1 ps at FF
      - Flat timing counts the port budgets from the mean arrival over all

@@ -144,3 +144,54 @@ figure. Each run has a record of its own in this folder.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
 ``signoff/`` excerpts of those runs' reports.
+   * - R10
+     - ``a10d7ac``, ``0cd740f``
+     - tile and top, ``make signoff`` from a clean build of release 1.0,
+       then power by group and at every corner
+     - sign-off, SIGNOFF PASS at both levels, as R09 bit for bit
+     - +27.0 tile, +17.3 top
+     - 0
+     - +6.7 tile, +18.7 top
+     - 0
+     - 0
+     - 3,054 tile, 3,219 top's own
+   * - R11
+     - ``a10d7ac`` with tree settings
+     - tile, clock tree for power
+     - tree stage; sign-off's power and clock checks for the kept tree
+     - +15.8 to +27.5 after the tree
+     - 0
+     - +10.0 after the tree
+     - --
+     - --
+     - --
+   * - R12
+     - ``71965aa`` to ``ac5ee97``
+     - tile, power priced in layout and synthesis
+     - routed; sign-off's power and clock checks
+     - +9.7 to +30.0 (flow)
+     - 0
+     - +4.6 to +10.7 (flow)
+     - 0
+     - 0
+     - 3,102 kept tile
+   * - R13
+     - ``71965aa`` to ``ac5ee97``
+     - top, own trees, power priced in repair, hold cells
+     - routed; sign-off's power check
+     - -76.8 to +56.7 (flow)
+     - 0 for the kept flow
+     - +16.8 to +20.1 (flow)
+     - 0
+     - 0
+     - --
+   * - R14
+     - ``3d7946a``
+     - tile and top, ``make signoff`` from a clean checkout, release 1.1
+     - sign-off, SIGNOFF OPEN at both levels (power goals pending)
+     - +30.4 tile, +23.3 top
+     - 0
+     - +6.7 tile, +19.1 top
+     - 0
+     - 0
+     - 3,102 tile, 3,112 top's own

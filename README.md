@@ -11,21 +11,27 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.0 is commit `68aef43`. One `make signoff` from a clean
-checkout of that commit rebuilt the tile and the top to GDS, ended in
-SIGNOFF PASS for `eq_tile` and for `shamal_eq`, the outline goals
-included, and passed every one of the project's own checks (run R09). The
-release note (`doc/release.rst`) lists the views delivered and every open
-item, and the integration notes (`doc/integration.rst`) tell a chip team
-how to array 32 slices.
+Release 1.1 is commit `3d7946a`; it recovers full-load power at its
+causes (runs R10 to R13). One `make signoff` from a clean checkout of that
+commit rebuilt the tile and the top to GDS and passed every one of the
+project's own checks (run R14). Both levels ended in SIGNOFF OPEN: every
+sign-off check passed but the two power goals, which three attempts each
+missed by about 1% and which stand in `signoff/pending` with their best
+figures (the slice's level check is open for the tile's goal alone).
+Release 1.0 (commit `68aef43`, run R09) ended in SIGNOFF PASS without
+power goals and stays buildable. The release note (`doc/release.rst`)
+lists the views delivered, 1.0 against 1.1 and every open item, and the
+integration notes (`doc/integration.rst`) tell a chip team how to array
+32 slices.
 
 ## Targets and results
 
-Figures come from run R09 (commit `68aef43`, record
-`runs/r09_release.rst`, report excerpts in `runs/signoff/`), unless a row
-names another run. The slice has 296,066 cells in all at seven taps,
-against the estimate of 465,000, because the tile synthesizes to 18,110
-cells where 28,000 were estimated (run R01).
+Figures come from run R14 (commit `3d7946a`, record
+`runs/r14_release.rst`, report excerpts in `runs/signoff/`), unless a row
+names another run. The slice has 316,176 cells in all at seven taps,
+against the estimate of 465,000, because the tile synthesizes to 19,244
+cells where 28,000 were estimated (run R01 gave 18,110 before synthesis
+priced power).
 
 | Target | Limit | Tile | Top or slice | Run |
 |---|---|---|---|---|
@@ -33,24 +39,26 @@ cells where 28,000 were estimated (run R01).
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
 | Top's own size | about 16,000 cells | | 8,196 synthesized | R03 |
-| Tile utilization | 58% at RTL freeze | 57.8% floorplan, 64.3% routed | | R09 |
+| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 65.3% routed | | R14 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | R02 |
 | Outline area, frozen with the RTL | at most 4,940 um2 tile, 113,400 um2 top | 4,938.1 um2 | 113,376.4 um2 | sign-off goal `die_area_um2` |
-| Setup slack, SS, both modes | at least 0 | +27.0 ps | +17.3 ps | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +6.7 ps | +18.7 ps | sign-off |
+| Setup slack, SS, both modes | at least 0 | +30.4 ps | +23.3 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +6.7 ps | +19.1 ps | sign-off |
 | Tile port budgets | a hop between tiles closes | per interface, plan section 6 | | R08 |
-| Clock skew at the registers on port paths | within sign-off's bound for ASAP7 (5% of the period or 30 ps) | 15.5 ps | 21.5 ps | sign-off |
-| Flat setup and hold across the levels, every path | at least 0 | | setup +17.2 ps at SS, hold +1.1 ps at FF, ports included | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | 27.8 ps in the tile | 75.8 ps over all 53,069 registers | `check-flat` |
-| SLVT share | at most 32% per level | 22.11% | 26.95% of the top's own cells | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.27% | 2.09%, bumps as points on M9 | sign-off |
-| Idle power | at most 15% of full load | | 3.11% (8.9 of 286.2 mW) | `check-idle-power` |
+| Clock skew at the registers on port paths | within sign-off's bound for ASAP7 (5% of the period or 30 ps) | 22.3 ps | 21.2 ps | sign-off |
+| Flat setup and hold across the levels, every path | at least 0 | | setup +31.4 ps at SS, hold +5.8 ps at FF, ports included | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | 33.8 ps in the tile | 64.2 ps over all 53,069 registers | `check-flat` |
+| SLVT share | at most 32% per level | 8.44% | 16.45% of the top's own cells | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.26% | 1.91%, bumps as points on M9 | sign-off |
+| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice (90% of release 1.0) | 12.625 mW, pending | 215.61 mW, pending (16 tiles and 13.607 mW of the top's own cells) | sign-off goal `power_mw` |
+| Whole slice at gate level, full load | | | 202.7, 246.6 and 320.4 mW at SS, TT and FF | `power-corners` |
+| Idle power | at most 15% of full load | | 3.39% (8.4 of 246.6 mW) at TT | `check-idle-power` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 95% | sign-off |
-| Timing view against the routed slice | | | within 0.01 ps, clock-to-output within 1.2 ps | `check-views` |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.25 ps, at most 0.24 ps optimistic | `check-views` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal and the tile's level pending | sign-off |
 
 ## Status
 
@@ -60,21 +68,29 @@ cells and 2,540 um2, tile outline 81.6 x 60.5 um at 57.8%, die 396.1 x
 286.2 um, 113,376 um2), the slice and tile benches, the tap count, both
 floorplans, the tile budgets by interface, both levels through sign-off
 with the outline goals, `make signoff` from a clean checkout, the hand-off
-views with the slice's own timing view, the integration notes, and the
-project's reset, scan (all 35 chains of the routed slice, each scan output
-registered beside its pin), SLVT, flat timing of every path, idle power,
-equivalence and view checks, each seen to fail once on a planted fault.
+views with the slice's own timing view, which is not optimistic, the
+integration notes, the power baseline by group and at every corner, the
+recovery of 9.2% of the tile's and 9.1% of the slice's power, the trace of
+the top's clock spread, and the project's reset, scan (all 35 chains of
+the routed slice, each scan output registered beside its pin), SLVT, flat
+timing of every path, idle power, equivalence and view checks, each seen
+to fail once on a planted fault.
 
 Open or listed, each with its figure and reason in the release note:
 
+* the tile's power goal, 12.625 mW against 12.5 (pending): its 3,117
+  registers, each clocked only with its stage's valid or its word's
+  enable, take 5.26 mW (runs R10, R12);
+* the slice's power goal, 215.61 mW against 213.4 (pending): the tiles
+  give 202.0 mW, and of the top's own 13.6 mW the sample broadcast's
+  repeaters take 3.7 and the own registers' tree 2.3 (runs R13, R14);
 * one drawn mutant survives at the top, `ring_rst` stuck at 0 in the
   logic of `u_ring_side.set_release` (`rtl/top/ring_side.sv`, line 128);
   it is equivalent at every output (run R07);
-* flat hold at the broadcast inputs is the slice's thinnest margin,
-  +1.1 ps at FF, since flat timing counts the budgets from the mean
-  arrival over every register;
-* the top's own registers spread over 51.0 ps of clock arrival at SS,
-  against 34.5 ps in run R06, within the limits; the cause was not traced;
+* the top's own registers spread over 44.8 ps of clock arrival by
+  sign-off (52.1 ps at SS by the flow's wires): the tree is balanced on an
+  estimate of its wires and each branch shifts by its routed wires (runs
+  R10, R13);
 * by the specification's ring budgets alone (8 ns each way on 20 ns), a
   link between slices has no time for its wire; the slice's own times
   close it.
@@ -98,6 +114,8 @@ its fault target.
 | `make views` | both levels to GDS, and the hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode, for each level |
 | `make signoff` | `make views`, the sign-off command on each level, and the project's own checks on the routed slice with their fault targets; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
+| `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
+| `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
