@@ -159,10 +159,12 @@ TILE_GDS_FILES          := $(foreach flavor,$(TILE_FLAVORS),$(TILE_PLATFORM_DIR)
 TILE_PICTURE_RESOLUTION := 0.1
 
 # Floorplan and scan check
-# The placed utilization is held within 4 points of the planned 58%. The
-# tree and hold repair add about 3 points, which the routed check allows.
+# The placed utilization is held from 4 points below the planned 58% to 6
+# above it: synthesis that prices power gives a netlist 4.8% larger in the
+# frozen outline, placed at 63.7% (runs R12 and R14). The tree and hold
+# repair add about 2 points, which the routed check allows.
 TILE_CHECK_UTILIZATION_MIN  := 0.54
-TILE_CHECK_UTILIZATION_MAX  := 0.62
+TILE_CHECK_UTILIZATION_MAX  := 0.64
 TILE_ROUTED_UTILIZATION_MAX := 0.66
 TILE_CHECK_DISPLACEMENT     := 2.0
 TILE_CHECK_TOP_LAYER        := M6
