@@ -186,7 +186,7 @@ each level, written by the sign-off command with ``--record``, and
      - 0
      - --
    * - R14
-     - ``3d7946a``
+     - ``77eec2d``
      - tile and top, ``make signoff`` from a clean checkout, release 1.1
      - sign-off, SIGNOFF OPEN at both levels (power goals pending)
      - +30.4 tile, +23.3 top

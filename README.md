@@ -11,7 +11,7 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.1 is commit `3d7946a`; it recovers full-load power at its
+Release 1.1 is commit `77eec2d`; it recovers full-load power at its
 causes (runs R10 to R13). One `make signoff` from a clean checkout of that
 commit rebuilt the tile and the top to GDS and passed every one of the
 project's own checks (run R14). Both levels ended in SIGNOFF OPEN: every
@@ -26,7 +26,7 @@ integration notes (`doc/integration.rst`) tell a chip team how to array
 
 ## Targets and results
 
-Figures come from run R14 (commit `3d7946a`, record
+Figures come from run R14 (commit `77eec2d`, record
 `runs/r14_release.rst`, report excerpts in `runs/signoff/`), unless a row
 names another run. The slice has 316,176 cells in all at seven taps,
 against the estimate of 465,000, because the tile synthesizes to 19,244
