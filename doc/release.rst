@@ -14,9 +14,11 @@ a clean checkout of that commit. Both levels ended in SIGNOFF OPEN: every
 check passed but the two power goals, which stand in ``signoff/pending``
 with their best figures, and the slice's level check, which is open for
 the tile's goal alone. Every one of the project's own checks passed. This
-note, the README's figures and the run records were written after the run,
-in later commits that change no design, constraint or flow file. ``make views`` builds the same views as release 1.0
-(section 1.0.1). Release 1.0 stays buildable from commit ``68aef43``.
+note, the README's figures and the run records were written from the runs
+of R14, after the third run (whose figures the fourth repeats bit for bit)
+and after the fourth, in commits that change no design, constraint or flow
+file. ``make views`` builds the same views as release 1.0 (section
+1.0.1). Release 1.0 stays buildable from commit ``68aef43``.
 
 1.1.1 Release 1.0 against 1.1
 -----------------------------
