@@ -39,7 +39,7 @@ priced power).
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
 | Top's own size | about 16,000 cells | | 8,196 synthesized | R03 |
-| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 65.3% routed | | R14 |
+| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 63.7% placed, 65.3% routed | | R14 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | R02 |
 | Outline area, frozen with the RTL | at most 4,940 um2 tile, 113,400 um2 top | 4,938.1 um2 | 113,376.4 um2 | sign-off goal `die_area_um2` |
