@@ -534,8 +534,9 @@ a leader.
    * - refresh slot
      - ``I_k`` unchanged
      - yes
-   * - follower, lane ``r`` of ``bc_in`` was sampled valid at ``n - 1``
-       with an index ``j < K``
+   * - follower, ``freeze`` of rail ``r`` sampled at ``n`` is 0, and lane
+       ``r`` of ``bc_in`` was sampled valid at ``n - 1`` with an index
+       ``j < K``
      - ``I_j = {coef, 000000}``
      - no
    * - leader, the read of slot ``k`` had ``grad_rd`` and ``grad_seen``
@@ -546,9 +547,22 @@ a leader.
      - none
      - no
 
-A follower's broadcast load that loses to a seed or a refresh is dropped. A
+A follower's broadcast load that loses to a seed or a refresh, or that
+meets rail ``r`` with ``freeze`` sampled 1, is dropped and not retried. A
 broadcast load with an index of ``K`` or more is ignored. A leader ignores
-``bc_in``.
+``bc_in``. ``freeze`` is the core's setting of section 8.3, so settings
+that load at edge ``s`` decide the loads from edge ``s + 1`` on. The
+condition on ``freeze`` holds from release 1.2; in releases 1.0 and 1.1 a
+follower loads whatever its settings.
+
+A frozen rail of a follower therefore keeps its integrators, and a readback
+of them while the leader adapts returns one consistent set. After ``freeze``
+of rail ``r`` clears, coefficient ``k`` takes the leader's value again at
+the first broadcast write of ``k`` that reaches the follower. A leader that
+adapts on every slot writes all ``K`` indices within ``K`` cycles. A leader
+whose rail is frozen or idle, or that receives no valid input, writes
+nothing, and the follower's rail keeps its values. Bits 5:0 of a loaded
+integrator are 0.
 
 6.3 Broadcast
 -------------
@@ -582,7 +596,9 @@ handshake, loads the core's settings with the safe values (section 8.4),
 and loads every integrator with the identity: ``I_k = 16384`` (coefficient
 1.0) for ``k = r*TAPS + floor((TAPS - 1) / 2)`` and 0 for all others.
 After release the refresh writes these values to the tiles, and the ring
-side sends its held settings again (section 8.3). ``dout_valid`` and
+side sends its held settings again (section 8.3). The core runs with the
+safe settings, ``freeze = 1`` on every rail, until that transfer loads, so
+a follower takes no broadcast load before it (section 6.2). ``dout_valid`` and
 ``bc_out_valid`` are 0 from edge ``A + 2`` until their first word after
 ``F``.
 
@@ -595,8 +611,14 @@ their pending flags and ``req``, the ``last_*`` fields and the
 synchronizers of the ring side, and loads the held settings with the safe
 values. The ring register itself loads the safe settings with ``idle = 0``
 and ``op = 0`` in its shifted fields and zeros elsewhere, so a frame strobe
-before the host has shifted a whole frame changes nothing. The core keeps running with the settings it holds, and
-a transfer that the core had already taken completes on the core side.
+before the host has shifted a whole frame starts no access and leaves
+``idle`` at 0. It does load the settings fields into the held settings and
+send them to the core, so the host must shift a whole frame before its
+first strobe after a ring reset. The core keeps running with the settings
+it holds, and a transfer that the core had already taken completes on the
+core side. A follower whose rails the host had unfrozen therefore keeps
+loading the broadcast after a ring reset alone, until a strobe or a core
+reset brings the safe settings to its core.
 
 8 Register ring
 ===============
@@ -645,7 +667,9 @@ edge. The ring register holds the following fields.
      - ``I_k`` returned by the last completed access
 
 The settings of a rail are, from its most significant bit: ``freeze`` (1),
-``tap_step`` (4), ``kernel_step`` (4), ``leak`` (4).
+``tap_step`` (4), ``kernel_step`` (4), ``leak`` (4). ``freeze`` stops the
+rail's adaptation in a leader (section 6.1) and, from release 1.2, its
+broadcast loads in a follower (section 6.2).
 
 8.2 Ring side
 -------------
@@ -731,8 +755,10 @@ Both resets load these values: ``freeze = 1``, ``tap_step = 8``,
 --------
 
 While the core's ``idle`` is 1, input is disabled (section 4.3) and no rail
-adapts. The follower's broadcast repeat and loads, seeds and readbacks
-continue, so a parked follower stays trained and keeps the broadcast chain.
+adapts. The follower's broadcast repeat, seeds and readbacks continue, and
+so do its loads on every rail whose ``freeze`` is 0. A parked follower
+therefore keeps the broadcast chain, and stays trained on the rails that
+are left unfrozen.
 
 9 Scan
 ======
