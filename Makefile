@@ -15,6 +15,7 @@ include flow/top.mk
 include tests/checks.mk
 include tests/flat_power.mk
 include flow/views.mk
+include flow/eco.mk
 include doc/doc.mk
 
 SIGNOFF := signoff
