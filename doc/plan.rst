@@ -424,6 +424,76 @@ The RTL is frozen at commit ``569bad3``, with the tile synthesized to
 (113,376 um2). A later change of the RTL needs a reason from a report, a
 review or a failing test.
 
+Because the outline stays frozen while synthesis may change, the tile's
+placement checks derive their upper bound on utilization from the netlist
+at hand. The bound is the synthesized area, each flop counted at the size
+of its scan twin, plus an allowance for each later step that adds cells.
+Areas are given as shares of the core, which is the die less 0.540 um at
+each edge (80.568 x 59.400 um, 4,785.74 um2). Each allowance is the share
+measured in run R14 rounded up to the next quarter point above it, which
+leaves every part a margin of more than zero and at most a quarter point.
+The lower bound stays at 54%, 4 points below the planned utilization.
+
+In run R14 synthesis gave 2,661.20 um2 (55.61% of the core), and 2,888.43
+um2 with its 3,117 flops at the size of their scan twins. The parts and
+the bounds they give are listed in the following table. The placed cells
+come from the placed DEF and the rest from the routed DEF, before fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells in run R14
+     - Area (um2)
+     - Share in run R14 (%)
+     - Allowance (%)
+   * - synthesized netlist, flops at their scan twins
+     - 19,244
+     - 2,888.43
+     - 60.35
+     - read from the netlist
+   * - tap cells
+     - 773 ``TAPCELL_ASAP7_75t_R``
+     - 22.54
+     - 0.47
+     - 0.50
+   * - scan swap beyond the twins (inverters behind flops with only Q)
+     - none
+     - 0.00
+     - 0.00
+     - 0.25
+   * - placement repair, the placed area less the three parts above
+     - port and repair buffers, resized cells
+     - 138.63
+     - 2.90
+     - 3.00
+   * - **placed bound**
+     - 21,910 placed
+     - 3,049.60
+     - 63.72
+     - **64.10**
+   * - clock tree, the drivers of the ``clknet`` nets
+     - 157 ``BUFx8_ASAP7_75t_L``, 69 ``BUFx4_ASAP7_75t_L``
+     - 34.51
+     - 0.72
+     - 0.75
+   * - hold cells
+     - 880 ``HB*``
+     - 56.40
+     - 1.18
+     - 1.25
+   * - **routed bound**
+     - 22,737 routed
+     - 3,124.89
+     - 65.30
+     - **66.10**
+
+The placed tile of run R14 is 0.38 points below its bound and the routed
+tile 0.80 points below. After the tree, repair shrank the other cells by
+15.62 um2 (0.33 points). The routed bound does not count on that shrink,
+and it adds to the routed margin. Fill, which the finish stage adds, takes
+the remaining 34.70% of the core in 59,834 cells.
+
 Each tile's reset comes from a flop of its own in the channel below the
 tile's reset pin. The gradient read registers of each row stand in the west
 column beside tile (``r``, 0), because a wire back across the die missed the

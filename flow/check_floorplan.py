@@ -79,6 +79,18 @@ def read_sizes(paths):
     return sizes
 
 
+def read_netlist_area(path, sizes):
+    with open(path) as handle:
+        text = handle.read()
+
+    # Each flop counts at the size of the scan flop that replaces it.
+    area = 0.0
+    for master in re.findall(r"^\s*(\S+)\s+\S+\s*\(", text, re.M):
+        twin = re.sub(r"^DFFHQN?(x\d+)_", r"SDFH\1_", master)
+        area += sizes.get(twin, sizes.get(master, 0.0))
+    return area
+
+
 def layer_number(name):
     match = re.fullmatch(r"M(\d+)", name or "")
     return int(match.group(1)) if match else None
@@ -99,7 +111,11 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(design, sizes, settings, report):
+ALLOWANCES = [("TAP", "taps"), ("SCAN", "scan"), ("REPAIR", "repair")]
+ROUTED_ALLOWANCES = [("TREE", "tree"), ("HOLD", "hold")]
+
+
+def check_utilization(design, sizes, synthesized, routed, settings, report):
     area = sum(sizes.get(component.master, 0.0) for component in design["components"].values())
     missing = sorted({component.master for component in design["components"].values()
                       if component.master not in sizes})
@@ -108,13 +124,21 @@ def check_utilization(design, sizes, settings, report):
     heights = sorted({y for x, y, width in design["rows"]})
     y0 = heights[0]
     y1 = heights[-1] + (heights[1] - heights[0] if len(heights) > 1 else 0.0)
-    utilization = area / ((x1 - x0) * (y1 - y0))
+    core = (x1 - x0) * (y1 - y0)
+    utilization = area / core
+
+    # Upper bound
+    parts = [("synthesis", synthesized / core)]
+    for name, label in ALLOWANCES + (ROUTED_ALLOWANCES if routed else []):
+        parts.append((label, float(settings[f"CHECK_{name}_ALLOWANCE"])))
     low = float(settings["CHECK_UTILIZATION_MIN"])
-    high = float(settings["CHECK_UTILIZATION_MAX"])
+    high = sum(share for label, share in parts)
+
     report.item(not missing, "cell sizes", f"{len(missing)} masters without a LEF size {missing[:3]}")
     report.item(low <= utilization <= high, "utilization",
-                f"{100 * utilization:.2f}% of the core, planned {100 * float(settings['UTILIZATION']):.0f}%"
-                f" from synthesis, held to {100 * low:.0f} to {100 * high:.0f}% placed")
+                f"{100 * utilization:.2f}% of the core {'routed' if routed else 'placed'}, held to"
+                f" {100 * low:.0f} to {100 * high:.2f}%, "
+                + " + ".join(f"{label} {100 * share:.2f}" for label, share in parts))
 
 
 def bus_of(name):
@@ -272,14 +296,17 @@ def check_sites(design, sites_path, settings, report):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed tile to its floorplan and scan targets.")
-    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--routed", action="store_true", help="allow for the clock tree and hold cells")
     parser.add_argument("--sites", required=True, help="register sites written by the register placement")
     parser.add_argument("--report", help="report file")
     arguments = parser.parse_args()
 
-    names = ["UTILIZATION", "CHECK_UTILIZATION_MIN", "CHECK_UTILIZATION_MAX", "SIDE_PIN_LAYER",
-             "SOUTH_PIN_LAYER", "SOUTH_ORDER", "SOUTH_PITCH", "PDN_HORIZONTAL_LAYER",
-             "SIGNAL_LAYERS", "CLOCK_LAYERS", "CHECK_TOP_LAYER", "SCAN_CHAINS", "CHECK_DISPLACEMENT", "LEF_FILES"]
+    names = ["CHECK_UTILIZATION_MIN", "SIDE_PIN_LAYER", "SOUTH_PIN_LAYER", "SOUTH_ORDER", "SOUTH_PITCH",
+             "PDN_HORIZONTAL_LAYER", "SIGNAL_LAYERS", "CLOCK_LAYERS", "CHECK_TOP_LAYER", "SCAN_CHAINS",
+             "CHECK_DISPLACEMENT", "LEF_FILES"]
+    names += [f"CHECK_{name}_ALLOWANCE" for name, label in ALLOWANCES + ROUTED_ALLOWANCES]
     missing = [name for name in names if name not in os.environ]
     if missing:
         raise SystemExit(f"check_floorplan: settings missing from the environment: {' '.join(missing)}")
@@ -287,8 +314,9 @@ def main():
 
     design = read_def(arguments.def_path)
     sizes = read_sizes(settings["LEF_FILES"].split())
+    synthesized = read_netlist_area(arguments.netlist, sizes)
     report = Report()
-    check_utilization(design, sizes, settings, report)
+    check_utilization(design, sizes, synthesized, arguments.routed, settings, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_scan(design, settings, report)

@@ -159,13 +159,16 @@ TILE_GDS_FILES          := $(foreach flavor,$(TILE_FLAVORS),$(TILE_PLATFORM_DIR)
 TILE_PICTURE_RESOLUTION := 0.1
 
 # Floorplan and scan check
-# The placed utilization is held from 4 points below the planned 58% to 6
-# above it: synthesis that prices power gives a netlist 4.8% larger in the
-# frozen outline, placed at 63.7% (runs R12 and R14). The tree and hold
-# repair add about 2 points, which the routed check allows.
+# The utilization is held from 4 points below the planned 58% up to the
+# synthesized area, each flop at its scan twin's size, plus these shares of
+# the core. Each is its share in run R14 rounded up to the next quarter
+# point above it. The tree and hold shares count in the routed check only.
 TILE_CHECK_UTILIZATION_MIN  := 0.54
-TILE_CHECK_UTILIZATION_MAX  := 0.64
-TILE_ROUTED_UTILIZATION_MAX := 0.66
+TILE_CHECK_TAP_ALLOWANCE    := 0.0050
+TILE_CHECK_SCAN_ALLOWANCE   := 0.0025
+TILE_CHECK_REPAIR_ALLOWANCE := 0.0300
+TILE_CHECK_TREE_ALLOWANCE   := 0.0075
+TILE_CHECK_HOLD_ALLOWANCE   := 0.0125
 TILE_CHECK_DISPLACEMENT     := 2.0
 TILE_CHECK_TOP_LAYER        := M6
 
@@ -187,15 +190,16 @@ TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE P
 TILE_CTS       := $(patsubst TILE_%,%,$(sort $(filter TILE_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TILE_ROUTE     := $(patsubst TILE_%,%,$(sort $(filter TILE_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
 TILE_FINISH    := FILL_CELLS
-TILE_CHECK     := UTILIZATION CHECK_UTILIZATION_MIN CHECK_UTILIZATION_MAX CHECK_TOP_LAYER \
-    CHECK_DISPLACEMENT SIDE_PIN_LAYER SOUTH_PIN_LAYER SOUTH_ORDER SOUTH_PITCH \
-    PDN_HORIZONTAL_LAYER SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS LEF_FILES
+TILE_CHECK     := CHECK_UTILIZATION_MIN CHECK_TAP_ALLOWANCE CHECK_SCAN_ALLOWANCE CHECK_REPAIR_ALLOWANCE \
+    CHECK_TREE_ALLOWANCE CHECK_HOLD_ALLOWANCE CHECK_TOP_LAYER CHECK_DISPLACEMENT SIDE_PIN_LAYER \
+    SOUTH_PIN_LAYER SOUTH_ORDER SOUTH_PITCH PDN_HORIZONTAL_LAYER SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS LEF_FILES
 TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN) $(TILE_PDN) $(TILE_REGISTERS) $(TILE_PLACE) $(TILE_CTS) \
     $(TILE_ROUTE) $(TILE_FINISH) $(TILE_CHECK))
 
 tile_exports = $(foreach name,$(TILE_ALL),$(name)='$(strip $(TILE_$(name)))')
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-cts tile-route tile-final tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-check-fault tile-cts tile-route \
+    tile-final tile-clean FORCE
 
 tile-synth:     $(TILE_BUILD)/1_synth/eq_tile.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan/eq_tile.odb
@@ -314,16 +318,29 @@ $(TILE_BUILD)/final/eq_tile.png: $(TILE_BUILD)/final/eq_tile.odb flow/tile/pictu
 # The routed design against the floorplan and scan targets. Utilization is
 # that of the routed cells, with the tree and the repairs, before fill.
 $(TILE_BUILD)/final/check.rpt: $(TILE_BUILD)/8_route/eq_tile.odb flow/check_floorplan.py FORCE
-	@export $(tile_exports) CHECK_UTILIZATION_MAX=$(TILE_ROUTED_UTILIZATION_MAX); python3 flow/check_floorplan.py \
+	@export $(tile_exports); python3 flow/check_floorplan.py --routed \
 	    --def $(TILE_BUILD)/8_route/eq_tile.def \
+	    --netlist $(TILE_BUILD)/1_synth/eq_tile.v \
 	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
 	    --report $@
 
 $(TILE_BUILD)/6_place/check.rpt: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py FORCE
 	@export $(tile_exports); python3 flow/check_floorplan.py \
 	    --def $(TILE_BUILD)/6_place/eq_tile.def \
+	    --netlist $(TILE_BUILD)/1_synth/eq_tile.v \
 	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
 	    --report $@
+
+# The placed check without the repair allowance passes only if it fails.
+tile-check-fault: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py
+	@rm -f $(TILE_BUILD)/6_place/check_fault.rpt
+	@export $(tile_exports) CHECK_REPAIR_ALLOWANCE=0; python3 flow/check_floorplan.py \
+	    --def $(TILE_BUILD)/6_place/eq_tile.def \
+	    --netlist $(TILE_BUILD)/1_synth/eq_tile.v \
+	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
+	    --report $(TILE_BUILD)/6_place/check_fault.rpt > /dev/null; \
+	grep '^FAIL  utilization' $(TILE_BUILD)/6_place/check_fault.rpt
+	@echo "tile-check-fault: the placement check caught the tile without its repair allowance"
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
