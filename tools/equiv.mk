@@ -66,4 +66,61 @@ check-equiv-fault: $(TILE_BUILD)/6_place/eq_tile.odb
 	fi
 	@echo "check-equiv-fault: the equivalence check caught the changed gate"
 
+# ============================================================================
+# Slice top
+# ============================================================================
+
+# The routed slice top proved against its RTL, the tiles as black boxes of
+# their timing view. The scan outputs come off both sides and scan_en is
+# held at 0, as for the tile. clk and ring_clk meet at the ring's
+# handshakes, so the pulse and crossing rule is off; the sign-off command
+# judges the crossings. An ECO points the three settings at its own files.
+EQUIV_SLICE_BUILD   ?= build/checks/equiv_slice
+EQUIV_SLICE_NETLIST ?= $(TOP_BUILD)/final/shamal_eq.v
+EQUIV_SLICE_RTL     ?= $(TOP_RTL)
+EQUIV_SLICE_HINTS   ?= $(TOP_BUILD)/1_synth/stages
+EQUIV_SLICE_LIBS     = $(TILE_LIB_FILES) $(TOP_VIEWS)/eq_tile_SS.lib
+
+# equiv_slice_run(folder, netlist): the proof, whose exit status is the verdict
+define equiv_slice_run
+rm -rf $(1); \
+mkdir -p $(1)/inputs; \
+start=$$(date +%s); \
+$(SYNTH) ref --top shamal_eq $(addprefix --lib ,$(EQUIV_SLICE_LIBS)) --remove-port scan_out \
+    --findings $(1)/inputs/reference.findings \
+    -o $(1)/inputs/reference.v $(EQUIV_SLICE_RTL) > $(1)/reference.log 2>&1 \
+    || { tail -n 20 $(1)/reference.log; exit 1; }; \
+python3 tools/equiv/equiv_job.py --dir $(1) --top shamal_eq \
+    --reference $(1)/inputs/reference.v \
+    --findings $(1)/inputs/reference.findings \
+    --netlist $(2) --hints $(EQUIV_SLICE_HINTS) \
+    $(addprefix --lib ,$(EQUIV_SLICE_LIBS)) --clock clk --clock ring_clk --control-rule off \
+    --constant scan_en=0 --remove-port scan_out \
+    --budget-s $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS) || exit 1; \
+cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ]; then \
+    echo "EQUIV PASS shamal_eq: $(2) equal to the RTL with scan_en held at 0 ($$seconds s)"; \
+else \
+    tail -n 20 run.log; \
+    echo "EQUIV FAIL shamal_eq: no proof of $(2) against the RTL, exit $$status ($$seconds s)"; \
+fi; \
+exit $$status
+endef
+
+.PHONY: check-equiv-slice check-equiv-slice-fault
+
+check-equiv-slice: $(EQUIV_SLICE_NETLIST)
+	@$(call equiv_slice_run,$(EQUIV_SLICE_BUILD),$(EQUIV_SLICE_NETLIST))
+
+# The proof of another netlist against the same RTL, which must fail: for
+# an ECO, the release's netlist against the patched RTL.
+EQUIV_SLICE_FAULT_NETLIST ?= $(EQUIV_SLICE_NETLIST)
+
+check-equiv-slice-fault: $(EQUIV_SLICE_FAULT_NETLIST)
+	@if ( $(call equiv_slice_run,$(EQUIV_SLICE_BUILD)_fault,$(EQUIV_SLICE_FAULT_NETLIST)) ); then \
+	    echo "check-equiv-slice-fault: the proof passed $(EQUIV_SLICE_FAULT_NETLIST)"; exit 1; \
+	fi
+	@echo "check-equiv-slice-fault: the equivalence check failed $(EQUIV_SLICE_FAULT_NETLIST), as it must"
+
 endif

@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], help="an output taken off the netlist")
     parser.add_argument("--budget-s", type=int, required=True)
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--control-rule", choices=["on", "off"], default="on",
+                        help="off where several clocks meet; glitches and crossings are then unchecked")
     arguments = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs beside the job.
@@ -109,6 +111,8 @@ def main():
         "coarse_cells: true",
         f"clock: {yaml_list(arguments.clock)}",
     ]
+    if arguments.control_rule == "off":
+        lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
     if hints:
