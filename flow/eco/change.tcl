@@ -24,6 +24,24 @@ foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
 # ============================================================================
 # Netlist
 # ============================================================================
@@ -94,14 +112,20 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Every net of a new cell is laid again to the pins as they now stand.
+# Every net whose pins changed is laid again to the pins as they now stand.
+# The router moves sound wires to make way, also under dont_touch, but not
+# fixed ones, so every other routed signal net is fixed for the route.
 set touched [dict create]
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    } elseif {[$net getWireType] eq "ROUTED"} {
+        lappend held $net
     }
 }
 foreach net [dict values $touched] {
@@ -111,6 +135,9 @@ foreach net [dict values $touched] {
     }
 }
 global_route -end_incremental
+foreach net $held {
+    $net setWireType FIXED
+}
 
 # ============================================================================
 # Routing
@@ -122,6 +149,9 @@ detailed_route \
     -top_routing_layer $top \
     -output_drc $stage_dir/drc.rpt \
     -verbose 1
+foreach net $held {
+    $net setWireType ROUTED
+}
 
 # The holes left by the fillers are filled again.
 filler_placement $::env(FILL_CELLS)
