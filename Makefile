@@ -32,36 +32,41 @@ VIEWS := build/views
 
 # The top is made in a second call, once the routed tile's views stand.
 # Its flow picks the tile's views when make reads the makefiles, so in one
-# call from a clean checkout it would take the placed tile's instead.
+# call from a clean checkout it would take the placed tile's instead. The
+# release's top is built whole, and ECO 1 is then made on it; the slice's
+# views are those of the changed top, whose LEF equals the release's.
 views: tile-final
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-timing-views handoff-sdc doc/slice_pins.rst
+	$(MAKE) --no-print-directory eco-final
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
-	    $(TILE_BUILD)/final/eq_tile_FF.lib $(VIEWS)/
-	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
-	    $(TOP_BUILD)/final/shamal_eq.spef $(VIEWS)/
-	$(MAKE) --no-print-directory top-timing-views handoff-sdc doc/slice_pins.rst
-	cp $(TOP_BUILD)/final/shamal_eq_SS.lib $(TOP_BUILD)/final/shamal_eq_TT.lib $(TOP_BUILD)/final/shamal_eq_FF.lib \
-	    $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc \
-	    $(TOP_BUILD)/final/shamal_eq_func.sdc $(TOP_BUILD)/final/shamal_eq_shift.sdc $(VIEWS)/
+	    $(TILE_BUILD)/final/eq_tile_FF.lib $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc $(VIEWS)/
+	cp $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.v $(ECO_FINAL)/shamal_eq.spef \
+	    $(ECO_FINAL)/shamal_eq_SS.lib $(ECO_FINAL)/shamal_eq_TT.lib $(ECO_FINAL)/shamal_eq_FF.lib \
+	    $(ECO_FINAL)/shamal_eq_func.sdc $(ECO_FINAL)/shamal_eq_shift.sdc $(VIEWS)/
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, the sign-off command on each, then
-# the project's own checks on the routed databases. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv from the run.
+# Every level from its sources to GDS, ECO 1 on the routed top, the
+# sign-off command on the tile, the release's top and the changed top, then
+# the floorplan checks and the project's own checks on both tops.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
+	$(SIGNOFF) run signoff/shamal_eq_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq_eco1
+	$(MAKE) check-flow
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
 	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
+	$(MAKE) eco-checks
 
 # ============================================================================
 # Pictures
@@ -97,11 +102,12 @@ check:
 check-model:
 	python3 -m pytest -q tests/model
 
-check-bench:
+check-bench: eco-sources
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
+	$(SIGNOFF) run signoff/shamal_eq_eco1.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_eco1
 
-check-flow: tile-check top-check
+check-flow: tile-check tile-check-fault top-check
 
 check-early: tile-place top-place
 	$(SIGNOFF) run signoff/eq_tile.toml --early $(TILE_BUILD)/6_place/eq_tile.def --out build/signoff/early_eq_tile

@@ -158,3 +158,41 @@ eco-final: $(ECO_FINAL)/shamal_eq.odb $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/le
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# ============================================================================
+# Own checks of the changed slice
+# ============================================================================
+
+# The project's own checks, by the release's rules, on the changed top over
+# the release's tile: scan shift through every chain, the four-state reset
+# run of the patched RTL, flat timing at SS and FF, idle power, SLVT shares,
+# equivalence with the patched RTL (the release's netlist must fail it) and
+# the slice's views against the routed slice. Each writes under build/eco1.
+ECO_SIGNOFF := build/signoff/shamal_eq_eco1
+
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_FINAL)/shamal_eq.v \
+    CHECK_SLICE_DESIGN=designs/shamal_eq_eco1.json CHECK_RTL_ROOT=$(ECO_SOURCE) \
+    CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(ECO_FINAL)/shamal_eq.def' \
+    FLAT_BUILD=$(ECO_BUILD)/flat POWER_BUILD=$(ECO_BUILD)/power FLAT_FINAL_shamal_eq=$(ECO_FINAL) \
+    FLAT_SIGNOFF_shamal_eq=$(ECO_SIGNOFF) POWER_BENCH=$(ECO_SOURCE)/tb/shamal_eq_tb.sv \
+    POWER_CASE_DIR=$(ECO_SOURCE)/tests/cases \
+    EQUIV_SLICE_BUILD=$(ECO_BUILD)/checks/equiv_slice EQUIV_SLICE_NETLIST=$(ECO_FINAL)/shamal_eq.v \
+    EQUIV_SLICE_RTL='$(ECO_RTL)' EQUIV_SLICE_HINTS=$(ECO_BUILD)/1_synth/stages \
+    EQUIV_SLICE_FAULT_NETLIST=$(TOP_BUILD)/final/shamal_eq.v \
+    $(ECO_VIEW_SETTINGS)
+
+ECO_CHECKS := check-reset check-reset-fault check-scan-top check-scan-top-fault check-flat check-flat-fault \
+    check-flat-port-fault check-idle-power check-idle-power-fault power-corners power-groups check-vt \
+    check-equiv-slice check-equiv-slice-fault check-views check-views-fault check-views-wire-fault
+
+.PHONY: eco-checks
+
+# Every check runs, also after a failure, and the last line counts them.
+eco-checks: eco-final
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$check (eco1)"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -36,16 +36,20 @@ FLAT_FINAL_shamal_eq  := $(TOP_BUILD)/final
 FLAT_PLACED_eq_tile   := $(TILE_BUILD)/6_place/eq_tile.odb
 FLAT_PLACED_shamal_eq := $(TOP_BUILD)/4_place/shamal_eq.odb
 
-flat_signoff  = $(and $(wildcard $(SIGNOFF_BUILD)/$(1)/report.json),$(wildcard $(SIGNOFF_BUILD)/$(1)/layout/final.v))
+# Each level's sign-off run, which an ECO's checks point at its own
+FLAT_SIGNOFF_eq_tile   ?= $(SIGNOFF_BUILD)/eq_tile
+FLAT_SIGNOFF_shamal_eq ?= $(SIGNOFF_BUILD)/shamal_eq
+
+flat_signoff  = $(and $(wildcard $(FLAT_SIGNOFF_$(1))/report.json),$(wildcard $(FLAT_SIGNOFF_$(1))/layout/final.v))
 flat_flow     = $(and $(wildcard $(FLAT_FINAL_$(1))/$(1).v),$(wildcard $(FLAT_FINAL_$(1))/$(1).spef))
 flat_source   = $(if $(call flat_signoff,$(1)),signoff,$(if $(call flat_flow,$(1)),flow,views))
 flat_database = $(firstword $(wildcard $(FLAT_FINAL_$(1))/$(1).odb $(FLAT_FINAL_$(1))/$(1).def $(FLAT_PLACED_$(1))))
 
 # Netlist, parasitics at a corner, and their origin, for each source
-flat_netlist_signoff = $(SIGNOFF_BUILD)/$(1)/layout/final.v
+flat_netlist_signoff = $(FLAT_SIGNOFF_$(1))/layout/final.v
 flat_netlist_flow    = $(FLAT_FINAL_$(1))/$(1).v
 flat_netlist_views   = $(FLAT_BUILD)/$(1)/netlist.v
-flat_spef_signoff    = $(SIGNOFF_BUILD)/$(1)/parasitics/$(2).spef
+flat_spef_signoff    = $(FLAT_SIGNOFF_$(1))/parasitics/$(2).spef
 flat_spef_flow       = $(FLAT_FINAL_$(1))/$(1).spef
 flat_spef_views      = $(FLAT_BUILD)/$(1)/parasitics.spef
 flat_wires_signoff   = extracted by the sign-off command
@@ -250,11 +254,13 @@ endef
 # The workload runs whole and is compared with the model, so the netlists
 # are checked too. The dump opens at POWER_FULL_FROM, within the sustained
 # adaptation of the case.
-POWER_FULL_FILES = $(POWER_KIT_CELLS) rtl/common/eq_pkg.sv $(POWER_NETLISTS) tb/shamal_eq_tb.sv tests/power/workload_dump.sv
-POWER_FULL_ARGS  = +case_dir=tests/cases +case=workload +period_ns=$(POWER_PERIOD_NS) +dump_from=$(POWER_FULL_FROM)
+POWER_BENCH      ?= tb/shamal_eq_tb.sv
+POWER_CASE_DIR   ?= tests/cases
+POWER_FULL_FILES = $(POWER_KIT_CELLS) rtl/common/eq_pkg.sv $(POWER_NETLISTS) $(POWER_BENCH) tests/power/workload_dump.sv
+POWER_FULL_ARGS  = +case_dir=$(POWER_CASE_DIR) +case=workload +period_ns=$(POWER_PERIOD_NS) +dump_from=$(POWER_FULL_FROM)
 POWER_IDLE_FILES = $(POWER_KIT_CELLS) $(POWER_NETLISTS) tests/power/idle_tb.sv
 
-$(POWER_BUILD)/full/activity.vcd: $(POWER_FULL_FILES) tests/cases/workload/core_in.hex
+$(POWER_BUILD)/full/activity.vcd: $(POWER_FULL_FILES) $(POWER_CASE_DIR)/workload/core_in.hex
 	$(call power_sim,$(POWER_FULL_FILES),workload_dump,$(POWER_FULL_ARGS),^BENCH PASS)
 
 $(POWER_BUILD)/idle/activity.vcd: $(POWER_IDLE_FILES)
@@ -361,15 +367,15 @@ power-corners: $(POWER_CORNER_RESULTS)
 # Each level's power by group and its registers' clock edges and changes,
 # from the tables and activity of its last sign-off run.
 POWER_GROUP_LEVELS := eq_tile shamal_eq
-power_group_netlist = $(if $(filter eq_tile,$(1)),$(TILE_BUILD),$(TOP_BUILD))/final/$(1).v
+power_group_netlist = $(FLAT_FINAL_$(1))/$(1).v
 
 .PHONY: power-groups
 
 power-groups:
 	@mkdir -p $(POWER_BUILD)
 	@$(foreach level,$(POWER_GROUP_LEVELS), \
-	    python3 tests/power/power_groups.py --instances build/signoff/$(level)/power/instances.tsv \
-	        --activity build/signoff/$(level)/activity/activity.tcl --netlist $(call power_group_netlist,$(level)) \
+	    python3 tests/power/power_groups.py --instances $(FLAT_SIGNOFF_$(level))/power/instances.tsv \
+	        --activity $(FLAT_SIGNOFF_$(level))/activity/activity.tcl --netlist $(call power_group_netlist,$(level)) \
 	        --period-ns $(POWER_PERIOD_NS) --title "$(level): power by group at TT on the sign-off workload" \
 	        --report $(POWER_BUILD)/groups_$(level).txt > /dev/null || exit 1;)
 	@echo "power-groups: $(foreach level,$(POWER_GROUP_LEVELS),$(POWER_BUILD)/groups_$(level).txt)"
