@@ -9,10 +9,14 @@ The plan was reviewed before design work by reading it against the
 requirements, one reading for ordinary operation, one for limits, errors and
 mode changes, and one for the budgets. A second reading of the plan followed
 (findings SR-1 to SR-5). Reading the signed-off layouts against the
-plan gave findings LR-1 and LR-2. Each finding below gives the failing case, its
-severity, the fix now in the plan or the interface document, and the bench
-run or check that covers it. Bench runs are named as in the Shamal-EQ
-verification plan, section 3.1.
+plan gave findings LR-1 and LR-2. The change of release 1.2, in which a
+follower drops the broadcast loads of a frozen rail, was reviewed before
+its patch was written by working cases through the requirements, the
+interface specification and the change (findings EC-1 to EC-10). Each
+finding below gives the failing case, its severity, the fix now in the plan
+or the interface document, and the bench run or check that covers it.
+Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
+and those of release 1.2 as in its section 8.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +155,98 @@ verification plan, section 3.1.
      - Each row chain ends on a top register beside its pin (interface
        section 9).
      - ``check-scan-top``, ``check-flat``, run R08
+   * - EC-1
+     - The change names two edges, "freeze as the core holds it at that
+       edge" and "a load that arrives while frozen". With freeze cleared
+       by settings that load at edge ``s`` and loads at ``s`` and
+       ``s + 1``, three readings take or drop each of the two differently,
+       which shows in a readback and at ``dout``.
+     - moderate
+     - ``freeze`` of rail ``r`` sampled at the load edge ``n`` stands in
+       the follower's case row of section 6.2, and settings that load at
+       ``s`` decide the loads from ``s + 1`` on. This reads the settings
+       register alone, so the patch needs no new register.
+     - model test of the change edge (with three wrong variants); run
+       ``follower`` (marker loads at every settings load edge)
+   * - EC-2
+     - Section 8.5 and the integration notes said without condition that a
+       parked follower's loads go on and keep it trained. Parked with
+       ``idle = 1`` and ``freeze = 1``, it now drops every load.
+     - serious
+     - Section 8.5: loads go on on the rails whose ``freeze`` is 0, and a
+       parked follower stays trained only on those. The integration notes,
+       section 7, tell the chip to park followers with ``freeze = 0``.
+     - run ``follower`` (idle with one rail unfrozen)
+   * - EC-3
+     - Every frame strobe sends the ring's settings fields to every core,
+       so firmware always writes a follower's settings. Firmware for 1.1
+       that shifts back the status read after a reset, or copies the
+       leader's settings, freezes the follower; a frozen follower also
+       misses the leader's seeds and the identity of a leader's core reset.
+     - serious
+     - The interface specification, section 6.2, and the integration
+       notes, sections 3.1 and 6, say which writes reach a follower, and
+       the release note names the firmware that breaks.
+     - run ``follower`` (frames with frozen and unfrozen rails)
+   * - EC-4
+     - "After either reset a follower loads nothing" contradicts section
+       7.2: after a ring reset alone the core keeps its settings and a
+       follower keeps loading, and after a core reset loads resume only
+       when the ring sends its settings again, after the refresh.
+     - serious
+     - Sections 7.1 and 7.2 and the integration notes, section 6, state
+       both, with step 4 of the power-up order clearing the followers'
+       ``freeze``.
+     - run ``follower`` (ring reset alone, core reset, both resets,
+       core reset alone with loads taken from the edge after the settings)
+   * - EC-5
+     - Section 7.2 said a strobe before a whole frame changes nothing, yet
+       the ring sends its settings fields to the core at every strobe: the
+       safe settings after 0 shifts, and ``freeze = 0`` with a kernel step
+       of 0 on rail XI after 2. This holds in 1.1 as well.
+     - serious
+     - Section 7.2 states what such a strobe does and that the host must
+       shift a whole frame before its first strobe after a ring reset. No
+       RTL change.
+     - run ``follower`` (strobes after 2 and 12 shifts and at the first
+       ring edge after a ring reset)
+   * - EC-6
+     - The catch-up after unfreezing was not stated: it takes up to ``K``
+       cycles with the leader adapting on every slot, never comes while the
+       leader's rail is frozen or idle or has no valid input, and only bits
+       15:6 match.
+     - moderate
+     - Section 6.2 and the integration notes, section 3.3.
+     - run ``follower`` (catch-up with every rail unfrozen, one lane
+       silent for 150 cycles)
+   * - EC-7
+     - A frozen follower's set is not the leader's frozen set: the leader
+       writes for six edges after its own freeze and follower ``i`` lags
+       by ``2i`` cycles, so freezing all slices in one frame leaves up to
+       31 indices apart.
+     - minor
+     - The integration notes, section 3.3, give the procedure: freeze the
+       leader in one frame and the followers in a later one.
+     - not run: the one-slice bench has no chain
+   * - EC-8
+     - Sentences that became false: the integration notes, sections 3.1
+       and 6, section 8.1, and "the refresh is unchanged" for a follower
+       that the leader's refresh no longer reaches while frozen; the
+       power-up order had no step for the freeze write.
+     - serious
+     - Each sentence is restated, and the power-up order gets step 4.
+     - document change
+   * - EC-9
+     - The change cited "case 3 of section 6.2", but the cases are not
+       numbered.
+     - minor
+     - The rule stands in the follower's case row, in the section's own
+       terms, and a dropped load is not retried.
+     - document change
+   * - EC-10
+     - While frozen for a readback, a follower also equalizes with its
+       frozen coefficients: 1.55 ms for a rail and 6.2 ms for all four at
+       32 slices.
+     - moderate
+     - The integration notes, section 3.3, and the release note state it.
+     - document change

@@ -96,14 +96,17 @@ interface specification, section 6.2, marks for broadcast, the leader
 drives lane ``r`` of ``bc_out_*`` for one cycle. A follower captures
 ``bc_in_*`` at each edge. One edge later it drives the captured word on
 ``bc_out_*``, whatever its settings, and loads the coefficient into its
-integrator (the interface specification, sections 6.2 and 6.3). The leader
-ignores ``bc_in_*``, so the chain must start at the leader.
+integrator if ``freeze`` of rail ``r`` is 0 (the interface specification,
+sections 6.2 and 6.3). From release 1.2 a follower's frozen rail drops the
+loads; in releases 1.0 and 1.1 a follower loads whatever its settings. The
+leader ignores ``bc_in_*``, so the chain must start at the leader.
 
 A write that the leader makes at edge ``n`` is loaded by follower ``i`` of
 the chain at edge ``n + 2i``. The last of 32 slices loads it 62 cycles
 after the leader, two sweeps of ``K = 31`` cycles. Followers do not adapt,
 so this lag does not enter the LMS loop. A follower equalizes with the
-leader's coefficients of ``2i`` cycles before.
+leader's coefficients of ``2i`` cycles before, on every rail whose
+``freeze`` is 0.
 
 3.2 Timing between slices
 -------------------------
@@ -169,6 +172,24 @@ is tightest at FF, where the receiving slice's clock may lag the sending
 slice's by 89.8 ps plus the wire's minimum delay. Release 1.0 (run R09)
 left 349.4 ps and 90.5 ps: the top's ECO of release 1.1 pads the
 broadcast inputs for flat hold, which takes some of their setup.
+
+3.3 Readback of a follower
+--------------------------
+
+A follower's rail with ``freeze`` set keeps its integrators, so the host
+can read its ``K`` coefficients back over the ring, one access per frame,
+as one consistent set while the leader adapts. To read back a set equal to
+the leader's in bits 15:6, freeze the leader's rail in one frame and the
+followers' rails in a later frame: after its own freeze the leader still
+writes the slots of reads already launched, six edges, and follower ``i``
+receives each write ``2i`` cycles late. While frozen, the follower also
+equalizes with the frozen coefficients. At one access per frame, a rail of
+31 coefficients takes 31 frames, about 1.55 ms with 32 slices, and all four
+rails 6.2 ms. After ``freeze`` clears, each coefficient takes the leader's
+value again at the leader's next broadcast write of its index, within
+``K`` cycles while the leader adapts on every slot. A leader whose rail is
+frozen or idle, or that has no valid input, writes nothing, and the
+follower keeps its values until then.
 
 4 Register ring
 ===============
@@ -291,6 +312,10 @@ The power-up order is listed in the following table.
        with ``ring_rst_n`` low, and for at least 40 ns.
    * - 3
      - Release ``ring_rst_n`` and ``rst_n``, in either order.
+   * - 4
+     - Shift a whole frame through every slice, with ``freeze = 0`` on
+       every follower's rails and the leader's settings as wanted, and
+       strobe ``ring_frame``.
 
 A later core reset alone must hold ``rst_n`` low for at least 40 ns (two
 ``ring_clk`` periods), so that the ring side sees it and sends its settings
@@ -299,14 +324,27 @@ input words for ``K + 10`` core cycles (41 at seven taps) while it writes
 all coefficients to its tiles. ``dout_valid`` and ``bc_out_valid`` are low
 through the reset and until their first word after it.
 
+Both resets load the safe settings, in which every rail is frozen (the
+interface specification, section 8.4). From release 1.2 a follower
+therefore takes no broadcast load after power-up until step 4 clears its
+rails' ``freeze``, just as the leader adapts only after the same frame.
+Firmware written for release 1.1 that shifts ``freeze = 1`` into a
+follower's rails, for example by shifting back the status it read after a
+reset or by copying the leader's settings, leaves that follower at the
+identity or at stale coefficients in release 1.2.
+
 A core reset loads every integrator with the identity. The leader's refresh
 after its reset broadcasts those values, so a core reset of the leader sets
-all followers to the identity as well. A follower reset alone also returns
-to the identity, and takes each coefficient again only when the leader
-broadcasts it, at an update, a seed or a refresh of the leader. The host
-can restore it sooner by seeding it through the ring. A ring reset alone
-clears the ring side and loads its held settings with the safe values,
-while the core keeps running with the settings it holds.
+every follower whose rails are unfrozen to the identity as well. A follower
+reset alone also returns to the identity, runs with the safe settings until
+the ring sends its held settings again, three to four ``ring_clk`` cycles
+after release (the interface specification, section 8.3), and takes each coefficient again only when the leader broadcasts
+it, at an update, a seed or a refresh of the leader. The host can restore
+it sooner by seeding it through the ring. A ring reset alone clears the
+ring side and loads its held settings with the safe values, while the core
+keeps running with the settings it holds, so a follower keeps loading. The
+host must then shift a whole frame before its next strobe, since a strobe
+sends the ring's settings fields to every core.
 
 7 Strap and idle
 ================
@@ -317,9 +355,11 @@ synchronizer.
 
 In 400G mode the chip parks half its slices by setting the idle bit (bit 25
 of the frame) through the ring. While idle is 1, the slice drops its input
-words and no rail adapts. The follower's broadcast repeat and its loads,
-seeds and readbacks go on, so a parked follower stays trained and keeps the
-chain (the interface specification, section 8.5). At idle only the valid
+words and no rail adapts. The follower's broadcast repeat, its seeds and
+readbacks and, on every rail whose ``freeze`` is 0, its loads go on, so a
+parked follower keeps the chain, and stays trained if its rails are left
+unfrozen (the interface specification, section 8.5). Park followers with
+``freeze = 0``. At idle only the valid
 pipeline, the sweep control, the core side of the ring handshakes and the
 ring stay clocked (the design plan, section 5), and other clock gates open
 only for the broadcast repeats, loads, seeds and readbacks that go on. Both

@@ -498,3 +498,104 @@ cycles, and ``K`` words of at most 1,024 each stay below 32,767 for every
 only across a pause in adaptation. The pause skips one read of every index,
 so the read after it can return up to ``2K - 1`` products. The cases replay
 functional mode only, and scan is checked by its own shift simulation.
+
+8 Release 1.2
+=============
+
+From release 1.2 a follower drops the broadcast loads of a rail whose
+``freeze`` is 1 (the interface specification, section 6.2). The model, its
+tests and the generator of release 1.2 are the release's files with
+``eco/2_model.patch`` applied, and ``make eco-sources`` generates the cases
+of release 1.2 into ``build/eco1/src/tests/cases``. The committed cases
+stay those of release 1.1.
+
+The model reads ``freeze`` of the load's rail as the core holds it before
+the load edge, so settings that load at edge ``s`` decide the loads from
+``s + 1`` on. The model tests of release 1.2 add the checks in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wrong variant that must fail
+   * - On a follower with two rails frozen, loads on every edge are
+       dropped on the frozen rails and taken on the others.
+     - the rule of release 1.1
+   * - A settings load at edge ``s`` that changes ``freeze`` meets loads at
+       ``s`` and ``s + 1``, in both directions: the load at ``s`` follows
+       the old setting and the load at ``s + 1`` the new one.
+     - the rule of release 1.1, ``freeze`` read from settings that load at
+       the same edge, and ``freeze`` read one edge early
+   * - ``bc_out`` repeats ``bc_in`` one cycle later whatever the settings,
+       idle included.
+     -
+   * - A leader's outputs equal those under the rule of release 1.1.
+     -
+
+The cases that change are listed in the following table. Every leader case
+(``workload``, ``gaps``, ``leak_zero``, ``ring``, ``ring_reset``,
+``both_resets``, ``saturation``, ``release_window``) and every tile case
+comes out of the patched model bit for bit as in release 1.1, which shows
+a leader unchanged. The twelve slice cases of release 1.2 hold 74,485 core
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Core cycles
+     - Ring cycles
+     - Change in release 1.2
+   * - ``follower``
+     - 15,300
+     - 680
+     - Rewritten. The bench's broadcast stream writes one slot index per
+       edge on every lane, and each lane carries marker loads at ``s`` and
+       ``s + 1`` of every settings load edge ``s``, so that taking or
+       dropping them shows at ``dout``. Loads are dropped from power-up
+       until the first frame (``s`` = 1948), which unfreezes XI and YI.
+       Later frames freeze XI and unfreeze XQ (3726), park the slice with
+       only XQ unfrozen while readbacks of frozen XI return one value as the
+       stream keeps writing its index (5503), seed frozen XI against loads
+       of the same index (7296), and unfreeze every rail for the catch-up,
+       with YI's lane silent for 150 cycles (9058). A core reset with a
+       settings transfer waiting lands the refresh on unfrozen lanes (93
+       refreshes over a load). Then a ring reset alone (loads go on), a core
+       reset (frozen until the settings are sent again), both resets, a
+       strobe after a ring reset, and a core reset alone with loads taken
+       from the edge after the settings arrive (14774).
+   * - ``extremes``
+     - 3,000
+     - 133
+     - A strobe after 12 shifts at ring edge 19 loads ``freeze = 0`` at
+       core edge 463, before the first load at 600. Only the ring files
+       change.
+   * - ``core_reset``
+     - 4,400
+     - 195
+     - After the second reset, which makes the slice a follower, its loads
+       are dropped until the ring sends the settings again (101 dropped).
+       Core outputs differ from cycle 3511.
+   * - ``collisions``
+     - 9,300
+     - 413
+     - In the follower part YI and YQ are frozen (176 loads dropped), so
+       its seed against a load of rail 3 meets a frozen rail. Core outputs
+       differ from cycle 7582.
+
+The release's RTL fails ``follower``, ``core_reset`` and ``collisions`` of
+release 1.2 and passes the rest. The patched RTL passes all twelve in the
+simulator and in Verilator (9.6 s together). Coverage points move as
+follows: a seed over a broadcast load and a refresh over a broadcast load
+are reached only in ``follower``, and a load dropped on a frozen rail is
+reached in ``follower`` (26,960), ``collisions`` and ``core_reset``.
+
+A core reset clears the synchronizers of the settings request in the RTL,
+so a request that stays high through a reset loads the waiting settings at
+``F + 2``, while the model loads them at ``F``. The model's check of the
+release edge does not see a request held high through a reset. ``follower``
+offers no load at ``F + 1`` and ``F + 2`` there, which gives the same
+outcome under both. The one-slice bench cannot run a chain of followers or
+compare a follower's readback with the leader's; the interface
+specification and the integration notes, section 3.3, state those.
