@@ -81,8 +81,11 @@ release 1.1, the patched RTL fails ``follower``, ``core_reset``,
 ``extremes`` and ``collisions`` in the bench, gate simulation and the
 mutant run's clean pass, as the new rule requires. With the patched
 model's cases (``eco/2_model.patch``) the bench passed 16 of 16, gate
-simulation 24 of 24 and coverage 100% of lines and 99.1% of branches. The
-level check failed because the tile's sign-off run had judged a GDS
+simulation 24 of 24, coverage 100% of lines and 99.1% of branches, and the
+mutant run passed with the release's one survivor (``ring_side.sv:128``).
+The draw placed no mutant on the changed line; in the simulator, the line
+with ``!freeze`` inverted, stuck at 0 or removed (the release's RTL) fails
+the patched cases. The level check failed because the tile's sign-off run had judged a GDS
 written before the tile was rebuilt for its utilization check, and the
 record check because ``runs/signoff.csv`` had no row yet; run R16 settles
 both.
@@ -91,6 +94,12 @@ The project's own proof of the changed netlist against the patched RTL
 (``check-equiv-slice``) passed in 6 seconds, and the release's netlist
 against the same RTL failed (``bc_out_coef[33]`` differs, the checker
 suspects ``u_engine_0.coef_wr``), as it must.
+
+The own checks on the changed slice (``make eco-checks``) passed 17 of 17
+with their fault targets: the scan shift of all 35 chains, the four-state
+reset run of the patched RTL, flat timing, idle power (3.39% of 246.55 mW
+at TT), the slice's power at SS, TT and FF, power by group, SLVT (16.44%
+of the top's own cells), the equivalence proof and the view check.
 
 Timing before and after
 =======================
