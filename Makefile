@@ -72,10 +72,11 @@ signoff: views
 # Pictures
 # ============================================================================
 
-# The README's picture of the routed slice, generated from the top's DEF
-doc/images/shamal_eq_routed.png: $(TOP_BUILD)/final/shamal_eq.odb
-	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/final/shamal_eq.def PICTURE=$@ \
-	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+# The README's picture of the routed slice, generated from the changed
+# top's DEF
+doc/images/shamal_eq_routed.png: $(ECO_FINAL)/shamal_eq.odb
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(ECO_FINAL)/shamal_eq.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1
 
 # The run record's picture of the routed tile
 runs/images/eq_tile_routed.png: $(TILE_BUILD)/final/eq_tile.odb

@@ -2,6 +2,202 @@
 Shamal-EQ releases
 ==================
 
+Release 1.2
+===========
+
+Release 1.2 of the Shamal-EQ slice is the design at commit ``7aabc9e``.
+It makes one functional change to release 1.1 as an ECO on its routed top:
+from release 1.2 a follower drops the broadcast loads of a rail whose
+``freeze`` is 1, so that a host can read a follower's coefficients back as
+one consistent set while the leader adapts (the interface specification,
+section 6.2). The release's RTL, benches, constraints and layout scripts
+stay as they are, and ``make`` rebuilds release 1.1 bit for bit (tile
+``de58b0ef73ce``, top ``878d1479b72a``). The change is the patches in
+``eco/``, which ``make`` applies to a copy of the sources, and the ECO
+stages of ``flow/eco.mk`` on the routed top (run R15). Its figures come
+from run R16, a ``make signoff`` from a clean checkout of that commit,
+which rebuilt 1.1, made the ECO, signed off the tile, the 1.1 top and the
+changed top, and ran the project's own checks on both tops. The tile and
+both tops ended in SIGNOFF OPEN with only the power goals of 1.1 open, and
+every own check passed. This note, the README's figures and the run
+records were written after the run, in commits that change no design,
+constraint or flow file.
+
+1.2.1 Start-up and firmware
+---------------------------
+
+Both resets load the safe settings, in which every rail is frozen, so after
+either reset a follower takes no broadcast load until the host shifts a
+whole frame with ``freeze = 0`` on its rails (the integration notes,
+section 6, step 4), just as the leader adapts only after the same frame.
+After unfreezing, each coefficient takes the leader's value at the leader's
+next broadcast write of its index, within ``K`` cycles while the leader
+adapts on every slot. Firmware written for release 1.1 that shifts
+``freeze = 1`` into a follower's rails, for example by shifting back the
+status it read after a reset or by copying the leader's settings, leaves
+that follower at the identity or at stale coefficients. A parked follower
+stays trained only on rails left unfrozen. A frozen follower also
+equalizes with its frozen coefficients, 1.55 ms for a rail read back at
+one access per frame with 32 slices. The integration notes, section 3.3,
+give the two-frame procedure for a readback equal to the leader's set.
+
+1.2.2 Release 1.1 against 1.2
+-----------------------------
+
+Slack is sign-off's, in ps, setup at SS and hold at FF; power is at TT on
+each level's workload. The tile is that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (R14)
+     - 1.2 (R16)
+     - Goal or limit
+   * - Size of the change: cells added, removed, resized, moved; nets
+       rerouted
+     - --
+     - 7, 3, 0, 0; 23
+     - at most 7 added and 23 rerouted (the difference)
+   * - Frozen: ports, pins, pin order, outline, placement, clock tree,
+       M8 and M9
+     - --
+     - unchanged (9 of 9)
+     - unchanged
+   * - Top setup / hold
+     - +23.3 / +19.1
+     - +23.3 / +19.1
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +31.4 / +5.8
+     - +30.1 / +5.8
+     - at least 0
+   * - Flat skew SS / FF
+     - 64.2 / 46.8
+     - 64.2 / 46.8
+     - at most 100
+   * - Slice power, tiles at their own figure (mW)
+     - 215.61
+     - 215.61
+     - at most 213.4, pending
+   * - Top's own cells (mW)
+     - 13.607
+     - 13.608
+     - --
+   * - Whole slice at gate level, full load at TT; idle share
+     - 246.55 mW; 3.39%
+     - 246.55 mW; 3.39%
+     - idle at most 15%
+   * - Static IR drop, top
+     - 1.91%
+     - 1.91%
+     - 2.5%
+   * - SLVT share, top
+     - 16.45%
+     - 16.44%
+     - at most 32%
+   * - Top's own cell area (um2)
+     - 3,112.4
+     - 3,112.7
+     - --
+   * - Coverage lines / branches, mutants all / control, top
+     - 100 / 99.1%, 100 / 95%
+     - 100 / 99.1%, 100 / 95%
+     - 90%, 85% and 70%
+   * - View against the routed slice
+     - within 1.25 ps, 0.24 ps optimistic
+     - within 1.26 ps, 0.24 ps optimistic
+     - 5 ps, 1 ps optimistic
+   * - Verdict, tile / top / changed top
+     - OPEN / OPEN / --
+     - OPEN / OPEN / OPEN (power goals)
+     - PASS
+
+1.2.3 Views
+-----------
+
+``make views`` builds the views of section 1.0.1 into ``build/views``,
+with the slice's GDS, netlist, parasitics, timing views and mode
+constraints taken from the changed top (``build/eco1/final``). The slice's
+LEF is written again from the changed top and must equal the release's,
+which the build checks. The tile's views are those of release 1.1.
+
+1.2.4 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - Follower freeze: specification (sections 6.2, 7, 8.1, 8.5),
+       reference model, cases and model tests, as patches in ``eco/``
+     - R15, R16
+   * - Review of the change before the patch (findings EC-1 to EC-10 of
+       the review table), each with its fix and the run that covers it
+     - R15
+   * - The change as an ECO on the routed 1.1 top: difference derived from
+       the patched synthesis before the stage runs, 7 cells added and 23
+       nets rerouted, no start cell moved, clock tree, pins, outline and
+       M8 and M9 unchanged, the tile untouched
+     - R15, R16
+   * - Sign-off of the changed top (``signoff/shamal_eq_eco1.toml``) with
+       ``frozen``, ``equiv`` and ``rtl``, and every own check on the
+       changed slice, with the own proof of its netlist against the
+       patched RTL, which the 1.1 netlist fails
+     - R15, R16
+   * - ``make signoff`` runs the floorplan checks, and the tile's
+       utilization bounds are derived in the plan (section 7) from the
+       frozen outline, the synthesized area and the stated allowances:
+       64.10% placed and 66.10% routed
+     - R16
+   * - CI runs the changed top's lock, design and bench checks
+     - R16
+
+1.2.5 Open and listed items
+---------------------------
+
+Every item of section 1.1.3 stands, with the changed top's power goal
+(``shamal_eq_eco1:goals:power_mw``, 215.61 against 213.4) beside the
+1.1 top's, and the changed top's level check open, as the 1.1 top's is,
+for the tile's goal alone. The tile's utilization (63.72% placed, 65.30%
+routed) is now held to derived bounds of 64.10% and 66.10%, with margins
+of 0.38 and 0.80 points. The following items are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Firmware for release 1.1
+     - --
+     - Firmware that shifts ``freeze = 1`` into a follower's rails leaves
+       it at the identity or at stale coefficients (section 1.2.1).
+   * - No sign-off mutant on the changed line
+     - 0 of the drawn mutants
+     - The draw is that of release 1.1. In the simulator the line with
+       ``!freeze`` inverted, stuck at 0 or removed fails the patched cases.
+       Removing ``!seed_write`` or ``load_index < K`` from the same line
+       predates the change and shows at no port.
+   * - Settings request across a core reset
+     - 2 edges
+     - The RTL clears the request's synchronizers in a core reset and
+       loads waiting settings at ``F + 2``; the model loads them at ``F``,
+       and its release check does not see a request held high through a
+       reset. The specification leaves it open; ``follower`` offers no
+       load at ``F + 1`` and ``F + 2`` there.
+   * - Chains of followers
+     - not simulated
+     - The one-slice bench cannot run a chain or compare a follower's
+       readback with the leader's; the specification and the integration
+       notes, section 3.3, state them.
+   * - Flat setup
+     - +30.1 ps at SS
+     - The worst flat setup path now runs from ``freeze`` of rail YQ
+       through the new gate to a broadcast output register, 1.2 ps less
+       than 1.1's worst.
+
 Release 1.1
 ===========
 

@@ -195,3 +195,24 @@ each level, written by the sign-off command with ``--record``, and
      - 0
      - 0
      - 3,102 tile, 3,112 top's own
+   * - R15
+     - ``b1a6f28`` to ``7aabc9e``
+     - top, ECO 1 on the routed top of release 1.1
+     - sign-off of the changed top; own checks
+     - +23.3 top, +30.1 flat
+     - 0
+     - +19.1 top, +5.8 flat
+     - 0
+     - 0
+     - 3,113 top's own
+   * - R16
+     - ``7aabc9e``
+     - tile, top and changed top, ``make signoff`` from a clean checkout,
+       release 1.2
+     - sign-off, SIGNOFF OPEN at all three (power goals pending)
+     - +30.4 tile, +23.3 both tops
+     - 0
+     - +6.7 tile, +19.1 both tops
+     - 0
+     - 0
+     - 3,102 tile, 3,113 changed top's own
