@@ -509,8 +509,9 @@ sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
 =================
 
 ``make views`` builds the following views of both levels from a clean
-checkout into ``build/views``. The release note lists them with their
-release.
+checkout into ``build/views``. From release 1.2 the slice's views are
+those of the top after ECO 1 (``build/eco1/final``), and its LEF equals
+that of release 1.1. The release note lists them with their release.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +543,8 @@ load axis of the pin's clock-to-output and transition tables begins at
 that value. A timer adds the pin's capacitance to the load outside, so the
 tables give the driver and the wire together at every load. At 10 fF
 outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
-and FF, and is at most 0.24 ps optimistic (``check-views``, run R14). A timer that
+and FF, and is at most 0.24 ps optimistic (``check-views``, run R14;
+within 1.26 ps for the changed top of release 1.2, run R16). A timer that
 left the capacitance of a driving pin out of the load would read these
 arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which
