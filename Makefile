@@ -15,7 +15,6 @@ include flow/top.mk
 include tests/checks.mk
 include tests/flat_power.mk
 include flow/views.mk
-include flow/eco.mk
 include doc/doc.mk
 
 SIGNOFF := signoff
@@ -32,28 +31,24 @@ VIEWS := build/views
 
 # The top is made in a second call, once the routed tile's views stand.
 # Its flow picks the tile's views when make reads the makefiles, so in one
-# call from a clean checkout it would take the placed tile's instead. The
-# release's top is built whole, and ECO 1 is then made on it; the slice's
-# views are those of the changed top, whose LEF equals the release's.
+# call from a clean checkout it would take the placed tile's instead.
 views: tile-final
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-timing-views handoff-sdc doc/slice_pins.rst
-	$(MAKE) --no-print-directory eco-final
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
 	    $(TILE_BUILD)/final/eq_tile_FF.lib $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc $(VIEWS)/
-	cp $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.v $(ECO_FINAL)/shamal_eq.spef \
-	    $(ECO_FINAL)/shamal_eq_SS.lib $(ECO_FINAL)/shamal_eq_TT.lib $(ECO_FINAL)/shamal_eq_FF.lib \
-	    $(ECO_FINAL)/shamal_eq_func.sdc $(ECO_FINAL)/shamal_eq_shift.sdc $(VIEWS)/
+	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
+	    $(TOP_BUILD)/final/shamal_eq.spef $(TOP_BUILD)/final/shamal_eq_SS.lib $(TOP_BUILD)/final/shamal_eq_TT.lib \
+	    $(TOP_BUILD)/final/shamal_eq_FF.lib $(TOP_BUILD)/final/shamal_eq_func.sdc $(TOP_BUILD)/final/shamal_eq_shift.sdc $(VIEWS)/
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, ECO 1 on the routed top, the
-# sign-off command on the tile, the release's top and the changed top, then
-# the floorplan checks and the project's own checks on both tops.
+# Every level from its sources to GDS, the sign-off command on the tile and
+# the top, then the floorplan checks and the project's own checks.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
@@ -61,22 +56,20 @@ SIGNOFF_FLAGS ?=
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
-	$(SIGNOFF) run signoff/shamal_eq_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq_eco1
 	$(MAKE) check-flow
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
 	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
-	$(MAKE) eco-checks
+	$(MAKE) check-equiv-slice check-equiv-slice-fault
 
 # ============================================================================
 # Pictures
 # ============================================================================
 
-# The README's picture of the routed slice, generated from the changed
-# top's DEF
-doc/images/shamal_eq_routed.png: $(ECO_FINAL)/shamal_eq.odb
-	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(ECO_FINAL)/shamal_eq.def PICTURE=$@ \
-	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1
+# The README's picture of the routed slice, generated from the top's DEF
+doc/images/shamal_eq_routed.png: $(TOP_BUILD)/final/shamal_eq.odb
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(TOP_BUILD)/final/shamal_eq.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/final/readme_picture.log 2>&1
 
 # The run record's picture of the routed tile
 runs/images/eq_tile_routed.png: $(TILE_BUILD)/final/eq_tile.odb
@@ -103,10 +96,9 @@ check:
 check-model:
 	python3 -m pytest -q tests/model
 
-check-bench: eco-sources
+check-bench:
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
-	$(SIGNOFF) run signoff/shamal_eq_eco1.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_eco1
 
 check-flow: tile-check tile-check-fault top-check
 

@@ -406,6 +406,10 @@ class Core:
         if load and self.capture_index[row] >= count:
             coverage["load_index_ignored"] += 1
             load = False
+        if load and self.load_frozen(row):
+            coverage["load_dropped_frozen"] += 1
+            self.log("load_dropped", row=row, index=self.capture_index[row])
+            load = False
 
         # candidates in priority order
         candidates = []
@@ -442,6 +446,10 @@ class Core:
 
     def read_saw_word(self, row):
         return self.return_seen[row]
+
+    def load_frozen(self, row):
+        """Freeze of the row's rail sampled at the load edge, which is the setting held before it."""
+        return self.rails[row].freeze
 
     def count_update(self, integrator, gradient, step, leak, value):
         coverage = self.coverage

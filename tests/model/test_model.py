@@ -15,6 +15,7 @@ from arithmetic import (
     cube_positions,
     fir_position,
     identity_integrators,
+    integrator_of,
     lms_step,
     lms_update,
     saturate,
@@ -26,6 +27,7 @@ from ring_side import RING_BITS, Frame, RailSettings, pack_frame, unpack_frame
 from slice_model import Core, Slice, reset_schedule
 from stimulus import (
     FIRST_FRAME_EDGE,
+    FIRST_RING_EDGE,
     POWER_UP_CORE_EDGES,
     SYMBOL_LEVELS,
     SampleStream,
@@ -369,3 +371,162 @@ def test_dr7_leak_zero_holds_every_coefficient():
 
 def test_dr7_check_catches_wiping_leak():
     assert leak_faults(Sizes(5), exact_level_run(wiping_update)) != []
+
+
+# ----------------------------------------------------------------------------
+# Follower freeze
+# ----------------------------------------------------------------------------
+
+class ReleaseCore(Core):
+    """The rule of releases 1.0 and 1.1: a follower loads whatever its settings."""
+
+    def load_frozen(self, row):
+        return 0
+
+
+class LateFreezeCore(Core):
+    """Freeze taken from settings that load at the same edge as the broadcast load."""
+
+    def edge(self, number, inputs, in_reset, ring):
+        self.ring_side = ring
+        super().edge(number, inputs, in_reset, ring)
+
+    def load_frozen(self, row):
+        if self.set_req_sync[1] and not self.set_ack:
+            return self.ring_side.held_rails[row].freeze
+        return self.rails[row].freeze
+
+
+class EarlyFreezeCore(Core):
+    """Freeze sampled at the edge that captures bc_in, one edge before the load."""
+
+    captured_rails = None
+
+    def operate(self, inputs, ring):
+        sampled = self.rails
+        super().operate(inputs, ring)
+        self.captured_rails = sampled
+
+    def load_frozen(self, row):
+        return self.captured_rails[row].freeze
+
+
+FREEZE_CYCLES = 1300
+
+
+@lru_cache(maxsize=None)
+def freeze_run(core_type, follower=True):
+    """
+    A load on every lane at every edge. Two strobes, each after zeros shifted
+    into the ring's reset value, need no whole frame: 12 shifts clear every
+    rail's freeze, and 26 shifts after a 1 for idle set freeze on XI and XQ.
+    """
+    sizes = Sizes(5)
+    stimulus = SliceStimulus(sizes, FREEZE_CYCLES, 61)
+    rng = np.random.default_rng(62)
+    if follower:
+        stimulus.follower(0)
+    samples = rng.integers(-128, 128, size=(4, 4 * FREEZE_CYCLES + 16))
+    stimulus.traffic(POWER_UP_CORE_EDGES, FREEZE_CYCLES, SampleStream(sizes, samples))
+    for edge in range(POWER_UP_CORE_EDGES, FREEZE_CYCLES):
+        for lane in range(4):
+            stimulus.broadcast(edge, lane, (edge + 5 * lane) % sizes.count, int(rng.integers(-512, 512)))
+
+    ring_edge = FIRST_RING_EDGE
+    for shifts, first_bit in ((12, 0), (26, 1)):
+        for position in range(ring_edge, ring_edge + shifts):
+            stimulus.ring[position].ring_in = first_bit if position == ring_edge else 0
+        ring_edge = stimulus.raise_frame(ring_edge + shifts) + 1
+
+    history = {}
+
+    def watch(edge, core):
+        history[edge] = copy.deepcopy(core.integrators)
+
+    trace = stimulus.run(Slice(sizes, core_type=core_type), watch)
+    loaded = trace.find("settings_loaded")
+    assert [[rail.freeze for rail in event[3]["rails"]] for event in loaded] == [[0, 0, 0, 0], [1, 1, 0, 0]]
+    assert [event[3]["idle"] for event in loaded] == [0, 1]
+    return stimulus, trace, history, [event[1] for event in loaded]
+
+
+def frozen_rows(edge, loads):
+    """Rows whose freeze is sampled 1 at a load edge: the settings held before it."""
+    unfreeze, refreeze = loads
+    if edge <= unfreeze:
+        return {0, 1, 2, 3}
+    return set() if edge <= refreeze else {0, 1}
+
+
+def load_faults(run, edges):
+    """Every load at the given edges must be dropped on a frozen row and taken on the others."""
+    stimulus, trace, history, loads = run
+    faults = []
+    for edge in edges:
+        offered = stimulus.core[edge - 1]
+        for row in range(4):
+            index = offered.bc_in_index[row]
+            before = history[edge - 1][row]
+            after = history[edge][row]
+            if row in frozen_rows(edge, loads):
+                if after != before:
+                    faults.append(f"edge {edge} row {row}: load taken on a frozen rail")
+            elif after[index] != integrator_of(offered.bc_in_coef[row]):
+                faults.append(f"edge {edge} row {row}: load dropped")
+    return faults
+
+
+def test_follower_drops_loads_on_frozen_rails():
+    run = freeze_run(Core)
+    stimulus, trace, history, loads = run
+    functional = POWER_UP_CORE_EDGES + 4
+    assert load_faults(run, range(functional + 1, FREEZE_CYCLES)) == []
+    assert trace.coverage["load_dropped_frozen"] > 0 and trace.coverage["write_load"] > 0
+
+    # frozen rows keep the set they held at the freeze, not the last loads
+    end = history[FREEZE_CYCLES - 1]
+    for row in range(4):
+        offered = {}
+        for inputs in stimulus.core[loads[1]:FREEZE_CYCLES - 1]:
+            offered[inputs.bc_in_index[row]] = integrator_of(inputs.bc_in_coef[row])
+        last = [offered[index] for index in range(len(end[row]))]
+        if row < 2:
+            assert end[row] == history[loads[1]][row] != last
+        else:
+            assert end[row] == last
+
+
+@pytest.mark.parametrize("core_type", [Core, ReleaseCore, LateFreezeCore, EarlyFreezeCore])
+def test_freeze_change_applies_from_next_load_edge(core_type):
+    run = freeze_run(core_type)
+    loads = run[3]
+    edges = [loads[0], loads[0] + 1, loads[1], loads[1] + 1]
+    faults = load_faults(run, edges)
+    if core_type is Core:
+        assert faults == []
+    else:
+        assert faults != []
+
+
+def test_follower_repeat_whatever_the_settings():
+    stimulus, trace, history, loads = freeze_run(Core)
+    release = freeze_run(ReleaseCore)[1]
+    faults = []
+    for edge in range(POWER_UP_CORE_EDGES + 5, FREEZE_CYCLES):
+        offered = stimulus.core[edge - 1]
+        repeated = trace.core[edge]
+        expected = (offered.bc_in_valid, offered.bc_in_index, offered.bc_in_coef)
+        if (repeated.bc_out_valid, repeated.bc_out_index, repeated.bc_out_coef) != expected:
+            faults.append(edge)
+        if repeated[3:] != release.core[edge][3:]:
+            faults.append(edge)
+    assert faults == []
+
+
+def test_leader_unchanged_by_freeze_rule():
+    current = freeze_run(Core, follower=False)[1]
+    release = freeze_run(ReleaseCore, follower=False)[1]
+    assert current.coverage["write_update"] > 0
+    assert current.coverage["write_load"] == 0 and current.coverage["load_dropped_frozen"] == 0
+    assert current.core == release.core
+    assert current.ring == release.ring
