@@ -53,13 +53,13 @@ check-equiv: $(TILE_BUILD)/6_place/eq_tile.odb
 	@$(call equiv_run,$(EQUIV_BUILD),$(EQUIV_NETLIST))
 
 # The same proof on a copy of the netlist in which the first XOR2 of the
-# data path is an XNOR2. This target passes only when the proof fails.
+# data path (spares aside) is an XNOR2. This target passes only when the proof fails.
 EQUIV_FAULT_BUILD := $(EQUIV_BUILD)_fault
 EQUIV_FAULT_NETLIST := $(EQUIV_FAULT_BUILD)_netlist/eq_tile.v
 
 check-equiv-fault: $(TILE_BUILD)/6_place/eq_tile.odb
 	@mkdir -p $(dir $(EQUIV_FAULT_NETLIST))
-	@sed -E '0,/^( *)XOR2x([0-9])_ASAP7_75t_/s//\1XNOR2x\2_ASAP7_75t_/' $(EQUIV_NETLIST) > $(EQUIV_FAULT_NETLIST)
+	@perl -pe 'if (!$$done && /^\s*XOR2x\d_ASAP7_75t_\w+\s+(?!spare_)/) { s/XOR2x/XNOR2x/; $$done = 1 }' $(EQUIV_NETLIST) > $(EQUIV_FAULT_NETLIST)
 	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_FAULT_NETLIST) || { echo "$(EQUIV_NETLIST): no XOR2 to change"; exit 1; }
 	@if ( $(call equiv_run,$(EQUIV_FAULT_BUILD),$(EQUIV_FAULT_NETLIST)) ); then \
 	    echo "check-equiv-fault: the proof missed the changed gate"; exit 1; \
@@ -74,7 +74,7 @@ check-equiv-fault: $(TILE_BUILD)/6_place/eq_tile.odb
 # their timing view. The scan outputs come off both sides and scan_en is
 # held at 0, as for the tile. clk and ring_clk meet at the ring's
 # handshakes, so the pulse and crossing rule is off; the sign-off command
-# judges the crossings. An ECO points the three settings at its own files.
+# judges the crossings.
 EQUIV_SLICE_BUILD   ?= build/checks/equiv_slice
 EQUIV_SLICE_NETLIST ?= $(TOP_BUILD)/final/shamal_eq.v
 EQUIV_SLICE_RTL     ?= $(TOP_RTL)
@@ -113,14 +113,19 @@ endef
 check-equiv-slice: $(EQUIV_SLICE_NETLIST)
 	@$(call equiv_slice_run,$(EQUIV_SLICE_BUILD),$(EQUIV_SLICE_NETLIST))
 
-# The proof of another netlist against the same RTL, which must fail: for
-# an ECO, the release's netlist against the patched RTL.
-EQUIV_SLICE_FAULT_NETLIST ?= $(EQUIV_SLICE_NETLIST)
+# The same proof on a copy of the routed top's netlist in which the first
+# XOR2 (spares aside) is an XNOR2. This target passes only when the proof fails.
+EQUIV_SLICE_FAULT_NETLIST ?= $(EQUIV_SLICE_BUILD)_fault_netlist/shamal_eq.v
+
+$(EQUIV_SLICE_BUILD)_fault_netlist/shamal_eq.v: $(EQUIV_SLICE_NETLIST)
+	@mkdir -p $(@D)
+	@perl -pe 'if (!$$done && /^\s*XOR2x\d_ASAP7_75t_\w+\s+(?!spare_)/) { s/XOR2x/XNOR2x/; $$done = 1 }' $< > $@
+	@! cmp -s $< $@ || { echo "$<: no XOR2 to change"; rm -f $@; exit 1; }
 
 check-equiv-slice-fault: $(EQUIV_SLICE_FAULT_NETLIST)
 	@if ( $(call equiv_slice_run,$(EQUIV_SLICE_BUILD)_fault,$(EQUIV_SLICE_FAULT_NETLIST)) ); then \
 	    echo "check-equiv-slice-fault: the proof passed $(EQUIV_SLICE_FAULT_NETLIST)"; exit 1; \
 	fi
-	@echo "check-equiv-slice-fault: the equivalence check failed $(EQUIV_SLICE_FAULT_NETLIST), as it must"
+	@echo "check-equiv-slice-fault: the equivalence check caught the changed gate in $(EQUIV_SLICE_FAULT_NETLIST)"
 
 endif
