@@ -718,6 +718,15 @@ returned value is stable while the core's ``ack`` is high.
 -------------
 
 ``req_s`` is the ring's ``req`` after a two-flop synchronizer on ``clk``.
+A core reset clears both flops of each such synchronizer with the other
+core registers (section 7.1), so ``req_s`` is 0 at ``F`` and ``F + 1``. A
+request that stays high through a core reset is therefore seen at
+``F + 2``: waiting settings load at ``F + 2`` and are used from ``F + 3``,
+and a waiting access is taken at ``F + 2``. The synchronizer is cleared
+rather than left running because every core register then has a known
+value at release, whatever the request did while the core was in reset,
+and a request that changes near release cannot be taken on a stale first
+stage (from release 1.3; earlier releases left this edge open).
 At each core edge that is not in core reset:
 
 .. code-block:: text

@@ -201,15 +201,13 @@ def case_follower(sizes, seed):
     for number, content in enumerate(plan):
         send(number, *content)
 
-    # A frame strobed just before a core reset: the request waits through the
-    # reset, so the core takes these settings as it leaves reset and loads
-    # during the refresh. Whether the reset clears the request synchronizer
-    # is open, which puts that settings load at F or F + 2, so no load is
-    # offered for F + 1 and F + 2.
+    # A frame strobed just before a core reset: the request stays high through
+    # the reset, and the core reset clears its synchronizer, so the core loads
+    # these settings at F + 2, during the refresh. The markers around that
+    # load edge check it cycle by cycle.
     waiting = send(5, [MODERATE, FROZEN, MODERATE, MODERATE], 0, 0, 0, 0)
     waiting_reset = stimulus.clear_core_reset(next_core_edge(waiting) + 4, 60)
     assert waiting_reset[0] + 2 < next_core_edge(waiting + 1)
-    open_loads = [(lane, waiting_reset[1] + 4, waiting_reset[1] + 6) for lane in range(4)]
 
     # A ring reset alone once that frame's capture is out, then a core reset
     # before any strobe, which brings the ring's safe settings to the core.
@@ -238,7 +236,7 @@ def case_follower(sizes, seed):
     # the leader's broadcast, with YI silent for a while after every rail unfreezes
     first = FollowerRun(stimulus)
     unfreeze_all = first.settings[4][0]
-    quiet = [(2, unfreeze_all, unfreeze_all + 150)] + open_loads
+    quiet = [(2, unfreeze_all, unfreeze_all + 150)]
     writes = leader_writes(rng, sizes, POWER_UP_CORE_EDGES, cycles, quiet)
     for (edge, lane), (index, coef) in writes.items():
         stimulus.broadcast(edge, lane, index, coef)
@@ -279,6 +277,7 @@ def case_follower(sizes, seed):
     # the load at s uses the settings held before s, the load at s + 1 those
     # loaded at s. XI's markers go to the index of the readback.
     boundaries = [edge for edge in edges if second.functional(edge - 1)]
+    assert functional + 2 in boundaries
     third = FollowerRun(stimulus, keep={edge - 2 for edge in boundaries})
     for edge in boundaries:
         for lane in range(4):

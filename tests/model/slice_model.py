@@ -125,7 +125,8 @@ class Core:
         self.edge_number = None
         count = sizes.count
 
-        # synchronizers, never reset
+        # synchronizers: the strap's is never reset, the requests' are
+        # cleared with the core's registers (interface section 8.3)
         self.strap_sync = [None, None]
         self.set_req_sync = [None, None]
         self.acc_req_sync = [None, None]
@@ -215,6 +216,12 @@ class Core:
                 for col in range(4):
                     self.tiles[row][col].step(tile_inputs[row][col])
 
+        if in_reset is None:
+            set_req_sync = [None, None]
+            acc_req_sync = [None, None]
+        elif in_reset:
+            set_req_sync = [0, 0]
+            acc_req_sync = [0, 0]
         self.strap_sync = strap_sync
         self.set_req_sync = set_req_sync
         self.acc_req_sync = acc_req_sync
@@ -286,8 +293,6 @@ class Core:
         count = sizes.count
         if self.since_reset is None:
             raise UnknownControl("core clocked without reset")
-        if self.since_reset == 0:
-            self.check_release()
 
         if self.strap_sync[1] is None:
             raise UnknownControl("strap unknown")
@@ -460,13 +465,6 @@ class Core:
             coverage["step_zero_large_gradient"] += 1
         coverage[f"leak_{'zero' if leak == 0 else 'nonzero'}"] += 1
         coverage[f"step_{step}"] += 1
-
-    def check_release(self):
-        """Whether a request synchronizer is reset with the core is open, so it must be steady at release."""
-        for name, sync in (("settings", self.set_req_sync), ("access", self.acc_req_sync)):
-            if None in sync or sync[0] != sync[1]:
-                raise AmbiguousStimulus(
-                    f"core edge {self.edge_number}: {name} request changing at core release")
 
     def log(self, kind, **detail):
         self.events.append(("core", self.edge_number, kind, detail))
