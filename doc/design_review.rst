@@ -12,7 +12,12 @@ mode changes, and one for the budgets. A second reading of the plan followed
 plan gave findings LR-1 and LR-2. The change of release 1.2, in which a
 follower drops the broadcast loads of a frozen rail, was reviewed before
 its patch was written by working cases through the requirements, the
-interface specification and the change (findings EC-1 to EC-10). Each
+interface specification and the change (findings EC-1 to EC-10). The
+spare-cell plan of release 1.3 (design plan, section 10) was reviewed
+before any layout work by working concrete cases through it against the
+placed and routed layouts of release 1.2: spare kinds against likely
+changes, distances, area, ties, clocks, scan, equivalence, reset, power
+and timing near the clusters (findings SP-1 to SP-8). Each
 finding below gives the failing case, its severity, the fix now in the plan
 or the interface document, and the bench run or check that covers it.
 Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
@@ -249,4 +254,71 @@ and those of release 1.2 as in its section 8.
        32 slices.
      - moderate
      - The integration notes, section 3.3, and the release note state it.
+     - document change
+   * - SP-1
+     - The top's east column holds 52.5% of its logic cells but 5 of its 32
+       clusters; the LMS engines' broadcast registers (x 380 to 392 um,
+       y 275 to 286 um) have one AO22 within 50 um, so a change to a
+       broadcast word's multiplexing finds one spare multiplexer.
+     - moderate
+     - A square gets one cluster for each 1,000 logic cells in it (plan,
+       section 10.2): the east column's squares hold several clusters. A
+       bus cluster of ten or more AO22 beside the broadcast registers is not
+       built and stays a listed weakness.
+     - spare check (clusters, reach) on the routed top
+   * - SP-2
+     - No spare flop near the ring side (x 380 to 394 um, y 0 to 11 um) is
+       on ``ring_clk``: every spare flop took ``clk``, so a change to a ring
+       side register would need a clock edit.
+     - moderate
+     - Each spare flop takes the clock root of a register near it, the
+       second flop of a top cluster that of the nearest register on another
+       clock within reach (plan, section 10.3).
+     - spare placement report; flat timing and skew of the routed slice
+   * - SP-3
+     - Names ``spare_c0_r0_nand20`` leave ``nand2`` number 0 and ``nand``
+       number 20 apart only by the kind list; the planted faults matched
+       ``^- spare_...`` where the DEF indents its lines, so the fault DEF
+       equalled the good one.
+     - moderate
+     - Names ``spare_c<column>_r<row>_s<part>_<kind>_<n>``; the faults match
+       indented lines and fail unless the fault DEF differs from the good
+       one.
+     - ``tile-spares-fault``, ``top-spares-fault``
+   * - SP-4
+     - The scan checks exempted any ``spare_`` flop with tied scan data and
+       enable, so a spare flop put to use (data connected, output loaded)
+       and left off the chains would pass.
+     - moderate
+     - The exemption holds only while data, scan data and scan enable are
+       tied and the output is open; the spare check holds a level as built,
+       before a metal-only change (plan, sections 10.3 and 10.5).
+     - scan trace of the routed netlists; floorplan checks
+   * - SP-5
+     - 12 of 64 top spare flops in the 1.2 query stand over 50 um from any
+       register of their clock, which stretches its tree.
+     - minor
+     - Accepted and listed: the flat skew check of the routed slice covers
+       their latency, and the flops stay on the tree for a change to use.
+     - flat timing and skew of the routed slice
+   * - SP-6
+     - The tile query could choose a bit-slice register, which an earlier
+       stage fixes in place, as a cluster's place, so a cluster stands
+       among fixed registers rather than the logic a change would touch.
+     - minor
+     - The query leaves out cells fixed in place (plan, section 10.2).
+     - spare placement report
+   * - SP-7
+     - The spare allowance was 0.76 point, where section 7 rounds each
+       allowance up to a quarter point; the tree buffers of the spare flops
+       had no room.
+     - minor
+     - 1.00 point: placed bound 65.10%, routed bound 67.10% (plan,
+       section 10.4).
+     - floorplan checks of the placed and routed tile
+   * - SP-8
+     - The plan said every spare is the kit's smallest allowed size, but
+       the inverter is ``INVx2`` where ``INVx1`` is allowed.
+     - minor
+     - The plan gives the reason for ``INVx2`` (plan, section 10.1).
      - document change

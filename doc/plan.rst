@@ -548,3 +548,244 @@ reset simulation, flat timing and skew across the hierarchy, the SLVT share
 at each level (at most 32%), tile utilization and channel widths,
 bit-slice register displacement, and idle power against full load (at most
 15%).
+
+10 Spare cells
+==============
+
+From release 1.3 both levels carry spare cells, so that a later change can
+be made in the metal and via layers alone, after the base layers are
+fixed. A spare is an unused cell whose inputs are tied and whose outputs
+are open; a metal-only change reconnects its pins. Spares stand in
+clusters. Each cluster holds every kind of its level, so that a change
+near any gate finds every kind within a stated distance.
+
+10.1 Kinds and counts
+---------------------
+
+The kinds follow each level's gate mix and the changes that its logic
+would need. The tile is arithmetic: full adders are a seventh of its cells,
+and its other logic is AND-OR and OR-AND gates, XOR and XNOR on sum bits,
+inverters and buffers. The top is control and registers: enables, muxes
+of settings and broadcast words, comparators and counters. Both levels get
+inverters (a pair also makes a buffer or restores a polarity), NAND2 and
+NOR2 (any small function with the inverters), AOI22 and OAI22 (AND-OR and
+OR-AND in one stage), XOR2 (a compare, a parity or an inverted term), AO22
+(a 2:1 multiplexer with a spare inverter on its select, since the kit has
+no MUX2 cell), a BUFx4 at a middle drive (a long or heavily loaded net) and
+the level's scan flop, ``SDFHx1``. The tile adds a full adder, ``FAx1``,
+for a changed sum or carry. The top adds a second flop instead, since its
+changes are more likely to need a register (a delayed enable or a held
+flag) than an adder. Every spare is RVT, the flavour of most of both
+levels' logic; a change that needs speed can still swap a spare's flavour
+in the base layers, which is not a metal-only change. The gates are the
+kit's smallest sizes that the flow allows (the platform bars the ``xp``
+sizes), but for the inverter: ``INVx2`` rather than ``INVx1``, so that a
+spare inverter, or a pair used as a buffer, can drive a net of a few loads
+across a cluster's reach; the buffer is the middle drive for longer nets.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Tile
+     - Top
+     - Area each (um2)
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 2
+     - 0.05832
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 2
+     - 0.08748
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 2
+     - 0.08748
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - 0.14580
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - 0.14580
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 1
+     - 0.16038
+   * - AO22 (multiplexer)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 1
+     - 0.13122
+   * - full adder
+     - ``FAx1_ASAP7_75t_R``
+     - 1
+     - 0
+     - 0.20412
+   * - buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 1
+     - 0.10206
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 2
+     - 0.36450
+   * - tie cell
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 2
+     - 0.04374
+   * - **cluster**
+     -
+     - 15 cells, 1.80792 um2
+     - 15 cells, 1.96830 um2
+     -
+
+The tile has 20 clusters, 300 cells and 36.16 um2: 1.16% of the routed
+tile's 3,124.89 um2 of cells in run R14, and 0.756% of its core. The top
+has clusters where its own logic is, one for each 1,000 logic cells of a
+grid square (section 10.2); on the placed top of release 1.3 that query
+gives 39 clusters, 585 cells and 76.76 um2, 2.47% of the top's own
+3,112.7 um2 of cells in run R16. Designs commonly carry one to three percent. The tile
+stays near the low end because its outline is frozen and its utilization
+margin is under a point, and its clusters stand closer together, so that
+a change reaches each kind within a short wire; the top, whose rows are
+mostly empty channels, takes the upper half of the range, because its
+clusters are far apart and a change there more often needs two of a kind.
+
+Spares are counted apart from the size estimates of section 2 and the
+synthesized figures of the tile and the top: they come from the layout
+flow, not from the RTL. Sign-off's cell counts and utilization of the
+routed levels include them.
+
+10.2 Clusters
+-------------
+
+Spares are placed by a scripted step of each level's placement stage,
+after global placement, by a query on a grid:
+
+- The tile's grid is 5 columns by 4 rows over its core (16.11 x 14.85 um
+  squares). The top's is 7 columns by 5 rows over its die (56.59 x 57.24 um
+  squares).
+- In each square the logic cell nearest to the square's centre, among the
+  square's logic cells, gives the cluster's place; a square without logic
+  gets no cluster. Logic cells are every standard cell but taps, fill and
+  ties; the tiles are not logic of the top. The tile's bit-slice registers,
+  which an earlier stage fixes in place, stay out of the query, so that its
+  clusters stand among the free logic that a change would touch.
+- In the top, whose logic is crowded into its east column (half of its
+  logic cells in a fifth of its squares), a square gets one cluster for
+  each 1,000 logic cells in it, rounded up, in equal parts along its longer
+  side, each at the logic cell nearest to its part's centre. The east
+  column's squares thus hold several clusters each, beside the LMS
+  engines' broadcast registers and the ring side, where a change to the
+  control is most likely. The tile's squares hold under 1,000 logic cells
+  of free logic each and get one cluster.
+- The cluster's cells are put at that place and legalized with the rest of
+  the design, so they stand in the rows around it. Once legal, they are
+  fixed in place: the repairs of later stages would otherwise drag a
+  cluster, whose only nets are its ties and the flops' clock, tens of
+  micrometres away (seen on the first tile build of release 1.3, where one
+  cluster moved 34 um during the clock tree stage). In the tile every square
+  holds logic, so the clusters lie inside the frozen outline on the grid. In
+  the top the logic lies in the west and east columns and in the channels,
+  so its clusters stand there: beside the LMS engines and broadcast
+  registers of the east column, at the core side and ring side at its
+  south end, by the input ports of the west column, and along the
+  channels.
+
+The distance bound is the one that a change can count on: every logic cell
+of a level lies within 15 um (tile) or 50 um (top) of a spare of each kind,
+measured between cell centres in the routed layout. On the routed layouts of
+release 1.2 the query gives at most 11.2 um in the tile and 44.7 um in the
+top, and on the first placed tile of release 1.3, with the registers out of
+the query, 13.6 um; the bounds leave room for legalization and for the
+cells that the tree and repair add after the spares are placed.
+
+10.3 Ties, outputs, flops and scan
+----------------------------------
+
+- Each cluster's spare inputs are tied low by its own two ``TIELOx1``
+  cells, each driving at most 16 inputs (31 in a cluster), so a tie net
+  stays inside the cluster and a change that frees a spare pin touches one
+  short net. Low ties leave each spare gate in a fixed state and draw no
+  current through a floating gate; a high input needed by a change is made
+  with a spare inverter or NAND2, or by moving the pin to a supply rail in
+  metal.
+- Every spare output stays open: no net, so no spare loads a driver or
+  switches.
+- Spare flops are clocked at a clock's root before the tree is built, so
+  the tree builder balances them as sinks like any register. A change that
+  uses one then needs no clock edit and meets the skew of the level's other
+  registers; a flop clocked later from a nearby leaf would come at an
+  unbalanced latency, where the tile's hold margin is a few picoseconds.
+  Each flop takes the root of a register near it: the first flop of a
+  cluster that of the nearest register, the second (top only) that of the
+  nearest register on another clock within the reach bound, where there is
+  one. The root is the clock port behind the register's clock pin, through
+  clock gates. The tile has ``clk`` alone; in the top, clusters beside the
+  ring side get a ``ring_clk`` flop, so that a change to the ring side's
+  registers finds a flop on its own clock. The cost is their clock pins: 20
+  flops in a tile and 78 in the top, about 2 uW each at TT, which the power
+  figures carry. A spare flop far from any register of its clock stretches
+  its tree; the flat skew check covers it.
+- Spare flops are not on a scan chain. Their data, scan data and scan
+  enable inputs are tied low and their output is open, so that no spare
+  output is loaded and the chains, their lengths and the shift timing stay
+  those of the logic. A change that uses a spare flop can take it into a
+  chain in the same metal change. The scan checks exempt a flop named as a
+  spare from the chains only while its data, scan data and scan enable
+  pins are tied and its output is open; a spare flop put to use must join a
+  chain, or the checks fail.
+- Spare gates and their ties are marked ``dont_touch`` so that repair
+  neither removes, resizes nor buffers them. Spare flops are left free,
+  because the tree builder must connect their clock pins; with their output
+  open and data tied, repair has nothing to do on them.
+- Spare names are ``spare_c<column>_r<row>_s<part>_<kind>_<n>``: the
+  cluster's grid square and its part of the square, the kind and the
+  cell's number in the cluster, ties included (``spare_c2_r1_s0_inv_0``,
+  ``spare_c2_r1_s0_tie_0``), so that a change list and the spare check find
+  them and no name is the start of another.
+
+10.4 Utilization
+----------------
+
+The tile's utilization bounds of section 7 gain a spare allowance computed
+from the count above, before any run with spares: 36.16 um2 of 4,785.74
+um2 of core is 0.756%. Section 7 rounds each allowance up to a quarter
+point, which gives 1.00 point; the remainder of 0.24 point (11.5 um2) also
+holds the tree buffers that the 20 spare flops bring. The placed bound
+becomes 65.10% and the routed bound 67.10%.
+
+10.5 Checks and metal-only changes
+----------------------------------
+
+A short own check reads each level's routed DEF and holds it to this
+section: the count of each kind in each cluster, every spare input but a
+flop's clock tied to a tie cell of its cluster, each tie cell's fan-out,
+no spare output connected, cluster spread, and the distance bound for
+every logic cell and every kind. It holds a level as built, before any
+metal-only change: a change that uses spares leaves their clusters short
+of a kind, and its own sign-off configuration and change report then
+stand for it.
+
+A scripted metal-only stage takes a change list (spares to use, pins to
+connect and disconnect) and makes it on a routed level. The router moves
+the wires of untouched nets to make way for new ones, fixed or not, so the
+stage routes in a scratch session in which every other net is a special
+net whose shapes stand as special wires, which the router only avoids; the
+touched nets' new wires, and only theirs, are then spliced into the
+changed layout. No cell is added, moved or resized, fill stays, and the
+layout, abstract, netlist, parasitics, GDS and timing views are written
+again.
