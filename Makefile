@@ -15,6 +15,7 @@ include flow/top.mk
 include tests/checks.mk
 include tests/flat_power.mk
 include flow/views.mk
+include flow/metal.mk
 include doc/doc.mk
 
 SIGNOFF := signoff
@@ -61,6 +62,7 @@ signoff: views
 	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 	$(MAKE) check-equiv-slice check-equiv-slice-fault
+	$(MAKE) tile-spares-final top-spares top-spares-fault
 
 # ============================================================================
 # Pictures
@@ -100,7 +102,7 @@ check-bench:
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
 
-check-flow: tile-check tile-check-fault top-check
+check-flow: tile-check tile-check-fault tile-spares tile-spares-fault top-check
 
 check-early: tile-place top-place
 	$(SIGNOFF) run signoff/eq_tile.toml --early $(TILE_BUILD)/6_place/eq_tile.def --out build/signoff/early_eq_tile

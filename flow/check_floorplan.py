@@ -111,7 +111,7 @@ class Report:
             self.failures += 1
 
 
-ALLOWANCES = [("TAP", "taps"), ("SCAN", "scan"), ("REPAIR", "repair")]
+ALLOWANCES = [("TAP", "taps"), ("SCAN", "scan"), ("SPARE", "spares"), ("REPAIR", "repair")]
 ROUTED_ALLOWANCES = [("TREE", "tree"), ("HOLD", "hold")]
 
 
@@ -236,7 +236,21 @@ def check_scan(design, settings, report):
                     found.append((owner, pin))
         return found
 
-    scan_flops = {name for name, component in components.items() if component.master.startswith("SDFH")}
+    # Spare flops (design plan, section 10.3) stay off the chains while D,
+    # SI and SE are tied and QN is open.
+    def tied(owner, pin):
+        net = net_of.get((owner, pin))
+        return net is not None and any(components[other].master.startswith("TIE")
+                                       for other, _ in pins_on.get(net, []) if other in components)
+
+    def spare(name):
+        net = net_of.get((name, "QN"))
+        return (name.startswith("spare_") and all(tied(name, pin) for pin in ("D", "SI", "SE"))
+                and (net is None or len(pins_on.get(net, [])) <= 1))
+
+    flops = {name for name, component in components.items() if component.master.startswith("SDFH")}
+    spare_flops = {name for name in flops if spare(name)}
+    scan_flops = flops - spare_flops
     plain_flops = sorted(name for name, component in components.items()
                          if component.master.startswith(("DFF", "SDFL")))
     chains = int(settings["SCAN_CHAINS"])
@@ -263,7 +277,8 @@ def check_scan(design, settings, report):
     report.item(not broken, "scan chains", f"{chains} chains of {lengths} flops {broken[:3]}")
     report.item(max(lengths) - min(lengths) <= 1, "scan balance", f"lengths {min(lengths)} to {max(lengths)}")
     report.item(visited == scan_flops and not plain_flops, "scan coverage",
-                f"{len(visited)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} flops without scan")
+                f"{len(visited)} of {len(scan_flops)} scan flops chained, {len(plain_flops)} flops without scan,"
+                f" {len(spare_flops)} spare flops off the chains")
 
     enable = net_of.get(("PIN", "scan_en"))
     enabled = {owner for owner, pin in reach(enable) if pin == "SE"} if enable else set()

@@ -124,6 +124,19 @@ TILE_PLACE_SEED    := 1
 TILE_PORT_BUFFER   := BUFx2_ASAP7_75t_R
 TILE_GATE_ADVANCE  := 100
 
+# Spare cells (plan section 10): a cluster in each square of a 5 x 4 grid
+# over the core
+SPARE_CELLS := inv:INVx2_ASAP7_75t_R:2 nand2:NAND2x1_ASAP7_75t_R:2 nor2:NOR2x1_ASAP7_75t_R:2 \
+    aoi22:AOI22x1_ASAP7_75t_R:1 oai22:OAI22x1_ASAP7_75t_R:1 xor2:XOR2x2_ASAP7_75t_R:1 \
+    ao22:AO22x1_ASAP7_75t_R:1
+TILE_SPARE_KINDS      := $(SPARE_CELLS) fa:FAx1_ASAP7_75t_R:1 buf:BUFx4_ASAP7_75t_R:1 flop:SDFHx1_ASAP7_75t_R:1
+TILE_SPARE_GRID       := 5 4
+TILE_SPARE_AREA       := core
+TILE_SPARE_TIE        := TIELOx1_ASAP7_75t_R
+TILE_SPARE_TIE_COUNT  := 2
+TILE_SPARE_TIE_FANOUT := 16
+TILE_SPARE_REACH      := 15
+
 # Clock tree and repair
 # The tree is estimated with the RC of its own layers, horizontal first.
 # Its cells go up to BUFx8, and a leaf drives up to 64 registers: each gated
@@ -169,6 +182,7 @@ TILE_CHECK_SCAN_ALLOWANCE   := 0.0025
 TILE_CHECK_REPAIR_ALLOWANCE := 0.0300
 TILE_CHECK_TREE_ALLOWANCE   := 0.0075
 TILE_CHECK_HOLD_ALLOWANCE   := 0.0125
+TILE_CHECK_SPARE_ALLOWANCE  := 0.0100
 TILE_CHECK_DISPLACEMENT     := 2.0
 TILE_CHECK_TOP_LAYER        := M6
 
@@ -186,11 +200,12 @@ TILE_FLOORPLAN := UTILIZATION DIE_UM ASPECT MARGIN_X MARGIN_Y STEP_X STEP_Y TAP_
 TILE_SCAN      := SCAN_CHAINS SCAN_LANES
 TILE_PDN       := $(patsubst TILE_%,%,$(sort $(filter TILE_PDN_%,$(.VARIABLES))))
 TILE_REGISTERS := $(patsubst TILE_%,%,$(sort $(filter TILE_REGISTER_%,$(.VARIABLES))))
-TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE PORT_BUFFER
+TILE_PLACE     := SCAN_CHAINS SCAN_LANES PLACE_DENSITY PLACE_SEED GATE_ADVANCE PORT_BUFFER \
+    $(patsubst TILE_%,%,$(sort $(filter TILE_SPARE_%,$(.VARIABLES))))
 TILE_CTS       := $(patsubst TILE_%,%,$(sort $(filter TILE_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TILE_ROUTE     := $(patsubst TILE_%,%,$(sort $(filter TILE_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
 TILE_FINISH    := FILL_CELLS
-TILE_CHECK     := CHECK_UTILIZATION_MIN CHECK_TAP_ALLOWANCE CHECK_SCAN_ALLOWANCE CHECK_REPAIR_ALLOWANCE \
+TILE_CHECK     := CHECK_UTILIZATION_MIN CHECK_TAP_ALLOWANCE CHECK_SCAN_ALLOWANCE CHECK_SPARE_ALLOWANCE CHECK_REPAIR_ALLOWANCE \
     CHECK_TREE_ALLOWANCE CHECK_HOLD_ALLOWANCE CHECK_TOP_LAYER CHECK_DISPLACEMENT SIDE_PIN_LAYER \
     SOUTH_PIN_LAYER SOUTH_ORDER SOUTH_PITCH PDN_HORIZONTAL_LAYER SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS LEF_FILES
 TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN) $(TILE_PDN) $(TILE_REGISTERS) $(TILE_PLACE) $(TILE_CTS) \
@@ -198,7 +213,7 @@ TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN
 
 tile_exports = $(foreach name,$(TILE_ALL),$(name)='$(strip $(TILE_$(name)))')
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-check-fault tile-cts tile-route \
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-check-fault tile-spares tile-spares-final tile-spares-fault tile-cts tile-route \
     tile-final tile-clean FORCE
 
 tile-synth:     $(TILE_BUILD)/1_synth/eq_tile.v
@@ -266,7 +281,7 @@ $(TILE_BUILD)/5_registers/eq_tile.odb: $(TILE_BUILD)/5_registers/inputs.sha
 	$(call tile_run,5_registers,4_pdn,$(call PNR_RUN,flow/tile/place_registers.tcl,registers))
 
 $(TILE_BUILD)/6_place/inputs.sha: $(TILE_BUILD)/5_registers/eq_tile.odb FORCE
-	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/place.tcl,$(TILE_KIT) $(TILE_PLACE))
+	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/place.tcl flow/spares.tcl,$(TILE_KIT) $(TILE_PLACE))
 
 $(TILE_BUILD)/6_place/eq_tile.odb: $(TILE_BUILD)/6_place/inputs.sha
 	$(call tile_run,6_place,5_registers,$(call PNR_RUN,flow/tile/place.tcl,place))
@@ -341,6 +356,28 @@ tile-check-fault: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py
 	    --report $(TILE_BUILD)/6_place/check_fault.rpt > /dev/null; \
 	grep '^FAIL  utilization' $(TILE_BUILD)/6_place/check_fault.rpt
 	@echo "tile-check-fault: the placement check caught the tile without its repair allowance"
+
+# Spare cells against the plan, placed and routed, and once with a spare
+# taken out of a cluster, which must fail
+tile_spare_check = python3 flow/check_spares.py --def $(1) --lef $(TILE_LEF_FILES) --kinds '$(TILE_SPARE_KINDS)' \
+    --tie $(TILE_SPARE_TIE) --tie-count $(TILE_SPARE_TIE_COUNT) --tie-fanout $(TILE_SPARE_TIE_FANOUT) \
+    --grid '$(TILE_SPARE_GRID)' --every-square --reach $(TILE_SPARE_REACH) --report $(2)
+
+tile-spares: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_spares.py
+	@$(call tile_spare_check,$(TILE_BUILD)/6_place/eq_tile.def,$(TILE_BUILD)/6_place/spares.rpt)
+
+tile-spares-final: $(TILE_BUILD)/final/eq_tile.odb flow/check_spares.py
+	@$(call tile_spare_check,$(TILE_BUILD)/final/eq_tile.def,$(TILE_BUILD)/final/spares.rpt)
+
+tile-spares-fault: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_spares.py
+	@perl -ne 'if (!$$done && /^\s*- spare_c0_r0_s0_xor2_0 /) { $$done = 1; next } print' \
+	    $(TILE_BUILD)/6_place/eq_tile.def > $(TILE_BUILD)/6_place/spares_fault.def
+	@if cmp -s $(TILE_BUILD)/6_place/eq_tile.def $(TILE_BUILD)/6_place/spares_fault.def; then \
+	    echo "tile-spares-fault: no spare_c0_r0_s0_xor2_0 to take out"; exit 1; fi
+	@if $(call tile_spare_check,$(TILE_BUILD)/6_place/spares_fault.def,$(TILE_BUILD)/6_place/spares_fault.rpt) > /dev/null; then \
+	    echo "tile-spares-fault: the spare check passed a cluster without its XOR2"; exit 1; fi
+	@grep '^FAIL  kinds' $(TILE_BUILD)/6_place/spares_fault.rpt
+	@echo "tile-spares-fault: the spare check caught the cluster without its XOR2"
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

@@ -111,6 +111,18 @@ TOP_PICTURE_RESOLUTION := 0.15
 TOP_SCAN_LANE_HEIGHT := 2.16
 TOP_SCAN_TAIL_HEIGHT := 8.64
 
+# Spare cells (plan section 10): a cluster in each square of a 7 x 5 grid
+# over the die that holds the top's own logic, one for each 1,000 logic
+# cells of a square, in equal parts along its longer side
+TOP_SPARE_KINDS      := $(SPARE_CELLS) buf:BUFx4_ASAP7_75t_R:1 flop:SDFHx1_ASAP7_75t_R:2
+TOP_SPARE_GRID       := 7 5
+TOP_SPARE_AREA       := die
+TOP_SPARE_TIE        := $(TILE_SPARE_TIE)
+TOP_SPARE_TIE_COUNT  := $(TILE_SPARE_TIE_COUNT)
+TOP_SPARE_TIE_FANOUT := $(TILE_SPARE_TIE_FANOUT)
+TOP_SPARE_CELLS_PER_CLUSTER := 1000
+TOP_SPARE_REACH      := 50
+
 # Clock tree and repair
 # The trunk to the tiles is built of one cell, and each side that reaches
 # its registers early is delayed by the smallest buffer, to within the
@@ -173,7 +185,7 @@ TOP_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INP
 TOP_FLOORPLAN := WEST_COLUMN WEST_LANE EAST_MOUTH TRUNK_WINDOW EAST_COLUMN EAST_LANE CHANNEL_MAX NORTH_MARGIN HALO_X HALO_Y TAP_CELL TAP_DISTANCE SIDE_PIN_LAYER EDGE_PIN_LAYER PIN_CORNER
 TOP_PDN       := HALO_X HALO_Y $(patsubst TOP_%,%,$(sort $(filter TOP_PDN_%,$(.VARIABLES))))
 TOP_PLACE     := PLACE_DENSITY
-TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT
+TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT $(patsubst TOP_%,%,$(sort $(filter TOP_SPARE_%,$(.VARIABLES))))
 TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
 TOP_ECO       := ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
@@ -182,7 +194,7 @@ TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TO
 
 top_exports = $(foreach name,$(TOP_ALL),$(name)='$(strip $(TOP_$(name)))')
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-picture top-check top-clean
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-picture top-check top-spares top-spares-fault top-clean
 
 top-synth:     $(TOP_BUILD)/1_synth/shamal_eq.v
 top-views:     $(TOP_VIEWS)/eq_tile.lef
@@ -277,7 +289,7 @@ $(TOP_BUILD)/4_place/shamal_eq.odb: $(TOP_BUILD)/4_place/inputs.sha
 
 # Scan
 $(TOP_BUILD)/5_scan/inputs.sha: $(TOP_BUILD)/4_place/shamal_eq.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) flow/top/scan.tcl,$(TOP_KIT) $(TOP_SCAN))
+	$(call top_stamp,$< $(TOP_COMMON) flow/top/scan.tcl flow/spares.tcl,$(TOP_KIT) $(TOP_SCAN))
 
 $(TOP_BUILD)/5_scan/shamal_eq.odb: $(TOP_BUILD)/5_scan/inputs.sha
 	$(call top_run,5_scan,4_place,$(call PNR_RUN,flow/top/scan.tcl,top_scan))
@@ -343,6 +355,25 @@ $(TOP_BUILD)/4_place/check.rpt: $(TOP_BUILD)/4_place/shamal_eq.odb flow/check_to
 	    --aspect $(TOP_CHECK_ASPECT) --aspect-tolerance $(TOP_CHECK_TOLERANCE) \
 	    --layers $(TOP_CHECK_LAYERS) \
 	    --report $@
+
+# Spare cells of the routed top against the plan, and once with a spare
+# taken out of a cluster, which must fail
+top_spare_check = python3 flow/check_spares.py --def $(1) --lef $(TOP_LEF_FILES) --kinds '$(TOP_SPARE_KINDS)' \
+    --tie $(TOP_SPARE_TIE) --tie-count $(TOP_SPARE_TIE_COUNT) --tie-fanout $(TOP_SPARE_TIE_FANOUT) \
+    --grid '$(TOP_SPARE_GRID)' --reach $(TOP_SPARE_REACH) --report $(2)
+
+top-spares: $(TOP_BUILD)/final/shamal_eq.odb flow/check_spares.py
+	@$(call top_spare_check,$(TOP_BUILD)/final/shamal_eq.def,$(TOP_BUILD)/final/spares.rpt)
+
+top-spares-fault: $(TOP_BUILD)/final/shamal_eq.odb flow/check_spares.py
+	@perl -ne 'if (!$$done && /^\s*- spare_\S+_nand2_0 /) { $$done = 1; next } print' \
+	    $(TOP_BUILD)/final/shamal_eq.def > $(TOP_BUILD)/final/spares_fault.def
+	@if cmp -s $(TOP_BUILD)/final/shamal_eq.def $(TOP_BUILD)/final/spares_fault.def; then \
+	    echo "top-spares-fault: no spare NAND2 to take out"; exit 1; fi
+	@if $(call top_spare_check,$(TOP_BUILD)/final/spares_fault.def,$(TOP_BUILD)/final/spares_fault.rpt) > /dev/null; then \
+	    echo "top-spares-fault: the spare check passed a cluster without its first NAND2"; exit 1; fi
+	@grep '^FAIL  kinds' $(TOP_BUILD)/final/spares_fault.rpt
+	@echo "top-spares-fault: the spare check caught the cluster without its first NAND2"
 
 top-clean:
 	rm -rf $(TOP_BUILD)

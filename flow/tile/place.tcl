@@ -164,6 +164,12 @@ close $chain_table
 close $report
 check_constraints
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 report_stage global
 
@@ -183,6 +189,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+spares_fix
 
 global_connect
 check_supplies

@@ -360,6 +360,12 @@ close $chain_table
 close $report
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+source $::env(FLOW_DIR)/spares.tcl
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -372,6 +378,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+spares_fix
 
 global_connect
 check_supplies

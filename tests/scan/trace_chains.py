@@ -15,6 +15,7 @@ TOKEN = re.compile(
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 DIRECTIONS = ("input", "output", "inout")
+SPARE_PREFIX = "spare_"
 
 
 class TraceError(Exception):
@@ -391,6 +392,31 @@ class Design:
                 names += [f"{plain(instance.name)}/{name}" for name in self.scan_flops(self.modules[instance.cell])]
         return names
 
+    # Spare flops stay off the chains while they are spares: data, scan data
+    # and enable tied and the output open (design plan, section 10.3).
+    # Returns each with the pins that break that.
+    def spare_flops(self, module):
+        spares = []
+        for instance in module.instances:
+            kind = self.kind(instance)
+            if kind == "scan" and plain(instance.name).startswith(SPARE_PREFIX):
+                loose = [pin for pin in ("D", "SI", "SE") if not self.tied(module, instance.pins[pin][0])]
+                loose += [pin for pin in ("QN",) if instance.pins.get(pin) and self.loaded(module, instance.pins[pin][0])]
+                spares.append((plain(instance.name), loose))
+            elif kind == "module":
+                spares += [(f"{plain(instance.name)}/{name}", loose)
+                           for name, loose in self.spare_flops(self.modules[instance.cell])]
+        return spares
+
+    def loaded(self, module, bit):
+        return bool(module.loads.get(bit)) or bit in module.port_bits
+
+    def tied(self, module, bit):
+        if bit.startswith("'"):
+            return True
+        drivers = module.drivers.get(bit, [])
+        return len(drivers) == 1 and FLAVOR.sub("", drivers[0][0].cell).startswith("TIE")
+
 
 def plain(name):
     return name[1:] if name.startswith("\\") else name
@@ -450,7 +476,13 @@ def main():
         chained = [name for flops, _, _, _ in chains.values() for name, _ in flops]
         if len(chained) != len(set(chained)):
             raise TraceError("a flop is on two chains")
-        missing = sorted(set(design.scan_flops(top)) - set(chained))
+        spares = design.spare_flops(top)
+        for name, loose in spares:
+            if name in chained:
+                raise TraceError(f"spare flop {name} is on a chain")
+            if loose:
+                raise TraceError(f"spare flop {name} is in use: {' and '.join(loose)} not tied or open")
+        missing = sorted(set(design.scan_flops(top)) - set(chained) - {name for name, _ in spares})
         if missing:
             raise TraceError(f"{len(missing)} scan flops are on no chain, such as {', '.join(missing[:3])}")
     except TraceError as error:
@@ -470,7 +502,7 @@ def main():
     for number, (flops, inversions, clock, blocks) in chains.items():
         polarity = "inverted" if inversions % 2 else "true"
         lines.append(f"{number:<6} {clock:<9} {blocks:>6} {len(flops):>6} {inversions:>10}  {polarity}")
-    lines.append(f"{len(chains)} chains, {len(chained)} flops")
+    lines.append(f"{len(chains)} chains, {len(chained)} flops, {len(spares)} spare flops off the chains")
     print("\n".join(lines))
     if arguments.report:
         pathlib.Path(arguments.report).write_text("\n".join(lines) + "\n")

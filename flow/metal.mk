@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# metal.mk: metal-only change on the routed tile
+# ----------------------------------------------------------------------------
+
+# The stage takes a change list of spare pins to connect and disconnect and
+# makes it on the routed tile, rerouting only the touched nets. The trial's
+# sign-off configuration is signoff/eq_tile_metal.toml; make signoff does
+# not run it.
+
+ifndef TILE_BUILD
+include flow/tile.mk
+endif
+include tools/metal.mk
+
+METAL_BUILD   := build/eq_tile_metal
+METAL_START   := $(TILE_BUILD)/final
+METAL_LIST    := flow/metal/trial.txt
+METAL_THREADS := 4
+
+# Stage log, run time and a short tail on failure
+define metal_run
+@echo "eq_tile_metal: $(1)"
+@mkdir -p $(METAL_BUILD)/$(1)
+@start=$$(date +%s); \
+ export $(tile_exports) THREADS=$(METAL_THREADS) STAGE_DIR=$(METAL_BUILD)/$(1); \
+ { $(2); } > $(METAL_BUILD)/$(1)/log.txt 2>&1 \
+ || { tail -n 40 $(METAL_BUILD)/$(1)/log.txt; exit 1; }; \
+ echo "$$(( $$(date +%s) - start ))" > $(METAL_BUILD)/$(1)/seconds.txt
+endef
+
+METAL_COMMON := $(TILE_COMMON) flow/metal.mk tools/metal.mk
+
+# ============================================================================
+# Change, route, splice and load
+# ============================================================================
+
+# change.tcl edits the routed database and frees the touched nets; route.tcl
+# lays them in a scratch session that holds every other net; splice.py takes
+# their wires, and only theirs, into the changed layout; load.tcl reads it
+# back; finish.tcl checks the cells against the start and writes the files.
+$(METAL_BUILD)/change/inputs.sha: $(METAL_START)/eq_tile.odb FORCE
+	$(call tile_stamp,$(METAL_START)/eq_tile.odb $(METAL_LIST) $(METAL_COMMON) flow/metal/change.tcl,$(TILE_KIT))
+
+$(METAL_BUILD)/change/patched.def: $(METAL_BUILD)/change/inputs.sha
+	$(call metal_run,change,export START_DIR=$(METAL_START) CHANGE_LIST=$(METAL_LIST); \
+	    $(call PNR_RUN,flow/metal/change.tcl,metal_change))
+
+$(METAL_BUILD)/route/spliced.def: $(METAL_BUILD)/change/patched.def flow/metal/route.tcl flow/metal/splice.py
+	$(call metal_run,route,export CHANGE_DIR=$(METAL_BUILD)/change; \
+	    $(call PNR_RUN,flow/metal/route.tcl,metal_route) \
+	    && python3 flow/metal/splice.py --changed $(METAL_BUILD)/change/patched.def \
+	        --rerouted $(METAL_BUILD)/route/rerouted.def --touched $(METAL_BUILD)/change/touched.txt --out $@)
+
+$(METAL_BUILD)/load/eq_tile.odb: $(METAL_BUILD)/route/spliced.def flow/metal/load.tcl
+	$(call metal_run,load,export ROUTE_DIR=$(METAL_BUILD)/route; $(call PNR_RUN,flow/metal/load.tcl,metal_load))
+
+$(METAL_BUILD)/finish/eq_tile.odb: $(METAL_BUILD)/load/eq_tile.odb $(TILE_MENDED_LIBS) flow/metal/finish.tcl
+	$(call metal_run,finish,export LOAD_DIR=$(METAL_BUILD)/load CHANGE_DIR=$(METAL_BUILD)/change; \
+	    $(call PNR_RUN,flow/metal/finish.tcl,metal))
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+METAL_FINAL := $(METAL_BUILD)/final
+
+$(METAL_FINAL)/eq_tile.odb: $(METAL_BUILD)/finish/eq_tile.odb flow/metal/same_lef.py
+	@mkdir -p $(@D)
+	@for kind in odb def v spef lef; do cp $(METAL_BUILD)/finish/eq_tile.$$kind $(@D)/; done
+	@cp $(METAL_BUILD)/change/change.rpt $(@D)/
+	@python3 flow/metal/same_lef.py $(@D)/eq_tile.lef $(METAL_START)/eq_tile.lef
+
+$(METAL_FINAL)/eq_tile.gds: $(METAL_FINAL)/eq_tile.odb flow/tile/stream.py
+	python3 flow/tile/stream.py --def $(METAL_FINAL)/eq_tile.def --technology $(TILE_KLAYOUT_TECH) \
+	    --lef $(TILE_LEF_FILES) --cells $(TILE_GDS_FILES) --out $@ \
+	    > $(METAL_FINAL)/stream.log 2>&1 || { tail -n 20 $(METAL_FINAL)/stream.log; rm -f $@; exit 1; }
+
+# Timing views, one session for each corner, by the tile's own script
+$(METAL_FINAL)/eq_tile_%.lib: $(METAL_FINAL)/eq_tile.odb $(TILE_MENDED_LIBS) flow/tile/views.tcl
+	$(call metal_run,views/$*,export VIEW_CORNER=$* FINAL_DIR=$(METAL_FINAL) \
+	    LIB_FILES='$(strip $(call tile_corner_libs,$*))'; $(call PNR_RUN,flow/tile/views.tcl,views))
+
+.PHONY: metal-change metal-final metal-signoff metal-clean
+
+metal-change: $(METAL_BUILD)/finish/eq_tile.odb
+
+metal-final: $(METAL_FINAL)/eq_tile.odb $(METAL_FINAL)/eq_tile.gds \
+    $(foreach corner,$(TILE_VIEW_CORNERS),$(METAL_FINAL)/eq_tile_$(corner).lib)
+
+# The trial's own sign-off run
+metal-signoff: metal-final
+	$(SIGNOFF) run signoff/eq_tile_metal.toml -j $(SIGNOFF_CORES) --out build/signoff/eq_tile_metal
+
+metal-clean:
+	rm -rf $(METAL_BUILD)
