@@ -756,7 +756,9 @@ cells that the tree and repair add after the spares are placed.
   cluster's grid square and its part of the square, the kind and the
   cell's number in the cluster, ties included (``spare_c2_r1_s0_inv_0``,
   ``spare_c2_r1_s0_tie_0``), so that a change list and the spare check find
-  them and no name is the start of another.
+  them and no name is the start of another. A tie's net is the tie's name
+  with ``_net`` (``spare_c2_r1_s0_tie_0_net``), since a netlist may not
+  give a cell and a net one name.
 
 10.4 Utilization
 ----------------

@@ -45,16 +45,27 @@ $(METAL_BUILD)/change/patched.def: $(METAL_BUILD)/change/inputs.sha
 	$(call metal_run,change,export START_DIR=$(METAL_START) CHANGE_LIST=$(METAL_LIST); \
 	    $(call PNR_RUN,flow/metal/change.tcl,metal_change))
 
-$(METAL_BUILD)/route/spliced.def: $(METAL_BUILD)/change/patched.def flow/metal/route.tcl flow/metal/splice.py
+$(METAL_BUILD)/route/inputs.sha: $(METAL_BUILD)/change/patched.def FORCE
+	$(call tile_stamp,$(METAL_BUILD)/change/patched.def $(METAL_BUILD)/change/touched.txt $(METAL_COMMON) \
+	    flow/metal/route.tcl flow/metal/splice.py,$(TILE_KIT))
+
+$(METAL_BUILD)/route/spliced.def: $(METAL_BUILD)/route/inputs.sha
 	$(call metal_run,route,export CHANGE_DIR=$(METAL_BUILD)/change; \
 	    $(call PNR_RUN,flow/metal/route.tcl,metal_route) \
 	    && python3 flow/metal/splice.py --changed $(METAL_BUILD)/change/patched.def \
 	        --rerouted $(METAL_BUILD)/route/rerouted.def --touched $(METAL_BUILD)/change/touched.txt --out $@)
 
-$(METAL_BUILD)/load/eq_tile.odb: $(METAL_BUILD)/route/spliced.def flow/metal/load.tcl
+$(METAL_BUILD)/load/inputs.sha: $(METAL_BUILD)/route/spliced.def FORCE
+	$(call tile_stamp,$(METAL_BUILD)/route/spliced.def $(METAL_COMMON) flow/metal/load.tcl,$(TILE_KIT))
+
+$(METAL_BUILD)/load/eq_tile.odb: $(METAL_BUILD)/load/inputs.sha
 	$(call metal_run,load,export ROUTE_DIR=$(METAL_BUILD)/route; $(call PNR_RUN,flow/metal/load.tcl,metal_load))
 
-$(METAL_BUILD)/finish/eq_tile.odb: $(METAL_BUILD)/load/eq_tile.odb $(TILE_MENDED_LIBS) flow/metal/finish.tcl
+$(METAL_BUILD)/finish/inputs.sha: $(METAL_BUILD)/load/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
+	$(call tile_stamp,$(METAL_BUILD)/load/eq_tile.odb $(METAL_BUILD)/change/change.rpt $(METAL_START)/eq_tile.odb \
+	    $(TILE_MENDED_LIBS) $(METAL_COMMON) flow/metal/finish.tcl,$(TILE_KIT))
+
+$(METAL_BUILD)/finish/eq_tile.odb: $(METAL_BUILD)/finish/inputs.sha
 	$(call metal_run,finish,export LOAD_DIR=$(METAL_BUILD)/load CHANGE_DIR=$(METAL_BUILD)/change; \
 	    $(call PNR_RUN,flow/metal/finish.tcl,metal))
 
@@ -64,19 +75,32 @@ $(METAL_BUILD)/finish/eq_tile.odb: $(METAL_BUILD)/load/eq_tile.odb $(TILE_MENDED
 
 METAL_FINAL := $(METAL_BUILD)/final
 
-$(METAL_FINAL)/eq_tile.odb: $(METAL_BUILD)/finish/eq_tile.odb flow/metal/same_lef.py
+$(METAL_FINAL)/inputs.sha: $(METAL_BUILD)/finish/eq_tile.odb FORCE
+	$(call tile_stamp,$(foreach kind,odb def v spef lef,$(METAL_BUILD)/finish/eq_tile.$(kind)) \
+	    $(METAL_START)/eq_tile.lef flow/metal/same_lef.py,)
+
+$(METAL_FINAL)/eq_tile.odb: $(METAL_FINAL)/inputs.sha
 	@mkdir -p $(@D)
 	@for kind in odb def v spef lef; do cp $(METAL_BUILD)/finish/eq_tile.$$kind $(@D)/; done
 	@cp $(METAL_BUILD)/change/change.rpt $(@D)/
 	@python3 flow/metal/same_lef.py $(@D)/eq_tile.lef $(METAL_START)/eq_tile.lef
 
-$(METAL_FINAL)/eq_tile.gds: $(METAL_FINAL)/eq_tile.odb flow/tile/stream.py
+$(METAL_FINAL)/gds.sha: $(METAL_FINAL)/eq_tile.odb FORCE
+	$(call tile_stamp,$(METAL_FINAL)/eq_tile.def $(TILE_LEF_FILES) $(TILE_GDS_FILES) flow/tile/stream.py,)
+
+$(METAL_FINAL)/eq_tile.gds: $(METAL_FINAL)/gds.sha
 	python3 flow/tile/stream.py --def $(METAL_FINAL)/eq_tile.def --technology $(TILE_KLAYOUT_TECH) \
 	    --lef $(TILE_LEF_FILES) --cells $(TILE_GDS_FILES) --out $@ \
 	    > $(METAL_FINAL)/stream.log 2>&1 || { tail -n 20 $(METAL_FINAL)/stream.log; rm -f $@; exit 1; }
 
-# Timing views, one session for each corner, by the tile's own script
-$(METAL_FINAL)/eq_tile_%.lib: $(METAL_FINAL)/eq_tile.odb $(TILE_MENDED_LIBS) flow/tile/views.tcl
+# Timing views, one session for each corner, by the tile's own script. The
+# stamps stay, so that a view is written again only when its inputs change.
+.PRECIOUS: $(METAL_FINAL)/views_%.sha
+$(METAL_FINAL)/views_%.sha: $(METAL_FINAL)/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
+	$(call tile_stamp,$(METAL_FINAL)/eq_tile.odb $(METAL_FINAL)/eq_tile.spef $(TILE_MENDED_LIBS) $(TILE_COMMON) \
+	    flow/tile/views.tcl,$(TILE_KIT))
+
+$(METAL_FINAL)/eq_tile_%.lib: $(METAL_FINAL)/views_%.sha
 	$(call metal_run,views/$*,export VIEW_CORNER=$* FINAL_DIR=$(METAL_FINAL) \
 	    LIB_FILES='$(strip $(call tile_corner_libs,$*))'; $(call PNR_RUN,flow/tile/views.tcl,views))
 

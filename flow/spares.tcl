@@ -196,7 +196,7 @@ foreach key [lsort -dictionary [dict keys $spare_nearest]] {
     set ties {}
     for {set index 0} {$index < $::env(SPARE_TIE_COUNT)} {incr index} {
         set tie [odb::dbInst_create $spare_block $spare_tie_master ${prefix}_tie_${index}]
-        set net [odb::dbNet_create $spare_block ${prefix}_tie_${index}]
+        set net [odb::dbNet_create $spare_block ${prefix}_tie_${index}_net]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net
