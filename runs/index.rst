@@ -141,9 +141,6 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 3,054 tile, 3,219 top's own
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level, written by the sign-off command with ``--record``, and
-``signoff/`` excerpts of those runs' reports.
    * - R10
      - ``a10d7ac``, ``0cd740f``
      - tile and top, ``make signoff`` from a clean build of release 1.0,
@@ -216,3 +213,28 @@ each level, written by the sign-off command with ``--record``, and
      - 0
      - 0
      - 3,102 tile, 3,113 changed top's own
+   * - R17
+     - ``3b7c203`` to ``376f721``
+     - tile and top with spare cells; metal-only trial on the routed tile
+     - routed; trial's sign-off (``frozen``, ``equiv``, ``rtl`` and size
+       goals pass, power goal as the tile's)
+     - +19.1 tile, +19.1 top (flow)
+     - 0
+     - +7.2 tile, +20.1 top (flow)
+     - 0
+     - 0
+     - 3,148 tile, 3,232 top's own
+   * - R18
+     - ``376f721``
+     - tile and top, ``make signoff`` from a clean checkout, release 1.3
+     - sign-off, SIGNOFF OPEN at both levels (power goals pending)
+     - +26.8 tile, +30.8 top
+     - 0
+     - +7.0 tile, +16.9 top
+     - 0
+     - 0
+     - 3,148 tile, 3,232 top's own
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, written by the sign-off command with ``--record``, and
+``signoff/`` excerpts of those runs' reports.
