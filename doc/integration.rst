@@ -331,7 +331,7 @@ rails' ``freeze``, just as the leader adapts only after the same frame.
 Firmware written for release 1.1 that shifts ``freeze = 1`` into a
 follower's rails, for example by shifting back the status it read after a
 reset or by copying the leader's settings, leaves that follower at the
-identity or at stale coefficients in release 1.2.
+identity or at stale coefficients from release 1.2 on.
 
 A core reset loads every integrator with the identity. The leader's refresh
 after its reset broadcasts those values, so a core reset of the leader sets
@@ -509,9 +509,11 @@ sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
 =================
 
 ``make views`` builds the following views of both levels from a clean
-checkout into ``build/views``. From release 1.2 the slice's views are
-those of the top after ECO 1 (``build/eco1/final``), and its LEF equals
-that of release 1.1. The release note lists them with their release.
+checkout into ``build/views``. From release 1.3 both levels are built
+from the sources with their spare cells, and the tile's and the slice's
+LEF hold the same pins, pin order and outlines as in releases 1.1 and 1.2
+(run R17), so a chip team can take a later release in place of an
+earlier one. The release note lists the views with their release.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +546,8 @@ that value. A timer adds the pin's capacitance to the load outside, so the
 tables give the driver and the wire together at every load. At 10 fF
 outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
 and FF, and is at most 0.24 ps optimistic (``check-views``, run R14;
-within 1.26 ps for the changed top of release 1.2, run R16). A timer that
+within 1.26 ps for the changed top of release 1.2, run R16; within 1.19 ps
+and at most 0.10 ps optimistic in release 1.3, run R18). A timer that
 left the capacitance of a driving pin out of the load would read these
 arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which

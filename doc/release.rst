@@ -2,6 +2,359 @@
 Shamal-EQ releases
 ==================
 
+Release 1.3
+===========
+
+Release 1.3 of the Shamal-EQ slice is the design at commit ``376f721``.
+It is the next full build of the slice from its sources, with no change
+of function beyond release 1.2's:
+
+- The follower freeze of release 1.2 is in the RTL
+  (``rtl/top/lms_engine.sv``), the model, its tests and the committed
+  cases, so ``make`` builds the 1.2 function without patches. The patches
+  and the ECO stage of release 1.2 stay with that release.
+- The interface specification, section 8.3, fixes when settings that
+  waited through a core reset load: a core reset clears the request
+  synchronizers, so the load comes at ``F + 2`` and the settings are used
+  from ``F + 3``, as the RTL of every release did. The model follows, and
+  ``follower`` checks the load edge cycle by cycle (the verification plan,
+  section 8.1).
+- Both levels carry spare cells in clusters (the plan, section 10), so
+  that a later change can be made in the metal and via layers alone
+  (section 1.3.1).
+- A scripted metal-only stage makes a change list on a routed level. It
+  was tried once on the routed 1.3 tile (section 1.3.3); the trial is not
+  part of the release, and ``make signoff`` does not run it.
+
+Its figures come from run R18, one ``make signoff`` from a clean checkout
+of that commit with an empty home and build folder, which built both
+levels with their spares, signed off the tile and the top in both modes
+at every corner, and ran every own check with its fault target, the spare
+check on both routed levels with its planted faults among them. The tile
+and the top ended in SIGNOFF OPEN: every sign-off check passed but the
+power goals, which ``signoff/pending`` lists with their 1.3 figures
+(12.69 mW against 12.5 and 216.93 mW against 213.4), and the top's level
+check, which is open for the tile's goal alone. Every own check passed.
+The slice is therefore not signed off. This note, the README's figures
+and the run records were written after the run, in later commits that
+change no design, constraint or flow file, but for the comment of the
+trial's change list, and of the sign-off configuration only the pending
+list. Releases 1.0, 1.1 and 1.2 stay buildable from commits
+``68aef43``, ``77eec2d`` and ``7aabc9e`` (tags ``v1.0``, ``v1.1`` and
+``v1.2``) with ``make signoff`` in a clean checkout.
+
+1.3.1 Spare cells
+-----------------
+
+Each cluster holds two inverters (``INVx2``), two NAND2, two NOR2, an
+AOI22, an OAI22, an XOR2, an AO22 (a 2:1 multiplexer with a spare inverter
+on its select), a ``BUFx4`` and scan flops (``SDFHx1``), all RVT, with two
+``TIELOx1`` cells. A tile cluster adds a full adder (``FAx1``) and holds
+one flop; a top cluster holds two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Where
+     - Reach of every kind
+   * - ``eq_tile``
+     - 20, one in each square of a 5 x 4 grid of the core
+     - 300 (15 a cluster)
+     - 36.16 um2, 1.15% of the routed tile's cell area
+     - spread over the tile's core, among the free logic
+     - every logic cell within 13.3 um (bound 15)
+   * - ``shamal_eq``
+     - 39 in 30 squares of a 7 x 5 grid of the die, one for each 1,000
+       logic cells of a square
+     - 585 (15 a cluster)
+     - 76.76 um2, 2.38% of the routed top's own cell area
+     - beside the LMS engines and broadcast registers of the east column,
+       at the core side and the ring side, by the input ports of the west
+       column, and along the channels; none inside a tile
+     - every logic cell of the top within 45.8 um (bound 50)
+
+What a metal-only change can reach:
+
+- Any logic cell of a level finds every kind within the reach above, so a
+  change of a few gates (an inverted or gated term, a changed
+  multiplexer, a compare, a sum bit in the tile, a delayed enable or held
+  flag in the top) needs no new cell.
+- Spare inputs are tied low, each tie cell driving at most 16 inputs of
+  its own cluster, and outputs are open. Using a spare frees its pins from
+  the cluster's tie net and connects them; a high input comes from a
+  spare inverter or NAND2.
+- Spare flops are clocked at the root of the nearest register's clock
+  before the tree is built, so they are balanced with the level's
+  registers; clusters beside the ring side also hold a ``ring_clk`` flop.
+  They are on no scan chain, and a spare flop put to use must join one in
+  the same change, or the scan checks fail.
+- A change inside the tile changes all sixteen tiles of a slice alike,
+  since they are one hardened block; a change that one tile alone needs
+  must be made at the top.
+- The stage holds every untouched wire where it is, so a change that
+  needs a new cell, a resized cell or a new flavour is not metal-only.
+
+1.3.2 Release 1.2 against 1.3
+-----------------------------
+
+Slack is sign-off's, in ps, setup at SS and hold at FF; power is at TT on
+each level's workload. Every figure that moved by more than sign-off's
+record tolerance is explained below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (R16)
+     - 1.3 (R18)
+     - Goal or limit
+   * - Tile setup / hold
+     - +30.4 / +6.7
+     - +26.8 / +7.0
+     - at least 0
+   * - Top setup / hold
+     - +23.3 / +19.1
+     - +30.8 / +16.9
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +30.1 / +5.8
+     - +26.4 / +7.1
+     - at least 0
+   * - Flat skew SS / FF
+     - 64.2 / 46.8
+     - 77.1 / 44.4
+     - at most 100
+   * - Tile power (mW)
+     - 12.625
+     - 12.690
+     - at most 12.5, pending
+   * - Slice power, tiles at their own figure (mW)
+     - 215.61
+     - 216.93
+     - at most 213.4, pending
+   * - Top's own cells (mW)
+     - 13.608
+     - 13.895
+     - --
+   * - Whole slice at gate level, full load SS / TT / FF (mW); idle
+       share at TT
+     - 202.71 / 246.55 / 320.37; 3.39%
+     - 204.59 / 248.35 / 322.84; 3.54%
+     - idle at most 15%
+   * - Static IR drop, tile / top
+     - 0.26% / 1.91%
+     - 0.24% / 1.80%
+     - 0.5% / 2.5%
+   * - SLVT share, tile / top's own cells
+     - 8.44% / 16.44%
+     - 7.58% / 20.97%
+     - at most 32%
+   * - Tile utilization placed / routed (bounds)
+     - 63.72% / 65.30% (64.10 / 66.10)
+     - 64.41% / 66.25% (65.10 / 67.10)
+     - plan section 7
+   * - Cell area, tile / top's own (um2), spares included
+     - 3,102.4 / 3,112.7
+     - 3,148.0 / 3,231.5
+     - --
+   * - Spare cells, tile / top
+     - --
+     - 300 (36.16 um2) / 585 (76.76 um2)
+     - plan section 10
+   * - Wire length, tile / top (um)
+     - 128,017 / 376,270
+     - 132,752 / 378,562
+     - --
+   * - Synthesized cells, tile / top
+     - 19,244 / 8,154
+     - 19,244 / 8,501
+     - --
+   * - Coverage lines / branches, mutants all / control, top
+     - 100 / 99.1%, 100 / 95%
+     - 100 / 99.1%, 100 / 95%
+     - 90%, 85% and 70%
+   * - View against the routed slice
+     - within 1.26 ps, 0.24 ps optimistic
+     - within 1.19 ps, 0.10 ps optimistic
+     - 5 ps, 1 ps optimistic
+   * - Verdict, tile / top
+     - OPEN / OPEN (power goals)
+     - OPEN / OPEN (power goals)
+     - PASS
+
+The figures that moved by more than 2%, sign-off's record tolerance, move
+for these reasons:
+
+- Tile setup and hold: the spares take 0.76% of the core from the start
+  of placement, so placement, the tree, repair and routing lay out a new
+  arrangement. The worst setup path now runs from
+  ``u_window.operand_q[33]`` to ``u_fir.product_q[88]`` (+26.8 ps), and
+  the worst hold path is a scan shift path inside ``u_gradient.seen_q``
+  (+7.0 ps).
+- Top setup and hold: the top's spares stand among its own logic in the
+  east column, where the broadcast registers are, and its placement and
+  repair are new. The worst setup path runs from ``bc_in_coef[7]`` into
+  ``u_engine_0.u_broadcast`` (+30.8 ps; in 1.2 from ``bc_in_index``), and
+  the worst hold path is a scan shift path between integrators of
+  ``u_engine_2`` (+16.9 ps).
+- Flat setup and hold follow the levels: setup +26.4 ps at SS on a tile
+  path, and hold +7.1 ps at FF.
+- Flat skew at SS: 77.1 ps over 53,463 registers, 394 of them spare flops
+  on ``clk``. Without the spare flops the spread is 75.2 ps over the
+  53,069 registers of release 1.2 (an own run of the flat check with the
+  spares left out, run R18), so the spares add 1.9 ps. The rest is the
+  top's own tree, whose latest register (``u_core_side.access_match``)
+  comes 33 ps later than 1.2's latest, against tile registers 20 ps later;
+  the top's tree is balanced on estimated wires, which the listed item of
+  the top's clock spread describes. At FF the skew fell to 44.4 ps.
+- Idle share: full-load power rose by 1.80 mW and idle power by 0.44 mW.
+  The 398 spare flops' clock pins take about 0.6 mW by sign-off's figures
+  of each level (27 uW a tile, 0.16 mW in the top) and clock in idle as at
+  full load, so they weigh more in the idle figure.
+- Static IR drop of the top: the worst cell is a different one in the new
+  placement (``_15771_`` at 378.97, 206.82 um, in the east column).
+- SLVT share of the top: 4,075 SLVT cells against 3,136 in release 1.1's
+  routed top, of which release 1.2 changed 7 cells; repair of the new
+  placement used 306 more SLVT ``rebuffer`` cells and 440 more SLVT
+  buffers of other names. The share stays under the limit of 32%.
+- Cell area of the top: the 585 spares (76.76 um2) and 42 um2 of repair.
+- Tile wire length: the spares' tie nets and flop clocks, and the logic
+  that the clusters displace.
+- Synthesized cells of the top: release 1.2's figure came from the ECO
+  stage's synthesis of the patched sources (run R15). The top's own flow
+  synthesizes the same RTL to 8,501 cells, 80 more than release 1.1's
+  8,421; why the two syntheses of one RTL differ by 347 cells was not
+  traced.
+
+1.3.3 Metal-only trial
+----------------------
+
+The trial put a spare inverter pair of cluster ``spare_c2_r1_s0`` into the
+data net of a gradient register of the routed 1.3 tile, 5.0 um away, with
+682.6 ps of setup slack (``flow/metal/trial.txt``). The stage made 8
+edits and rerouted 4 nets, held every other net's wires, and wrote the
+layout, abstract, netlist, parasitics, GDS and timing views again. Its
+sign-off run (``signoff/eq_tile_metal.toml``: the tile's locked limits,
+modes, constraints and budgets, with a ``[frozen]`` table that starts from
+the routed tile) passed ``frozen`` (ports, pins, pin order, outline,
+placement, base layers, clock tree and logic), ``equiv`` and ``rtl``, and
+the goals of 0 cells added, moved and resized and at most 4 nets
+rerouted; only the tile's own pending power goal stayed open (run R17,
+repeated with ``--record`` after R18). The trial is not released: the release's tile is the one
+without the change.
+
+1.3.4 Views
+-----------
+
+``make views`` builds the views of section 1.0.1 from the 1.3 tile and
+top. The tile's LEF and the slice's LEF hold the same pins, pin order and
+outlines as release 1.2's (848 and 723 pins; run R17), so a chip team can
+take 1.3 in place of 1.2.
+
+1.3.5 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - Follower freeze in the RTL, the model, its tests and the cases;
+       the patches and the ECO stage of release 1.2 leave the sources
+     - R17, R18
+   * - Settings across a core reset: the specification fixes the load at
+       ``F + 2`` with its reason, the model follows the RTL, and
+       ``follower`` checks the load edge cycle by cycle; a copy of the RTL
+       whose synchronizer is not reset fails it
+     - R17, R18
+   * - Spare-cell plan (plan, section 10) and its review (findings SP-1
+       to SP-8 of the review table)
+     - R17
+   * - Spares at both levels by a scripted step of each placement, with
+       the tile's utilization bounds gaining a spare allowance of 1.00
+       point computed before the first run
+     - R17, R18
+   * - Spare check of each routed level in ``make signoff``, and of the
+       placed tile in CI, seen to fail on a planted fault at each level
+     - R17, R18
+   * - Metal-only stage on the routed tile: ``frozen``, ``equiv`` and
+       ``rtl`` pass with 0 cells added, moved and resized and 4 nets
+       rerouted
+     - R17
+   * - Both levels rebuilt with their frozen outlines, pins and pin order,
+       and signed off in both modes at every corner with only the power
+       goals open; every own check on the new slice
+     - R18
+   * - Tile and slice LEF pins and outlines equal to release 1.2's
+     - R17
+
+1.3.6 Open and listed items
+---------------------------
+
+Every item of section 1.1.3 stands, but for those that 1.2 and 1.3
+close, with the power goals at their 1.3 figures. The items of section
+1.2.5 on the settings request across a core reset and on the changed top
+close in this release. The following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Tile power goal, ``eq_tile:goals:power_mw`` (pending)
+     - 12.690 mW against 12.5 (12.625 in 1.2)
+     - The 20 spare flops take 27 uW; the tree and repair of the new
+       placement the rest of the 65 uW added.
+   * - Slice power goal, ``shamal_eq:goals:power_mw`` (pending)
+     - 216.93 mW against 213.4 (215.61 in 1.2)
+     - 16 tiles at 12.690 mW and the top's own 13.895 mW, of which the
+       78 spare flops take 0.16 mW.
+   * - Level check of the slice
+     - open
+     - Open only for the tile's pending power goal.
+   * - Firmware for release 1.1
+     - --
+     - As in 1.2 (section 1.2.1).
+   * - No sign-off mutant on the freeze term
+     - 0 of the drawn mutants
+     - The draw of 1.3 places none on ``rtl/top/lms_engine.sv``, line
+       175. Its three mutants run in the simulator (``!freeze`` inverted,
+       removed, stuck at 0) each fail ``follower``, ``core_reset`` and
+       ``collisions`` (run R17).
+   * - Chains of followers
+     - not simulated
+     - As in 1.2.
+   * - Spare flops on the trees
+     - the earliest register at SS is a tile spare flop (446.9 ps)
+     - Spare flops are clocked at a root and some stand far from any
+       register of their clock (finding SP-5); the flat skew check counts
+       them: 77.1 ps with them, 75.2 ps without.
+   * - Top's skew at SS
+     - 77.1 ps (64.2 in 1.2), limit 100
+     - The top's own tree ends 33 ps later than in 1.2 (section 1.3.2).
+   * - Spares not on a bus
+     - --
+     - The plan's clusters serve single gates. A change that widens a bus
+       (finding SP-1 of the review table) would need a spare cluster of
+       its own beside the bus registers, which neither level holds.
+   * - Spare flops and scan
+     - --
+     - A spare flop put to use must join a chain in the same change, or
+       the scan checks fail (finding SP-4); the stage does not stitch it.
+   * - Metal-only trial
+     - tried on the tile only
+     - The stage ran once, on the tile, with a change that keeps the
+       function; the top has not been tried, and a real change would
+       need its own proof against changed RTL.
+   * - Synthesized cells of the top
+     - 8,501 against 1.2's 8,154
+     - One RTL, two syntheses; the cause was not traced (section 1.3.2).
+
 Release 1.2
 ===========
 

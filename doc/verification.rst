@@ -499,20 +499,18 @@ only across a pause in adaptation. The pause skips one read of every index,
 so the read after it can return up to ``2K - 1`` products. The cases replay
 functional mode only, and scan is checked by its own shift simulation.
 
-8 Release 1.2
-=============
+8 Follower freeze and settings across a core reset
+==================================================
 
 From release 1.2 a follower drops the broadcast loads of a rail whose
-``freeze`` is 1 (the interface specification, section 6.2). The model, its
-tests and the generator of release 1.2 are the release's files with
-``eco/2_model.patch`` applied, and ``make eco-sources`` generates the cases
-of release 1.2 into ``build/eco1/src/tests/cases``. The committed cases
-stay those of release 1.1.
+``freeze`` is 1 (the interface specification, section 6.2). From release
+1.3 the rule is in the sources: the RTL (``rtl/top/lms_engine.sv``), the
+model, its tests and the committed cases. Release 1.2 carried it as
+patches, which stay with that release.
 
 The model reads ``freeze`` of the load's rail as the core holds it before
 the load edge, so settings that load at edge ``s`` decide the loads from
-``s + 1`` on. The model tests of release 1.2 add the checks in the
-following table.
+``s + 1`` on. The model tests add the checks in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -533,11 +531,11 @@ following table.
    * - A leader's outputs equal those under the rule of release 1.1.
      -
 
-The cases that change are listed in the following table. Every leader case
-(``workload``, ``gaps``, ``leak_zero``, ``ring``, ``ring_reset``,
-``both_resets``, ``saturation``, ``release_window``) and every tile case
-comes out of the patched model bit for bit as in release 1.1, which shows
-a leader unchanged. The twelve slice cases of release 1.2 hold 74,485 core
+The cases that the rule changes are listed in the following table. Every
+leader case (``workload``, ``gaps``, ``leak_zero``, ``ring``,
+``ring_reset``, ``both_resets``, ``saturation``, ``release_window``) and
+every tile case comes out of the model bit for bit as in release 1.1,
+which shows a leader unchanged. The twelve slice cases hold 74,485 core
 cycles.
 
 .. list-table::
@@ -546,7 +544,7 @@ cycles.
    * - Case
      - Core cycles
      - Ring cycles
-     - Change in release 1.2
+     - Change from release 1.1
    * - ``follower``
      - 15,300
      - 680
@@ -561,7 +559,9 @@ cycles.
        of the same index (7296), and unfreeze every rail for the catch-up,
        with YI's lane silent for 150 cycles (9058). A core reset with a
        settings transfer waiting lands the refresh on unfrozen lanes (93
-       refreshes over a load). Then a ring reset alone (loads go on), a core
+       refreshes over a load), and from release 1.3 offers loads at
+       ``F + 1`` and ``F + 2`` of that reset, with markers around the
+       load edge ``F + 2`` (section 8.1). Then a ring reset alone (loads go on), a core
        reset (frozen until the settings are sent again), both resets, a
        strobe after a ring reset, and a core reset alone with loads taken
        from the edge after the settings arrive (14774).
@@ -584,18 +584,33 @@ cycles.
        its seed against a load of rail 3 meets a frozen rail. Core outputs
        differ from cycle 7582.
 
-The release's RTL fails ``follower``, ``core_reset`` and ``collisions`` of
-release 1.2 and passes the rest. The patched RTL passes all twelve in the
-simulator and in Verilator (9.6 s together). Coverage points move as
-follows: a seed over a broadcast load and a refresh over a broadcast load
-are reached only in ``follower``, and a load dropped on a frozen rail is
-reached in ``follower`` (26,960), ``collisions`` and ``core_reset``.
+The RTL of release 1.1 fails ``follower``, ``core_reset`` and
+``collisions`` and passes the rest. The RTL of the sources passes all
+twelve in the simulator and in Verilator. Coverage points move as follows:
+a seed over a broadcast load and a refresh over a broadcast load are
+reached only in ``follower``, and a load dropped on a frozen rail is
+reached in ``follower``, ``collisions`` and ``core_reset``. The one-slice
+bench cannot run a chain of followers or compare a follower's readback
+with the leader's; the interface specification and the integration notes,
+section 3.3, state those.
 
-A core reset clears the synchronizers of the settings request in the RTL,
-so a request that stays high through a reset loads the waiting settings at
-``F + 2``, while the model loads them at ``F``. The model's check of the
-release edge does not see a request held high through a reset. ``follower``
-offers no load at ``F + 1`` and ``F + 2`` there, which gives the same
-outcome under both. The one-slice bench cannot run a chain of followers or
-compare a follower's readback with the leader's; the interface
-specification and the integration notes, section 3.3, state those.
+8.1 Settings across a core reset
+--------------------------------
+
+A core reset clears the synchronizers of the settings and access requests
+with the other core registers, so a request that stays high through a
+core reset is seen at ``F + 2``: waiting settings load at ``F + 2`` and
+are used from ``F + 3`` (the interface specification, section 8.3, from
+release 1.3; earlier releases left this edge open, the RTL loaded at
+``F + 2`` and the model at ``F``). The model now clears its request
+synchronizers in reset, as the RTL does, and its former check that a
+request be steady at release is gone.
+
+In ``follower`` the frame strobed before the core reset of core edges
+10,819 to 10,879 waits through it, so the core's first functional edge
+``F`` is 10,883 and the settings load at 10,885. Every lane carries
+broadcast loads at ``F + 1`` and ``F + 2`` and marker loads around that
+load edge, so that a load at ``F``, ``F + 1`` or ``F + 3`` shows at
+``dout`` cycle by cycle; the case generator asserts that ``F + 2`` is a
+load edge of the model. A copy of the RTL whose settings synchronizer is
+not reset fails ``follower``, and the RTL passes every case.

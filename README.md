@@ -11,65 +11,66 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.2 is commit `7aabc9e`. From it a follower drops the broadcast
-loads of a rail whose `freeze` is 1, so that its coefficients can be read
-back as one consistent set; after either reset a follower therefore loads
-nothing until the host clears its rails' `freeze` (release note, section
-1.2.1). The change is ECO 1 on the routed top of release 1.1: the patches
-in `eco/` and a scripted stage that adds 7 cells, removes 3 and reroutes 23
-nets, with no other cell moved and the clock tree, pins, outline and the
-supply layers M8 and M9 unchanged (run R15). One `make signoff` from a
-clean checkout of that commit rebuilt release 1.1 bit for bit, made the
-ECO, and passed every one of the project's own checks on both tops (run
-R16). The tile, the release's top and the changed top ended in SIGNOFF
-OPEN: every sign-off check passed but the power goals, which three
-attempts each missed by about 1% and which stand in `signoff/pending`
-with their best figures (the tops' level checks are open for the tile's
-goal alone), so the slice is not signed off. Release 1.1 (commit
-`77eec2d`, run R14) and release 1.0 (commit `68aef43`, run R09, SIGNOFF
-PASS without power goals) stay buildable. The release note
-(`doc/release.rst`) lists the views delivered, 1.1 against 1.2 and every
-open item, and the integration notes (`doc/integration.rst`) tell a chip
-team how to array 32 slices.
+Release 1.3 is commit `376f721`. It is the next full build of the slice:
+the follower freeze of release 1.2 is in the RTL, the model and the cases
+(no patches), the specification fixes when settings that waited through a
+core reset load (at `F + 2`, interface specification, section 8.3), and
+both levels carry spare cells in clusters placed by a grid query, so that
+a later change can be made in the metal and via layers alone (plan,
+section 10). A metal-only stage that makes a change list on the routed
+tile was tried once on the 1.3 tile under its own sign-off configuration
+and passed `frozen`, `equiv`, `rtl` and its size goals (run R17); the
+trial is not released, and `make signoff` does not run it. One `make signoff` from a clean checkout of the release commit built
+both levels with their spares, signed them off and ran every own check,
+the spare check of both routed levels among them (run R18). The tile and
+the top ended in SIGNOFF OPEN: every sign-off check passed but the power
+goals, which `signoff/pending` lists with their figures (12.69 mW against
+12.5 for the tile, 216.93 mW against 213.4 for the slice; the top's level
+check is open for the tile's goal alone), so the slice is not signed off.
+Releases 1.0, 1.1 and 1.2 stay buildable (see Use). The release note
+(`doc/release.rst`) lists the views delivered, 1.2 against 1.3, the spare
+cells for a chip team and every open item, and the integration notes
+(`doc/integration.rst`) tell a chip team how to array 32 slices.
 
 ## Targets and results
 
-Figures come from run R16 (commit `7aabc9e`, record
-`runs/r16_release.rst`, report excerpts in `runs/signoff/`), and those of
-the top are the changed top's, unless a row names another run. The slice
-has 316,176 cells in all at seven taps (sign-off counts 315,909 for the
-changed top, whose patched netlist synthesizes to 267 fewer cells than the
-release's, though the routed top gained four), against the estimate of
-465,000, because the tile synthesizes to 19,244 cells where 28,000 were
-estimated (run R01 gave 18,110 before synthesis priced power).
+Figures come from run R18 (commit `376f721`, `make signoff` from a clean
+checkout, record `runs/r18_release.rst`, report excerpts in
+`runs/signoff/`) unless a row names another run. The tile synthesizes to 19,244 cells and the top to 8,501, 316,405 in
+all at seven taps, against the estimate of 465,000, because the tile
+synthesizes to 19,244 cells where 28,000 were estimated (run R01 gave
+18,110 before synthesis priced power). Routed, with taps, fill and ties
+aside and spares included, the tile holds 22,411 cells and the top 19,431
+of its own.
 
 | Target | Limit | Tile | Top or slice | Run |
 |---|---|---|---|---|
 | Throughput | at least 16 samples per cycle | | 16.0 | bench `workload`, RTL and routed netlists |
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
-| Top's own size | about 16,000 cells | | 8,196 synthesized | R03 |
-| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 63.7% placed (bound 64.1%), 65.3% routed (bound 66.1%) | | `tile-check`, plan section 7 |
+| Top's own size | about 16,000 cells | | 8,501 synthesized | sign-off `size` |
+| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 64.41% placed (bound 65.10%), 66.25% routed (bound 67.10%) | | `tile-check`, plan sections 7 and 10.4 |
+| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, 1.15%, reach 13.3 um (bound 15) | 585 in 39 clusters, 2.38% of the top's own, reach 45.8 um (bound 50) | `tile-spares-final`, `top-spares`, plan section 10 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | R02 |
 | Outline area, frozen with the RTL | at most 4,940 um2 tile, 113,400 um2 top | 4,938.1 um2 | 113,376.4 um2 | sign-off goal `die_area_um2` |
-| Setup slack, SS, both modes | at least 0 | +30.4 ps | +23.3 ps | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +6.7 ps | +19.1 ps | sign-off |
+| Pins, pin order and outlines | equal to release 1.2's | 848 pins equal | 723 pins equal | R17 |
+| Setup slack, SS, both modes | at least 0 | +26.8 ps | +30.8 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +7.0 ps | +16.9 ps | sign-off |
 | Tile port budgets | a hop between tiles closes | per interface, plan section 6 | | R08 |
-| Clock skew at the registers on port paths | within sign-off's bound for ASAP7 (5% of the period or 30 ps) | 22.3 ps | 21.2 ps | sign-off |
-| Flat setup and hold across the levels, every path | at least 0 | | setup +30.1 ps at SS, hold +5.8 ps at FF, ports included | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | 33.8 ps in the tile | 64.2 ps over all 53,069 registers | `check-flat` |
-| SLVT share | at most 32% per level | 8.44% | 16.44% of the top's own cells | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.26% | 1.91%, bumps as points on M9 | sign-off |
-| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice (90% of release 1.0) | 12.625 mW, pending | 215.61 mW, pending (16 tiles and 13.608 mW of the top's own cells) | sign-off goal `power_mw` |
-| Whole slice at gate level, full load | | | 202.7, 246.6 and 320.4 mW at SS, TT and FF | `power-corners` |
-| Idle power | at most 15% of full load | | 3.39% (8.4 of 246.6 mW) at TT | `check-idle-power` |
+| Flat setup and hold across the levels, every path | at least 0 | | setup +26.4 ps at SS, hold +7.1 ps at FF, ports included | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | | 77.1 ps at SS over all 53,463 registers, spare flops included (75.2 ps without) | `check-flat` |
+| SLVT share | at most 32% per level | 7.58% | 20.97% of the top's own cells | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.80%, bumps as points on M9 | sign-off |
+| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice (90% of release 1.0) | 12.69 mW, pending | 216.93 mW, pending (16 tiles and 13.90 mW of the top's own cells) | sign-off goal `power_mw` |
+| Whole slice at gate level, full load | | | 204.6, 248.3 and 322.8 mW at SS, TT and FF | `power-corners` |
+| Idle power | at most 15% of full load | | 3.54% (8.8 of 248.3 mW) at TT | `check-idle-power` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 95% | sign-off |
-| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.26 ps, at most 0.24 ps optimistic | `check-views` |
-| ECO 1 size and frozen design | at most 7 cells added and 23 nets rerouted, from the synthesized difference | | 7 added, 3 removed, 0 moved, 23 rerouted; ports, pins, outline, placement, clock tree, M8 and M9 unchanged | sign-off `frozen` and goals |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal and the tile's level pending, for the release's top and the changed top | sign-off |
+| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.19 ps, at most 0.10 ps optimistic | `check-views` |
+| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | 0, 0, 0; 4 rerouted; `frozen`, `equiv` and `rtl` pass | | R17, sign-off of `signoff/eq_tile_metal.toml` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal and the tile's level pending | sign-off |
 
 ## Status
 
@@ -82,37 +83,45 @@ with the outline goals, `make signoff` from a clean checkout, the hand-off
 views with the slice's own timing view, which is not optimistic, the
 integration notes, the power baseline by group and at every corner, the
 recovery of 9.2% of the tile's and 9.1% of the slice's power, the trace of
-the top's clock spread, the follower freeze of release 1.2 (reviewed,
-specified, modelled and tested, and made as ECO 1 on the routed top with
-its own sign-off configuration), the tile's utilization bounds derived in
-the plan, and the project's reset, scan (all 35 chains of the routed
-slice, each scan output registered beside its pin), SLVT, flat timing of
-every path, idle power, equivalence (the placed tile, and the changed top
-against the patched RTL) and view checks, each seen to fail once on a
-planted fault, all run on the changed top too.
+the top's clock spread, the follower freeze (specified, modelled, tested
+and, from release 1.3, in the RTL), the settings load across a core reset
+(specified at `F + 2`, modelled and checked cycle by cycle), the spare-cell
+plan and its review (findings SP-1 to SP-8), spare cells at both levels
+with their own check, the metal-only stage and its trial on the tile, the
+tile's utilization bounds derived in the plan with the spare allowance,
+and the project's reset, scan (all 35 chains of the routed slice, each
+scan output registered beside its pin), SLVT, flat timing of every path,
+idle power, equivalence (the placed tile, and the routed top against its
+RTL), view and spare checks, each seen to fail once on a planted fault.
 
 Open or listed, each with its figure and reason in the release note:
 
-* the tile's power goal, 12.625 mW against 12.5 (pending): its 3,117
-  registers, each clocked only with its stage's valid or its word's
-  enable, take 5.26 mW (runs R10, R12);
-* the slice's power goal, 215.61 mW against 213.4 (pending, for the
-  release's top and the changed top): the tiles give 202.0 mW, and of the
-  top's own 13.6 mW the sample broadcast's repeaters take 3.7 and the own
-  registers' tree 2.3 (runs R13, R14, R16);
+* the tile's power goal, 12.69 mW against 12.5 (pending): 12.625 mW in
+  release 1.2, and the 20 spare flops take 27 uW; its 3,117 registers,
+  each clocked only with its stage's valid or its word's enable, take
+  5.28 mW (runs R10, R12, R18);
+* the slice's power goal, 216.93 mW against 213.4 (pending): the tiles
+  give 203.0 mW, and of the top's own 13.9 mW the own registers' tree
+  takes 2.4 and the 78 spare flops 0.16 (runs R13, R18);
 * firmware written for release 1.1 that shifts `freeze = 1` into a
-  follower's rails leaves it at the identity or at stale coefficients in
-  release 1.2;
-* the sign-off command's mutant draw placed no mutant on the line that
-  ECO 1 changes (the simulator's own mutants of it fail the patched
-  cases), and the one-slice bench runs no chain of followers (run R15);
+  follower's rails leaves it at the identity or at stale coefficients
+  from release 1.2 on;
+* the sign-off command's mutant draw places no mutant on the freeze term
+  (the simulator's own mutants of it fail three cases), and the one-slice
+  bench runs no chain of followers (run R17);
 * one drawn mutant survives at the top, `ring_rst` stuck at 0 in the
   logic of `u_ring_side.set_release` (`rtl/top/ring_side.sv`, line 128);
   it is equivalent at every output (run R07);
-* the top's own registers spread over 44.8 ps of clock arrival by
-  sign-off (52.1 ps at SS by the flow's wires): the tree is balanced on an
-  estimate of its wires and each branch shifts by its routed wires (runs
-  R10, R13);
+* the slice's skew at SS rose from 64.2 to 77.1 ps (limit 100): the top's
+  own tree ends 33 ps later than in release 1.2, and spare flops, clocked
+  at the root, add 1.9 ps; the top's own registers' tree is balanced on an
+  estimate of its wires (runs R10, R13, R18);
+* spares serve single gates: no bus cluster of multiplexers stands beside
+  the broadcast registers, a spare flop put to use must be stitched into a
+  chain in the same change, and the metal-only stage was tried on the tile
+  alone (review findings SP-1, SP-4 and SP-5);
+* the top synthesizes to 8,501 cells where release 1.2's ECO synthesis of
+  the same RTL gave 8,154; the cause was not traced;
 * by the specification's ring budgets alone (8 ns each way on 20 ns), a
   link between slices has no time for its wire; the slice's own times
   close it.
@@ -121,26 +130,32 @@ Open or listed, each with its figure and reason in the release note:
 
 `make check` is the test command; CI runs it through `.ci/run`. It runs the
 model's tests, the sign-off command's lock, design, bench, coverage and
-mutant checks on both levels and its lock, design and bench checks on the
-changed top of ECO 1 (on its patched sources), the tile and top flows
-through placement with their floorplan checks, the early sign-off run on
-both levels, the reset, scan and SLVT checks, and the equivalence proof of
-the placed tile with its fault target.
+mutant checks on both levels, the tile and top flows through placement
+with their floorplan checks and the tile's spare check with its planted
+fault, the early sign-off run on both levels, the reset, scan and SLVT
+checks, and the equivalence proof of the placed tile with its fault
+target.
 
 | Target | Result |
 |---|---|
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | every bench run, in the four-state simulator and Verilator |
-| `make tile-place`, `make top-place` | each level from synthesis through placement |
+| `make tile-place`, `make top-place` | each level from synthesis through placement, spares included |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; from a clean checkout `make top-final` alone takes the placed tile's views |
 | `make check` | the continuous-integration checks |
-| `make views` | both levels to GDS, ECO 1 on the routed top, and the hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode, the slice's from the changed top |
-| `make eco-sources`, `make eco-final` | the sources with the patches of `eco/` applied and the cases of the patched model; ECO 1 made on the routed top of release 1.1, to its GDS and views in `build/eco1` |
-| `make signoff` | `make views`, the sign-off command on the tile, the release's top and the changed top, the floorplan checks, and the project's own checks on both tops with their fault targets (`make eco-checks` for the changed one); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | both levels to GDS and the hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode |
+| `make signoff` | `make views`, the sign-off command on the tile and the top, the floorplan checks, the project's own checks with their fault targets, and the spare check on both routed levels with its planted faults; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make tile-spares-final`, `make top-spares` | the spare check of each routed level (`top-spares-fault` and `tile-spares-fault` plant a fault) |
+| `make metal-final`, `make metal-signoff` | the metal-only trial: the change list `flow/metal/trial.txt` made on the routed tile, to its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`); not part of `make signoff` |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
 | `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
 | `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
+
+Earlier releases are built from their commits, each with its own README:
+`git checkout v1.2 && make signoff` (or commit `7aabc9e`; it rebuilds
+release 1.1 and makes ECO 1 on its routed top), `v1.1` (`77eec2d`) and
+`v1.0` (`68aef43`), each in a clean checkout with an empty `build/`.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3 with NumPy and
@@ -154,11 +169,10 @@ steps each one runs are listed in `tools/README.rst`.
 |---|---|
 | `doc/` | plan, interface specification, verification plan, review table, integration notes, release note |
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `tile/`, `top/` |
-| `eco/` | patches of ECO 1 to the RTL, the model and the cases |
 | `tb/` | slice and tile benches |
 | `tests/` | reference model, generated cases, own checks |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement and later stages of each level |
+| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the metal-only stage (`flow/metal/`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table and run records |
