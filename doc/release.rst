@@ -243,8 +243,9 @@ modes, constraints and budgets, with a ``[frozen]`` table that starts from
 the routed tile) passed ``frozen`` (ports, pins, pin order, outline,
 placement, base layers, clock tree and logic), ``equiv`` and ``rtl``, and
 the goals of 0 cells added, moved and resized and at most 4 nets
-rerouted; only the tile's own pending power goal stayed open (run R17,
-repeated with ``--record`` after R18). The trial is not released: the release's tile is the one
+rerouted, and ended in SIGNOFF OPEN with only the tile's own pending
+power goal open (run R17, repeated after R18;
+``runs/signoff/eq_tile_metal.txt``). The trial is not released: the release's tile is the one
 without the change.
 
 1.3.4 Views

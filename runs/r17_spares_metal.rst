@@ -95,10 +95,15 @@ layers, clock tree and logic unchanged), ``equiv`` (3,117 of 3,117
 registers and 412 of 412 outputs equal to the tile's synthesized
 netlist), ``rtl``, ``drc``, ``lvs``, timing and every other check, and
 its goals on ``cells_added``, ``cells_moved`` and ``cells_resized`` of 0
-and ``nets_rerouted`` of at most 4. It failed the power goal, 12.69 mW
-against 12.5, which is the tile's own pending figure (``signoff/pending``),
-and ``record``, since ``runs/signoff.csv`` had no row for the trial; R18
-records one. The excerpt is ``runs/signoff/eq_tile_metal.txt``.
+and ``nets_rerouted`` of at most 4. The first run ended in SIGNOFF FAIL
+on two items: the power goal, 12.69 mW against 12.5, which is the tile's
+own figure but was not on the pending list for the trial, and
+``record``, since ``runs/signoff.csv`` had no row for the trial. After
+R18 a run with ``--record`` gave the trial its row (it then failed on the
+power goal alone), ``signoff/pending`` took the trial's power goal with
+the tile's figure, and a last run ended in SIGNOFF OPEN with 28 checks
+passed and only that goal open. The excerpt of that run is
+``runs/signoff/eq_tile_metal.txt``.
 
 .. code-block:: text
 
@@ -107,6 +112,7 @@ records one. The excerpt is ``runs/signoff/eq_tile_metal.txt``.
    PASS  rtl          6 of 6 items passed
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=4
    fail power_mw: 12.69 (at most 12.5)
+   SIGNOFF OPEN eq_tile_metal (not signed off): 28 passed; open: goals
 
 Nothing in the stage was changed for the trial after it first passed
 ``frozen``; from ``376f721`` each of its steps is redone only when its

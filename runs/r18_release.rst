@@ -91,8 +91,9 @@ at 385.5 ps to ``u_core_side.access_match`` at 460.7 ps, early arrivals)
 and 67.6 ps over the 394 spare flops on ``clk``. The committed check was
 not changed.
 
-After R18, the metal-only trial's sign-off ran once more on the build of
-R17 with ``--record``, to give ``runs/signoff.csv`` the trial's row
-(``make metal-final`` first, which redid only the change step for the
-change list's new comment); its excerpt is
-``runs/signoff/eq_tile_metal.txt``.
+After R18, the metal-only trial's sign-off ran on the build of R17 with
+``--record``, to give ``runs/signoff.csv`` the trial's row (``make
+metal-final`` first, which redid only the change step for the change
+list's new comment), and once more after ``signoff/pending`` took the
+trial's power goal: SIGNOFF OPEN, 28 passed, only the power goal open
+(run R17, section 4; excerpt ``runs/signoff/eq_tile_metal.txt``).
