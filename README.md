@@ -69,7 +69,7 @@ of its own.
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 95% | sign-off |
 | Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.19 ps, at most 0.10 ps optimistic | `check-views` |
-| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | 0, 0, 0; 4 rerouted; `frozen`, `equiv` and `rtl` pass | | R17, sign-off of `signoff/eq_tile_metal.toml` |
+| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | 0, 0, 0; 4 rerouted; `frozen`, `equiv` and `rtl` pass; SIGNOFF OPEN for the tile's power goal alone | | R17, sign-off of `signoff/eq_tile_metal.toml` |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal and the tile's level pending | sign-off |
 
 ## Status
