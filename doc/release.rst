@@ -224,11 +224,11 @@ for these reasons:
 - Cell area of the top: the 585 spares (76.76 um2) and 42 um2 of repair.
 - Tile wire length: the spares' tie nets and flop clocks, and the logic
   that the clusters displace.
-- Synthesized cells of the top: release 1.2's figure came from the ECO
-  stage's synthesis of the patched sources (run R15). The top's own flow
-  synthesizes the same RTL to 8,501 cells, 80 more than release 1.1's
-  8,421; why the two syntheses of one RTL differ by 347 cells was not
-  traced.
+- Synthesized cells of the top: synthesis of the top reads the tile's
+  timing view at SS, and the 1.3 tile, laid out anew with its spares,
+  gives other port arcs. Release 1.2's ECO synthesis of the same RTL gave
+  8,154 cells with the 1.1 tile's view and gives 8,501, as 1.3 does, with
+  the 1.3 tile's view, all else equal (run R17).
 
 1.3.3 Metal-only trial
 ----------------------
@@ -352,9 +352,6 @@ close in this release. The following are new or changed.
      - The stage ran once, on the tile, with a change that keeps the
        function; the top has not been tried, and a real change would
        need its own proof against changed RTL.
-   * - Synthesized cells of the top
-     - 8,501 against 1.2's 8,154
-     - One RTL, two syntheses; the cause was not traced (section 1.3.2).
 
 Release 1.2
 ===========

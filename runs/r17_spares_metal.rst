@@ -145,3 +145,19 @@ the term stuck at 0. Each fails ``follower``, ``core_reset`` and
    inverted   FAIL collisions 5.117  FAIL core_reset 3.089  FAIL follower 5.273
    removed    FAIL collisions 5.171  FAIL core_reset 3.816  FAIL follower 6.622
    stuck at 0 FAIL collisions 4.143  FAIL core_reset 2.320  FAIL follower 3.184
+
+7 Synthesized cells of the top
+==============================
+
+Sign-off counts 8,501 synthesized cells for the 1.3 top, where release
+1.2's ECO synthesis of the same RTL gave 8,154. The stamps of the two
+synthesis runs differ only in the file of the tile's timing view at SS,
+which the top's synthesis reads: the RTL files have the same contents,
+and the settings, constraints, kit files and tile LEF are the same.
+Release 1.2's ECO synthesis, run again from tag ``v1.2`` in a build
+folder of its own, gave 8,170 cells in its own report with the 1.1
+tile's view and 8,517 with the 1.3 tile's view put in its place, the
+figure of the 1.3 top's synthesis in the same report. The 1.3 tile, laid
+out anew with its spares, gives other port arcs, and synthesis of the
+top maps its port paths by them.
+

@@ -120,8 +120,6 @@ Open or listed, each with its figure and reason in the release note:
   the broadcast registers, a spare flop put to use must be stitched into a
   chain in the same change, and the metal-only stage was tried on the tile
   alone (review findings SP-1, SP-4 and SP-5);
-* the top synthesizes to 8,501 cells where release 1.2's ECO synthesis of
-  the same RTL gave 8,154; the cause was not traced;
 * by the specification's ring budgets alone (8 ns each way on 20 ns), a
   link between slices has no time for its wire; the slice's own times
   close it.
