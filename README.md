@@ -27,7 +27,7 @@ the top ended in SIGNOFF OPEN: every sign-off check passed but the power
 goals, which `signoff/pending` lists with their figures (12.69 mW against
 12.5 for the tile, 216.93 mW against 213.4 for the slice; the top's level
 check is open for the tile's goal alone), so the slice is not signed off.
-Releases 1.0, 1.1 and 1.2 stay buildable (see Use). The release note
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits (see Use). The release note
 (`doc/release.rst`) lists the views delivered, 1.2 against 1.3, the spare
 cells for a chip team and every open item, and the integration notes
 (`doc/integration.rst`) tell a chip team how to array 32 slices.
@@ -150,10 +150,12 @@ target.
 | `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
 
-Earlier releases are built from their commits, each with its own README:
-`git checkout v1.2 && make signoff` (or commit `7aabc9e`; it rebuilds
-release 1.1 and makes ECO 1 on its routed top), `v1.1` (`77eec2d`) and
-`v1.0` (`68aef43`), each in a clean checkout with an empty `build/`.
+Earlier releases are built from their commits, each with its own README,
+in a clean checkout with an empty `build/`: `git checkout 376f721 && make
+signoff` for release 1.3, `7aabc9e` for release 1.2 (it rebuilds release
+1.1 and makes ECO 1 on its routed top), `77eec2d` for release 1.1 and
+`68aef43` for release 1.0. A clone carries no tags, so the commits name
+the releases.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3 with NumPy and
