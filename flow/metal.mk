@@ -104,7 +104,23 @@ $(METAL_FINAL)/eq_tile_%.lib: $(METAL_FINAL)/views_%.sha
 	$(call metal_run,views/$*,export VIEW_CORNER=$* FINAL_DIR=$(METAL_FINAL) \
 	    LIB_FILES='$(strip $(call tile_corner_libs,$*))'; $(call PNR_RUN,flow/tile/views.tcl,views))
 
-.PHONY: metal-change metal-final metal-signoff metal-clean
+# Planted fault: the change session on the list with its first connect
+# moved to a net that the routed tile lacks must stop and name that net.
+METAL_FAULT := $(METAL_BUILD)/list_fault
+
+metal-list-fault: $(METAL_START)/eq_tile.odb flow/metal/change.tcl $(METAL_LIST)
+	@mkdir -p $(METAL_FAULT)
+	@awk '!done && $$1 == "connect" { $$4 = "metal_fault_absent"; done = 1 } { print }' $(METAL_LIST) > $(METAL_FAULT)/list.txt
+	@grep -q metal_fault_absent $(METAL_FAULT)/list.txt
+	@export $(tile_exports) THREADS=$(METAL_THREADS) STAGE_DIR=$(METAL_FAULT) START_DIR=$(METAL_START) \
+	    CHANGE_LIST=$(METAL_FAULT)/list.txt; \
+	 if { $(call PNR_RUN,flow/metal/change.tcl,metal_change); } > $(METAL_FAULT)/log.txt 2>&1; then \
+	    echo "metal-list-fault: FAIL, the change session took a list with a missing net"; exit 1; fi
+	@grep -q "metal: no net metal_fault_absent" $(METAL_FAULT)/log.txt \
+	    || { echo "metal-list-fault: FAIL, the session stopped without naming the net"; tail -n 20 $(METAL_FAULT)/log.txt; exit 1; }
+	@echo "metal-list-fault: pass, the change session stopped on: $$(grep -o 'metal: no net [^ ]*' $(METAL_FAULT)/log.txt | head -n 1)"
+
+.PHONY: metal-change metal-final metal-signoff metal-clean metal-list-fault
 
 metal-change: $(METAL_BUILD)/finish/eq_tile.odb
 

@@ -46,9 +46,10 @@ foreach net [$block getNets] {
 # Change list
 # ============================================================================
 
-# One edit a line: "disconnect INSTANCE PIN" or "connect INSTANCE PIN NET",
-# where a net that does not exist yet is made. A pin is connected only once
-# it has been freed, so a slip in the list stops the stage.
+# One edit a line: "disconnect INSTANCE PIN", "connect INSTANCE PIN NET" or
+# "net NAME", which makes a new net. A connect names a net of the routed
+# database or one made above it, and a pin is connected only once it has
+# been freed, so a list written for another netlist stops the stage.
 proc find_iterm {name pin} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -95,9 +96,17 @@ foreach line [split [read $list] "\n"] {
             }
             set net [$block findNet $net_name]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $net_name]
+                error "metal: no net $net_name"
             }
             $iterm connect $net
+        }
+        net {
+            lassign $line - net_name
+            if {[$block findNet $net_name] ne "NULL"} {
+                error "metal: net $net_name exists already"
+            }
+            odb::dbNet_create $block $net_name
+            continue
         }
         default {
             error "metal: cannot read \"$line\""
