@@ -213,7 +213,7 @@ TILE_ALL       := $(sort $(TILE_KIT) $(TILE_SYNTH) $(TILE_FLOORPLAN) $(TILE_SCAN
 
 tile_exports = $(foreach name,$(TILE_ALL),$(name)='$(strip $(TILE_$(name)))')
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-check-fault tile-spares tile-spares-final tile-spares-fault tile-cts tile-route \
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-registers tile-place tile-check tile-depth tile-check-fault tile-spares tile-spares-final tile-spares-fault tile-cts tile-route \
     tile-final tile-clean FORCE
 
 tile-synth:     $(TILE_BUILD)/1_synth/eq_tile.v
@@ -223,6 +223,7 @@ tile-pdn:       $(TILE_BUILD)/4_pdn/eq_tile.odb
 tile-registers: $(TILE_BUILD)/5_registers/eq_tile.odb
 tile-place:     $(TILE_BUILD)/6_place/eq_tile.odb
 tile-check:     $(TILE_BUILD)/6_place/check.rpt
+tile-depth:     $(TILE_BUILD)/6_place/stage_depth.txt
 tile-cts:       $(TILE_BUILD)/7_cts/eq_tile.odb
 tile-route:     $(TILE_BUILD)/8_route/eq_tile.odb
 tile-final:     $(TILE_BUILD)/final/eq_tile.odb $(TILE_BUILD)/final/eq_tile.gds \
@@ -285,6 +286,18 @@ $(TILE_BUILD)/6_place/inputs.sha: $(TILE_BUILD)/5_registers/eq_tile.odb FORCE
 
 $(TILE_BUILD)/6_place/eq_tile.odb: $(TILE_BUILD)/6_place/inputs.sha
 	$(call tile_run,6_place,5_registers,$(call PNR_RUN,flow/tile/place.tcl,place))
+
+# Logic depth either side of each register group at SS, for the power plan
+TILE_DEPTH_GROUPS ?= sample_q u_window.operand_q u_window.cube_operand_q u_fir.product_q u_cube.cube_q \
+    u_fir.partial_sum_q u_fir.partial_carry_q u_kernel.product_q u_sum.rounded_q u_slicer.result_q \
+    u_slicer.error_q u_gradient.operand_s2_q u_gradient.operand_s3_q u_gradient.operand_s4_q \
+    u_gradient.operand_s5_q u_gradient.cube_s5_q u_gradient.acc_q u_gradient.seen_q u_gradient.grad_sum_q
+
+$(TILE_BUILD)/6_place/stage_depth.txt: $(TILE_BUILD)/6_place/eq_tile.odb flow/tile/stage_depth.tcl
+	LEF_FILES='$(strip $(TILE_LEF_FILES))' LIB_FILES='$(TILE_SLOW_LIB_FILES)' PLATFORM_DIR=$(TILE_PLATFORM_DIR) \
+	    SDC_FILE=$(TILE_SDC_FILE) DEPTH_DEF=$(TILE_BUILD)/6_place/eq_tile.def DEPTH_REPORT=$@ \
+	    DEPTH_GROUPS='$(strip $(TILE_DEPTH_GROUPS))' openroad -no_splash -exit flow/tile/stage_depth.tcl \
+	    > $(TILE_BUILD)/6_place/stage_depth.log 2>&1 || { tail -n 5 $(TILE_BUILD)/6_place/stage_depth.log; exit 1; }
 
 # Sequential Liberty with the clock gate's open arc mended
 $(TILE_KIT_DIR)/%.lib: $(TILE_LIB_DIR)/%.lib
