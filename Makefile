@@ -59,7 +59,8 @@ signoff: views
 	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
 	$(MAKE) check-flow
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
-	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault power-corners power-groups
+	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
+	    check-idle-clocks check-idle-clocks-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 	$(MAKE) check-equiv-slice check-equiv-slice-fault
 	$(MAKE) tile-spares-final top-spares top-spares-fault

@@ -17,7 +17,7 @@ SIGNOFF_BUILD ?= build/signoff
 FLAT_CORNERS := SS FF
 POWER_CORNER := TT
 
-.PHONY: check-flat check-flat-fault check-flat-port-fault check-idle-power check-idle-power-fault
+.PHONY: check-flat check-flat-fault check-flat-port-fault check-idle-power check-idle-power-fault check-idle-clocks check-idle-clocks-fault
 
 .PRECIOUS: $(FLAT_BUILD)/%/database.sha $(FLAT_BUILD)/%/netlist.v $(FLAT_BUILD)/%/parasitics.spef \
     $(FLAT_BUILD)/timed/%.v $(FLAT_BUILD)/liberty/%.lib $(POWER_BUILD)/%/activity.vcd
@@ -311,6 +311,33 @@ check-idle-power-fault: $(POWER_BUILD)/full/power.json $(POWER_BUILD)/fault/powe
 	    echo "check-idle-power-fault: the check missed the open clock gates"; exit 1; \
 	fi
 	@echo "check-idle-power-fault: the power check caught the open clock gates"
+
+# Registers clocked at idle, in every tile and in the top, against the groups
+# that the plan (section 5) keeps clocked. A register group behind a clock
+# gate that opens at idle passes the power limit, so it is held here.
+IDLE_CLOCKS_TILE_SCOPES := $(foreach row,0 1 2 3,$(foreach column,0 1 2 3,idle_tb.dut.u_tile_r$(row)_c$(column)))
+IDLE_CLOCKS_TILE_ALLOW  := valid_q[] coef_wr_q grad_rd_q grad_en_q spare_flops
+IDLE_CLOCKS_TOP_ALLOW   := core_rst core_rst_stage ring_rst ring_rst_stage tile_rst[] u_core_reset_sync.* \
+    u_ring_reset_sync.* u_strap_sync.* u_core_side.* u_ring_side.* u_sweep.* u_engine_?.coef_wr \
+    u_engine_?.grad_read u_engine_?.gradient_valid u_engine_?.prefetch_select[] \
+    u_engine_?.u_broadcast.bc_out_valid u_engine_?.u_broadcast.capture_valid u_input_port.sample_valid \
+    u_output_port.dout_valid spare_flops
+
+# idle_clocks(run folder, level, scopes, allowed groups, report)
+idle_clocks = python3 tests/power/idle_clocks.py --vcd $(1)/activity.vcd --window $(1)/window.txt \
+    --netlist $(FLAT_INPUT)/$(2).v --module $(2) $(foreach scope,$(3),--scope $(scope)) \
+    $(foreach group,$(4),--allow '$(group)') --period-ps $(POWER_PERIOD_PS) --report $(5)
+
+check-idle-clocks: $(POWER_BUILD)/idle/power.json tests/power/idle_clocks.py
+	@$(call idle_clocks,$(POWER_BUILD)/idle,eq_tile,$(IDLE_CLOCKS_TILE_SCOPES),$(IDLE_CLOCKS_TILE_ALLOW),$(POWER_BUILD)/idle/clocks_eq_tile.txt)
+	@$(call idle_clocks,$(POWER_BUILD)/idle,shamal_eq,idle_tb.dut,$(IDLE_CLOCKS_TOP_ALLOW),$(POWER_BUILD)/idle/clocks_shamal_eq.txt)
+
+# The same check on the idle run with every clock gate held open must fail.
+check-idle-clocks-fault: $(POWER_BUILD)/fault/power.json tests/power/idle_clocks.py
+	@if $(call idle_clocks,$(POWER_BUILD)/fault,eq_tile,$(IDLE_CLOCKS_TILE_SCOPES),$(IDLE_CLOCKS_TILE_ALLOW),$(POWER_BUILD)/fault/clocks_eq_tile.txt) > /dev/null; then \
+	    echo "check-idle-clocks-fault: the check missed the open clock gates"; exit 1; \
+	fi
+	@echo "check-idle-clocks-fault: the check caught $$(grep -c 'is clocked at idle' $(POWER_BUILD)/fault/clocks_eq_tile.txt) tile register groups clocked at idle"
 
 # ============================================================================
 # Full load, idle and leakage at every corner
