@@ -219,20 +219,23 @@ def check_scan(design, settings, report):
             pins_on[net].append((owner, pin))
             net_of[(owner, pin)] = net
 
-    def reach(net):
+    def reach(net, inverted=None):
         # Pins that the net drives, also through buffers and inverters that
-        # repair put in.
-        found, seen, queue = [], set(), [net]
+        # repair put in (the clock inverters among them). With inverted set,
+        # only pins reached through an even (False) or odd (True) number of
+        # inverters count.
+        found, seen, queue = [], set(), [(net, False)]
         while queue:
-            current = queue.pop()
-            if current in seen:
+            current, parity = queue.pop()
+            if (current, parity) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, parity))
             for owner, pin in pins_on.get(current, []):
                 master = components[owner].master if owner in components else ""
-                if master.startswith(("BUF", "INV", "HB")) and pin == "A":
-                    queue.extend(net for net in [net_of.get((owner, "Y"))] if net)
-                else:
+                if master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A":
+                    flips = master.startswith(("INV", "CKINV"))
+                    queue.extend((net, parity != flips) for net in [net_of.get((owner, "Y"))] if net)
+                elif inverted is None or parity == inverted:
                     found.append((owner, pin))
         return found
 
@@ -281,7 +284,7 @@ def check_scan(design, settings, report):
                 f" {len(spare_flops)} spare flops off the chains")
 
     enable = net_of.get(("PIN", "scan_en"))
-    enabled = {owner for owner, pin in reach(enable) if pin == "SE"} if enable else set()
+    enabled = {owner for owner, pin in reach(enable, inverted=False) if pin == "SE"} if enable else set()
     report.item(scan_flops <= enabled, "scan enable", f"{len(scan_flops & enabled)} of {len(scan_flops)} SE pins on scan_en")
 
 

@@ -369,6 +369,18 @@ tile-check-fault: $(TILE_BUILD)/6_place/eq_tile.odb flow/check_floorplan.py
 	    --report $(TILE_BUILD)/6_place/check_fault.rpt > /dev/null; \
 	grep '^FAIL  utilization' $(TILE_BUILD)/6_place/check_fault.rpt
 	@echo "tile-check-fault: the placement check caught the tile without its repair allowance"
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    first = re.search(r'- scan_en \( PIN scan_en \) \( (\S+) A \)', text).group(1); \
+	    print(re.sub(r'(- %s )BUF' % re.escape(first), r'\1INV', text, count=1), end='')" \
+	    $(TILE_BUILD)/6_place/eq_tile.def > $(TILE_BUILD)/6_place/check_fault_inverted.def
+	@! cmp -s $(TILE_BUILD)/6_place/eq_tile.def $(TILE_BUILD)/6_place/check_fault_inverted.def
+	@export $(tile_exports); python3 flow/check_floorplan.py \
+	    --def $(TILE_BUILD)/6_place/check_fault_inverted.def \
+	    --netlist $(TILE_BUILD)/1_synth/eq_tile.v \
+	    --sites $(TILE_BUILD)/5_registers/register_sites.tsv \
+	    --report $(TILE_BUILD)/6_place/check_fault_inverted.rpt > /dev/null; \
+	grep '^FAIL  scan enable' $(TILE_BUILD)/6_place/check_fault_inverted.rpt
+	@echo "tile-check-fault: the placement check caught a scan enable buffer turned into an inverter"
 
 # Spare cells against the plan, placed and routed, and once with a spare
 # taken out of a cluster, which must fail
