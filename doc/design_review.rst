@@ -17,7 +17,13 @@ spare-cell plan of release 1.3 (design plan, section 10) was reviewed
 before any layout work by working concrete cases through it against the
 placed and routed layouts of release 1.2: spare kinds against likely
 changes, distances, area, ties, clocks, scan, equivalence, reset, power
-and timing near the clusters (findings SP-1 to SP-8). Each
+and timing near the clusters (findings SP-1 to SP-8). The register power
+plan of release 1.4 (design plan, section 11) was reviewed twice before its
+RTL was written, by working the cycle of every port output, the
+coefficients in use, the pairing of each error with its word's operands,
+gates, scan, depth, hold, equivalence, mutants, idle power and area through
+it with an exhaustive model of the store, sketches of the RTL run on the
+benches and trial builds (findings PW-1 to PW-15). Each
 finding below gives the failing case, its severity, the fix now in the plan
 or the interface document, and the bench run or check that covers it.
 Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
@@ -322,3 +328,115 @@ and those of release 1.2 as in its section 8.
      - minor
      - The plan gives the reason for ``INVx2`` (plan, section 10.1).
      - document change
+   * - PW-1
+     - The first store design had a write and a read pointer behind a gate
+       opened by ``rst`` and the S1 and S4 valids. Without ``rst`` in that
+       enable, a core reset that finds words only in S2 or S3 leaves the
+       write pointer ahead, and every later word takes another word's
+       operands; every mid-traffic reset of the tile cases has the S1 or
+       S4 valid high, so no case sees it.
+     - moderate
+     - One slot counter in place of the two pointers (plan, section 11.3):
+       there is no pair to keep in step, and ``rst`` reaches it on the
+       root clock. The cases stay as they are.
+     - tile bench runs; sign-off ``mutants``
+   * - PW-2
+     - One-hot pointers "cleared by rst" to 000 write no slot, and
+       ``tile_xi`` fails at cycle 10.
+     - minor
+     - ``rst`` sets the counter to slot 0 (plan, section 11.3).
+     - tile bench runs
+   * - PW-3
+     - A slot gate enabled by its counter bit alone clocks 248 flops at
+       idle, about 0.45 mW a tile, and passes every bench run and the
+       idle power limit (about 7% against 15%).
+     - minor
+     - The idle clock check holds every register group clocked at idle
+       to the list of plan section 5, with a planted fault. The counter
+       turning the other way and a reset value of another slot are
+       equivalent at every output and listed.
+     - ``check-idle-clocks``, ``check-idle-clocks-fault``
+   * - PW-4
+     - The saving was estimated from the clock share alone, but a gated
+       flop still pays for its data pin (``coef_q``: 0.30 uW a bit at
+       0.01 edges), and 12.34 mW a tile leaves the slice 0.97% below its
+       goal.
+     - minor
+     - Estimate 0.55 to 0.75 mW with the data pins and select nets; the
+       aim is 12.33 mW a tile (plan, section 11).
+     - ``power-groups``, ``power-corners``
+   * - PW-5
+     - The store's area was given as 50 um2, but the 3:1 select of each
+       bit needs an ``AO222x2`` since the ``xp`` cells are barred: at
+       least 55.4 um2, about 60 um2 with the select buffers.
+     - minor
+     - The plan gives the trial builds' synthesized and routed shares.
+     - floorplan checks of the placed and routed tile
+   * - PW-6
+     - Each ``operand_q`` net drives three slots in place of one register,
+       on the S2 path that had 18.9 ps of slack at placement.
+     - minor
+     - Named in the plan (section 11.3) and judged by the trial builds and
+       sign-off.
+     - sign-off ``slack``; ``make tile-depth``
+   * - PW-7
+     - The depth report cannot rank cuts, since every stage reads near
+       800 ps, so it cannot show that the FIR rail sums miss S2.
+     - minor
+     - A trial build decided it: the rail sums met timing and passed a
+       whole tile sign-off, and are taken (plan, section 11.2).
+     - run R19
+   * - PW-8
+     - A clock gate for each spare flop saves about 10 uW, not most of the
+       27 uW, because the gate's own clock pin toggles.
+     - minor
+     - Reason corrected; the spare flops stay on the root (plan, section
+       11.4).
+     - document change
+   * - PW-9
+     - ``make tile-depth`` names the removed delay registers, and the
+       trial's change list names a net of the 1.3 synthesis.
+     - minor
+     - The groups follow the 1.4 netlist, and the change list is chosen
+       again on the routed 1.4 tile.
+     - ``make tile-depth``; ``make metal-final``, ``make metal-signoff``
+   * - PW-10
+     - A counter that turns at every edge drives its select tree (about 12
+       buffers into 248 gates) at idle, about 0.1 mW a tile, and is
+       clocked at idle off the list of plan section 5.
+     - moderate
+     - The counter turns only with a word in S1 to S3, which keeps every
+       word on its slot, and it holds at idle. It is on the list of
+       clocked groups (plan, sections 5 and 11.3).
+     - tile bench runs; ``check-idle-clocks``
+   * - PW-11
+     - Bits 22 to 20 of each rail's sum and carry are always 0 (a SAT proof
+       on the trial), so 24 of the 180 new flops are tied low.
+     - minor
+     - Only bits 19 to 0 of the sum and 19 to 1 of the carry are
+       registered, 156 bits.
+     - bench runs; sign-off ``equiv``, ``rtl``
+   * - PW-12
+     - The trial's change list names ``operand_s5_q[66]$_DFF_P_``, which
+       the 1.4 synthesis names ``$_SDFF_PP0_`` or not at all.
+     - minor
+     - The list is chosen again on the routed 1.4 tile.
+     - ``make metal-final``, ``make metal-signoff``
+   * - PW-13
+     - Flow slacks quoted for one trial came from another trial's build.
+     - minor
+     - Each figure of the plan and the run records names its build.
+     - document change
+   * - PW-14
+     - Plan sections 4, 5 and 11 and the interface specification, section
+       5.3, still described the 1.3 pipeline.
+     - minor
+     - Both documents follow the RTL.
+     - document change
+   * - PW-15
+     - A read select without the S4 valid toggles 248 data nets at idle and
+       passes every bench run, the equivalence proofs and both idle checks.
+     - minor
+     - Listed as a power-only survivor; no check compares data pins at
+       idle.
+     - none

@@ -115,7 +115,7 @@ cycles of margin for timing closure.
    * - 2 + c
      - window selection by ``tile_col``, operands (S1)
    * - 3 + c
-     - FIR products and cube values (S2)
+     - FIR products of each rail summed in carry-save form, cube values (S2)
    * - 4 + c
      - FIR sum in carry-save form, kernel products (S3)
    * - 5 + c
@@ -130,14 +130,17 @@ cycles of margin for timing closure.
 A tree of 3:2 adders over 20 rows of 18 bits needs seven levels (about
 550 ps at the slow corner), and the 23-bit carry-propagate add about 280 ps,
 so the two cannot share one 888.9 ps cycle. S3 therefore ends in carry-save
-form and S4 completes the sum together with the kernel products. S5 takes
+form and S4 completes the sum together with the kernel products. From
+release 1.4 the tree starts in S2 with each rail's products (section
+11.2). S5 takes
 the decision from thresholds on the sum and selects the error among four
 candidates computed in parallel, instead of rounding, slicing and
 subtracting in series.
 
 The cube of an 8-bit sample is a fixed function of 8 bits and is computed as
-logic in S2. The FIR operands are delayed from S1 and the cube values from
-S2 to meet their error at S5, and the accumulators update at the edge after
+logic in S2. The FIR operands and the cube values are written into a store
+as their word enters S2 and read as it enters S5 (section 11.3), to meet
+their error at S5, and the accumulators update at the edge after
 S5.
 
 The coefficient update loop is: read launched by the engine (edge ``n``),
@@ -180,8 +183,14 @@ the test enable on ``scan_en``. Each pipeline stage is gated by the valid of
 the word it captures, each coefficient register by its write, each
 accumulator by its read or its accumulation, and each integrator by its
 write. Every gate in front of registers with a reset value opens during
-reset. At idle only the valid pipeline, the sweep control, the core side of
-the ring handshakes and the ring stay clocked.
+reset. At idle only these registers stay clocked: in each tile the stage
+valids, the forwarded write and read flags and the operand store's slot
+counter (section 11.3), and in the top the resets and their synchronizers,
+the strap synchronizer, the port valids, the sweep control, the engines'
+read, write and gradient flags with their prefetch select, the broadcast
+valids, the core side of the ring handshakes and the ring. The spare flops
+of both levels are clocked too (section 10.3). The idle clock check holds
+both levels to this list.
 
 ``rst_n`` and ``ring_rst_n`` are each asserted asynchronously and released
 through a two-flop synchronizer, followed by two plain flip-flops whose
@@ -791,3 +800,181 @@ touched nets' new wires, and only theirs, are then spliced into the
 changed layout. No cell is added, moved or resized, fill stays, and the
 layout, abstract, netlist, parasitics, GDS and timing views are written
 again.
+
+11 Register power
+=================
+
+Release 1.3 misses the power goals of the tile (12.5 mW) and the slice
+(213.4 mW) with the tile at 12.69 mW and the slice at 216.93 mW (run R18).
+The tile's registers take 5.31 mW of that, 41.8%, and most of their power
+is in the clock pins, which every register of a stage pays for each word,
+whatever its data. The slice's figure is 16 tiles and the top's own cells
+(13.90 mW), so 1% below the slice's goal needs the tile at or below
+(0.99 x 213.4 - 13.90) / 16 = 12.33 mW. Release 1.4 moves two register
+groups to narrower cuts of their paths. No port output changes its cycle,
+and the coefficients in use, the interface specification's port
+behaviour, the reference model and the cases stay as they are.
+
+11.1 Register groups
+--------------------
+
+The following table gives each register group of run R18 above 0.1 mW, the
+cut of the pipeline at which it stands, the narrowest other cut of the same
+path, and the logic depth on either side at SS. Depth is the worst setup
+path into the group's data pins and out of its clock pins in the placed
+tile of release 1.3, from the launching edge with ideal clocks, func mode
+(``make tile-depth``). Synthesis and repair size each stage to the clock,
+so a depth near 800 ps says that the stage is full, not how deep its logic
+is, and a cut is judged by a trial build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - mW (R18)
+     - Cut
+     - Narrower cut, bits
+     - Depth in, out (ps)
+     - Taken
+   * - ``u_fir.product_q``
+     - 504
+     - 0.904
+     - S2, after the 28 multipliers
+     - S2 after each rail's seven products summed in carry-save form, 156
+     - 819, 803
+     - yes
+   * - ``u_gradient.acc_q``
+     - 496
+     - 0.779
+     - accumulator state
+     - none
+     - 794, 767
+     - no
+   * - ``sample_q``
+     - 320
+     - 0.692
+     - S0, drives ``sample_out``
+     - none
+     - 462, 294
+     - no
+   * - ``u_window.operand_q``
+     - 224
+     - 0.567
+     - S1, after the window selection
+     - none, since S0 holds 320
+     - 715, 819
+     - no
+   * - ``u_gradient.operand_s2_q`` to ``operand_s4_q``, ``cube_s3_q`` and
+       ``cube_s4_q``
+     - 720
+     - 1.232
+     - operand delay from S1 to S5
+     - a store of three slots, one written for each word, 248 clocked a word
+     - 205, 157
+     - yes
+   * - ``u_gradient.operand_s5_q``
+     - 224
+     - 0.431
+     - S5, into the gradient products
+     - none
+     - 157, 794
+     - kept, loaded from the store
+   * - ``u_slicer.result_q``
+     - 48
+     - 0.116
+     - S5, drives ``result_out``
+     - none
+     - 636, 277
+     - no
+
+The accumulators are state, and the sample, operand and result registers
+stand at the narrowest cut of their path or drive a port. A cut of the FIR
+path before the multipliers would put them and the whole tree into S3.
+
+11.2 FIR rail sums
+------------------
+
+S2 holds each rail's seven products summed by a 3:2 tree into a carry-save
+pair (``rail_sum_q``, ``rail_carry_q``), four pairs of 39 bits in place of
+28 products of 18. The products stay in offset binary, so the seven terms
+lie below 2^18 and bits 22 to 20 of both vectors are always 0. Only bits
+19 to 0 of the sum and 19 to 1 of the carry are registered, 156 bits in
+all. S3 reduces the four pairs and the offset constant to the same
+carry-save pair as before, in four levels where it had eight. The products
+still take the coefficients held after the word's S1 edge.
+
+11.3 Operand store
+------------------
+
+The gradient of a word needs its FIR operands and cubes at S5, three edges
+after S2. In release 1.3 they shift through one register a stage
+(``operand_s2_q`` to ``operand_s5_q``, ``cube_s3_q`` to ``cube_s5_q``), so
+each word clocks 968 register bits on its way. From release 1.4 the word's
+224 operand bits and 24 cube bits are written once, as it enters S2, into
+one of three slots of a store, and read into ``operand_s5_q`` and
+``cube_s5_q`` as it enters S5. Each word then clocks 496 bits.
+
+The pipeline never stalls, so a one-hot slot counter (``slot_q``) that
+turns at every edge with a word in S1, S2 or S3 names a word's slot both
+when it enters S2 and three edges later when it enters S5. A word that
+enters S2 at edge ``e`` stands in S1, S2 and S3 just before edges ``e``,
+``e + 1`` and ``e + 2``, so the counter turns exactly three times before
+the word's read at ``e + 3``. The counter holds when no word stands there,
+so that its select nets hold at idle. At most three words stand in S2 to S4, and
+when all three slots are full the read and the write of one edge meet on
+one slot, and the read takes the value before the edge. ``rst`` sets the
+counter to slot 0. Each slot has its own clock gate, enabled by the S1
+valid and its counter bit. The read is an AND-OR of the slots selected by
+the counter and the S4 valid, so it holds still between words and at idle.
+The cubes are written from the cube table's output, the value that
+``cube_q`` takes at the same edge.
+
+The read adds about two gate levels to the path into ``operand_s5_q``,
+which had 617 to 671 ps of slack at placement, and each ``operand_q`` net
+drives three slots where it drove one register. The path from
+``operand_s5_q`` into the accumulators is unchanged.
+
+11.4 Savings and costs
+----------------------
+
+The following table gives the trial builds that decided the cuts, each
+synthesized, placed and routed in a scratch checkout and priced by the
+sign-off command's power check at TT (run R19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Power (mW)
+     - Synthesized area (% of core)
+     - Routed utilization (%)
+   * - release 1.3
+     - 12.69
+     - 60.35
+     - 66.25
+   * - store
+     - 11.93
+     - 60.41
+     - 67.04
+   * - store and FIR rail sums
+     - 11.63
+     - 61.08
+     - 67.64
+
+The store saved 0.76 mW in its trial, about the 0.55 to 0.75 mW that the
+registers' clock, data and select power gave beforehand, and the FIR rail
+sums 0.30 mW, less than the 0.58 mW of their 324 register bits because
+the rail trees switch in S2. The trials registered all 23 bits of each
+rail vector and turned the counter at every edge; the release registers
+156 bits and holds the counter at idle (section 11.3). The store adds 30
+registers (998 against 968) and a three-way multiplexer of 248 bits, and
+the rail sums take the FIR registers of S2 from 504 to 156. The tile's utilization bounds of section 7 follow from
+the new netlist by their formula.
+
+The 20 spare flops of the tile take 27 uW, clocked at the root so that a
+metal-only change can use them (section 10.3). A clock gate draws about
+0.85 uW on its own clock pin, so a gate for each flop would save about
+10 uW, and one gate for all 20 would clock all of them for a change that
+uses one. A flop put to use would also need the gate's enable and test
+enable rewired. The spare flops therefore stay on the root.
