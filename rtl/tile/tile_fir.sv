@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tile_fir.sv: S2 FIR products and S3 carry-save sum
+// tile_fir.sv: S2 FIR rail sums and S3 carry-save sum
 // ----------------------------------------------------------------------------
 
 module tile_fir
@@ -14,14 +14,13 @@ module tile_fir
 );
 
   // --------------------------------------------------------------------------
-  // S2 products
+  // Products
   // --------------------------------------------------------------------------
 
   // Products are held in offset binary (sign bit inverted), so the tree adds
   // unsigned terms with no sign extension. One constant term removes the
   // offset of 2^17 per product.
   product_t [FIR_TERMS-1:0] product_next;
-  product_t [FIR_TERMS-1:0] product_q;
 
   for (genvar k = 0; k < FIR_TERMS; k++) begin : g_product
     logic signed [PRODUCT_BITS-1:0] product;
@@ -30,8 +29,47 @@ module tile_fir
     assign product_next[k] = {~product[PRODUCT_BITS-1], product[PRODUCT_BITS-2:0]};
   end
 
+  // --------------------------------------------------------------------------
+  // S2 rail sums
+  // --------------------------------------------------------------------------
+
+  // Each rail's seven products are summed into a carry-save pair. Seven
+  // terms below 2^18 leave bits 22 to 20 of both vectors at 0, so only the
+  // bits below are registered.
+  localparam int RAIL_SUM_BITS = 20;
+
+  typedef logic [RAIL_SUM_BITS-1:0] rail_sum_t;
+  typedef logic [RAIL_SUM_BITS-1:1] rail_carry_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  sum_t        [RAILS-1:0]                rail_sum;
+  logic        [RAILS-1:0][SUM_BITS-1:1]  rail_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  rail_sum_t   [RAILS-1:0]                rail_sum_q;
+  rail_carry_t [RAILS-1:0]                rail_carry_q;
+
+  for (genvar r = 0; r < RAILS; r++) begin : g_rail
+    sum_t [TAPS-1:0] rail_term;
+
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      assign rail_term[t] = sum_t'(product_next[r*TAPS + t]);
+    end
+
+    tile_compressor #(
+      .TERMS (TAPS),
+      .BITS  (SUM_BITS)
+    ) u_rail (
+      .term  (rail_term),
+      .sum   (rail_sum[r]),
+      .carry (rail_carry[r])
+    );
+  end
+
   always_ff @(posedge product_clock) begin
-    product_q <= product_next;
+    for (int r = 0; r < RAILS; r++) begin
+      rail_sum_q[r]   <= rail_sum[r][RAIL_SUM_BITS-1:0];
+      rail_carry_q[r] <= rail_carry[r][RAIL_SUM_BITS-1:1];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -40,18 +78,19 @@ module tile_fir
 
   localparam sum_t OFFSET = sum_t'(-FIR_TERMS * 2**(PRODUCT_BITS-1));
 
-  sum_t [FIR_TERMS:0]  term;
+  sum_t [2*RAILS:0]    term;
   sum_t                tree_sum;
   logic [SUM_BITS-1:1] tree_carry;
 
-  for (genvar k = 0; k < FIR_TERMS; k++) begin : g_term
-    assign term[k] = sum_t'(product_q[k]);
+  for (genvar r = 0; r < RAILS; r++) begin : g_term
+    assign term[2*r]     = sum_t'(rail_sum_q[r]);
+    assign term[2*r + 1] = sum_t'({rail_carry_q[r], 1'b0});
   end
 
-  assign term[FIR_TERMS] = OFFSET;
+  assign term[2*RAILS] = OFFSET;
 
   tile_compressor #(
-    .TERMS (FIR_TERMS + 1),
+    .TERMS (2*RAILS + 1),
     .BITS  (SUM_BITS)
   ) u_tree (
     .term  (term),
