@@ -446,7 +446,8 @@ stages below. ``v0`` to ``v5`` are the stage valids, cleared by ``rst``.
        ``tile_row`` and ``tile_col``
    * - ``e + 2``
      - S2
-     - FIR products with the coefficients held after ``e + 1``; cubes
+     - FIR products with the coefficients held after ``e + 1``, summed
+       for each rail in carry-save form; cubes
    * - ``e + 3``
      - S3
      - FIR sum; kernel products with the coefficients held after ``e + 2``

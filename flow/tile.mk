@@ -288,10 +288,10 @@ $(TILE_BUILD)/6_place/eq_tile.odb: $(TILE_BUILD)/6_place/inputs.sha
 	$(call tile_run,6_place,5_registers,$(call PNR_RUN,flow/tile/place.tcl,place))
 
 # Logic depth either side of each register group at SS, for the power plan
-TILE_DEPTH_GROUPS ?= sample_q u_window.operand_q u_window.cube_operand_q u_fir.product_q u_cube.cube_q \
-    u_fir.partial_sum_q u_fir.partial_carry_q u_kernel.product_q u_sum.rounded_q u_slicer.result_q \
-    u_slicer.error_q u_gradient.operand_s2_q u_gradient.operand_s3_q u_gradient.operand_s4_q \
-    u_gradient.operand_s5_q u_gradient.cube_s5_q u_gradient.acc_q u_gradient.seen_q u_gradient.grad_sum_q
+TILE_DEPTH_GROUPS ?= sample_q u_window.operand_q u_window.cube_operand_q u_fir.rail_sum_q u_fir.rail_carry_q \
+    u_cube.cube_q u_fir.partial_sum_q u_fir.partial_carry_q u_kernel.product_q u_sum.rounded_q u_slicer.result_q \
+    u_slicer.error_q u_gradient.store_q u_gradient.slot_q u_gradient.operand_s5_q u_gradient.cube_s5_q \
+    u_gradient.acc_q u_gradient.seen_q u_gradient.grad_sum_q
 
 $(TILE_BUILD)/6_place/stage_depth.txt: $(TILE_BUILD)/6_place/eq_tile.odb flow/tile/stage_depth.tcl
 	LEF_FILES='$(strip $(TILE_LEF_FILES))' LIB_FILES='$(TILE_SLOW_LIB_FILES)' PLATFORM_DIR=$(TILE_PLATFORM_DIR) \

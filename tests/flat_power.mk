@@ -316,7 +316,7 @@ check-idle-power-fault: $(POWER_BUILD)/full/power.json $(POWER_BUILD)/fault/powe
 # that the plan (section 5) keeps clocked. A register group behind a clock
 # gate that opens at idle passes the power limit, so it is held here.
 IDLE_CLOCKS_TILE_SCOPES := $(foreach row,0 1 2 3,$(foreach column,0 1 2 3,idle_tb.dut.u_tile_r$(row)_c$(column)))
-IDLE_CLOCKS_TILE_ALLOW  := valid_q[] coef_wr_q grad_rd_q grad_en_q spare_flops
+IDLE_CLOCKS_TILE_ALLOW  := valid_q[] coef_wr_q grad_rd_q grad_en_q u_gradient.slot_q[] spare_flops
 IDLE_CLOCKS_TOP_ALLOW   := core_rst core_rst_stage ring_rst ring_rst_stage tile_rst[] u_core_reset_sync.* \
     u_ring_reset_sync.* u_strap_sync.* u_core_side.* u_ring_side.* u_sweep.* u_engine_?.coef_wr \
     u_engine_?.grad_read u_engine_?.gradient_valid u_engine_?.prefetch_select[] \

@@ -217,12 +217,14 @@ module eq_tile
   // S2 cubes and S3 kernel products
   // --------------------------------------------------------------------------
 
+  sample_t  [KERNELS-1:0] cube_next;
   sample_t  [KERNELS-1:0] cube;
   product_t [KERNELS-1:0] kernel_product;
 
   tile_cube u_cube (
     .clk          (stage_clock[2]),
     .cube_operand (cube_operand),
+    .cube_next    (cube_next),
     .cube         (cube)
   );
 
@@ -267,21 +269,24 @@ module eq_tile
   // --------------------------------------------------------------------------
 
   tile_gradient u_gradient (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .stage_clock  (stage_clock[5:2]),
-    .operand      (operand),
-    .cube         (cube),
-    .error        (error),
-    .error_valid  (valid_q[5]),
-    .grad_en      (grad_en_in),
-    .grad_rd      (grad_rd_in),
-    .grad_index   (grad_index_in),
-    .grad_sum_in  (grad_sum_in),
-    .grad_seen_in (grad_seen_in),
-    .grad_sum     (grad_sum_out),
-    .grad_seen    (grad_seen_out)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .store_write     (stage_enable[2]),
+    .store_read      (stage_enable[5]),
+    .words_in_flight (|valid_q[3:1]),
+    .s5_clock        (stage_clock[5]),
+    .operand         (operand),
+    .cube            (cube_next),
+    .error           (error),
+    .error_valid     (valid_q[5]),
+    .grad_en         (grad_en_in),
+    .grad_rd         (grad_rd_in),
+    .grad_index      (grad_index_in),
+    .grad_sum_in     (grad_sum_in),
+    .grad_seen_in    (grad_seen_in),
+    .grad_sum        (grad_sum_out),
+    .grad_seen       (grad_seen_out)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module tile_cube
 (
   input  logic                  clk,
   input  sample_t [KERNELS-1:0] cube_operand,
+  output sample_t [KERNELS-1:0] cube_next,
   output sample_t [KERNELS-1:0] cube
 );
 
@@ -27,7 +28,6 @@ module tile_cube
 
   localparam cube_table_t CUBE_TABLE = cube_table();
 
-  sample_t [KERNELS-1:0] cube_next;
   sample_t [KERNELS-1:0] cube_q;
 
   for (genvar j = 0; j < KERNELS; j++) begin : g_cube

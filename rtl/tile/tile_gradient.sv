@@ -8,7 +8,10 @@ module tile_gradient
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     scan_en,
-  input  logic [5:2]               stage_clock,
+  input  logic                     store_write,
+  input  logic                     store_read,
+  input  logic                     words_in_flight,
+  input  logic                     s5_clock,
   input  sample_t [FIR_TERMS-1:0]  operand,
   input  sample_t [KERNELS-1:0]    cube,
   input  error_t                   error,
@@ -23,36 +26,72 @@ module tile_gradient
 );
 
   // --------------------------------------------------------------------------
-  // Operands aligned with the error
+  // Operand store
   // --------------------------------------------------------------------------
 
-  // The FIR operands follow their word from S1 and the cubes from S2, so that
-  // each reaches S5 with the error of the same word.
-  sample_t [FIR_TERMS-1:0] operand_s2_q;
-  sample_t [FIR_TERMS-1:0] operand_s3_q;
-  sample_t [FIR_TERMS-1:0] operand_s4_q;
+  // A word's FIR operands and cubes are written once, as it enters S2, and
+  // read into S5 three edges later, as it enters S5, to meet its own error.
+  // The pipeline never stalls, so a slot counter that turns at every edge
+  // with a word in S1 to S3 names the word's slot at both edges. It holds
+  // at idle, so that its select nets hold too. When three words stand in
+  // S2 to S4, the read and the write of one edge meet on one slot, and the
+  // read takes the value before the edge.
+  localparam int SLOTS = 3;
+
+  typedef struct packed {
+    sample_t [KERNELS-1:0]   cube;
+    sample_t [FIR_TERMS-1:0] operand;
+  } entry_t;
+
+  logic [SLOTS-1:0] slot_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_q <= SLOTS'(1);
+    end
+    else if (words_in_flight) begin
+      slot_q <= {slot_q[SLOTS-2:0], slot_q[SLOTS-1]};
+    end
+  end
+
+  // Each slot is loaded by its own clock gate
+  /* verilator lint_off MULTIDRIVEN */
+  entry_t [SLOTS-1:0] store_q;
+  /* verilator lint_on MULTIDRIVEN */
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_write && slot_q[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      store_q[i] <= {cube, operand};
+    end
+  end
+
+  // The select also waits for a word entering S5, so that the read holds
+  // still between words.
+  entry_t store_read_value;
+
+  always_comb begin
+    store_read_value = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      store_read_value = store_read_value | (store_q[i] & {$bits(entry_t){slot_q[i] && store_read}});
+    end
+  end
+
+  // S5 operands
   sample_t [FIR_TERMS-1:0] operand_s5_q;
-  sample_t [KERNELS-1:0]   cube_s3_q;
-  sample_t [KERNELS-1:0]   cube_s4_q;
   sample_t [KERNELS-1:0]   cube_s5_q;
 
-  always_ff @(posedge stage_clock[2]) begin
-    operand_s2_q <= operand;
-  end
-
-  always_ff @(posedge stage_clock[3]) begin
-    operand_s3_q <= operand_s2_q;
-    cube_s3_q    <= cube;
-  end
-
-  always_ff @(posedge stage_clock[4]) begin
-    operand_s4_q <= operand_s3_q;
-    cube_s4_q    <= cube_s3_q;
-  end
-
-  always_ff @(posedge stage_clock[5]) begin
-    operand_s5_q <= operand_s4_q;
-    cube_s5_q    <= cube_s4_q;
+  always_ff @(posedge s5_clock) begin
+    operand_s5_q <= store_read_value.operand;
+    cube_s5_q    <= store_read_value.cube;
   end
 
   // --------------------------------------------------------------------------
