@@ -413,9 +413,12 @@ and those of release 1.2 as in its section 8.
      - Bits 22 to 20 of each rail's sum and carry are always 0 (a SAT proof
        on the trial), so 24 of the 180 new flops are tied low.
      - minor
-     - Only bits 19 to 0 of the sum and 19 to 1 of the carry are
-       registered, 156 bits.
-     - bench runs; sign-off ``equiv``, ``rtl``
+     - Not taken: registering only bits 19 to 0 of the sum and 19 to 1
+       of the carry raised the tile's synthesized area by 71 um2 and its
+       power by 0.22 mW, since synthesis then mapped the rail trees with
+       fewer full adders. The 24 registers stay, listed (plan, section
+       11.2).
+     - run R19
    * - PW-12
      - The trial's change list names ``operand_s5_q[66]$_DFF_P_``, which
        the 1.4 synthesis names ``$_SDFF_PP0_`` or not at all.

@@ -841,7 +841,7 @@ is, and a cut is judged by a trial build.
      - 504
      - 0.904
      - S2, after the 28 multipliers
-     - S2 after each rail's seven products summed in carry-save form, 156
+     - S2 after each rail's seven products summed in carry-save form, 180
      - 819, 803
      - yes
    * - ``u_gradient.acc_q``
@@ -896,11 +896,12 @@ path before the multipliers would put them and the whole tree into S3.
 ------------------
 
 S2 holds each rail's seven products summed by a 3:2 tree into a carry-save
-pair (``rail_sum_q``, ``rail_carry_q``), four pairs of 39 bits in place of
-28 products of 18. The products stay in offset binary, so the seven terms
-lie below 2^18 and bits 22 to 20 of both vectors are always 0. Only bits
-19 to 0 of the sum and 19 to 1 of the carry are registered, 156 bits in
-all. S3 reduces the four pairs and the offset constant to the same
+pair of 23 bits (``rail_sum_q``, ``rail_carry_q``), four pairs of 45 bits
+in place of 28 products of 18. The products stay in offset binary, so the
+seven terms lie below 2^18 and bits 22 to 20 of both vectors are always 0.
+Those 24 registers stay: with only bits 19 to 0 of the sum and 19 to 1 of
+the carry registered, synthesis mapped the rail trees with fewer full
+adders, and the tile took 71 um2 and 0.22 mW more (run R19). S3 reduces the four pairs and the offset constant to the same
 carry-save pair as before, in four levels where it had eight. The products
 still take the coefficients held after the word's S1 edge.
 
@@ -965,11 +966,10 @@ sign-off command's power check at TT (run R19).
 The store saved 0.76 mW in its trial, about the 0.55 to 0.75 mW that the
 registers' clock, data and select power gave beforehand, and the FIR rail
 sums 0.30 mW, less than the 0.58 mW of their 324 register bits because
-the rail trees switch in S2. The trials registered all 23 bits of each
-rail vector and turned the counter at every edge; the release registers
-156 bits and holds the counter at idle (section 11.3). The store adds 30
-registers (998 against 968) and a three-way multiplexer of 248 bits, and
-the rail sums take the FIR registers of S2 from 504 to 156. The tile's utilization bounds of section 7 follow from
+the rail trees switch in S2. The trials turned the counter at every edge;
+the release holds it at idle (section 11.3). The store adds 30 registers
+(998 against 968) and a three-way multiplexer of 248 bits, and the rail
+sums take the FIR registers of S2 from 504 to 180. The tile's utilization bounds of section 7 follow from
 the new netlist by their formula.
 
 The 20 spare flops of the tile take 27 uW, clocked at the root so that a

@@ -33,20 +33,14 @@ module tile_fir
   // S2 rail sums
   // --------------------------------------------------------------------------
 
-  // Each rail's seven products are summed into a carry-save pair. Seven
-  // terms below 2^18 leave bits 22 to 20 of both vectors at 0, so only the
-  // bits below are registered.
-  localparam int RAIL_SUM_BITS = 20;
-
-  typedef logic [RAIL_SUM_BITS-1:0] rail_sum_t;
-  typedef logic [RAIL_SUM_BITS-1:1] rail_carry_t;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  sum_t        [RAILS-1:0]                rail_sum;
-  logic        [RAILS-1:0][SUM_BITS-1:1]  rail_carry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  rail_sum_t   [RAILS-1:0]                rail_sum_q;
-  rail_carry_t [RAILS-1:0]                rail_carry_q;
+  // Each rail's seven products are summed into a carry-save pair. Terms
+  // below 2^18 leave bits 22 to 20 of both vectors at 0, but all 23 bits are
+  // registered: with the pair cut to 20 bits, synthesis mapped the rail
+  // trees with fewer full adders, for 71 um2 and 0.22 mW more a tile.
+  sum_t [RAILS-1:0]                rail_sum;
+  logic [RAILS-1:0][SUM_BITS-1:1]  rail_carry;
+  sum_t [RAILS-1:0]                rail_sum_q;
+  logic [RAILS-1:0][SUM_BITS-1:1]  rail_carry_q;
 
   for (genvar r = 0; r < RAILS; r++) begin : g_rail
     sum_t [TAPS-1:0] rail_term;
@@ -66,10 +60,8 @@ module tile_fir
   end
 
   always_ff @(posedge product_clock) begin
-    for (int r = 0; r < RAILS; r++) begin
-      rail_sum_q[r]   <= rail_sum[r][RAIL_SUM_BITS-1:0];
-      rail_carry_q[r] <= rail_carry[r][RAIL_SUM_BITS-1:1];
-    end
+    rail_sum_q   <= rail_sum;
+    rail_carry_q <= rail_carry;
   end
 
   // --------------------------------------------------------------------------
@@ -83,8 +75,8 @@ module tile_fir
   logic [SUM_BITS-1:1] tree_carry;
 
   for (genvar r = 0; r < RAILS; r++) begin : g_term
-    assign term[2*r]     = sum_t'(rail_sum_q[r]);
-    assign term[2*r + 1] = sum_t'({rail_carry_q[r], 1'b0});
+    assign term[2*r]     = rail_sum_q[r];
+    assign term[2*r + 1] = {rail_carry_q[r], 1'b0};
   end
 
   assign term[2*RAILS] = OFFSET;
