@@ -969,8 +969,10 @@ sums 0.30 mW, less than the 0.58 mW of their 324 register bits because
 the rail trees switch in S2. The trials turned the counter at every edge;
 the release holds it at idle (section 11.3). The store adds 30 registers
 (998 against 968) and a three-way multiplexer of 248 bits, and the rail
-sums take the FIR registers of S2 from 504 to 180. The tile's utilization bounds of section 7 follow from
-the new netlist by their formula.
+The tile's utilization bounds of section 7 follow from the new netlist by
+their formula. The 1.4 synthesis gives 2,725.48 um2, and 61.25% of the
+core with its 2,820 registers at the size of their scan twins, so the
+placed bound is 66.00% and the routed bound 68.00%.
 
 The 20 spare flops of the tile take 27 uW, clocked at the root so that a
 metal-only change can use them (section 10.3). A clock gate draws about
