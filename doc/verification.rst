@@ -614,3 +614,45 @@ load edge, so that a load at ``F``, ``F + 1`` or ``F + 3`` shows at
 ``dout`` cycle by cycle; the case generator asserts that ``F + 2`` is a
 load edge of the model. A copy of the RTL whose settings synchronizer is
 not reset fails ``follower``, and the RTL passes every case.
+
+9 Register cuts of release 1.4
+==============================
+
+The FIR rail sums and the operand store (the plan, section 11) change no
+port behaviour, so the reference model and the cases stay as they are,
+and ``make cases`` regenerates them unchanged. The tile cases' random
+valids, their mid-traffic reset and the slice case ``gaps`` put words into
+the store at every occupancy, with gaps of every length from 1 to 5 and
+after a reset with words in flight, and every gradient read compares the
+sum of a word's products with its own operands. Hand mutants of the
+store's counter fail in Verilator: reset to 0 or never turning, 4 tile and
+9 slice cases each, and turning with a word in S1 and S2 only, 7 cases.
+
+Some mutants of the store change only the power. They pass every case and
+the equivalence proofs, and are listed rather than tested at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Seen by
+   * - slot gate enabled by its counter bit alone
+     - a slot clocked in one idle cycle in three
+     - the idle clock check
+   * - counter turning at every edge
+     - its select nets toggle at idle
+     - none
+   * - read select without the S4 valid
+     - the store's 248 read nets toggle at idle
+     - none
+   * - counter reset to another slot, or turning the other way
+     - none
+     - none, equivalent
+
+The idle clock check (``make check-idle-clocks``) runs on the idle dump of
+the idle power check and lists every register whose clock pin sees an edge
+in the window, by group, in every tile and in the top. It fails on a group
+that the plan, section 5, does not keep clocked at idle, and on a listed
+group that matches no register. Its planted fault is the idle run with
+every clock gate held open.

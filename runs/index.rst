@@ -234,6 +234,17 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,148 tile, 3,232 top's own
+   * - R19
+     - ``7b6f9af`` to ``43997a1``
+     - tile and top, trial builds of the register cuts and the release 1.4
+       candidate
+     - routed; trials' sign-off (tile and top pass but goals and record)
+     - +31.2 tile, +10.7 top (flow)
+     - 0
+     - +8.5 tile, +20.1 top (flow)
+     - 0
+     - 0
+     - 2,725 tile synthesized
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
