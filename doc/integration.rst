@@ -359,16 +359,18 @@ words and no rail adapts. The follower's broadcast repeat, its seeds and
 readbacks and, on every rail whose ``freeze`` is 0, its loads go on, so a
 parked follower keeps the chain, and stays trained if its rails are left
 unfrozen (the interface specification, section 8.5). Park followers with
-``freeze = 0``. At idle only the valid
-pipeline, the sweep control, the core side of the ring handshakes and the
-ring stay clocked (the design plan, section 5), and other clock gates open
+``freeze = 0``. At idle only the control,
+reset, ring and spare registers that the design plan lists in section 5
+stay clocked, which an own check holds at both levels, and other clock
+gates open
 only for the broadcast repeats, loads, seeds and readbacks that go on. Both
 clocks must keep running in a parked slice, because it repeats the
 broadcast. Parking the leader stops adaptation in all slices, so the leader
 must be a slice that stays active in 400G mode.
 
-In run R14 the idle check measured 8.36 mW against 246.55 mW at full load
-(3.39%), both from gate-level simulations of the whole slice at TT
+In run R20 (release 1.4) the idle check measured 9.04 mW against 223.72
+mW at full load (4.04%), both from gate-level simulations of the whole
+slice at TT
 (section 10). Its slice is a leader with the idle bit set, all rails
 frozen and no input, broadcast or ring traffic. A parked follower that
 repeats broadcast traffic draws more, which has not been measured.
@@ -476,25 +478,25 @@ run.
    * - tile outline, 16 tiles
      - 81.648 x 60.480 um (4,938 um2)
      - R14
-   * - cell area of the top's own cells
-     - 3,112.4 um2
-     - R14
-   * - cell area of one tile
-     - 3,102.3 um2
-     - R14
+   * - cell area of the top's own cells, spares included
+     - 3,017.7 um2
+     - R20
+   * - cell area of one tile, spares included
+     - 3,221.9 um2
+     - R20
    * - full load, sign-off on the workload benches, TT
-     - 215.6 mW: 16 tiles at the 12.625 mW of their own run and 13.6 mW of
+     - 198.2 mW: 16 tiles at the 11.549 mW of their own run and 13.4 mW of
        the top's own cells
-     - R14
+     - R20
    * - full load, whole slice at gate level
-     - 202.7 mW at SS, 246.6 mW at TT, 320.4 mW at FF
-     - R14
+     - 189.8 mW at SS, 223.7 mW at TT, 291.0 mW at FF
+     - R20
    * - idle, whole slice at gate level
-     - 10.8 mW at SS (5.34%), 8.4 mW at TT (3.39%), 10.7 mW at FF (3.35%)
-     - R14
+     - 14.8 mW at SS (7.81%), 9.0 mW at TT (4.04%), 11.0 mW at FF (3.79%)
+     - R20
    * - leakage, whole slice at gate level, full load / idle
-     - 3.86 / 4.48 mW at SS, 0.52 / 0.58 mW at TT, 0.32 / 0.35 mW at FF
-     - R14
+     - 7.38 / 8.50 mW at SS, 1.09 / 1.22 mW at TT, 0.68 / 0.75 mW at FF
+     - R20
 
 The two full-load figures come from different methods. Sign-off counts
 each tile at the power of the tile's run on its bench, while the idle check
@@ -511,8 +513,8 @@ sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
 ``make views`` builds the following views of both levels from a clean
 checkout into ``build/views``. From release 1.3 both levels are built
 from the sources with their spare cells, and the tile's and the slice's
-LEF hold the same pins, pin order and outlines as in releases 1.1 and 1.2
-(run R17), so a chip team can take a later release in place of an
+LEF hold the same pins, pin order and outlines as in releases 1.1 to 1.3
+(runs R17 and R19), so a chip team can take a later release in place of an
 earlier one. The release note lists the views with their release.
 
 .. list-table::
@@ -547,7 +549,8 @@ tables give the driver and the wire together at every load. At 10 fF
 outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
 and FF, and is at most 0.24 ps optimistic (``check-views``, run R14;
 within 1.26 ps for the changed top of release 1.2, run R16; within 1.19 ps
-and at most 0.10 ps optimistic in release 1.3, run R18). A timer that
+and at most 0.10 ps optimistic in release 1.3, run R18; within 0.77 ps
+and at most 0.21 ps optimistic in release 1.4, run R20). A timer that
 left the capacitance of a driving pin out of the load would read these
 arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which

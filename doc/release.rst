@@ -2,6 +2,278 @@
 Shamal-EQ releases
 ==================
 
+Release 1.4
+===========
+
+Release 1.4 of the Shamal-EQ slice is the design at commit ``43997a1``.
+It cuts the tile's register power at two places of its pipeline, with no
+change of function, ports or outlines:
+
+- S2 holds each rail's seven FIR products summed in carry-save form
+  instead of the 28 products, and S3 finishes the tree (plan, section
+  11.2).
+- The gradient's operands and cubes are written once into a store of three
+  slots as their word enters S2 and read as it enters S5, instead of
+  shifting through a register at each stage (plan, section 11.3).
+- The interface specification's port behaviour, the reference model and
+  the cases are those of release 1.3, and ``make cases`` regenerates the
+  cases unchanged. Section 5.3 of the specification names the rail sums in
+  S2.
+- An own check holds the registers clocked at idle to the plan's list, the
+  floorplan check traces the scan enable through clock inverters, and a
+  metal-only change list declares each new net.
+
+Its figures come from run R20, one ``make signoff`` from a clean checkout
+of that commit with an empty home and build folder, which built both
+levels with their spares, signed off the tile and the top in both modes
+at every corner, and ran every own check with its fault target. Both
+levels ended in SIGNOFF PASS: the tile takes 11.549 mW against its goal of
+12.5 and the slice 198.23 mW against 213.4, so ``signoff/pending`` is
+empty, and every own check passed. This note, the README's figures and the
+run records were written after the run, in later commits that change no
+design, constraint or flow file. Releases 1.0 to 1.3 stay buildable from
+commits ``68aef43``, ``77eec2d``, ``7aabc9e`` and ``376f721`` with ``make
+signoff`` in a clean checkout.
+
+1.4.1 Register cuts
+-------------------
+
+The cuts were chosen from run R18's power by group, reviewed before the
+RTL changed (findings PW-1 to PW-15 of the review table) and decided by
+trial builds (run R19). The following table gives each cut with its
+registers and the power of the groups it touches in runs R18 and R20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Registers, 1.3 to 1.4
+     - Groups, 1.3 to 1.4 (mW)
+     - Cost
+   * - FIR rail sums at S2
+     - ``u_fir.product_q`` (504) to ``rail_sum_q`` and ``rail_carry_q``
+       (180)
+     - 0.904 to 0.335
+     - the rail trees in S2, data logic 3.342 to 3.514 mW over the tile
+   * - Operand store
+     - ``operand_s2_q`` to ``operand_s4_q``, ``cube_s3_q`` and
+       ``cube_s4_q`` (720) to ``store_q`` (744, one slot clocked a word)
+       and ``slot_q`` (3)
+     - 1.232 to 0.530
+     - the store's read multiplexer and its gated trees (0.122 mW)
+
+The tile's registers fell from 5.306 to 4.012 mW and the clock trees
+behind the stage gates from 0.934 to 0.517 mW, since 796 fewer register bits
+are clocked with each word. The tile fell by 1.141 mW in all, 9.0%,
+and the slice by 18.70 mW, 8.6%, of which the top's own cells give 0.46
+mW.
+
+The rail sums fill S2: at placement the path into ``rail_carry_q`` has
+23.8 ps of slack, and repair swapped 4,034 synthesized cells of the tile
+to SLVT against 1,404 in release 1.3. That is the timing margin the cut
+cost, and it takes the tile's SLVT share from 7.58% to 20.10% (limit 32%)
+and its leakage from 0.022 to 0.050 mW. The store cost no margin: the path
+into ``operand_s5_q`` through its multiplexer has 164 ps of slack at
+placement.
+
+1.4.2 Release 1.3 against 1.4
+-----------------------------
+
+Slack is sign-off's, in ps, setup at SS and hold at FF; power is at TT on
+each level's workload. Every figure that moved by more than sign-off's
+record tolerance is explained below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (R18)
+     - 1.4 (R20)
+     - Goal or limit
+   * - Tile setup / hold
+     - +26.8 / +7.0
+     - +39.1 / +8.1
+     - at least 0
+   * - Top setup / hold
+     - +30.8 / +16.9
+     - +19.0 / +19.2
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +26.4 / +7.1
+     - +35.8 / +8.1
+     - at least 0
+   * - Flat skew SS / FF
+     - 77.1 / 44.4
+     - 72.4 / 51.6
+     - at most 100
+   * - Tile power (mW)
+     - 12.690
+     - 11.549
+     - at most 12.5
+   * - Slice power, tiles at their own figure (mW)
+     - 216.93
+     - 198.23
+     - at most 213.4
+   * - Top's own cells (mW)
+     - 13.895
+     - 13.437
+     - --
+   * - Whole slice at gate level, full load SS / TT / FF (mW); idle
+       share at TT
+     - 204.59 / 248.35 / 322.84; 3.54%
+     - 189.75 / 223.72 / 290.99; 4.04%
+     - idle at most 15%
+   * - Static IR drop, tile / top
+     - 0.24% / 1.80%
+     - 0.24% / 1.36%
+     - 0.5% / 2.5%
+   * - SLVT share, tile / top's own cells
+     - 7.58% / 20.97%
+     - 20.10% / 15.21%
+     - at most 32%
+   * - Tile utilization placed / routed (bounds)
+     - 64.41% / 66.25% (65.10 / 67.10)
+     - 65.55% / 67.79% (66.00 / 68.00)
+     - plan sections 7 and 11.4
+   * - Cell area, tile / top's own (um2), spares included
+     - 3,148.0 / 3,231.5
+     - 3,221.9 / 3,017.7
+     - --
+   * - Wire length, tile / top (um)
+     - 132,752 / 378,562
+     - 137,834 / 367,950
+     - --
+   * - Synthesized cells, tile / top
+     - 19,244 / 8,501
+     - 20,398 / 8,342
+     - --
+   * - Coverage lines / branches, mutants all / control, top
+     - 100 / 99.1%, 100 / 95%
+     - 100 / 99.1%, 100 / 90%
+     - 90%, 85% and 70%
+   * - View against the routed slice
+     - within 1.19 ps, 0.10 ps optimistic
+     - within 0.77 ps, 0.21 ps optimistic
+     - 5 ps, 1 ps optimistic
+   * - Verdict, tile / top
+     - OPEN / OPEN (power goals)
+     - PASS / PASS
+     - PASS
+
+The figures that moved by more than 2% move for these reasons:
+
+- Tile and slice power, the whole slice at every corner and the tile's
+  registers: the two cuts (section 1.4.1).
+- Tile setup and hold: the tile is laid out anew. The worst setup path
+  now runs from a coefficient register into ``u_fir.rail_sum_q[62]``
+  (+39.1 ps), through the multiplier and the rail tree, and the worst hold
+  path is a scan shift path inside the store (+8.1 ps).
+- Top setup and hold: the top is placed and repaired against the new
+  tile's views. The worst setup path runs from ``bc_in_index[4]`` into
+  ``u_engine_0.u_broadcast`` (+19.0 ps), a top path as in 1.3, and the
+  worst hold path is a scan shift path between integrators of
+  ``u_engine_2`` (+19.2 ps).
+- Flat setup and hold follow the levels.
+- Flat skew: 4,752 fewer registers, the 297 fewer of each tile, and the
+  new trees behind the slot gates. The spread at SS
+  fell to 72.4 ps and that at FF rose to 51.6 ps.
+- Idle share: full load fell by 24.6 mW and idle rose by 0.24 mW, mostly
+  leakage, which doubled with the tile's SLVT cells (1.09 against 0.52
+  mW at TT, full load).
+- Static IR drop of the top: the top's own cells draw less, and the worst
+  cell is a clock buffer of the east column (``clkbuf_leaf_42_clk``).
+- SLVT share of the tile: repair on the full S2 stage (section 1.4.1).
+  The top's share fell: its repair against the new views left 2,895 SLVT
+  cells against 4,075.
+- Cell area and wire length of the top, and its synthesized cells:
+  synthesis and repair of the top read the new tile's timing views, as in
+  release 1.3 (section 1.3.2).
+- Cell area and synthesized cells of the tile: the rail trees and the
+  store's multiplexer, less 297 registers.
+- Control mutants of the top: a new survivor in the tile,
+  ``words_in_flight`` stuck at 1 (section 1.4.6).
+
+1.4.3 Metal-only trial
+----------------------
+
+The change list was chosen again on the routed 1.4 tile by the rule of
+release 1.3: a spare inverter pair of cluster ``spare_c2_r1_s0`` put into
+the data net of the gradient register nearest to it,
+``u_gradient.operand_s5_q[52]``, 1.0 um away, with 289.3 ps of setup
+slack at SS and 27.7 ps of hold slack at FF (``flow/metal/trial.txt``).
+The 1.3 list, run on the 1.4 tile, stopped at once on the register that
+1.4 does not have (run R19). The stage made 8 edits and rerouted 4 nets.
+Its sign-off run (``make metal-signoff``, ``signoff/eq_tile_metal.toml``,
+run R20) passed ``frozen``, ``equiv``, ``rtl`` and every other check, and
+its goals of 0 cells added, moved and resized, at most 4 nets rerouted and
+the tile's power (11.55 mW), and ended in SIGNOFF PASS with 28 checks
+(``runs/signoff/eq_tile_metal.txt``). The trial is not released.
+
+1.4.4 Views
+-----------
+
+``make views`` builds the views of section 1.0.1 from the 1.4 tile and
+top. The tile's LEF and the slice's LEF hold the same pins, pin order and
+outlines as release 1.3's (848 and 723 pins; run R19), so a chip team can
+take 1.4 in place of 1.3. The tile's timing views change with its layout.
+
+1.4.5 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - Tile power goal, 11.549 mW against 12.5; its pending row is gone
+     - R20
+   * - Slice power goal, 198.23 mW against 213.4; its pending row is gone
+     - R20
+   * - Level check of the slice, with the tile's verdict PASS
+     - R20
+   * - Register power plan (plan, section 11) and its two reviews
+       (findings PW-1 to PW-15)
+     - R19
+   * - Idle clock check of both levels, seen to fail on a planted fault
+     - R19, R20
+   * - Scan enable traced through clock inverters, with a planted fault
+     - R19, R20
+   * - A metal-only change list that names a missing pin or net stops the
+       stage and names it; the trial passes again on the 1.4 tile
+     - R19, R20
+   * - Earlier releases named by their commits in the README
+     - --
+
+1.4.6 Open and listed items
+---------------------------
+
+Every item of section 1.3.6 stands but the power goals and the level
+check, which close. The following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Store mutants seen only in power
+     - ``words_in_flight`` stuck at 1 survives the top's draw
+     - It turns the slot counter at every edge, which changes no output
+       and no clocked register group, only the toggling of the counter's
+       select nets at idle. The slot gate without its valid is caught by
+       the idle clock check; the read select without the S4 valid is not
+       (verification plan, section 9; finding PW-15).
+   * - Constant rail registers
+     - 24 of the 180 ``rail_sum_q`` and ``rail_carry_q`` bits are always 0
+     - Bits 22 to 20 of each rail vector. Registering only the bits below
+       made the tile larger and 0.22 mW hungrier (finding PW-11, run R19).
+   * - Tile SLVT share
+     - 20.10% (7.58% in 1.3), limit 32%
+     - Repair of the full S2 stage (section 1.4.1).
+   * - Flat skew at FF
+     - 51.6 ps (44.4 in 1.3), limit 100
+     - The new trees behind the slot gates; at SS the skew fell.
+
 Release 1.3
 ===========
 

@@ -245,6 +245,17 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 2,725 tile synthesized
+   * - R20
+     - ``43997a1``
+     - tile and top, ``make signoff`` from a clean checkout, release 1.4;
+       metal-only trial's sign-off
+     - sign-off, SIGNOFF PASS at both levels and for the trial
+     - +39.1 tile, +19.0 top
+     - 0
+     - +8.1 tile, +19.2 top
+     - 0
+     - 0
+     - 3,222 tile, 3,018 top's own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

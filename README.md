@@ -11,66 +11,64 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.3 is commit `376f721`. It is the next full build of the slice:
-the follower freeze of release 1.2 is in the RTL, the model and the cases
-(no patches), the specification fixes when settings that waited through a
-core reset load (at `F + 2`, interface specification, section 8.3), and
-both levels carry spare cells in clusters placed by a grid query, so that
-a later change can be made in the metal and via layers alone (plan,
-section 10). A metal-only stage that makes a change list on the routed
-tile was tried once on the 1.3 tile under its own sign-off configuration
-and passed `frozen`, `equiv`, `rtl` and its size goals (run R17); the
-trial is not released, and `make signoff` does not run it. One `make signoff` from a clean checkout of the release commit built
-both levels with their spares, signed them off and ran every own check,
-the spare check of both routed levels among them (run R18). The tile and
-the top ended in SIGNOFF OPEN: every sign-off check passed but the power
-goals, which `signoff/pending` lists with their figures (12.69 mW against
-12.5 for the tile, 216.93 mW against 213.4 for the slice; the top's level
-check is open for the tile's goal alone), so the slice is not signed off.
-Releases 1.0, 1.1 and 1.2 stay buildable from their commits (see Use). The release note
-(`doc/release.rst`) lists the views delivered, 1.2 against 1.3, the spare
-cells for a chip team and every open item, and the integration notes
-(`doc/integration.rst`) tell a chip team how to array 32 slices.
+Release 1.4 is commit `43997a1`. It cuts the tile's register power at two
+places of its pipeline, with no change of function, ports or outlines:
+each rail's FIR products are summed in carry-save form before the S2
+registers, and the gradient's operands wait for their error in a store of
+three slots, written once a word, instead of shifting through a register
+each stage (plan, section 11). One `make signoff` from a clean checkout of
+the release commit built both levels, signed them off and ran every own
+check (run R20): the tile and the top ended in SIGNOFF PASS, the tile at
+11.55 mW against its goal of 12.5 and the slice at 198.23 mW against
+213.4, so the slice is signed off and `signoff/pending` is empty. The
+metal-only stage's trial, chosen again on the 1.4 tile, passed its own
+sign-off too; it is not released, and `make signoff` does not run it.
+Releases 1.0 to 1.3 stay buildable from their commits (see Use). The
+release note (`doc/release.rst`) lists the views delivered, 1.3 against
+1.4 with the cause of every figure that moved, and every open item, and
+the integration notes (`doc/integration.rst`) tell a chip team how to
+array 32 slices.
 
 ## Targets and results
 
-Figures come from run R18 (commit `376f721`, `make signoff` from a clean
-checkout, record `runs/r18_release.rst`, report excerpts in
-`runs/signoff/`) unless a row names another run. The tile synthesizes to 19,244 cells and the top to 8,501, 316,405 in
-all at seven taps, against the estimate of 465,000, because the tile
-synthesizes to 19,244 cells where 28,000 were estimated (run R01 gave
-18,110 before synthesis priced power). Routed, with taps, fill and ties
-aside and spares included, the tile holds 22,411 cells and the top 19,431
-of its own.
+Figures come from run R20 (commit `43997a1`, `make signoff` from a clean
+checkout, record `runs/r20_release.rst`, report excerpts in
+`runs/signoff/`) unless a row names another run. The tile synthesizes to
+20,398 cells and the top to 8,342, 334,710 in all at seven taps, against
+the estimate of 465,000, because the tile synthesizes to 20,398 cells
+where 28,000 were estimated (run R01 gave 18,110 before synthesis priced
+power). Routed, with taps, fill and ties aside and spares included, the
+tile holds 23,835 cells and the top 19,038 of its own.
 
 | Target | Limit | Tile | Top or slice | Run |
 |---|---|---|---|---|
 | Throughput | at least 16 samples per cycle | | 16.0 | bench `workload`, RTL and routed netlists |
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | R01 |
-| Top's own size | about 16,000 cells | | 8,501 synthesized | sign-off `size` |
-| Tile utilization | 58% at RTL freeze | 60.4% floorplan, 64.41% placed (bound 65.10%), 66.25% routed (bound 67.10%) | | `tile-check`, plan sections 7 and 10.4 |
-| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, 1.15%, reach 13.3 um (bound 15) | 585 in 39 clusters, 2.38% of the top's own, reach 45.8 um (bound 50) | `tile-spares-final`, `top-spares`, plan section 10 |
+| Top's own size | about 16,000 cells | | 8,342 synthesized | sign-off `size` |
+| Tile utilization | 58% at RTL freeze | 60.4% floorplan; 65.55% placed (bound 66.00%), 67.79% routed (bound 68.00%) from the 1.4 netlist | | `tile-check`, plan sections 7 and 11.4 |
+| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, 1.12%, reach 13.3 um (bound 15) | 585 in 39 clusters, 2.54% of the top's own, reach 44.0 um (bound 50) | `tile-spares-final`, `top-spares`, plan section 10 |
 | Channels between tiles | at most 12 um | | 11.7 vertical, 10.8 horizontal | `top-check` |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | R02 |
 | Outline area, frozen with the RTL | at most 4,940 um2 tile, 113,400 um2 top | 4,938.1 um2 | 113,376.4 um2 | sign-off goal `die_area_um2` |
-| Pins, pin order and outlines | equal to release 1.2's | 848 pins equal | 723 pins equal | R17 |
-| Setup slack, SS, both modes | at least 0 | +26.8 ps | +30.8 ps | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +7.0 ps | +16.9 ps | sign-off |
+| Pins, pin order and outlines | equal to release 1.3's | 848 pins equal | 723 pins equal | R19 |
+| Setup slack, SS, both modes | at least 0 | +39.1 ps | +19.0 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +8.1 ps | +19.2 ps | sign-off |
 | Tile port budgets | a hop between tiles closes | per interface, plan section 6 | | R08 |
-| Flat setup and hold across the levels, every path | at least 0 | | setup +26.4 ps at SS, hold +7.1 ps at FF, ports included | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | | 77.1 ps at SS over all 53,463 registers, spare flops included (75.2 ps without) | `check-flat` |
-| SLVT share | at most 32% per level | 7.58% | 20.97% of the top's own cells | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.80%, bumps as points on M9 | sign-off |
-| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice (90% of release 1.0) | 12.69 mW, pending | 216.93 mW, pending (16 tiles and 13.90 mW of the top's own cells) | sign-off goal `power_mw` |
-| Whole slice at gate level, full load | | | 204.6, 248.3 and 322.8 mW at SS, TT and FF | `power-corners` |
-| Idle power | at most 15% of full load | | 3.54% (8.8 of 248.3 mW) at TT | `check-idle-power` |
+| Flat setup and hold across the levels, every path | at least 0 | | setup +35.8 ps at SS, hold +8.1 ps at FF, ports included | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | | 72.4 ps at SS and 51.6 ps at FF over all 48,711 registers, spare flops included | `check-flat` |
+| SLVT share | at most 32% per level | 20.10% | 15.21% of the top's own cells | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.36%, bumps as points on M9 | sign-off |
+| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice (90% of release 1.0) | 11.55 mW | 198.23 mW (16 tiles and 13.44 mW of the top's own cells) | sign-off goal `power_mw` |
+| Whole slice at gate level, full load | | | 189.8, 223.7 and 291.0 mW at SS, TT and FF | `power-corners` |
+| Idle power | at most 15% of full load | | 4.04% (9.0 of 223.7 mW) at TT | `check-idle-power` |
+| Registers clocked at idle | only the groups of plan section 5 | 6 groups in each tile | 65 groups of the top's own | `check-idle-clocks` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | sign-off |
-| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 95% | sign-off |
-| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.19 ps, at most 0.10 ps optimistic | `check-views` |
-| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | 0, 0, 0; 4 rerouted; `frozen`, `equiv` and `rtl` pass; SIGNOFF OPEN for the tile's power goal alone | | R17, sign-off of `signoff/eq_tile_metal.toml` |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal and the tile's level pending | sign-off |
+| Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 90% | sign-off |
+| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 0.77 ps, at most 0.21 ps optimistic | `check-views` |
+| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | 0, 0, 0; 4 rerouted; `frozen`, `equiv` and `rtl` pass; SIGNOFF PASS | | R20, sign-off of `signoff/eq_tile_metal.toml` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ## Status
 
@@ -78,31 +76,31 @@ Closed: the specification, the plan and its review table, the reference
 model, the RTL at full size (frozen at commit `569bad3`: tile 18,110
 cells and 2,540 um2, tile outline 81.6 x 60.5 um at 57.8%, die 396.1 x
 286.2 um, 113,376 um2), the slice and tile benches, the tap count, both
-floorplans, the tile budgets by interface, both levels through sign-off
-with the outline goals, `make signoff` from a clean checkout, the hand-off
-views with the slice's own timing view, which is not optimistic, the
-integration notes, the power baseline by group and at every corner, the
-recovery of 9.2% of the tile's and 9.1% of the slice's power, the trace of
+floorplans, the tile budgets by interface, both levels signed off with
+SIGNOFF PASS from a clean checkout (release 1.4), the hand-off views with
+the slice's own timing view, which is not optimistic, the integration
+notes, the power goals (the tile at 11.55 mW and the slice at 198.23 mW,
+by the register cuts of plan section 11 and their reviews, findings PW-1
+to PW-15), the power baseline by group and at every corner, the trace of
 the top's clock spread, the follower freeze (specified, modelled, tested
 and, from release 1.3, in the RTL), the settings load across a core reset
-(specified at `F + 2`, modelled and checked cycle by cycle), the spare-cell
-plan and its review (findings SP-1 to SP-8), spare cells at both levels
-with their own check, the metal-only stage and its trial on the tile, the
-tile's utilization bounds derived in the plan with the spare allowance,
-and the project's reset, scan (all 35 chains of the routed slice, each
-scan output registered beside its pin), SLVT, flat timing of every path,
-idle power, equivalence (the placed tile, and the routed top against its
-RTL), view and spare checks, each seen to fail once on a planted fault.
+(specified at `F + 2`, modelled and checked cycle by cycle), spare cells
+at both levels with their own check, the metal-only stage and its trial
+on the tile, the tile's utilization bounds derived in the plan from each
+netlist, and the project's reset, scan (all 35 chains of the routed
+slice, each scan output registered beside its pin), SLVT, flat timing of
+every path, idle power, registers clocked at idle, equivalence (the
+placed tile, and the routed top against its RTL), view and spare checks,
+each seen to fail once on a planted fault.
 
 Open or listed, each with its figure and reason in the release note:
 
-* the tile's power goal, 12.69 mW against 12.5 (pending): 12.625 mW in
-  release 1.2, and the 20 spare flops take 27 uW; its 3,117 registers,
-  each clocked only with its stage's valid or its word's enable, take
-  5.28 mW (runs R10, R12, R18);
-* the slice's power goal, 216.93 mW against 213.4 (pending): the tiles
-  give 203.0 mW, and of the top's own 13.9 mW the own registers' tree
-  takes 2.4 and the 78 spare flops 0.16 (runs R13, R18);
+* mutants of the operand store that change only the power pass every
+  bench run: the top's draw leaves `words_in_flight` stuck at 1 alive
+  (the slot counter turning at every edge), and a read select without its
+  valid is not seen by any check (verification plan, section 9);
+* 24 registers of the FIR rail sums always hold 0, because registering
+  only the live bits made the tile larger and hungrier (run R19);
 * firmware written for release 1.1 that shifts `freeze = 1` into a
   follower's rails leaves it at the identity or at stale coefficients
   from release 1.2 on;
@@ -112,10 +110,9 @@ Open or listed, each with its figure and reason in the release note:
 * one drawn mutant survives at the top, `ring_rst` stuck at 0 in the
   logic of `u_ring_side.set_release` (`rtl/top/ring_side.sv`, line 128);
   it is equivalent at every output (run R07);
-* the slice's skew at SS rose from 64.2 to 77.1 ps (limit 100): the top's
-  own tree ends 33 ps later than in release 1.2, and spare flops, clocked
-  at the root, add 1.9 ps; the top's own registers' tree is balanced on an
-  estimate of its wires (runs R10, R13, R18);
+* the top's own registers' tree is balanced on an estimate of its wires,
+  and spare flops, clocked at the root, count in the slice's skew (72.4
+  ps at SS, limit 100; runs R13, R18, R20);
 * spares serve single gates: no bus cluster of multiplexers stands beside
   the broadcast registers, a spare flop put to use must be stitched into a
   chain in the same change, and the metal-only stage was tried on the tile
@@ -147,6 +144,8 @@ target.
 | `make metal-final`, `make metal-signoff` | the metal-only trial: the change list `flow/metal/trial.txt` made on the routed tile, to its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`); not part of `make signoff` |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
 | `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
+| `make check-idle-power`, `make check-idle-clocks` | idle power of the whole slice against full load; the registers clocked at idle in every tile and the top against the plan's list |
+| `make tile-depth` | logic depth either side of each register group of the placed tile at SS |
 | `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
 
