@@ -60,7 +60,7 @@ signoff: views
 	$(MAKE) check-flow
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
 	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
-	    check-idle-clocks check-idle-clocks-fault power-corners power-groups
+	    check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 	$(MAKE) check-equiv-slice check-equiv-slice-fault
 	$(MAKE) tile-spares-final top-spares top-spares-fault

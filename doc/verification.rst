@@ -642,9 +642,10 @@ the equivalence proofs, and are listed rather than tested at the ports:
      - the idle clock check
    * - counter turning at every edge
      - its select nets toggle at idle
-     - none
+     - the idle hold check
    * - read select without the S4 valid
-     - the store's 248 read nets toggle at idle
+     - the store's read nets hold a slot's value between words, and switch
+       more with gaps
      - none
    * - counter reset to another slot, or turning the other way
      - none
@@ -656,3 +657,9 @@ in the window, by group, in every tile and in the top. It fails on a group
 that the plan, section 5, does not keep clocked at idle, and on a listed
 group that matches no register. Its planted fault is the idle run with
 every clock gate held open.
+
+The idle hold check (``make check-idle-hold``) runs the idle stimulus on
+the RTL of the whole slice with every level dumped and fails if any tile
+signal but a clock net changes in the window. The sign-off draw of release
+1.4 left the counter's enable stuck at 1 alive; tying that enable high is
+the check's planted fault, which it fails on ``u_gradient.slot_q``.

@@ -17,7 +17,7 @@ SIGNOFF_BUILD ?= build/signoff
 FLAT_CORNERS := SS FF
 POWER_CORNER := TT
 
-.PHONY: check-flat check-flat-fault check-flat-port-fault check-idle-power check-idle-power-fault check-idle-clocks check-idle-clocks-fault
+.PHONY: check-flat check-flat-fault check-flat-port-fault check-idle-power check-idle-power-fault check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault
 
 .PRECIOUS: $(FLAT_BUILD)/%/database.sha $(FLAT_BUILD)/%/netlist.v $(FLAT_BUILD)/%/parasitics.spef \
     $(FLAT_BUILD)/timed/%.v $(FLAT_BUILD)/liberty/%.lib $(POWER_BUILD)/%/activity.vcd
@@ -338,6 +338,49 @@ check-idle-clocks-fault: $(POWER_BUILD)/fault/power.json tests/power/idle_clocks
 	    echo "check-idle-clocks-fault: the check missed the open clock gates"; exit 1; \
 	fi
 	@echo "check-idle-clocks-fault: the check caught $$(grep -c 'is clocked at idle' $(POWER_BUILD)/fault/clocks_eq_tile.txt) tile register groups clocked at idle"
+
+# Tile signals that change at idle, on the RTL of the whole slice with every
+# level dumped. Clock nets aside, nothing in a tile may change at idle. The
+# planted fault ties the store counter's enable high, a mutant that changes
+# no output and no clocked group, only the counter's toggling.
+IDLE_HOLD_BUILD  := $(POWER_BUILD)/idle_rtl
+IDLE_HOLD_CYCLES := 1000
+IDLE_HOLD_FILES   = $(BENCH_KIT_CELLS) $(BENCH_SLICE_RTL) tests/power/idle_tb.sv
+IDLE_HOLD_FAULT  := $(IDLE_HOLD_BUILD)/fault/eq_tile.sv
+
+$(IDLE_HOLD_BUILD)/%/activity.vcd: SIM_CACHE = $(IDLE_HOLD_BUILD)/sim-cache
+
+# idle_hold_sim(file list): the RTL idle run into the target's dump
+define idle_hold_sim
+	@mkdir -p $(@D) $(SIM_CACHE)
+	@printf '%s\n' $(1) > $(@D)/files.f
+	@echo "power: idle_tb on the RTL slice, $(@D)"
+	@$(call sim_run,$(@D)/files.f,idle_tb,+cycles=$(IDLE_HOLD_CYCLES) +dump_all +vcd=$@.part) > $(@D)/sim.log 2>&1 \
+	    && grep -q '^IDLE DONE' $(@D)/sim.log || { tail -n 20 $(@D)/sim.log; echo "power: the RTL idle run failed"; exit 1; }
+	@mv $@.part $@
+endef
+
+$(IDLE_HOLD_BUILD)/good/activity.vcd: $(IDLE_HOLD_FILES)
+	$(call idle_hold_sim,$(IDLE_HOLD_FILES))
+
+$(IDLE_HOLD_FAULT): rtl/tile/eq_tile.sv
+	@mkdir -p $(@D)
+	@sed 's/(|valid_q\[3:1\])/(1'"'"'b1)/' $< > $@
+	@! cmp -s $< $@
+
+$(IDLE_HOLD_BUILD)/fault/activity.vcd: $(IDLE_HOLD_FILES) $(IDLE_HOLD_FAULT)
+	$(call idle_hold_sim,$(subst rtl/tile/eq_tile.sv,$(IDLE_HOLD_FAULT),$(IDLE_HOLD_FILES)))
+
+idle_hold = python3 tests/power/idle_hold.py --vcd $(1)/activity.vcd --tiles idle_tb.dut.u_tile_ --report $(1)/report.txt
+
+check-idle-hold: $(IDLE_HOLD_BUILD)/good/activity.vcd tests/power/idle_hold.py
+	@$(call idle_hold,$(IDLE_HOLD_BUILD)/good)
+
+check-idle-hold-fault: $(IDLE_HOLD_BUILD)/fault/activity.vcd tests/power/idle_hold.py
+	@if $(call idle_hold,$(IDLE_HOLD_BUILD)/fault) > /dev/null; then \
+	    echo "check-idle-hold-fault: the check missed the store counter turning at idle"; exit 1; \
+	fi
+	@echo "check-idle-hold-fault: the check caught the store counter at idle: $$(grep 'signals change' $(IDLE_HOLD_BUILD)/fault/report.txt), first $$(awk '/^ +[0-9]+  / {print $$2; exit}' $(IDLE_HOLD_BUILD)/fault/report.txt)"
 
 # ============================================================================
 # Full load, idle and leakage at every corner

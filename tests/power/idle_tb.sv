@@ -148,10 +148,14 @@ module idle_tb;
       $display("note: every clock gate is held open");
     end
 
-    // Nets of the top and of every tile, without the inside of the cells
+    // Nets of the top and of every tile, without the inside of the cells.
+    // On the RTL, +dump_all takes every level of the hierarchy.
     @(posedge clk);
     start = $realtime;
     $dumpfile(file);
+    if ($test$plusargs("dump_all")) begin
+      $dumpvars(0, dut);
+    end
     $dumpvars(1, dut);
     $dumpvars(1, dut.u_tile_r0_c0);
     $dumpvars(1, dut.u_tile_r0_c1);
