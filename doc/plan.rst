@@ -836,6 +836,7 @@ is, and a cut is judged by a trial build.
      - Cut
      - Narrower cut, bits
      - Depth in, out (ps)
+     - Expected saving (mW)
      - Taken
    * - ``u_fir.product_q``
      - 504
@@ -843,6 +844,7 @@ is, and a cut is judged by a trial build.
      - S2, after the 28 multipliers
      - S2 after each rail's seven products summed in carry-save form, 180
      - 819, 803
+     - 0.58, the registers alone
      - yes
    * - ``u_gradient.acc_q``
      - 496
@@ -850,6 +852,7 @@ is, and a cut is judged by a trial build.
      - accumulator state
      - none
      - 794, 767
+     - --
      - no
    * - ``sample_q``
      - 320
@@ -857,6 +860,7 @@ is, and a cut is judged by a trial build.
      - S0, drives ``sample_out``
      - none
      - 462, 294
+     - --
      - no
    * - ``u_window.operand_q``
      - 224
@@ -864,6 +868,7 @@ is, and a cut is judged by a trial build.
      - S1, after the window selection
      - none, since S0 holds 320
      - 715, 819
+     - --
      - no
    * - ``u_gradient.operand_s2_q`` to ``operand_s4_q``, ``cube_s3_q`` and
        ``cube_s4_q``
@@ -872,6 +877,7 @@ is, and a cut is judged by a trial build.
      - operand delay from S1 to S5
      - a store of three slots, one written for each word, 248 clocked a word
      - 205, 157
+     - 0.55 to 0.75 with the store's multiplexer
      - yes
    * - ``u_gradient.operand_s5_q``
      - 224
@@ -879,6 +885,7 @@ is, and a cut is judged by a trial build.
      - S5, into the gradient products
      - none
      - 157, 794
+     - --
      - kept, loaded from the store
    * - ``u_slicer.result_q``
      - 48
@@ -886,6 +893,7 @@ is, and a cut is judged by a trial build.
      - S5, drives ``result_out``
      - none
      - 636, 277
+     - --
      - no
 
 The accumulators are state, and the sample, operand and result registers

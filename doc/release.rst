@@ -236,6 +236,9 @@ take 1.4 in place of 1.3. The tile's timing views change with its layout.
      - R19
    * - Idle clock check of both levels, seen to fail on a planted fault
      - R19, R20
+   * - Idle hold check of the tile's RTL signals, added after R20 and run
+       on the 1.4 sources, seen to fail on the mutant that R20's draw left
+     - --
    * - Scan enable traced through clock inverters, with a planted fault
      - R19, R20
    * - A metal-only change list that names a missing pin or net stops the
@@ -257,12 +260,15 @@ check, which close. The following are new or changed.
      - Figure
      - Reason
    * - Store mutants seen only in power
-     - ``words_in_flight`` stuck at 1 survives the top's draw
+     - ``words_in_flight`` stuck at 1 survives the top's draw of R20
      - It turns the slot counter at every edge, which changes no output
-       and no clocked register group, only the toggling of the counter's
-       select nets at idle. The slot gate without its valid is caught by
-       the idle clock check; the read select without the S4 valid is not
-       (verification plan, section 9; finding PW-15).
+       and no clocked register group, only the counter and its select nets
+       at idle. The idle hold check, added after R20 (commit ``d808218``),
+       fails on it; sign-off's draw runs the bench alone and still counts
+       it. The slot gate without its valid is caught by the idle clock
+       check; the read select without the S4 valid changes no figure at
+       idle and is not seen (verification plan, section 9; finding
+       PW-15).
    * - Constant rail registers
      - 24 of the 180 ``rail_sum_q`` and ``rail_carry_q`` bits are always 0
      - Bits 22 to 20 of each rail vector. Registering only the bits below

@@ -99,7 +99,11 @@ mutants caught 18 of 20: the survivor of release 1.0
 ``words_in_flight`` stuck at 1 in a tile, which turns the store's slot
 counter at every edge. That mutant is equivalent at every output, as the
 verification plan, section 9, lists; it costs only the toggling of the
-counter's select nets at idle, which no check measures.
+counter and its select nets at idle. After the run, the idle hold check
+(commit ``d808218``) was added for it: on the 1.4 sources it passes (1,594
+signals of every tile, none changing at idle), and with that mutant's
+change it fails on ``u_gradient.slot_q``. It runs in ``make signoff`` from
+that commit on, so it was not part of this run.
 
 After the clean run, the metal-only trial's sign-off ran on the build of
 R19, whose routed tile equals this run's, with ``--record`` to renew its

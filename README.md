@@ -89,16 +89,17 @@ at both levels with their own check, the metal-only stage and its trial
 on the tile, the tile's utilization bounds derived in the plan from each
 netlist, and the project's reset, scan (all 35 chains of the routed
 slice, each scan output registered beside its pin), SLVT, flat timing of
-every path, idle power, registers clocked at idle, equivalence (the
+every path, idle power, registers clocked at idle, tile signals held at idle, equivalence (the
 placed tile, and the routed top against its RTL), view and spare checks,
 each seen to fail once on a planted fault.
 
 Open or listed, each with its figure and reason in the release note:
 
 * mutants of the operand store that change only the power pass every
-  bench run: the top's draw leaves `words_in_flight` stuck at 1 alive
-  (the slot counter turning at every edge), and a read select without its
-  valid is not seen by any check (verification plan, section 9);
+  bench run: the top's draw in R20 left `words_in_flight` stuck at 1
+  alive (the slot counter turning at every edge), which the idle hold
+  check added after R20 now catches, and a read select without its valid
+  is not seen by any check (verification plan, section 9);
 * 24 registers of the FIR rail sums always hold 0, because registering
   only the live bits made the tile larger and hungrier (run R19);
 * firmware written for release 1.1 that shifts `freeze = 1` into a
@@ -144,7 +145,7 @@ target.
 | `make metal-final`, `make metal-signoff` | the metal-only trial: the change list `flow/metal/trial.txt` made on the routed tile, to its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`); not part of `make signoff` |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
 | `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
-| `make check-idle-power`, `make check-idle-clocks` | idle power of the whole slice against full load; the registers clocked at idle in every tile and the top against the plan's list |
+| `make check-idle-power`, `make check-idle-clocks`, `make check-idle-hold` | idle power of the whole slice against full load; the registers clocked at idle in every tile and the top against the plan's list; tile signals that change at idle on the RTL |
 | `make tile-depth` | logic depth either side of each register group of the placed tile at SS |
 | `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
