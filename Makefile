@@ -5,6 +5,7 @@
 NPROC ?= 12
 .DEFAULT_GOAL := all
 
+include flow/grade.mk
 include tools/tools.mk
 include tools/sim.mk
 include tests/model/cases.mk
@@ -28,7 +29,7 @@ all: views
 # Hand-off views
 # ============================================================================
 
-VIEWS := build/views
+VIEWS := $(GRADE_BUILD)/views
 
 # The top is made in a second call, once the routed tile's views stand.
 # Its flow picks the tile's views when make reads the makefiles, so in one
@@ -55,8 +56,8 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: views
-	$(SIGNOFF) run signoff/eq_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile
-	$(SIGNOFF) run signoff/shamal_eq.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq
+	$(SIGNOFF) run signoff/eq_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile$(GRADE_SUFFIX)
+	$(SIGNOFF) run signoff/shamal_eq$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq$(GRADE_SUFFIX)
 	$(MAKE) check-flow
 	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
 	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
@@ -99,9 +100,43 @@ check:
 check-model:
 	python3 -m pytest -q tests/model
 
-check-bench:
+check-bench: check-grade-files check-grade-files-fault
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
+	$(SIGNOFF) run signoff/eq_tile_1200.toml --only lock,design,bench --out build/signoff/ci_eq_tile_1200
+	$(SIGNOFF) run signoff/shamal_eq_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_1200
+
+# ============================================================================
+# Speed grade files
+# ============================================================================
+
+# The 1.2 GHz grade's cases and design descriptions are generated from the
+# 1.125 GHz ones. The check writes them afresh into $(1) at a period of $(2)
+# ns and compares them with the committed files. Its fault writes them at
+# 0.8889 ns, which must differ.
+grade_files_diff = rm -rf $(1) && mkdir -p $(1)/designs \
+    && python3 flow/grade_files.py --period-ns $(2) --grade-cases $(1)/cases_1200 \
+        --tile designs/eq_tile.json $(1)/designs/eq_tile_1200.json \
+        --slice design.json $(1)/designs/shamal_eq_1200.json \
+    && sed -i 's\#$(1)/cases_1200\#tests/cases_1200\#' $(1)/designs/*.json \
+    && diff -r --no-dereference tests/cases_1200 $(1)/cases_1200 \
+    && diff designs/eq_tile_1200.json $(1)/designs/eq_tile_1200.json \
+    && diff designs/shamal_eq_1200.json $(1)/designs/shamal_eq_1200.json
+
+.PHONY: grade-files check-grade-files check-grade-files-fault
+
+grade-files:
+	python3 flow/grade_files.py
+
+check-grade-files:
+	@$(call grade_files_diff,build/grade_files,0.8333)
+	@echo "check-grade-files: the grade's cases and design descriptions are up to date"
+
+check-grade-files-fault:
+	@if ( $(call grade_files_diff,build/grade_files_fault,0.8889) ) > build/grade_files_fault.log 2>&1; then \
+	    echo "check-grade-files-fault: files written at 0.8889 ns passed the check"; exit 1; fi
+	@grep -q '^diff\|^<\|^>' build/grade_files_fault.log
+	@echo "check-grade-files-fault: the check caught the grade's files written at 0.8889 ns"
 
 check-flow: tile-check tile-check-fault tile-spares tile-spares-fault top-check
 

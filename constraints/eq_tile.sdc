@@ -14,12 +14,24 @@ if {$mode ni {func shift}} {
     error "eq_tile.sdc: unknown mode $mode"
 }
 
+# Speed grade, 1125 or 1200 MHz
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1125
+}
+if {$grade ni {1125 1200}} {
+    error "eq_tile.sdc: unknown speed grade $grade"
+}
+
 # ============================================================================
 # Clock
 # ============================================================================
 
 if {$mode eq "func"} {
-    set period 888.9
+    set period [dict get {1125 888.9 1200 833.3} $grade]
 } else {
     set period 10000.0
 }
@@ -64,7 +76,8 @@ set outside [at_mean_arrival clk]
 # logic. In func an output must be valid 45 ps (wire and neighbour skew)
 # before the next tile's input delay, and an output may change no earlier
 # than 30 ps (neighbour skew) after the next tile's input minimum. Shift
-# gives every port 4 ns out and 6.1 ns in. Values in ps.
+# gives every port 4 ns out and 6.1 ns in. Values in ps. Each grade splits
+# its cycle afresh, and the minimum delays are the same in both.
 set interfaces {
     sample      {sample_valid_in sample_in*}
                 {sample_valid_out sample_out*}
@@ -84,15 +97,27 @@ set interfaces {
 
 #                 input          output
 #                 max    min     max    min
-set budgets {
-    sample        430    10      477   -32
-    coefficient   375    15      532   -37
-    read          311    15      596   -37
-    sum           353   -13      554    -9
-    result        476    20      431   -42
-    scan          311    -2      431   -20
-    control       311     0        -     -
+set grade_budgets {
+    1125 {
+        sample        430    10      477   -32
+        coefficient   375    15      532   -37
+        read          311    15      596   -37
+        sum           353   -13      554    -9
+        result        476    20      431   -42
+        scan          311    -2      431   -20
+        control       311     0        -     -
+    }
+    1200 {
+        sample        411    10      441   -32
+        coefficient   373    15      479   -37
+        read          281    15      571   -37
+        sum           332   -13      520    -9
+        result        499    20      353   -42
+        scan          281    -2      353   -20
+        control       290     0        -     -
+    }
 }
+set budgets [dict get $grade_budgets $grade]
 
 foreach {interface input_max input_min output_max output_min} $budgets {
     dict set budget $interface [list $input_max $input_min $output_max $output_min]

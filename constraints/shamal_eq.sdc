@@ -14,13 +14,27 @@ if {$mode ni {func shift}} {
     error "shamal_eq.sdc: unknown mode $mode"
 }
 
+# Speed grade, 1125 or 1200 MHz
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    set grade 1125
+}
+if {$grade ni {1125 1200}} {
+    error "shamal_eq.sdc: unknown speed grade $grade"
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
 
+# At 1.2 GHz the ring clock is timed at 22.5 core periods (18.72 ns), as
+# fast as the testbench runs it, which is faster than its 20 ns.
 if {$mode eq "func"} {
-    set core_period 888.9
-    set ring_period 20000.0
+    set core_period [dict get {1125 888.9 1200 833.3} $grade]
+    set ring_period [dict get {1125 20000.0 1200 18720.0} $grade]
 } else {
     set core_period 10000.0
     set ring_period 10000.0
@@ -87,13 +101,24 @@ set ring_scan_out [get_ports {scan_out[34]}]
 # (::port_hold_margin, ps); sign-off and the views set none.
 set port_hold [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
 
-# Budget              func   shift
-set west_in         [expr {$mode eq "func" ?  356 : 3000}]
-set east_out        [expr {$mode eq "func" ?  400 : 3000}]
-set north_in        [expr {$mode eq "func" ?  489 : 3000}]
-set north_out       [expr {$mode eq "func" ?  489 : 3000}]
-set south_in        [expr {$mode eq "func" ?  444 : 3000}]
-set south_out       [expr {$mode eq "func" ?  444 : 3000}]
+# Budget in func             1125   1200
+set func_budgets {
+    west_in                 356    334
+    east_out                400    375
+    north_in                489    459
+    north_out               489    459
+    south_in                444    417
+    south_out               444    417
+}
+foreach {name at_1125 at_1200} $func_budgets {
+    if {$mode ne "func"} {
+        set $name 3000
+    } elseif {$grade eq "1125"} {
+        set $name $at_1125
+    } else {
+        set $name $at_1200
+    }
+}
 
 # West: samples
 set_input_delay  {*}$core -max $west_in   [get_ports din_*]

@@ -2,6 +2,9 @@
 # activity.mk: dumps of each level's ports at work, for power
 # ----------------------------------------------------------------------------
 
+ifndef GRADE_BUILD
+include flow/grade.mk
+endif
 ifndef sim_run
 include tools/sim.mk
 endif
@@ -10,10 +13,10 @@ endif
 # level's ports alone. Synthesis and the layout's repairs price switching
 # power by the dump; sign-off's own figure comes from its run on the final
 # netlist.
-ACTIVITY_BUILD      ?= build/activity
+ACTIVITY_BUILD      ?= $(GRADE_BUILD)/activity
 ACTIVITY_KIT_CELLS  ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-ACTIVITY_PERIOD_NS  := 0.8889
-ACTIVITY_CASE_DIR   := tests/cases
+ACTIVITY_PERIOD_NS  := $(GRADE_PERIOD_NS)
+ACTIVITY_CASE_DIR   := $(GRADE_CASE_DIR)
 
 activity_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

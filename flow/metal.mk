@@ -12,7 +12,7 @@ include flow/tile.mk
 endif
 include tools/metal.mk
 
-METAL_BUILD   := build/eq_tile_metal
+METAL_BUILD   := $(GRADE_BUILD)/eq_tile_metal
 METAL_START   := $(TILE_BUILD)/final
 METAL_LIST    := flow/metal/trial.txt
 METAL_THREADS := 4

@@ -2,6 +2,9 @@
 # tile.mk: equalizer tile from synthesis to GDS and views
 # ----------------------------------------------------------------------------
 
+ifndef GRADE_BUILD
+include flow/grade.mk
+endif
 ifndef PNR_RUN
 include tools/tools.mk
 endif
@@ -10,7 +13,7 @@ include flow/activity.mk
 endif
 
 # Each setting TILE_NAME reaches the stage scripts as the variable NAME.
-TILE_BUILD        ?= build/eq_tile
+TILE_BUILD        ?= $(GRADE_BUILD)/eq_tile
 FLOW_HOME         ?= /opt/orfs/flow
 TILE_DESIGN       := eq_tile
 TILE_FLOW_DIR     := flow
@@ -18,6 +21,7 @@ TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_PLACE_SITE   := asap7sc7p5t
 TILE_THREADS      := 6
 TILE_SDC_FILE     := constraints/eq_tile.sdc
+TILE_GRADE        := $(GRADE)
 
 # ============================================================================
 # Kit
@@ -190,7 +194,7 @@ TILE_CHECK_TOP_LAYER        := M6
 # Stages
 # ============================================================================
 
-TILE_KIT       := DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE LEF_FILES LIB_FILES \
+TILE_KIT       := GRADE DESIGN FLOW_DIR PLATFORM_DIR PLACE_SITE THREADS SDC_FILE LEF_FILES LIB_FILES \
     SLOW_LIB_FILES FAST_LIB_FILES LAYOUT_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 TILE_SYNTH     := DESIGN THREADS SDC_FILE LEF_FILES LIB_FILES RTL_FILES RESET_INPUTS DONT_USE \
     ACTIVITY ACTIVITY_SCOPE

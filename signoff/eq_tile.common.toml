@@ -12,10 +12,12 @@
 [[mode]]
 name = "func"
 sdc  = ["constraints/eq_tile.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/eq_tile.sdc"]
+vars = { GRADE = "1125" }
 
 # ============================================================================
 # Tile port budgets (plan section 6)

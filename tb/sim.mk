@@ -7,9 +7,9 @@ ifndef sim_run
 include tools/sim.mk
 endif
 
-BENCH_BUILD          ?= build/bench
-BENCH_CASE_DIR       ?= tests/cases
-BENCH_PERIOD_NS      ?= 0.8889
+BENCH_BUILD          ?= $(GRADE_BUILD)/bench
+BENCH_CASE_DIR       ?= $(GRADE_CASE_DIR)
+BENCH_PERIOD_NS      ?= $(GRADE_PERIOD_NS)
 BENCH_KIT_CELLS      ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR            ?= verilator
 BENCH_VERILATOR_JOBS ?= 2

@@ -15,7 +15,7 @@ ifndef EQUIV
 include tools/equiv.mk
 endif
 
-CHECK_BUILD      ?= build/checks
+CHECK_BUILD      ?= $(GRADE_BUILD)/checks
 CHECK_SIM_CACHE  ?= $(CHECK_BUILD)/sim-cache
 CHECK_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_ICG_MODEL  := $(CHECK_KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -9,8 +9,8 @@ ifndef FLAT_RUN
 include tools/flat.mk
 endif
 
-FLAT_BUILD    ?= build/flat
-POWER_BUILD   ?= build/power
+FLAT_BUILD    ?= $(GRADE_BUILD)/flat
+POWER_BUILD   ?= $(GRADE_BUILD)/power
 SIGNOFF_BUILD ?= build/signoff
 
 # Timing at the slow and fast corners, power at the typical one
@@ -37,8 +37,8 @@ FLAT_PLACED_eq_tile   := $(TILE_BUILD)/6_place/eq_tile.odb
 FLAT_PLACED_shamal_eq := $(TOP_BUILD)/4_place/shamal_eq.odb
 
 # Each level's sign-off run, which an ECO's checks point at its own
-FLAT_SIGNOFF_eq_tile   ?= $(SIGNOFF_BUILD)/eq_tile
-FLAT_SIGNOFF_shamal_eq ?= $(SIGNOFF_BUILD)/shamal_eq
+FLAT_SIGNOFF_eq_tile   ?= $(SIGNOFF_BUILD)/eq_tile$(GRADE_SUFFIX)
+FLAT_SIGNOFF_shamal_eq ?= $(SIGNOFF_BUILD)/shamal_eq$(GRADE_SUFFIX)
 
 flat_signoff  = $(and $(wildcard $(FLAT_SIGNOFF_$(1))/report.json),$(wildcard $(FLAT_SIGNOFF_$(1))/layout/final.v))
 flat_flow     = $(and $(wildcard $(FLAT_FINAL_$(1))/$(1).v),$(wildcard $(FLAT_FINAL_$(1))/$(1).spef))
@@ -173,8 +173,8 @@ FLAT_FAULT_REPORT := $(FLAT_BUILD)/fault/SS_func/report.txt
 
 $(FLAT_FAULT_SDC): $(TOP_SDC_FILE)
 	@mkdir -p $(@D)
-	@sed -E 's/(set core_period +)888\.9$$/\1$(FLAT_FAULT_PERIOD_PS)/' $< > $@
-	@grep -q 'set core_period *$(FLAT_FAULT_PERIOD_PS)$$' $@ || { echo "$<: no core period of 888.9 to change"; exit 1; }
+	@sed -E 's/(set core_period +)\[dict get .*\]$$/\1$(FLAT_FAULT_PERIOD_PS)/' $< > $@
+	@grep -q 'set core_period *$(FLAT_FAULT_PERIOD_PS)$$' $@ || { echo "$<: no core period to change"; exit 1; }
 
 $(FLAT_FAULT_REPORT): $(FLAT_FAULT_SDC)
 $(FLAT_FAULT_REPORT): FLAT_SESSION_SDC = $(FLAT_FAULT_SDC)
@@ -194,9 +194,9 @@ FLAT_PORT_FAULT_REPORT := $(FLAT_BUILD)/port_fault/SS_func/report.txt
 
 $(FLAT_PORT_FAULT_SDC): $(TOP_SDC_FILE)
 	@mkdir -p $(@D)
-	@sed -E 's/^(set east_out +\[expr \{\$$mode eq "func" \? +)400 /\1$(FLAT_FAULT_EAST_PS) /' $< > $@
-	@grep -qE '^set east_out +\[expr \{\$$mode eq "func" \? +$(FLAT_FAULT_EAST_PS) ' $@ \
-	    || { rm -f $@; echo "$<: no east output budget of 400 to change"; exit 1; }
+	@sed -E 's/^( +east_out +)[0-9]+ +[0-9]+$$/\1$(FLAT_FAULT_EAST_PS) $(FLAT_FAULT_EAST_PS)/' $< > $@
+	@grep -qE '^ +east_out +$(FLAT_FAULT_EAST_PS) +$(FLAT_FAULT_EAST_PS)$$' $@ \
+	    || { rm -f $@; echo "$<: no east output budget to change"; exit 1; }
 
 $(FLAT_PORT_FAULT_REPORT): $(FLAT_PORT_FAULT_SDC)
 $(FLAT_PORT_FAULT_REPORT): FLAT_SESSION_SDC = $(FLAT_PORT_FAULT_SDC)
@@ -219,8 +219,8 @@ check-flat-port-fault: $(FLAT_PORT_FAULT_REPORT)
 # netlist: the bench's workload case for full load, the idle stimulus for
 # idle. Power is taken at the typical corner over a window of each dump.
 POWER_LIMIT_PCT   := 15
-POWER_PERIOD_PS   := 888
-POWER_PERIOD_NS   := 0.8889
+POWER_PERIOD_PS   := $(GRADE_PERIOD_PS)
+POWER_PERIOD_NS   := $(GRADE_PERIOD_NS)
 POWER_FULL_FROM   := 4000
 POWER_FULL_CYCLES := 1000
 POWER_IDLE_CYCLES := 4500
@@ -255,7 +255,7 @@ endef
 # are checked too. The dump opens at POWER_FULL_FROM, within the sustained
 # adaptation of the case.
 POWER_BENCH      ?= tb/shamal_eq_tb.sv
-POWER_CASE_DIR   ?= tests/cases
+POWER_CASE_DIR   ?= $(GRADE_CASE_DIR)
 POWER_FULL_FILES = $(POWER_KIT_CELLS) rtl/common/eq_pkg.sv $(POWER_NETLISTS) $(POWER_BENCH) tests/power/workload_dump.sv
 POWER_FULL_ARGS  = +case_dir=$(POWER_CASE_DIR) +case=workload +period_ns=$(POWER_PERIOD_NS) +dump_from=$(POWER_FULL_FROM)
 POWER_IDLE_FILES = $(POWER_KIT_CELLS) $(POWER_NETLISTS) tests/power/idle_tb.sv
