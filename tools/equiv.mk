@@ -10,7 +10,7 @@ include flow/tile.mk
 endif
 
 EQUIV          := eqcheck
-EQUIV_BUILD    ?= build/checks/equiv
+EQUIV_BUILD    ?= $(GRADE_BUILD)/checks/equiv
 EQUIV_BUDGET_S := 1800
 EQUIV_THREADS  := 3
 EQUIV_NETLIST  := $(TILE_BUILD)/6_place/eq_tile.v
@@ -75,7 +75,7 @@ check-equiv-fault: $(TILE_BUILD)/6_place/eq_tile.odb
 # held at 0, as for the tile. clk and ring_clk meet at the ring's
 # handshakes, so the pulse and crossing rule is off; the sign-off command
 # judges the crossings.
-EQUIV_SLICE_BUILD   ?= build/checks/equiv_slice
+EQUIV_SLICE_BUILD   ?= $(GRADE_BUILD)/checks/equiv_slice
 EQUIV_SLICE_NETLIST ?= $(TOP_BUILD)/final/shamal_eq.v
 EQUIV_SLICE_RTL     ?= $(TOP_RTL)
 EQUIV_SLICE_HINTS   ?= $(TOP_BUILD)/1_synth/stages

@@ -5,7 +5,7 @@
 # Four-state event simulator. It compiles and runs in one call, keeping its
 # compiled work in SIM_CACHE between runs of the same sources.
 SIM       ?= poppy sim
-SIM_CACHE ?= build/bench/sim-cache
+SIM_CACHE ?= $(GRADE_BUILD)/bench/sim-cache
 SIM_SEED  ?= 1
 SIM_FLAGS ?= --threads 1 --build-threads 1 --seed $(SIM_SEED) --cache $(SIM_CACHE)
 
