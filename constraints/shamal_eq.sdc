@@ -30,8 +30,10 @@ if {$grade ni {1125 1200}} {
 # Clocks
 # ============================================================================
 
-# At 1.2 GHz the ring clock is timed at 22.5 core periods (18.72 ns), as
-# fast as the testbench runs it, which is faster than its 20 ns.
+# The testbench runs the ring clock at 22.5 periods of the case's core
+# clock, which at 1.2 GHz is 832 ps. That grade therefore times ring_clk
+# at 18.72 ns, faster than its 20 ns, as sign-off's power check runs no
+# clock faster than the constraints give.
 if {$mode eq "func"} {
     set core_period [dict get {1125 888.9 1200 833.3} $grade]
     set ring_period [dict get {1125 20000.0 1200 18720.0} $grade]

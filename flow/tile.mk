@@ -166,6 +166,10 @@ TILE_ROUTE_ADJUSTMENTS  := M2-M6 0.0
 TILE_ROUTE_SETUP_MARGIN := 10
 TILE_ROUTE_HOLD_MARGIN  := 5
 
+# Threshold voltage recovery after repair keeps this setup slack (ps) on
+# the global routes, and the hold margin above.
+TILE_ROUTE_RECOVER_MARGIN := 20
+
 # Finish
 # Plain fillers of each flavor close every row, since a gap takes the
 # implant of its neighbours. The views are written at each corner.
@@ -315,7 +319,7 @@ $(TILE_BUILD)/7_cts/eq_tile.odb: $(TILE_BUILD)/7_cts/inputs.sha
 	$(call tile_run,7_cts,6_place,$(call PNR_RUN,flow/tile/cts.tcl,cts))
 
 $(TILE_BUILD)/8_route/inputs.sha: $(TILE_BUILD)/7_cts/eq_tile.odb $(TILE_ACTIVITY) FORCE
-	$(call tile_stamp,$< $(TILE_COMMON) $(TILE_ACTIVITY) flow/tile/route.tcl,$(TILE_KIT) $(TILE_ROUTE))
+	$(call tile_stamp,$< $(TILE_COMMON) $(TILE_ACTIVITY) flow/tile/route.tcl flow/recover_vt.tcl,$(TILE_KIT) $(TILE_ROUTE))
 
 $(TILE_BUILD)/8_route/eq_tile.odb: $(TILE_BUILD)/8_route/inputs.sha
 	$(call tile_run,8_route,7_cts,$(call PNR_RUN,flow/tile/route.tcl,route))

@@ -152,6 +152,7 @@ TOP_ROUTE_ADJUSTMENTS  := M2-M7 0.0
 TOP_ROUTE_BOTTOM_LAYER := M2
 TOP_ROUTE_SETUP_MARGIN := 20
 TOP_ROUTE_HOLD_MARGIN  := 20
+TOP_ROUTE_RECOVER_MARGIN := 20
 
 # ECO
 # Sign-off reads hold about 9 ps worse than the flow's own extraction, and
@@ -164,6 +165,10 @@ TOP_ECO_HOLD_MARGIN := 20
 # by up to 6.4 ps (run R14), so the ECO pads the inputs that end at the
 # top's own registers by this much more (ps).
 TOP_ECO_PORT_HOLD_MARGIN := 15
+# Delay cells on paths that miss setup by this margin (ps) step down while
+# their hold slack, the port margin above included, stays above the trim's.
+TOP_ECO_TRIM_SETUP_MARGIN := 10
+TOP_ECO_TRIM_HOLD_MARGIN  := 10
 
 # Finish
 # The slice's GDS takes the kit's cells and the routed tile's own GDS.
@@ -189,7 +194,7 @@ TOP_PLACE     := PLACE_DENSITY
 TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT $(patsubst TOP_%,%,$(sort $(filter TOP_SPARE_%,$(.VARIABLES))))
 TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
-TOP_ECO       := ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
+TOP_ECO       := ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_TRIM_SETUP_MARGIN ECO_TRIM_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
 TOP_FINISH    := FILL_CELLS
 TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINISH))
 
@@ -304,7 +309,7 @@ $(TOP_BUILD)/6_cts/shamal_eq.odb: $(TOP_BUILD)/6_cts/inputs.sha
 
 # Routing
 $(TOP_BUILD)/7_route/inputs.sha: $(TOP_BUILD)/6_cts/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_ACTIVITY) FORCE
-	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_ACTIVITY) flow/top/route.tcl,$(TOP_KIT) $(TOP_ROUTE))
+	$(call top_stamp,$< $(TILE_MENDED_LIBS) $(TOP_COMMON) $(TOP_ACTIVITY) flow/top/route.tcl flow/recover_vt.tcl,$(TOP_KIT) $(TOP_ROUTE))
 
 $(TOP_BUILD)/7_route/shamal_eq.odb: $(TOP_BUILD)/7_route/inputs.sha
 	$(call top_run,7_route,6_cts,$(call PNR_RUN,flow/top/route.tcl,top_route))

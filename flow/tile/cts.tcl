@@ -50,7 +50,7 @@ detailed_placement
 # may use them.
 unset_dont_use $::env(HOLD_CELLS)
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 set_dont_use $::env(HOLD_CELLS)
 

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/recover_vt.tcl
 open_scenes $::env(PREVIOUS_DIR)
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
@@ -30,13 +31,23 @@ repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
 # Delay cells for hold, as after the tree
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}[hold_repair_options]
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_scenes repaired
+
+# ============================================================================
+# Threshold voltage recovery
+# ============================================================================
+
+# Setup repair after the tree and here swaps cells to SLVT and never back.
+# Those whose paths keep the margin return to LVT. The footprints match,
+# so no route changes.
+recover_vt $::env(ROUTE_RECOVER_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+report_scenes recovered
 
 # ============================================================================
 # Detailed route

@@ -30,13 +30,54 @@ report_scenes extracted
 
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
 # The kit's delay cells pad hold as the tile's do, in place of buffers.
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
+
+# ============================================================================
+# Hold padding on setup paths
+# ============================================================================
+
+# A delay cell costs about twice its fast-corner delay at SS. Where an end
+# misses the setup margin, each delay cell on its path steps down to a
+# smaller one as long as the path keeps the trim's hold margin at every
+# fast scene. The broadcast inputs need this at 1.2 GHz: their clock
+# branch runs long wires, so it comes late at FF and early at SS against
+# the mean arrival.
+set delay_cells [lsort -decreasing $::env(HOLD_CELLS)]
+set trim_setup $::env(ECO_TRIM_SETUP_MARGIN)
+set trim_hold  $::env(ECO_TRIM_HOLD_MARGIN)
+set padded [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $trim_setup -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+        set inst [$block findInst [file dirname [get_full_name $pin]]]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] in $delay_cells} {
+            dict set padded [$inst getName] 1
+        }
+    }
+}
+set stepped 0
+foreach name [dict keys $padded] {
+    set inst [$block findInst $name]
+    while {1} {
+        set master [[$inst getMaster] getName]
+        set smaller [lindex $delay_cells [expr {[lsearch -exact $delay_cells $master] + 1}]]
+        if {$smaller eq ""} {
+            break
+        }
+        replace_cell $inst $smaller
+        if {[get_property [get_pins $name/Y] slack_min] < $trim_hold} {
+            replace_cell $inst $master
+            break
+        }
+        incr stepped
+    }
+}
+puts "eco: [dict size $padded] delay cells on paths below the setup margin, $stepped steps down"
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 
@@ -44,12 +85,13 @@ detailed_placement
 set ::port_hold_margin 0
 read_modes
 
-# Every net on a new or moved cell loses its wires, so that the router
-# lays it again to the pins as they now stand.
+# Every net on a new, moved or resized cell loses its wires, so that the
+# router lays it again to the pins as they now stand.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {

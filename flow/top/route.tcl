@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/recover_vt.tcl
 open_scenes $::env(PREVIOUS_DIR)
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
@@ -42,6 +43,15 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_scenes repaired
+
+# ============================================================================
+# Threshold voltage recovery
+# ============================================================================
+
+# As in the tile, cells whose paths keep the margin return from SLVT to
+# LVT. The footprints match, so no route changes.
+recover_vt $::env(ROUTE_RECOVER_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+report_scenes recovered
 
 # ============================================================================
 # Detailed route
