@@ -60,7 +60,7 @@ if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
 }
 
 # Build
-synthesize -stages $out/stages {*}$power
+synthesize -stages $out/stages -effort $::env(SYNTH_EFFORT) {*}$power
 write_netlist $out/$design.v
 write_reference -findings $out/reference.findings $out/reference.v
 

@@ -12,8 +12,14 @@ SYNTH_SCRIPT := tools/synth.tcl
 # --no-guess turns an SDC line that matches nothing (SDC-002) into an error.
 # The run record states how the run ended and hashes its inputs and outputs.
 # $(1) is the run record, $(2) an optional script in place of SYNTH_SCRIPT.
-SYNTH_RUN = SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) \
+SYNTH_RUN = SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) SYNTH_EFFORT=$(SYNTH_EFFORT) \
     $(SYNTH) --no-guess --run-record $(1) $(if $(2),$(2),$(SYNTH_SCRIPT))
+
+# At 1.2 GHz the default effort misses the tile's clock by 41 ps (4.9%) by
+# its own estimate of the layout (FLOW-040), and repair then takes more
+# area than the plan allows. High effort also builds at the default and
+# keeps the better. At 1.125 GHz the default meets the clock.
+SYNTH_EFFORT = $(if $(filter 1200,$(GRADE)),high,medium)
 
 # Where a level names a dump of its ports at work (ACTIVITY), synthesis
 # prices switching power by it: 1% of power is worth 1% of area. Clock
@@ -112,6 +118,8 @@ PNR_POWER_TEST_top_eco   = $(call pnr_power_test,$(TOP_ACTIVITY),$(TOP_ACTIVITY_
 # paths into that end share: at the top that took 544 of 571 buffers in one
 # repair and most of the setup margin of the step path. At the top, only
 # ends that miss the margin get delay.
+PNR_HOLD_OPTIONS_cts       := -hold_missed_only
+PNR_HOLD_OPTIONS_route     := -hold_missed_only
 PNR_HOLD_OPTIONS_top_cts   := -hold_missed_only
 PNR_HOLD_OPTIONS_top_route := -hold_missed_only
 PNR_HOLD_OPTIONS_top_eco   := -hold_missed_only
