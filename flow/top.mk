@@ -138,6 +138,8 @@ TOP_CTS_TRUNK_BUFFER      := BUFx12f_ASAP7_75t_L
 TOP_CTS_PAD_BUFFER        := BUFx2_ASAP7_75t_L
 TOP_CTS_MAX_SKEW          := 30
 TOP_CTS_BALANCE_TOLERANCE := 10
+TOP_CTS_LATE_GATES        := u_core_side.u_return_gate.u_cell
+TOP_CTS_LATE_CELLS        := 3
 TOP_CTS_SETUP_MARGIN      := 10
 TOP_CTS_HOLD_MARGIN       := 20
 TOP_HOLD_CELLS            := $(TILE_HOLD_CELLS)
@@ -158,6 +160,7 @@ TOP_ROUTE_RECOVER_MARGIN := 20
 # Sign-off reads hold about 9 ps worse than the flow's own extraction, and
 # the routed slice missed it by up to 12 ps at SS before this stage.
 TOP_ECO_HOLD_MARGIN := 20
+TOP_ECO_SETUP_MARGIN := 10
 
 # Flat timing counts the input budgets from the mean arrival over every
 # register of the slice, about 20 ps before the top's own mean at FF. At
@@ -194,7 +197,7 @@ TOP_PLACE     := PLACE_DENSITY
 TOP_SCAN      := SCAN_LANE_HEIGHT SCAN_TAIL_HEIGHT $(patsubst TOP_%,%,$(sort $(filter TOP_SPARE_%,$(.VARIABLES))))
 TOP_CTS       := TILE_LIB TILE_FAST_LIB $(patsubst TOP_%,%,$(sort $(filter TOP_CTS_%,$(.VARIABLES)))) HOLD_CELLS
 TOP_ROUTE     := $(patsubst TOP_%,%,$(sort $(filter TOP_ROUTE_%,$(.VARIABLES)))) CTS_WIRE_LAYERS HOLD_CELLS
-TOP_ECO       := ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_TRIM_SETUP_MARGIN ECO_TRIM_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
+TOP_ECO       := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_TRIM_SETUP_MARGIN ECO_TRIM_HOLD_MARGIN CTS_WIRE_LAYERS HOLD_CELLS
 TOP_FINISH    := FILL_CELLS
 TOP_ALL       := $(sort $(TOP_KIT) $(TOP_SYNTH) $(TOP_FLOORPLAN) $(TOP_PDN) $(TOP_PLACE) $(TOP_SCAN) $(TOP_CTS) $(TOP_ROUTE) $(TOP_ECO) $(TOP_FINISH))
 

@@ -34,6 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Setup on the extracted wires, where repair on global routes fell short
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
 # The kit's delay cells pad hold as the tile's do, in place of buffers.
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_options]
