@@ -23,7 +23,14 @@ RTL was written, by working the cycle of every port output, the
 coefficients in use, the pairing of each error with its word's operands,
 gates, scan, depth, hold, equivalence, mutants, idle power and area through
 it with an exhaustive model of the store, sketches of the RTL run on the
-benches and trial builds (findings PW-1 to PW-15). Each
+benches and trial builds (findings PW-1 to PW-15). The timing plan of the
+1.2 GHz grade (design plan, section 12) was reviewed before any change by
+working each tile stage's depth, the broadcast window, the east outputs,
+the tile's port budgets, the hops of the flat slice, hold after repair,
+SLVT room, utilization and power through it with the worst paths of
+release 1.4 at both levels and flat (findings G-1 to G-10). Three findings
+of a reading of release 1.4 concern the flow and the netlist (R7-1 to
+R7-3). Each
 finding below gives the failing case, its severity, the fix now in the plan
 or the interface document, and the bench run or check that covers it.
 Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
@@ -415,10 +422,11 @@ and those of release 1.2 as in its section 8.
      - minor
      - Not taken: registering only bits 19 to 0 of the sum and 19 to 1
        of the carry raised the tile's synthesized area by 71 um2 and its
-       power by 0.22 mW, since synthesis then mapped the rail trees with
-       fewer full adders. The 24 registers stay, listed (plan, section
-       11.2).
-     - run R19
+       power by 0.22 mW in one synthesis. Run R19 put that on fewer full
+       adders in the rail trees; the netlists show it in the gradient
+       accumulators and in synthesis's draw (finding R7-2, run R21). The
+       24 registers stay, listed (plan, section 11.2).
+     - runs R19 and R21
    * - PW-12
      - The trial's change list names ``operand_s5_q[66]$_DFF_P_``, which
        the 1.4 synthesis names ``$_SDFF_PP0_`` or not at all.
@@ -443,3 +451,101 @@ and those of release 1.2 as in its section 8.
      - Listed as a power-only survivor; no check compares data pins at
        idle.
      - none
+   * - G-1
+     - The broadcast input ``bc_in_index[4]`` into the capture registers
+       holds only the port buffer and three delay cells, 259 ps at SS and
+       117 ps at FF, where the capture clock scales by 1.69. At 833.3 ps
+       its setup stands at -6.6 ps by the period and -12.4 ps on the 1.4
+       layout. Moving the capture clock gains about 0.3 ps a ps.
+     - serious
+     - The ECO steps the delay cells of paths short of 10 ps of setup down
+       while their hold keeps 10 ps with the port margin (plan, section
+       12.3).
+     - runs R21 and R22; flat timing at FF
+   * - G-2
+     - The grade's first tile missed the routed utilization bound, 67.86
+       against 67.40%, mostly by hold cells (1,196, 1.62 points against
+       1.25) on scan links.
+     - serious
+     - Synthesis at high effort at the grade and hold padding only at the
+       ends that miss (plan, section 12.3). Stitching the chains by clock
+       arrival was not needed and is not done.
+     - tile floorplan check; run R21
+   * - G-3
+     - The skew against the S2 path comes from the coefficient word gates
+       on leaf buffers, so the proposed delay of the rail registers' clock
+       treats a symptom and would also delay ``u_cube.cube_q``.
+     - moderate
+     - No clock change on S2. The word gates on the root net were tried
+       and lost 17 ps (trial T3); repair and threshold voltage close S2.
+     - run R21
+   * - G-4
+     - The hops between the tiles and the top were not checked at the new
+       tile budgets (result out to the east port registers, gradient read
+       into the west column).
+     - moderate
+     - The top is timed against the grade's tile views and the slice flat
+       at both corners.
+     - top sign-off at 1.2 GHz; ``check-flat``
+   * - G-5
+     - No flat run at 833.3 ps. From R20, registers about -17 ps, and
+       ``scan_out[33]`` about +7 ps at 417 ps.
+     - moderate
+     - ``make signoff GRADE=1200`` runs flat timing at SS and FF.
+     - ``check-flat`` at the grade
+   * - G-6
+     - The east outputs at 375 ps were not in the plan.
+     - minor
+     - Plan section 12.2 gives them.
+     - document change
+   * - G-7
+     - The flow's timing of the 1.4 layouts at 833.3 ps reads about 6 ps
+       worse than sign-off's less 55.6 ps, and the plan quoted a flow
+       figure where a sign-off one existed.
+     - minor
+     - Records say which analysis gave each figure and quote sign-off
+       where it ran.
+     - document change
+   * - G-8
+     - The grade times ``ring_clk`` at 18.72 ns where the specification
+       gives 20 ns.
+     - minor
+     - Kept: the testbench runs the ring clock at 22.5 core periods, and
+       sign-off's bench check fails a design description of 20 ns against
+       it. The plan and the constraints give the reason (plan, section
+       12.1).
+     - run R21
+   * - G-9
+     - The tile budget split departs from section 6's reason for the read
+       input budget and has a scan row below the hop rule.
+     - minor
+     - Plan section 12.4 gives the split, the read budget's reason and the
+       scan ports' note.
+     - document change
+   * - G-10
+     - No power estimate for the grade.
+     - minor
+     - The run records and the release note give the measured figures.
+     - power checks of both levels at the grade
+   * - R7-1
+     - The tile's SLVT share rose from 7.58 to 20.10% in 1.4 with 39.1 ps
+       of setup left, and its leakage doubled: repair's swaps are never
+       taken back.
+     - moderate
+     - Both levels return SLVT cells to LVT after repair where 20 ps of
+       setup stays (plan, section 12.5).
+     - run R21; ``check-vt``
+   * - R7-2
+     - 24 registers of the rail sums always hold 0, kept for a cause that
+       was never shown.
+     - minor
+     - The netlists show the cause in the gradient accumulators and in
+       synthesis's draw, not the FIR. The registers stay, listed with it
+       (plan, section 11.2).
+     - run R21
+   * - R7-3
+     - The idle hold check was added after run R20, so no release run had
+       run it.
+     - minor
+     - ``make signoff`` runs it at both grades.
+     - the release runs of 1.5

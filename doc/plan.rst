@@ -907,10 +907,15 @@ S2 holds each rail's seven products summed by a 3:2 tree into a carry-save
 pair of 23 bits (``rail_sum_q``, ``rail_carry_q``), four pairs of 45 bits
 in place of 28 products of 18. The products stay in offset binary, so the
 seven terms lie below 2^18 and bits 22 to 20 of both vectors are always 0.
-Those 24 registers stay: with only bits 19 to 0 of the sum and 19 to 1 of
-the carry registered, synthesis mapped the rail trees with fewer full
-adders, and the tile took 71 um2 and 0.22 mW more (run R19). S3 reduces the four pairs and the offset constant to the same
-carry-save pair as before, in four levels where it had eight. The products
+Those 24 registers stay. With only bits 19 to 0 of the sum and 19 to 1 of
+the carry registered, the tile took 71 um2 and 0.22 mW more in one
+synthesis (run R19). The growth lay in the gradient accumulators, which no
+path joins to the rail registers, and came from synthesis drawing its
+cells anew for the changed text: over eight draws the narrower text
+averaged 3.5 um2 smaller, and the registers themselves are 7.3 um2 and no
+measurable power (run R21). S3 reduces the four pairs and the offset
+constant to the same carry-save pair as before, in four levels where it
+had eight. The products
 still take the coefficients held after the word's S1 edge.
 
 11.3 Operand store
@@ -977,6 +982,8 @@ sums 0.30 mW, less than the 0.58 mW of their 324 register bits because
 the rail trees switch in S2. The trials turned the counter at every edge;
 the release holds it at idle (section 11.3). The store adds 30 registers
 (998 against 968) and a three-way multiplexer of 248 bits, and the rail
+sums take the FIR registers of S2 from 504 to 180.
+
 The tile's utilization bounds of section 7 follow from the new netlist by
 their formula. The 1.4 synthesis gives 2,725.48 um2, and 61.25% of the
 core with its 2,820 registers at the size of their scan twins, so the
@@ -988,3 +995,174 @@ metal-only change can use them (section 10.3). A clock gate draws about
 10 uW, and one gate for all 20 would clock all of them for a change that
 uses one. A flop put to use would also need the gate's enable and test
 enable rewired. The spare flops therefore stay on the root.
+
+12 Speed grade at 1.2 GHz
+=========================
+
+The 1.2 GHz grade runs the same RTL at a core period of 833.3 ps, a symbol
+rate of 153.6 GBd at 128 samples per rail per cycle, on the outlines, pins
+and pin order of release 1.4. Its limits are the specification's for the
+grade. The slice's west, east, north and other synchronous budgets are
+those of 1.125 GHz scaled with the period, and the ring budgets, scan
+shift, uncertainty, layers, drop shares, cell ceilings and outlines are
+unchanged. The power goals keep the energy per sample of 1.125 GHz, 13.33
+mW for the tile and 227.6 mW for the slice at TT on the workload.
+
+12.1 Build
+----------
+
+``GRADE=1200`` on any make target builds the grade under ``build/g1200``
+and signs it off with ``signoff/eq_tile_1200.toml`` and
+``signoff/shamal_eq_1200.toml``. Both constraint files take the grade and
+give its period and port budgets, and the flow's settings are those of
+1.125 GHz but for the synthesis effort (section 12.3). A case holds its core
+period, so the grade replays the vectors of ``tests/cases`` from
+``tests/cases_1200``, whose ``info.hex`` files give 832 ps, the multiple of
+4 ps next to 833.3 ps (``make grade-files``). The testbench runs the ring
+clock at 22.5 core periods, 18.72 ns at this grade, so the grade's design
+descriptions and constraints give ``ring_clk`` 18.72 ns. Sign-off's bench
+check fails a design description of 20 ns against that run (run R21).
+
+12.2 Paths of release 1.4 at 833.3 ps
+-------------------------------------
+
+The routed layouts of release 1.4, timed at the grade's period, left the
+paths of the following table below zero at SS (run R21). The depth is the
+worst input slack of the group on the placed 1.4 tile with ideal clocks,
+less 55.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends below 0
+     - Worst (ps)
+     - Input slack at placement (ps)
+   * - tile S2, ``u_fir.rail_sum_q`` and ``rail_carry_q``
+     - 44
+     - -22.8
+     - -33.4
+   * - tile S5, ``u_gradient.acc_q``
+     - 18
+     - -5.6
+     - -31.5
+   * - top, ``bc_in_*`` into the broadcast capture registers
+     - 3
+     - -12.4
+     - --
+   * - top, broadcast registers to ``bc_out_*``
+     - 8
+     - -9.1
+     - --
+
+Every tile stage from S2 to the accumulators is full at placement, and
+repair left only these two. No register-to-register path of the top and
+no east output fell below zero. The east outputs keep at least 4 ps at
+375 ps.
+
+12.3 Closure by class
+---------------------
+
+The fixes were tried in order of cost: register sites, floorplan, clock
+tree, repair and threshold voltage, and the RTL last. The grade needed no
+RTL change and no change of floorplan or register sites.
+
+Tile stages
+  Synthesis at the grade's period missed the clock by 41 ps by its own
+  estimate of the layout and gave a smaller, slower netlist, which left
+  repair 3.2 points of the core where the routed bound allows 3.0. At high
+  effort it meets the clock by its estimate (+2 ps), and after repair the
+  tile meets setup with 9.4% of its cells in SLVT. A clock change that put
+  the coefficient word gates on the root net, to launch the coefficient
+  registers 35 ps earlier, lost 17 ps on the root net's wires and was not
+  taken (finding G-3).
+
+Tile utilization
+  The bounds of section 7 follow from the grade's own synthesis (60.38%
+  of the core with the scan twins), 65.13% placed and 67.13% routed. Hold
+  repair pads only the ends that miss their margin, which took the hold
+  cells from 1,196 to 688.
+
+Broadcast inputs of the top
+  The window of ``bc_in_*`` holds setup at SS against 459 ps and hold at FF
+  against a minimum delay of 0. The capture branch of the tree runs long
+  wires, so the capture registers see the clock before the mean arrival
+  at SS and after it at FF, and hold at FF asks for delay cells that cost
+  2.2 times their fast delay at SS. The ECO steps the delay cells of any
+  path short of 10 ps of setup down to smaller ones, each as far as its
+  hold keeps 10 ps with flat timing's port margin counted.
+
+Top internal paths
+  ``u_core_side.returned_value`` takes an engine's integrator at one edge,
+  from the engines' far branches of the tree. Its gate's branch waits for
+  three delay cells after the tree is built, since its only loads cross to
+  the ring clock under a bound that leaves clock latency out. The engines'
+  paths into their integrators and broadcast registers stood a few ps
+  short after repair on global routes, and the ECO repairs setup on the
+  extracted wires before it repairs hold.
+
+12.4 Tile port budgets
+----------------------
+
+The rule of section 6 holds at the grade. An interface's budgets must add
+up to at least 833.3 - 27 + 45 = 851.3 ps, and each interface loses 55.6
+ps against 1.125 GHz. Each was split so that both sides keep the same
+margin on the routed 1.4 tile, whose margins at SS were 114.8 and 97.8 ps
+(sample), 111.9 and 60.2 (coefficient write), 47.3 and 52.4 (gradient
+read), 106.3 and 93.2 (gradient sum) and 226.2 and 124.6 (result). The
+gradient read keeps the least, about 22 ps a side. Its input budget falls
+from 311 to 281 ps, although its index decode, select and add are the
+widest logic behind a tile input, because its output side had as little
+margin. The minimum delays and the hold rule are unchanged, with no
+spare on any interface, as at 1.125 GHz. The budgets are listed in the
+following table, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay, max and min
+     - Output delay, max and min
+     - Sum of the maxima
+   * - sample
+     - 411, 10
+     - 441, -32
+     - 852
+   * - coefficient write
+     - 373, 15
+     - 479, -37
+     - 852
+   * - gradient read
+     - 281, 15
+     - 571, -37
+     - 852
+   * - gradient sum
+     - 332, -13
+     - 520, -9
+     - 852
+   * - result
+     - 499, 20
+     - 353, -42
+     - 852
+   * - scan
+     - 281, -2
+     - 353, -20
+     - (shift only)
+   * - control from the top
+     - 290, 0
+     - --
+     - --
+
+The scan ports' func budgets take the tightest of the others, since scan
+paths are timed in ``shift`` alone, where every input has 6.1 ns and every
+output 4 ns as at 1.125 GHz.
+
+12.5 Threshold voltage
+----------------------
+
+Setup repair swaps cells to faster flavors and never back. At both grades
+the flow now returns SLVT cells to LVT after the repair on global routes
+wherever every slow scene keeps 20 ps of setup and every fast scene its
+hold margin (``flow/recover_vt.tcl``). Registers, clock gates and clock
+buffers keep their flavor. The SLVT share and the leakage of each grade
+are given in the release notes.
