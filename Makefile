@@ -66,6 +66,7 @@ signoff: views
 	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
 	$(MAKE) check-equiv-slice check-equiv-slice-fault
 	$(MAKE) tile-spares-final top-spares top-spares-fault
+	$(MAKE) check-lef check-lef-fault
 
 # ============================================================================
 # Pictures

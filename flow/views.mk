@@ -184,3 +184,28 @@ check-views-wire-fault: $(VIEWS_TOP_DIR)/shamal_eq_SS.lib $(VIEWS_TOP_STAGE)/por
 	@grep -qE '^  output_(max|min): ' $(VIEWS_WIRE_FAULT)/compare_SS.txt \
 	    || { echo "check-views-wire-fault: the check failed, but not on clock-to-output"; exit 1; }
 	@echo "check-views-wire-fault: the view check caught the outputs' wire left out"
+
+# ============================================================================
+# Abstracts against release 1.4
+# ============================================================================
+
+# Both grades keep the outlines, pins and pin order of release 1.4. The
+# fault moves the tile's clock pin by one track, which must fail.
+LEF_REFERENCE := flow/reference
+
+.PHONY: check-lef check-lef-fault
+
+check-lef: $(TILE_BUILD)/final/eq_tile.lef $(TOP_BUILD)/lef/shamal_eq.lef
+	python3 flow/lef_pins.py $(TILE_BUILD)/final/eq_tile.lef --reference $(LEF_REFERENCE)/eq_tile_1.4.pins
+	python3 flow/lef_pins.py $(TOP_BUILD)/lef/shamal_eq.lef --reference $(LEF_REFERENCE)/shamal_eq_1.4.pins
+
+check-lef-fault: $(TILE_BUILD)/final/eq_tile.lef
+	@mkdir -p $(CHECK_BUILD)/lef_fault
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  40.8 0 40.824 0.084/RECT  40.944 0 40.968 0.084/' \
+	    $(TILE_BUILD)/final/eq_tile.lef > $(CHECK_BUILD)/lef_fault/eq_tile.lef
+	@! cmp -s $(TILE_BUILD)/final/eq_tile.lef $(CHECK_BUILD)/lef_fault/eq_tile.lef
+	@if python3 flow/lef_pins.py $(CHECK_BUILD)/lef_fault/eq_tile.lef \
+	    --reference $(LEF_REFERENCE)/eq_tile_1.4.pins > $(CHECK_BUILD)/lef_fault/report.txt 2>&1; then \
+	    echo "check-lef-fault: a moved clock pin passed"; exit 1; fi
+	@grep -q 'only in .*pin clk INPUT SIGNAL M5 40.9440' $(CHECK_BUILD)/lef_fault/report.txt
+	@echo "check-lef-fault: the abstract check caught the tile's clock pin moved by one track"
