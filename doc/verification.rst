@@ -482,7 +482,12 @@ upper bit is the mask of ``ring_out``.
 ==============
 
 ``make cases`` rewrites every case from the generator, and ``make
-model-test`` runs the model's tests. Both targets are defined in
+model-test`` runs the model's tests. ``make grade-files`` writes the cases
+of the 1.2 GHz grade (``tests/cases_1200``), each the case of the same name
+with a core period of 832 ps in its ``info.hex`` and links to the other
+files, and the grade's design descriptions; CI writes them afresh and
+compares (``check-grade-files``), and fails them written at 0.8889 ns
+(``check-grade-files-fault``). Both targets are defined in
 ``tests/model/cases.mk`` and need only Python 3 with NumPy, and pytest for
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
@@ -663,3 +668,19 @@ the RTL of the whole slice with every level dumped and fails if any tile
 signal but a clock net changes in the window. The sign-off draw of release
 1.4 left the counter's enable stuck at 1 alive; tying that enable high is
 the check's planted fault, which it fails on ``u_gradient.slot_q``.
+
+10 Speed grade at 1.2 GHz
+=========================
+
+The grade replays the same vectors at 832 ps, so the locked benches run
+unchanged on its RTL and netlists, and sign-off runs them from the
+grade's design descriptions. Every own check of release 1.4 runs at the
+grade with ``GRADE=1200``: scan shift through every chain, the four-state
+reset run, flat timing at SS and FF with skew, idle power, registers
+clocked at idle, the idle hold check, power by group and at every corner,
+SLVT, the equivalence proofs, the view check, the floorplan checks and the
+spare checks, each with its planted fault. The abstract check (``make
+check-lef``) holds each grade's tile and slice abstracts to the outlines
+and pins of release 1.4. Its planted fault moves the tile's clock pin by
+one track.
+
