@@ -33,11 +33,13 @@ all: views
 VIEWS := $(GRADE_BUILD)/views
 
 # The top is made in a second call, once the routed tile's views stand.
+# The slice's pin table comes from the 1.125 GHz build; the grade's
+# abstract is held equal to it by check-lef.
 # Its flow picks the tile's views when make reads the makefiles, so in one
 # call from a clean checkout it would take the placed tile's instead.
 views: tile-final
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-timing-views handoff-sdc doc/slice_pins.rst
+	$(MAKE) --no-print-directory top-timing-views handoff-sdc $(if $(GRADE_SUFFIX),,doc/slice_pins.rst)
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
