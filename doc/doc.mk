@@ -17,5 +17,6 @@ doc/slice_pins.rst: $(DOC_SLICE_LEF) flow/pin_table.py
 .PHONY: doc-link-figures
 
 doc-link-figures:
-	@mkdir -p build/doc
-	python3 doc/link_figures.py --timing build/signoff/shamal_eq/timing --report build/doc/link_figures.txt
+	@mkdir -p $(GRADE_BUILD)/doc
+	python3 doc/link_figures.py --timing build/signoff/shamal_eq$(GRADE_SUFFIX)/timing --grade $(GRADE) \
+	    --report $(GRADE_BUILD)/doc/link_figures.txt

@@ -10,12 +10,23 @@
 import argparse
 import sys
 
-# Budgets of func mode (constraints/shamal_eq.sdc), in ps
-PERIOD = {"clk": 888.9, "ring_clk": 20000.0}
+# Budgets of func mode at each speed grade (constraints/shamal_eq.sdc), in ps
+GRADES = {
+    "1125": ({"clk": 888.9, "ring_clk": 20000.0}, 489.0),
+    "1200": ({"clk": 833.3, "ring_clk": 18720.0}, 459.0),
+}
 SETUP_UNCERTAINTY = 27.0
 HOLD_UNCERTAINTY = 8.0
-OUTPUT_MAX = {"bc_out": 489.0, "ring_out": 8000.0}
-INPUT_MAX = {"bc_in": 489.0, "ring_in": 8000.0}
+PERIOD = {}
+OUTPUT_MAX = {}
+INPUT_MAX = {}
+
+
+def set_grade(grade):
+    period, broadcast = GRADES[grade]
+    PERIOD.update(period)
+    OUTPUT_MAX.update({"bc_out": broadcast, "ring_out": 8000.0})
+    INPUT_MAX.update({"bc_in": broadcast, "ring_in": 8000.0})
 
 
 class FigureError(Exception):
@@ -46,7 +57,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="sign-off's timing folder of the slice")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--grade", choices=sorted(GRADES), default="1125")
     arguments = parser.parse_args()
+    set_grade(arguments.grade)
 
     lines = ["Link figures of the routed slice, func mode, in ps from the clock edge of the budgets", ""]
     try:
