@@ -223,32 +223,6 @@ puts $balance [format "%-26s %8.1f" "tile insertion fast ps" $insertion_fast]
 puts $balance [format "%-26s %8.1f" "target ps" $target]
 close $balance
 
-# ============================================================================
-# Late gated branches
-# ============================================================================
-
-# The core side's returned value takes an integrator of any engine at one
-# edge, and its only loads cross to the ring clock under a bound that
-# leaves clock latency out. Its gate's branch comes before the engines'
-# branches on the tree, by up to 80 ps at 1.2 GHz, so delay cells ahead of
-# the branch give that setup path the time back.
-foreach gate $::env(CTS_LATE_GATES) {
-    set net [get_nets -of_objects [get_pins $gate/GCLK]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set location [lmap coordinate [[$block findInst $gate] getLocation] { microns $coordinate }]
-    for {set count 0} {$count < $::env(CTS_LATE_CELLS)} {incr count} {
-        set pad [insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -load_pins $loads \
-            -location $location -buffer_name clock_late -net_name clock_late_net -load_pins_on_diff_nets]
-        if {[string match *dbInst $pad]} {
-            set pad [$pad getName]
-        } else {
-            set pad [get_full_name $pad]
-        }
-        set loads [get_pins $pad/A]
-        lappend pad_cells $pad
-    }
-}
-
 # The trunk and its delay cells are fixed from here on, so that repair
 # neither sizes nor buffers them.
 set_dont_touch [concat $trunk_cells $pad_cells]
