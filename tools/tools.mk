@@ -97,7 +97,15 @@ PNR_ALLOW_finish   := $(PNR_SCENE_ALLOW) DRT-9890
 # lines registers up for their clock (run R12). At the top the same price,
 # at 0.5 and at 1, cost 53 and 102 ps of setup slack on the engines' paths
 # to their broadcast registers (run R13), and it is left out there.
-PNR_SETTINGS = set_opt_config -keep_reset_gates 1 $(if $(filter top_%,$(2)),,-area_per_power 1)
+#
+# At the top the repairs may pay 20% of area for 1% of period. The room
+# beside the tiles is six times its own cells, and at the default price
+# repair on global routes stopped 16 to 29 ps short at 1.2 GHz, on the
+# core side's returned value and the engines' integrators and broadcast
+# registers (run R21).
+PNR_TOP_AREA_PER_PERIOD := 20
+PNR_SETTINGS = set_opt_config -keep_reset_gates 1 \
+    $(if $(filter top_%,$(2)),-area_per_period $(PNR_TOP_AREA_PER_PERIOD),-area_per_power 1)
 
 # Stages whose repairs price the power of the level's workload, played from
 # the dump of its ports (LAYOUT_POWER_TEST). It needs every input of every
