@@ -1093,13 +1093,17 @@ Broadcast inputs of the top
   hold keeps 10 ps with flat timing's port margin counted.
 
 Top internal paths
-  ``u_core_side.returned_value`` takes an engine's integrator at one edge,
-  from the engines' far branches of the tree. Its gate's branch waits for
-  three delay cells after the tree is built, since its only loads cross to
-  the ring clock under a bound that leaves clock latency out. The engines'
-  paths into their integrators and broadcast registers stood a few ps
-  short after repair on global routes, and the ECO repairs setup on the
-  extracted wires before it repairs hold.
+  ``u_core_side.returned_value`` takes an engine's integrator, through the
+  forwarded LMS update, at one edge from the engines' far branches of the
+  tree, and the engines' paths into their integrators and broadcast
+  registers are as deep. Repair on global routes stopped 16 to 29 ps short
+  of them, at the price by which the repair weighs area against period.
+  The top's own cells fill a sixth of the room beside the tiles, so its
+  repairs may pay 20% of area for 1% of period, and the ECO repairs setup
+  again on the extracted wires before it repairs hold. Delay cells ahead of
+  the returned value's gate closed its path too, but put its registers
+  110 ps after the tree and the slice's skew at 192 ps, and were taken
+  out.
 
 12.4 Tile port budgets
 ----------------------

@@ -256,6 +256,17 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,222 tile, 3,018 top's own
+   * - R21
+     - ``7133769`` to ``35567c4``
+     - tile and top at 1.2 GHz, trials T1 to T7 and P1 to P7; recovery
+       of threshold voltage; rail registers above bit 19
+     - sign-off of T1, T7, P1, P2 and P4; flow of the rest
+     - +10.8 tile (T7), +8.9 top (P4)
+     - 0
+     - +7.1 tile (T7), +18.1 top (P4)
+     - 0
+     - 0
+     - 3,182 tile (T7)
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
