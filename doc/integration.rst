@@ -4,7 +4,7 @@ Shamal-EQ integration notes
 
 Shamal-EQ is one slice of a 4x4 widely linear equalizer with
 transmitter-nonlinearity compensation, in ASAP7 at a core clock of
-1.125 GHz (888.9 ps). The slice is one hardened block (``shamal_eq``) of
+1.125 GHz (888.9 ps), and in a speed grade at 1.2 GHz (section 12). The slice is one hardened block (``shamal_eq``) of
 396.144 x 286.200 um, in which sixteen tiles (``eq_tile``) stand in a 4x4
 array under the control top. An 800G coherent DSP at 144 GBd runs 32 slices
 side by side. The ports are listed in the interface specification,
@@ -368,9 +368,9 @@ clocks must keep running in a parked slice, because it repeats the
 broadcast. Parking the leader stops adaptation in all slices, so the leader
 must be a slice that stays active in 400G mode.
 
-In run R20 (release 1.4) the idle check measured 9.04 mW against 223.72
-mW at full load (4.04%), both from gate-level simulations of the whole
-slice at TT
+In run R22 (release 1.5) the idle check measured 8.39 mW against 221.50
+mW at full load (3.79%) at 1.125 GHz, and 9.84 mW against 237.29 mW
+(4.14%) at 1.2 GHz, from gate-level simulations of the whole slice at TT
 (section 10). Its slice is a leader with the idle bit set, all rails
 frozen and no input, broadcast or ring traffic. A parked follower that
 repeats broadcast traffic draws more, which has not been measured.
@@ -479,24 +479,24 @@ run.
      - 81.648 x 60.480 um (4,938 um2)
      - R14
    * - cell area of the top's own cells, spares included
-     - 3,017.7 um2
-     - R20
+     - 3,218.2 um2
+     - R22
    * - cell area of one tile, spares included
-     - 3,221.9 um2
-     - R20
+     - 3,196.4 um2
+     - R22
    * - full load, sign-off on the workload benches, TT
-     - 198.2 mW: 16 tiles at the 11.549 mW of their own run and 13.4 mW of
+     - 195.7 mW: 16 tiles at the 11.385 mW of their own run and 13.6 mW of
        the top's own cells
-     - R20
+     - R22
    * - full load, whole slice at gate level
-     - 189.8 mW at SS, 223.7 mW at TT, 291.0 mW at FF
-     - R20
+     - 183.6 mW at SS, 221.5 mW at TT, 288.4 mW at FF
+     - R22
    * - idle, whole slice at gate level
-     - 14.8 mW at SS (7.81%), 9.0 mW at TT (4.04%), 11.0 mW at FF (3.79%)
-     - R20
+     - 11.4 mW at SS (6.22%), 8.4 mW at TT (3.79%), 10.6 mW at FF (3.66%)
+     - R22
    * - leakage, whole slice at gate level, full load / idle
-     - 7.38 / 8.50 mW at SS, 1.09 / 1.22 mW at TT, 0.68 / 0.75 mW at FF
-     - R20
+     - 4.34 / 5.16 mW at SS, 0.56 / 0.65 mW at TT, 0.34 / 0.39 mW at FF
+     - R22
 
 The two full-load figures come from different methods. Sign-off counts
 each tile at the power of the tile's run on its bench, while the idle check
@@ -550,8 +550,73 @@ outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
 and FF, and is at most 0.24 ps optimistic (``check-views``, run R14;
 within 1.26 ps for the changed top of release 1.2, run R16; within 1.19 ps
 and at most 0.10 ps optimistic in release 1.3, run R18; within 0.77 ps
-and at most 0.21 ps optimistic in release 1.4, run R20). A timer that
+and at most 0.21 ps optimistic in release 1.4, run R20; within 1.34 ps
+and at most 0.22 ps optimistic at 1.125 GHz and within 0.88 ps and at
+most 0.31 ps optimistic at 1.2 GHz in release 1.5, run R22). A timer that
 left the capacitance of a driving pin out of the load would read these
 arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which
 the constraints set by maximum delays, and gives them plain setup arcs.
+
+12 Speed grade at 1.2 GHz
+=========================
+
+The 1.2 GHz grade of the slice has the outlines, pins, pin order and
+supply pins of the 1.125 GHz grade, so it drops into the same place of a
+chip. ``make views GRADE=1200`` builds its views into ``build/g1200/views``
+with the names of section 11. What differs for a chip team is listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz
+     - 1.2 GHz
+   * - ``clk`` period in ``func``
+     - 888.9 ps
+     - 833.3 ps
+   * - ``ring_clk`` period in ``func``, in the constraints
+     - 20 ns
+     - 18.72 ns
+   * - west input budget (``din_*``)
+     - 356 ps
+     - 334 ps
+   * - east output budget (``dout_*``)
+     - 400 ps
+     - 375 ps
+   * - north budgets (``bc_in_*``, ``bc_out_*``)
+     - 489 ps
+     - 459 ps
+   * - other synchronous ports
+     - 444 ps
+     - 417 ps
+   * - ring ports, scan shift, uncertainty
+     - as at 1.125 GHz
+     - as at 1.125 GHz
+   * - full load at TT, sign-off on the workload
+     - 195.75 mW, 16 tiles at 11.385 mW
+     - 210.32 mW, 16 tiles at 12.251 mW
+   * - whole slice at gate level, SS / TT / FF
+     - 183.6 / 221.5 / 288.4 mW
+     - 198.0 / 237.3 / 308.8 mW
+   * - idle at TT, whole slice at gate level
+     - 3.79% of full load
+     - 4.14% of full load
+   * - Liberty views, netlists, SPEF and GDS
+     - from the 1.125 GHz layouts
+     - from the grade's own layouts
+
+The grade's constraints time ``ring_clk`` at 18.72 ns because its
+testbench runs the ring clock at 22.5 core periods. The chip's 20 ns ring
+clock is slower and meets the same constraints with more room. Each level
+of the grade is its own layout, so the timing views, netlists, SPEF and
+GDS of one grade must not be mixed with the other's.
+
+A broadcast link between slices of this grade leaves 833.3 - 27 - 459 =
+347.3 ps for the output to become valid and accepts the input until 459
+ps, so the budgets leave 111.7 ps for the wire and the skew between
+neighbouring slices (116.1 ps at 1.125 GHz). The routed slice of run R22
+leaves 240.5 ps at SS for them, and hold allows the receiving slice's
+clock to lag by 93.0 ps at FF beyond the wire's minimum delay (``make
+doc-link-figures GRADE=1200``).

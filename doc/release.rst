@@ -2,6 +2,333 @@
 Shamal-EQ releases
 ==================
 
+Release 1.5
+===========
+
+Release 1.5 of the Shamal-EQ slice is the design at commit ``35567c4``, in
+two speed grades built from the same RTL, constraint files and flow:
+
+- The 1.125 GHz grade (888.9 ps) is the slice of release 1.4, laid out
+  again by the flow of this release.
+- The 1.2 GHz grade (833.3 ps, 153.6 GBd at 128 samples per rail per
+  cycle) runs the same slice on the same outlines, pins and pin order, so
+  that a chip team can take it in place of 1.4 (plan, section 12). It is
+  built by any make target with ``GRADE=1200``.
+- Function, port cycles, the interface specification, the reference
+  model and the cases are those of release 1.4. ``make cases``
+  regenerates 1.4's cases unchanged, and the grade replays the same
+  vectors from cases whose core period is 832 ps.
+- The flow returns SLVT cells to LVT after repair at both levels, pads
+  hold in the tile only at the ends that miss their margin, synthesizes
+  the 1.2 GHz tile at high effort, lets the top's repairs pay more area
+  for period, and repairs setup on the extracted wires in the top's ECO,
+  where it also steps down the delay cells of paths that miss setup.
+- A new own check holds each grade's abstracts to the outlines and pins of
+  release 1.4.
+
+Its figures come from run R22, two ``make signoff`` runs of that commit,
+one for each grade, each from a clean checkout with an empty home and build
+folder, which built both levels with their spares, signed off the tile and
+the top in both modes at every corner, and ran every own check with its
+fault target, the idle hold check among them (finding R7-3). All four
+levels ended in SIGNOFF PASS and every own check passed. This note, the
+README's figures and the run records were written after the runs, in
+later commits that change no design, constraint or flow file. Release 1.4
+stays buildable from commit ``43997a1``.
+
+1.5.1 Speed grade at 1.2 GHz
+----------------------------
+
+Release 1.4's layouts, timed at 833.3 ps, left the S2 rail sums and the
+accumulators of the tile and the broadcast ports of the top below zero
+(plan, section 12.2). A review of the grade's timing plan ran before any
+change (findings G-1 to G-10), and trial builds chose the fixes in order of
+cost (run R21). The grade needed no RTL change and no change of floorplan,
+register sites or clock tree structure. Its fixes are all in the flow:
+
+- synthesis of the tile at high effort, which meets the clock by its own
+  estimate where the default missed by 41 ps and left repair more area
+  than the plan's utilization bound allows;
+- hold padding in the tile only at the ends that miss their margin, which
+  took the hold cells from 1,196 to 688;
+- repairs of the top that may pay 20% of area for 1% of period, and setup
+  repair on the extracted wires in the top's ECO;
+- in the top's ECO, delay cells of paths short of setup stepped down while
+  their hold keeps its margin, for the broadcast inputs, whose delay cells
+  cost 2.2 times their fast delay at SS.
+
+The tile's port budgets were split again for 833.3 ps by the rule of plan
+section 6 (plan, section 12.4). Both levels of the grade reached SIGNOFF
+PASS in both modes at every corner, and every own check passed. The
+grade's figures are listed in the following table; slack is sign-off's in
+ps, setup at SS and hold at FF, and power is at TT on each level's
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz (R22)
+     - Goal or limit
+   * - Tile setup / hold
+     - +10.8 / +7.1
+     - at least 0
+   * - Top setup / hold
+     - +7.7 / +15.8
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +5.4 / +6.1
+     - at least 0
+   * - Flat skew SS / FF
+     - 62.2 / 57.6
+     - at most 100
+   * - Tile power (mW)
+     - 12.251
+     - at most 13.33
+   * - Slice power, tiles at their own figure (mW)
+     - 210.32
+     - at most 227.6
+   * - Top's own cells (mW)
+     - 14.31
+     - --
+   * - Whole slice at gate level, full load SS / TT / FF (mW); idle share
+       at TT
+     - 198.04 / 237.29 / 308.84; 4.14%
+     - idle at most 15%
+   * - Static IR drop, tile / top
+     - 0.21% / 1.53%
+     - 0.5% / 2.5%
+   * - SLVT share, tile / top's own cells
+     - 9.35% / 6.14%
+     - at most 32%
+   * - Tile utilization placed / routed (bounds)
+     - 64.99% / 66.97% (65.13 / 67.13)
+     - plan section 7, from the grade's netlist
+   * - Cell area, tile / top's own (um2), spares included
+     - 3,182.4 / 2,994.0
+     - --
+   * - Synthesized cells, tile / top
+     - 19,628 / 7,774
+     - --
+   * - Spare reach, tile / top (um)
+     - 13.5 / 45.8
+     - 15 / 50
+   * - View against the routed slice
+     - within 0.88 ps, 0.31 ps optimistic
+     - 5 ps, 1 ps optimistic
+   * - Abstracts against release 1.4
+     - equal, 848 and 723 pins
+     - equal
+   * - Verdict, tile / top
+     - PASS / PASS
+     - PASS
+
+The tile's worst setup path runs from the slicer's error into an
+accumulator (``u_slicer.error_q[2]`` to ``u_gradient.acc_q[270]``, S5),
+and repair and threshold voltage close it with 9.35% of the tile's cells
+in SLVT. The top's worst setup paths are its own, from an
+engine's current integrator into its broadcast registers
+(``u_engine_2.current[4]`` to ``u_engine_2.u_broadcast.bc_out_coef[5]``)
+and into its leak terms. The tile draws 7.6% more than at 1.125 GHz,
+since its clock runs 6.7% faster and its leakage rose with its SLVT cells
+(0.034 against 0.027 mW). The whole-slice gate-level figure at TT stands
+above 227.6 mW, as the same figure stands above sign-off's at 1.125 GHz.
+The goal is sign-off's figure, which counts each tile at the power of its
+own bench (integration notes, section 10).
+
+1.5.2 Release 1.4 against 1.5 at 1.125 GHz
+------------------------------------------
+
+The 1.125 GHz grade was laid out again by the flow of this release. Every
+figure that moved by more than sign-off's record tolerance is explained
+below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (R20)
+     - 1.5 (R22)
+     - Goal or limit
+   * - Tile setup / hold
+     - +39.1 / +8.1
+     - +24.5 / +5.7
+     - at least 0
+   * - Top setup / hold
+     - +19.0 / +19.2
+     - +20.3 / +19.1
+     - at least 0
+   * - Flat setup at SS / hold at FF, every path
+     - +35.8 / +8.1
+     - +19.8 / +5.6
+     - at least 0
+   * - Flat skew SS / FF
+     - 72.4 / 51.6
+     - 64.3 / 43.8
+     - at most 100
+   * - Tile power (mW)
+     - 11.549
+     - 11.385
+     - at most 12.5
+   * - Slice power, tiles at their own figure (mW)
+     - 198.23
+     - 195.75
+     - at most 213.4
+   * - Top's own cells (mW)
+     - 13.437
+     - 13.59
+     - --
+   * - Whole slice at gate level, full load SS / TT / FF (mW); idle
+       share at TT
+     - 189.75 / 223.72 / 290.99; 4.04%
+     - 183.57 / 221.50 / 288.38; 3.79%
+     - idle at most 15%
+   * - Tile leakage at TT, sign-off (mW)
+     - 0.050
+     - 0.027
+     - --
+   * - Static IR drop, tile / top
+     - 0.24% / 1.36%
+     - 0.24% / 1.40%
+     - 0.5% / 2.5%
+   * - SLVT share, tile / top's own cells
+     - 20.10% / 15.21%
+     - 5.97% / 3.26%
+     - at most 32%
+   * - Tile utilization placed / routed (bounds)
+     - 65.55% / 67.79% (66.00 / 68.00)
+     - 65.55% / 67.26% (66.00 / 68.00)
+     - plan sections 7 and 11.4
+   * - Cell area, tile / top's own (um2), spares included
+     - 3,221.9 / 3,017.7
+     - 3,196.4 / 3,218.2
+     - --
+   * - Wire length, tile / top (um)
+     - 137,834 / 367,950
+     - 138,180 / 383,044
+     - --
+   * - Synthesized cells, tile / top
+     - 20,398 / 8,342
+     - 20,398 / 8,409
+     - --
+   * - Coverage lines / branches, mutants all / control, top
+     - 100 / 99.1%, 100 / 90%
+     - 100 / 99.1%, 100 / 90%
+     - 90%, 85% and 70%
+   * - View against the routed slice
+     - within 0.77 ps, 0.21 ps optimistic
+     - within 1.34 ps, 0.22 ps optimistic
+     - 5 ps, 1 ps optimistic
+   * - Verdict, tile / top
+     - PASS / PASS
+     - PASS / PASS
+     - PASS
+
+The figures that moved by more than 2% move for these reasons:
+
+- Tile setup and SLVT share, and the top's: threshold voltage recovery
+  keeps 20 ps of setup on global routes and returns the rest to LVT (plan,
+  section 12.5). The tile keeps 5.97% of its cells in SLVT, and its
+  leakage fell by 46%.
+- Tile hold: hold padding goes only to ends that miss their margin, 605
+  delay cells against 958. The worst hold path is a scan shift path inside
+  the store, as in 1.4.
+- Flat setup and hold follow the tile.
+- Flat skew: the tile's and the top's trees are built anew.
+- Top cell area and wire length: the top's repairs may pay more area for
+  period, and its cells take 200 um2 more.
+- Tile power, slice power and the whole slice at every corner: the
+  tile's leakage, the fewer delay cells and the recovered LVT cells.
+- View check: the new layout; the largest difference, 1.34 ps on
+  ``dout_yq[21]``, stays within 5 ps.
+
+1.5.3 Views
+-----------
+
+``make views`` builds the views of section 1.0.1 from the 1.125 GHz grade
+into ``build/views``, and ``make views GRADE=1200`` those of the 1.2 GHz
+grade into ``build/g1200/views``. Both grades' tile and slice abstracts
+equal release 1.4's in outline, pins and pin order (``make check-lef``,
+848 and 723 pins), so a chip team can take either grade in place of 1.4.
+The timing views, netlists, SPEF and GDS change with the layouts, and
+each grade has its own. The integration notes, section 12, list what
+differs at 1.2 GHz.
+
+1.5.4 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - 1.2 GHz grade, both levels SIGNOFF PASS with every own check
+     - R22
+   * - Review of the grade's timing plan (findings G-1 to G-10)
+     - R21
+   * - Threshold voltage recovery at both levels of both grades (finding
+       R7-1): tile SLVT 5.97% and 9.35%, leakage 0.027 and 0.034 mW
+     - R21, R22
+   * - Cause of the 71 um2 behind the rail registers above bit 19 (finding
+       R7-2), shown in the netlists
+     - R21
+   * - The idle hold check in the release runs (finding R7-3)
+     - R22
+   * - Abstract check against release 1.4, with a planted fault
+     - R22
+   * - Tile SLVT share at 1.125 GHz, 5.97% against 20.10% in 1.4
+     - R22
+   * - Flat skew at FF, 43.8 ps against 51.6 in 1.4
+     - R22
+
+1.5.5 Open and listed items
+---------------------------
+
+Every item of section 1.4.6 stands but the two that close above. The
+following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - Constant rail registers
+     - 24 of the 180 ``rail_sum_q`` and ``rail_carry_q`` bits are always 0
+     - Kept in both grades. The 71 um2 that registering only the live
+       bits cost in one synthesis lay in the gradient accumulators and in
+       synthesis's draw of cells for the changed text; the registers
+       themselves are 7.3 um2 and no measurable power. A flow that keeps
+       the best of eight draws halved the tile's setup margin (finding
+       R7-2, run R21).
+   * - Thin margins at 1.2 GHz
+     - tile +10.8 ps, top +7.7 ps, flat +5.4 ps at SS
+     - The top's own paths and the tile's S2 are at the grade's limit
+       after repair; a change of the RTL there would need a reason the
+       layouts do not give (plan, section 12.3).
+   * - Tile hold at 1.125 GHz
+     - +5.7 ps (+8.1 in 1.4), flat +5.6 ps
+     - Hold padding only at the ends that miss their margin; a scan shift
+       path inside the store.
+   * - Ring clock of the 1.2 GHz grade
+     - timed at 18.72 ns, the specification's 20 ns
+     - The locked testbench runs it at 22.5 core periods of 832 ps, and
+       sign-off's bench check fails a design description of 20 ns against
+       that run (finding G-8). The chip's 20 ns clock is slower.
+   * - Gate-level slice power at 1.2 GHz
+     - 237.29 mW at TT against the goal's 227.6
+     - The goal is sign-off's figure, 210.32 mW, which counts each tile
+       at its own bench's power; the gate-level figure stands 25.75 mW
+       above sign-off's at 1.125 GHz too.
+   * - Metal-only trial
+     - not run on the 1.5 tiles
+     - Its change list names nets of the routed 1.4 tile. Its rows in
+       ``runs/signoff.csv`` are run R20's.
+   * - Scan chains by clock arrival
+     - not done
+     - Review finding G-2 proposed it to cut the hold cells on scan
+       links; the utilization bound was met without it.
+
 Release 1.4
 ===========
 

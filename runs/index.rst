@@ -267,6 +267,18 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,182 tile (T7)
+   * - R22
+     - ``35567c4``
+     - tile and top at both grades, ``make signoff`` from clean
+       checkouts, release 1.5
+     - sign-off, SIGNOFF PASS at all four levels
+     - +24.5 tile, +20.3 top at 1.125 GHz; +10.8 tile, +7.7 top at 1.2
+       GHz
+     - 0
+     - +5.7 tile, +19.1 top; +7.1 tile, +15.8 top
+     - 0
+     - 0
+     - 3,196 tile, 3,218 top's own; 3,182 tile, 2,994 top's own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
