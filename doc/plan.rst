@@ -1081,7 +1081,7 @@ Tile utilization
   The bounds of section 7 follow from the grade's own synthesis (60.38%
   of the core with the scan twins), 65.13% placed and 67.13% routed. Hold
   repair pads only the ends that miss their margin, which took the hold
-  cells from 1,196 to 688.
+  cells from 1,054 to 688 (1,196 in the first trial).
 
 Broadcast inputs of the top
   The window of ``bc_in_*`` holds setup at SS against 459 ps and hold at FF

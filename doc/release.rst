@@ -50,7 +50,7 @@ register sites or clock tree structure. Its fixes are all in the flow:
   estimate where the default missed by 41 ps and left repair more area
   than the plan's utilization bound allows;
 - hold padding in the tile only at the ends that miss their margin, which
-  took the hold cells from 1,196 to 688;
+  took the hold cells from 1,054 to 688 (1,196 in the first trial);
 - repairs of the top that may pay 20% of area for 1% of period, and setup
   repair on the extracted wires in the top's ECO;
 - in the top's ECO, delay cells of paths short of setup stepped down while
