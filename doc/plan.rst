@@ -911,7 +911,7 @@ Those 24 registers stay. With only bits 19 to 0 of the sum and 19 to 1 of
 the carry registered, the tile took 71 um2 and 0.22 mW more in one
 synthesis (run R19). The growth lay in the gradient accumulators, which no
 path joins to the rail registers, and came from synthesis drawing its
-cells anew for the changed text: over eight draws the narrower text
+cells anew for the changed text: over seven other draws the narrower text
 averaged 3.5 um2 smaller, and the registers themselves are 7.3 um2 and no
 measurable power (run R21). S3 reduces the four pairs and the offset
 constant to the same carry-save pair as before, in four levels where it
