@@ -103,5 +103,6 @@ table (``check-flat``).
 ``shamal_eq`` from the 1.125 GHz run and those of ``eq_tile_1200`` and
 ``shamal_eq_1200`` from the 1.2 GHz run. The metal-only trial did not run
 on the 1.5 tiles: its change list names nets of the routed 1.4 tile, and
-its rows are run R20's. CI (``.ci/run`` with an empty home) passed from a
-clean clone of the flow of this release in 16.5 minutes.
+its rows are run R20's. CI (``.ci/run`` with an empty home) passed from
+clean clones of commits ``c0822c5``, which holds the release's flow, in
+16.5 minutes beside the release runs, and ``4a2d651`` in 9.8 minutes.
