@@ -36,8 +36,8 @@ grade from a clean checkout, record `runs/r22_release.rst`, report
 excerpts in `runs/signoff/`) unless a row names another run. Limits are
 those of the 1.125 GHz grade; where the 1.2 GHz grade's differ, they
 follow after a slash. The tile synthesizes to 20,398 cells at 1.125 GHz
-and 19,628 at 1.2 GHz, and the top to 8,409 and 7,774, some 335,000 in all
-at seven taps against the estimate of 465,000, because the tile
+and 19,628 at 1.2 GHz, and the top to 8,409 and 7,774, 334,777 and
+321,822 in all at seven taps against the estimate of 465,000, because the tile
 synthesizes to about 20,000 cells where 28,000 were estimated (run R01
 gave 18,110 before synthesis priced power).
 
