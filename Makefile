@@ -17,6 +17,7 @@ include tests/checks.mk
 include tests/flat_power.mk
 include flow/views.mk
 include flow/metal.mk
+include flow/eco.mk
 include flow/recover_trial.mk
 include doc/doc.mk
 

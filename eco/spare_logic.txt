@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# spare_logic.txt: ECO 2 in spare cells, one copy for each rail
+# ----------------------------------------------------------------------------
+
+# The gate form of 1_rtl.patch: gradient_seen takes return_seen only while
+# the step of the slot (the tap or kernel step of the rail's next settings,
+# chosen by prefetch_kernel) is not 15. %{...}, written without blanks, is
+# evaluated for each rail r in "rails". Rail r's settings start at bit
+# 52 - 13 r with freeze, then tap_step, kernel_step and leak.
+#
+# source NAME REGISTER PIN copies|exact: the net on a register's pin. With
+#   "copies" a gate may take any copy of the net behind non-inverting
+#   buffers, the one nearest to it. The flops have only QN, so the net on
+#   prefetch_kernel's QN is the inverted value.
+# gate NAME KIND INPUTS...: a spare of KIND drives the new net NAME.
+#   The step's gates stand by the settings registers, so that their next
+#   value nets stay short, and a BUFx4 drives the one long net to the
+#   engine.
+# sink NAME REGISTER PIN: the pin is taken off its net and put on NAME.
+
+rails 0 1 2 3
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+source  tap_0         u_core_side.settings[%{52-13*$r-4}]   D   copies
+source  tap_1         u_core_side.settings[%{52-13*$r-3}]   D   copies
+source  tap_2         u_core_side.settings[%{52-13*$r-2}]   D   copies
+source  tap_3         u_core_side.settings[%{52-13*$r-1}]   D   copies
+source  kernel_0      u_core_side.settings[%{52-13*$r-8}]   D   copies
+source  kernel_1      u_core_side.settings[%{52-13*$r-7}]   D   copies
+source  kernel_2      u_core_side.settings[%{52-13*$r-6}]   D   copies
+source  kernel_3      u_core_side.settings[%{52-13*$r-5}]   D   copies
+source  kernel_slot_n u_sweep.prefetch_kernel                   QN  copies
+source  return_seen   u_engine_%{$r}.gradient_seen              D   exact
+
+# ============================================================================
+# Step of 15
+# ============================================================================
+
+gate    tap_low_n     nand2  tap_0 tap_1
+gate    tap_high_n    nand2  tap_2 tap_3
+gate    kernel_low_n  nand2  kernel_0 kernel_1
+gate    kernel_high_n nand2  kernel_2 kernel_3
+gate    tap_held      nor2   tap_low_n tap_high_n
+gate    kernel_held   nor2   kernel_low_n kernel_high_n
+gate    kernel_slot   inv    kernel_slot_n
+gate    held          ao22   kernel_slot kernel_held kernel_slot_n tap_held
+gate    held_drive    buf    held
+
+# ============================================================================
+# Seen flag
+# ============================================================================
+
+gate    return_seen_n inv    return_seen
+gate    seen          nor2   return_seen_n held_drive
+sink    seen          u_engine_%{$r}.gradient_seen              D

@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------------
+# eco.mk: ECO 2 on the routed slice top, metal only
+# ----------------------------------------------------------------------------
+
+# The released top of either grade stays as its own flow builds it. ECO 2
+# takes a copy of the sources with the patches of eco/ applied, synthesizes
+# the patched RTL for the equivalence proof, and makes the change on the
+# routed top by reconnecting spare cells alone. Its sign-off configurations
+# are signoff/shamal_eq_eco2.toml and signoff/shamal_eq_eco2_1200.toml.
+
+ifndef TOP_BUILD
+include flow/top.mk
+endif
+include tools/eco.mk
+
+ECO_SOURCE  := build/eco2/src
+ECO_BUILD   := $(GRADE_BUILD)/eco2
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LOGIC   := eco/spare_logic.txt
+ECO_START   := $(TOP_BUILD)/final
+ECO_THREADS := 4
+ECO_CASES   := $(ECO_SOURCE)/tests/cases$(GRADE_SUFFIX)
+
+# ============================================================================
+# Patched sources
+# ============================================================================
+
+# A patch that no longer applies exactly, without fuzz or offset, stops the
+# build. The cases are generated again by the patched model, and the 1.2 GHz
+# grade's cases from those.
+ECO_SOURCE_FILES = $(shell find rtl tb tests/model -type f -not -name '*.pyc' | sort)
+
+$(ECO_SOURCE)/sources.sha: $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(ECO_SOURCE_FILES) tests/model/cases.mk flow/grade_files.py > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE)/applied.txt: $(ECO_SOURCE)/sources.sha
+	@echo "eco2: patched sources"
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
+	@mkdir -p $(ECO_SOURCE)/tests/cases
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@cp -r tests/model $(ECO_SOURCE)/tests/
+	@cp tests/cases/README.rst $(ECO_SOURCE)/tests/cases/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 -F 0 -N --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch > $(ECO_SOURCE)/patch.log 2>&1 \
+	        || { cat $(ECO_SOURCE)/patch.log; echo "eco2: $$patch does not apply to the release's sources"; exit 1; }; \
+	    if grep -q 'offset\|fuzz' $(ECO_SOURCE)/patch.log; then \
+	        cat $(ECO_SOURCE)/patch.log; echo "eco2: $$patch applies only with an offset"; exit 1; fi; \
+	done
+	@$(MAKE) --no-print-directory -f tests/model/cases.mk cases MODEL_DIR=$(ECO_SOURCE)/tests/model \
+	    CASE_DIR=$(ECO_SOURCE)/tests/cases MODEL_JOBS=4 > $(ECO_SOURCE)/cases.log 2>&1 \
+	    || { tail -n 20 $(ECO_SOURCE)/cases.log; exit 1; }
+	@mkdir -p $(ECO_SOURCE)/designs
+	@python3 flow/grade_files.py --cases $(ECO_SOURCE)/tests/cases --grade-cases $(ECO_SOURCE)/tests/cases_1200 \
+	    --tile designs/eq_tile.json $(ECO_SOURCE)/designs/eq_tile_1200.json \
+	    --slice design.json $(ECO_SOURCE)/designs/shamal_eq_1200.json > $(ECO_SOURCE)/grade.log 2>&1 \
+	    || { cat $(ECO_SOURCE)/grade.log; exit 1; }
+	@printf '%s\n' $(ECO_PATCHES) > $@
+
+ECO_RTL = $(patsubst %,$(ECO_SOURCE)/%,$(TOP_RTL))
+
+.PHONY: eco-sources eco-synth eco-spares eco-change eco-final eco-views eco-clean
+
+eco-sources: $(ECO_SOURCE)/applied.txt
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+define eco_stamp
+@mkdir -p $(@D)
+@{ $(foreach name,$(2),echo '$(name)=$(strip $(TOP_$(name)))';) sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Stage log, run time and a short tail on failure
+define eco_run
+@echo "eco2: $(1)"
+@mkdir -p $(ECO_BUILD)/$(1)
+@start=$$(date +%s); \
+ taskset -p -c $(TOP_CPUS) $$$$ > /dev/null; \
+ export $(top_exports) THREADS=$(ECO_THREADS) STAGE_DIR=$(ECO_BUILD)/$(1) SYNTH_DIR=$(ECO_BUILD)/1_synth; \
+ { $(2); } > $(ECO_BUILD)/$(1)/log.txt 2>&1 \
+ || { tail -n 40 $(ECO_BUILD)/$(1)/log.txt; exit 1; }; \
+ echo "$$(( $$(date +%s) - start ))" > $(ECO_BUILD)/$(1)/seconds.txt
+endef
+
+ECO_COMMON := $(TOP_COMMON) flow/eco.mk tools/eco.mk
+
+# Synthesis of the patched RTL, by the top's script and settings. Sign-off
+# proves the changed layout against it.
+$(ECO_BUILD)/1_synth/inputs.sha: $(ECO_SOURCE)/applied.txt $(TOP_VIEW_INPUTS) FORCE
+	$(call eco_stamp,$(ECO_RTL) $(TOP_SDC_FILE) $(TOP_VIEW_INPUTS) tools/synth_top.tcl $(SYNTH_SCRIPT) tools/tools.mk,$(TOP_SYNTH))
+
+$(ECO_BUILD)/1_synth/shamal_eq.v: $(ECO_BUILD)/1_synth/inputs.sha
+	$(call eco_run,1_synth,export RTL_FILES='$(ECO_RTL)' LEF_FILES='$(strip $(TILE_LEF_FILES))' \
+	    LIB_FILES='$(strip $(TILE_LIB_FILES))'; $(call SYNTH_RUN,$(ECO_BUILD)/1_synth/run.json,tools/synth_top.tcl))
+
+eco-synth: $(ECO_BUILD)/1_synth/shamal_eq.v
+
+# Spares for the gate form, chosen on the routed top
+$(ECO_BUILD)/2_spares/inputs.sha: $(ECO_START)/shamal_eq.odb FORCE
+	$(call eco_stamp,$(ECO_START)/shamal_eq.odb $(ECO_LOGIC) $(ECO_COMMON) flow/eco/spares.tcl,$(TOP_KIT))
+
+$(ECO_BUILD)/2_spares/change.txt: $(ECO_BUILD)/2_spares/inputs.sha
+	$(call eco_run,2_spares,export START_DIR=$(ECO_START) SPARE_LOGIC=$(ECO_LOGIC); \
+	    $(call PNR_RUN,flow/eco/spares.tcl,top_eco_spares))
+
+eco-spares: $(ECO_BUILD)/2_spares/change.txt
+
+# The change, the touched nets' routes in a scratch session, their splice
+# into the changed layout, and the checks and files of the level, by the
+# metal-only stage's scripts
+$(ECO_BUILD)/3_change/inputs.sha: $(ECO_BUILD)/2_spares/change.txt FORCE
+	$(call eco_stamp,$< $(ECO_START)/shamal_eq.odb $(ECO_COMMON) flow/metal/change.tcl,$(TOP_KIT))
+
+$(ECO_BUILD)/3_change/patched.def: $(ECO_BUILD)/3_change/inputs.sha
+	$(call eco_run,3_change,export START_DIR=$(ECO_START) CHANGE_LIST=$(ECO_BUILD)/2_spares/change.txt; \
+	    $(call PNR_RUN,flow/metal/change.tcl,top_metal_change))
+
+$(ECO_BUILD)/4_route/inputs.sha: $(ECO_BUILD)/3_change/patched.def FORCE
+	$(call eco_stamp,$< $(ECO_BUILD)/3_change/touched.txt $(ECO_COMMON) flow/metal/route.tcl flow/metal/splice.py,$(TOP_KIT))
+
+$(ECO_BUILD)/4_route/spliced.def: $(ECO_BUILD)/4_route/inputs.sha
+	$(call eco_run,4_route,export CHANGE_DIR=$(ECO_BUILD)/3_change; \
+	    $(call PNR_RUN,flow/metal/route.tcl,top_metal_route) \
+	    && python3 flow/metal/splice.py --changed $(ECO_BUILD)/3_change/patched.def \
+	        --rerouted $(ECO_BUILD)/4_route/rerouted.def --touched $(ECO_BUILD)/3_change/touched.txt --out $@)
+
+$(ECO_BUILD)/5_load/inputs.sha: $(ECO_BUILD)/4_route/spliced.def FORCE
+	$(call eco_stamp,$< $(ECO_COMMON) flow/metal/load.tcl,$(TOP_KIT))
+
+$(ECO_BUILD)/5_load/shamal_eq.odb: $(ECO_BUILD)/5_load/inputs.sha
+	$(call eco_run,5_load,export ROUTE_DIR=$(ECO_BUILD)/4_route; $(call PNR_RUN,flow/metal/load.tcl,top_metal_load))
+
+$(ECO_BUILD)/6_finish/inputs.sha: $(ECO_BUILD)/5_load/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
+	$(call eco_stamp,$< $(ECO_BUILD)/3_change/change.rpt $(TILE_MENDED_LIBS) $(TOP_VIEW_INPUTS) $(ECO_COMMON) \
+	    flow/metal/finish.tcl,$(TOP_KIT) CTS_WIRE_LAYERS)
+
+$(ECO_BUILD)/6_finish/shamal_eq.odb: $(ECO_BUILD)/6_finish/inputs.sha
+	$(call eco_run,6_finish,export LOAD_DIR=$(ECO_BUILD)/5_load CHANGE_DIR=$(ECO_BUILD)/3_change; \
+	    $(call PNR_RUN,flow/metal/finish.tcl,top_metal))
+
+eco-change: $(ECO_BUILD)/6_finish/shamal_eq.odb
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+ECO_FINAL := $(ECO_BUILD)/final
+
+$(ECO_FINAL)/inputs.sha: $(ECO_BUILD)/6_finish/shamal_eq.odb FORCE
+	$(call eco_stamp,$(foreach kind,odb def v spef,$(ECO_BUILD)/6_finish/shamal_eq.$(kind)) \
+	    $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt,)
+
+$(ECO_FINAL)/shamal_eq.odb: $(ECO_FINAL)/inputs.sha
+	@mkdir -p $(@D)
+	@for kind in odb def v spef; do cp $(ECO_BUILD)/6_finish/shamal_eq.$$kind $(@D)/; done
+	@cp $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt $(@D)/
+
+$(ECO_FINAL)/gds.sha: $(ECO_FINAL)/shamal_eq.odb FORCE
+	$(call eco_stamp,$(ECO_FINAL)/shamal_eq.def $(TOP_LEF_FILES) $(TILE_GDS_FILES) $(TOP_TILE_GDS) \
+	    flow/tile/stream.py flow/top/merge.py,)
+
+$(ECO_FINAL)/shamal_eq.gds: $(ECO_FINAL)/gds.sha
+	{ python3 flow/tile/stream.py --def $(ECO_FINAL)/shamal_eq.def --technology $(TILE_KLAYOUT_TECH) \
+	    --lef $(TOP_LEF_FILES) --cells $(TILE_GDS_FILES) $(TOP_TILE_GDS) --out $@ \
+	    && python3 flow/top/merge.py --gds $@; } \
+	    > $(ECO_FINAL)/stream.log 2>&1 || { tail -n 20 $(ECO_FINAL)/stream.log; rm -f $@; exit 1; }
+
+# The abstract is written again by the top's own script; check-lef holds it
+# to the release's pins and outline.
+$(ECO_BUILD)/lef/shamal_eq.lef: $(ECO_FINAL)/shamal_eq.odb flow/top/lef.tcl
+	$(call eco_run,lef,export PREVIOUS_DIR=$(ECO_FINAL); $(call PNR_RUN,flow/top/lef.tcl,top_lef))
+
+$(ECO_FINAL)/shamal_eq.png: $(ECO_FINAL)/shamal_eq.odb flow/top/picture.tcl
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(ECO_FINAL)/shamal_eq.def PICTURE=$@ \
+	    PICTURE_RESOLUTION=$(TOP_FINAL_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/top/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
+
+eco-final: $(ECO_FINAL)/shamal_eq.odb $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.png
+
+eco-clean:
+	rm -rf $(ECO_BUILD)

@@ -1,0 +1,301 @@
+# ----------------------------------------------------------------------------
+# spares.tcl: spare cells for a change, chosen by query
+# ----------------------------------------------------------------------------
+
+# Reads the change's gate form (SPARE_LOGIC) against the routed top and
+# writes the metal-only change list that flow/metal/change.tcl makes. Every
+# name in the list comes from the layout: registers are found by their RTL
+# names and spares by their cluster names, so the same gate form serves any
+# relayout of the top.
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(START_DIR)/$design.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# ============================================================================
+# Registers and spares of the layout
+# ============================================================================
+
+# A register's cell is named by synthesis after the RTL register, with
+# escaped brackets and a suffix for the flop's kind.
+set registers [dict create]
+set spares [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^spare_(c\d+_r\d+_s\d+)_([a-z0-9]+)_(\d+)$} $name -> cluster kind number]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+            dict lappend spares $kind $inst
+        }
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match *DF* $master]} {
+        regsub {\$_.*$} [string map {\\ {}} $name] {} register
+        dict lappend registers $register $inst
+    }
+}
+
+proc register_pin {register pin} {
+    if {![dict exists $::registers $register]} {
+        error "eco: no register $register in the layout"
+    }
+    set cells [dict get $::registers $register]
+    if {[llength $cells] != 1} {
+        error "eco: register $register has [llength $cells] cells"
+    }
+    set iterm [[lindex $cells 0] findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: register $register has no net on $pin"
+    }
+    return $iterm
+}
+
+# Nets that carry the same value behind non-inverting buffers and delay
+# cells, in both directions
+proc copies {net} {
+    set found [dict create [$net getName] $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$next getSigType] in {POWER GROUND} || [dict exists $found [$next getName]]} {
+                    continue
+                }
+                dict set found [$next getName] $next
+                lappend queue $next
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Nearest pin of a net to a place, and its distance
+proc nearest {net place} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        set d [distance [centre [$iterm getInst]] $place]
+        if {$best eq "" || $d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+# ============================================================================
+# Gate form
+# ============================================================================
+
+set pins_of {
+    inv   {A}
+    buf   {A}
+    nand2 {A B}
+    nor2  {A B}
+    xor2  {A B}
+    ao22  {A1 A2 B1 B2}
+    aoi22 {A1 A2 B1 B2}
+    oai22 {A1 A2 B1 B2}
+}
+
+set rails {}
+set lines {}
+set channel [open $::env(SPARE_LOGIC)]
+foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+    if {![llength $words]} {
+        continue
+    }
+    if {[lindex $words 0] eq "rails"} {
+        set rails [lrange $words 1 end]
+    } elseif {[lindex $words 0] in {source gate sink}} {
+        lappend lines $words
+    } else {
+        error "eco: cannot read \"$line\""
+    }
+}
+close $channel
+if {![llength $rails]} {
+    error "eco: the gate form names no rails"
+}
+
+proc for_rail {text r} {
+    while {[regexp {%\{([^\}]*)\}} $text all expression]} {
+        set value [expr [string map [list {$r} $r] $expression]]
+        set text [string map [list $all $value] $text]
+    }
+    return $text
+}
+
+# ============================================================================
+# Sources and sinks of each rail
+# ============================================================================
+
+set sources [dict create]
+set sinks [dict create]
+foreach r $rails {
+    foreach words $lines {
+        lassign $words kind name register pin mode
+        switch -- $kind {
+            source {
+                set iterm [register_pin [for_rail $register $r] $pin]
+                set net [$iterm getNet]
+                if {$mode eq "copies"} {
+                    dict set sources $r $name [copies $net]
+                } elseif {$mode eq "exact"} {
+                    dict set sources $r $name [list $net]
+                } else {
+                    error "eco: source $name is neither copies nor exact"
+                }
+            }
+            sink {
+                set iterm [register_pin [for_rail $register $r] $pin]
+                dict set sinks $r $name [list [for_rail $register $r] $iterm [centre [$iterm getInst]]]
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Choice
+# ============================================================================
+
+# Gate by gate in the order of the form, each rail in turn, the free spare
+# of the kind nearest to the gate's inputs and, at half weight, to its
+# rail's sink. A source counts from its nearest copy, and a gate from the
+# spare chosen for it. The low weight keeps a gate beside its inputs, so
+# that no weak driver of the layout or spare gate takes a long branch
+# unless the gate form puts a buffer there.
+set sink_weight 0.1
+set chosen [dict create]
+set taken [dict create]
+set gate_lines [lsearch -all -inline -index 0 $lines gate]
+foreach words $gate_lines {
+    set inputs [lassign $words - name kind]
+    if {![dict exists $pins_of $kind]} {
+        error "eco: gate $name has kind $kind, which has no pins here"
+    }
+    if {[llength $inputs] != [llength [dict get $pins_of $kind]]} {
+        error "eco: gate $name has [llength $inputs] inputs for a $kind"
+    }
+    foreach r $rails {
+        set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
+        set best ""
+        foreach spare [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}] {
+            if {[dict exists $taken [$spare getName]]} {
+                continue
+            }
+            set place [centre $spare]
+            set cost [expr {$sink_weight * [distance $place $sink_place]}]
+            foreach input $inputs {
+                if {[dict exists $sources $r $input]} {
+                    set near ""
+                    foreach net [dict get $sources $r $input] {
+                        set d [nearest $net $place]
+                        if {$d ne "" && ($near eq "" || $d < $near)} {
+                            set near $d
+                        }
+                    }
+                    set cost [expr {$cost + $near}]
+                } elseif {[dict exists $chosen $r $input]} {
+                    set cost [expr {$cost + [distance $place [centre [dict get $chosen $r $input]]]}]
+                } else {
+                    error "eco: gate $name reads $input before it is made"
+                }
+            }
+            if {$best eq "" || $cost < [lindex $best 1] || ($cost == [lindex $best 1] && [$spare getName] < [[lindex $best 0] getName])} {
+                set best [list $spare $cost]
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no free $kind spare is left for gate $name of rail $r"
+        }
+        dict set chosen $r $name [lindex $best 0]
+        dict set taken [[lindex $best 0] getName] 1
+    }
+}
+
+# ============================================================================
+# Change list
+# ============================================================================
+
+proc new_net {r name} {
+    return "eco_r${r}_$name"
+}
+
+# The copy of a source that lies nearest to the spare that reads it
+proc source_net {r input spare} {
+    set best ""
+    foreach net [dict get $::sources $r $input] {
+        set d [nearest $net [centre $spare]]
+        if {$best eq "" || $d < [lindex $best 1]} {
+            set best [list $net $d]
+        }
+    }
+    return [[lindex $best 0] getName]
+}
+
+set list [open $stage_dir/change.txt w]
+set report [open $stage_dir/spares.rpt w]
+puts $list "# Change list written by flow/eco/spares.tcl from $::env(SPARE_LOGIC)"
+puts $report [format "%-4s %-14s %-6s %-28s %8s %8s %10s" rail gate kind spare x y to_sink]
+foreach r $rails {
+    foreach words $gate_lines {
+        puts $list "net        [new_net $r [lindex $words 1]]"
+    }
+}
+set used [dict create]
+foreach r $rails {
+    set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
+    foreach words $gate_lines {
+        set inputs [lassign $words - name kind]
+        set spare [dict get $chosen $r $name]
+        set spare_name [$spare getName]
+        dict incr used $kind
+        foreach pin [dict get $pins_of $kind] input $inputs {
+            if {[dict exists $sources $r $input]} {
+                set net [source_net $r $input $spare]
+            } else {
+                set net [new_net $r $input]
+            }
+            puts $list "disconnect $spare_name $pin"
+            puts $list "connect    $spare_name $pin $net"
+        }
+        puts $list "connect    $spare_name Y [new_net $r $name]"
+        lassign [centre $spare] x y
+        puts $report [format "%-4s %-14s %-6s %-28s %8.1f %8.1f %10.1f" $r $name $kind $spare_name $x $y \
+            [distance [centre $spare] $sink_place]]
+    }
+    dict for {name sink} [dict get $sinks $r] {
+        lassign $sink register iterm
+        set cell [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        puts $list "disconnect $cell $pin"
+        puts $list "connect    $cell $pin [new_net $r $name]"
+    }
+}
+close $list
+
+puts $report ""
+dict for {kind count} $used {
+    puts $report [format "used %-8s %4d" $kind $count]
+}
+puts $report [format "used %-8s %4d" all [dict size $taken]]
+close $report
+puts "eco: [dict size $taken] spares chosen for [llength $rails] rails"
