@@ -5,8 +5,9 @@
 # The released top of either grade stays as its own flow builds it. ECO 2
 # takes a copy of the sources with the patches of eco/ applied, synthesizes
 # the patched RTL for the equivalence proof, and makes the change on the
-# routed top by reconnecting spare cells alone. Its sign-off configurations
-# are signoff/shamal_eq_eco2.toml and signoff/shamal_eq_eco2_1200.toml.
+# routed top in spare cells and eight new cells (eco/cell_logic.txt gives
+# the reason). Its sign-off configurations are signoff/shamal_eq_eco2.toml
+# and signoff/shamal_eq_eco2_1200.toml.
 
 ifndef TOP_BUILD
 include flow/top.mk
@@ -16,7 +17,7 @@ include tools/eco.mk
 ECO_SOURCE  := build/eco2/src
 ECO_BUILD   := $(GRADE_BUILD)/eco2
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_LOGIC   := eco/spare_logic.txt
+ECO_LOGIC   := eco/cell_logic.txt
 ECO_START   := $(TOP_BUILD)/final
 ECO_THREADS := 4
 ECO_CASES   := $(ECO_SOURCE)/tests/cases$(GRADE_SUFFIX)
@@ -99,7 +100,7 @@ $(ECO_BUILD)/1_synth/shamal_eq.v: $(ECO_BUILD)/1_synth/inputs.sha
 
 eco-synth: $(ECO_BUILD)/1_synth/shamal_eq.v
 
-# Spares for the gate form, chosen on the routed top
+# Spares and new cells for the gate form, chosen on the routed top
 $(ECO_BUILD)/2_spares/inputs.sha: $(ECO_START)/shamal_eq.odb FORCE
 	$(call eco_stamp,$(ECO_START)/shamal_eq.odb $(ECO_LOGIC) $(ECO_COMMON) flow/eco/spares.tcl,$(TOP_KIT))
 
@@ -109,40 +110,16 @@ $(ECO_BUILD)/2_spares/change.txt: $(ECO_BUILD)/2_spares/inputs.sha
 
 eco-spares: $(ECO_BUILD)/2_spares/change.txt
 
-# The change, the touched nets' routes in a scratch session, their splice
-# into the changed layout, and the checks and files of the level, by the
-# metal-only stage's scripts
-$(ECO_BUILD)/3_change/inputs.sha: $(ECO_BUILD)/2_spares/change.txt FORCE
-	$(call eco_stamp,$< $(ECO_START)/shamal_eq.odb $(ECO_COMMON) flow/metal/change.tcl,$(TOP_KIT))
+# The change on the routed top
+$(ECO_BUILD)/3_change/inputs.sha: $(ECO_BUILD)/2_spares/change.txt $(TILE_MENDED_LIBS) FORCE
+	$(call eco_stamp,$< $(ECO_START)/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_VIEW_INPUTS) $(ECO_COMMON) \
+	    flow/eco/change.tcl,$(TOP_KIT) CTS_WIRE_LAYERS ROUTE_BOTTOM_LAYER FILL_CELLS)
 
-$(ECO_BUILD)/3_change/patched.def: $(ECO_BUILD)/3_change/inputs.sha
+$(ECO_BUILD)/3_change/shamal_eq.odb: $(ECO_BUILD)/3_change/inputs.sha
 	$(call eco_run,3_change,export START_DIR=$(ECO_START) CHANGE_LIST=$(ECO_BUILD)/2_spares/change.txt; \
-	    $(call PNR_RUN,flow/metal/change.tcl,top_metal_change))
+	    $(call PNR_RUN,flow/eco/change.tcl,top_eco_change))
 
-$(ECO_BUILD)/4_route/inputs.sha: $(ECO_BUILD)/3_change/patched.def FORCE
-	$(call eco_stamp,$< $(ECO_BUILD)/3_change/touched.txt $(ECO_COMMON) flow/metal/route.tcl flow/metal/splice.py,$(TOP_KIT))
-
-$(ECO_BUILD)/4_route/spliced.def: $(ECO_BUILD)/4_route/inputs.sha
-	$(call eco_run,4_route,export CHANGE_DIR=$(ECO_BUILD)/3_change; \
-	    $(call PNR_RUN,flow/metal/route.tcl,top_metal_route) \
-	    && python3 flow/metal/splice.py --changed $(ECO_BUILD)/3_change/patched.def \
-	        --rerouted $(ECO_BUILD)/4_route/rerouted.def --touched $(ECO_BUILD)/3_change/touched.txt --out $@)
-
-$(ECO_BUILD)/5_load/inputs.sha: $(ECO_BUILD)/4_route/spliced.def FORCE
-	$(call eco_stamp,$< $(ECO_COMMON) flow/metal/load.tcl,$(TOP_KIT))
-
-$(ECO_BUILD)/5_load/shamal_eq.odb: $(ECO_BUILD)/5_load/inputs.sha
-	$(call eco_run,5_load,export ROUTE_DIR=$(ECO_BUILD)/4_route; $(call PNR_RUN,flow/metal/load.tcl,top_metal_load))
-
-$(ECO_BUILD)/6_finish/inputs.sha: $(ECO_BUILD)/5_load/shamal_eq.odb $(TILE_MENDED_LIBS) FORCE
-	$(call eco_stamp,$< $(ECO_BUILD)/3_change/change.rpt $(TILE_MENDED_LIBS) $(TOP_VIEW_INPUTS) $(ECO_COMMON) \
-	    flow/metal/finish.tcl,$(TOP_KIT) CTS_WIRE_LAYERS)
-
-$(ECO_BUILD)/6_finish/shamal_eq.odb: $(ECO_BUILD)/6_finish/inputs.sha
-	$(call eco_run,6_finish,export LOAD_DIR=$(ECO_BUILD)/5_load CHANGE_DIR=$(ECO_BUILD)/3_change; \
-	    $(call PNR_RUN,flow/metal/finish.tcl,top_metal))
-
-eco-change: $(ECO_BUILD)/6_finish/shamal_eq.odb
+eco-change: $(ECO_BUILD)/3_change/shamal_eq.odb
 
 # ============================================================================
 # Hand-off
@@ -150,13 +127,13 @@ eco-change: $(ECO_BUILD)/6_finish/shamal_eq.odb
 
 ECO_FINAL := $(ECO_BUILD)/final
 
-$(ECO_FINAL)/inputs.sha: $(ECO_BUILD)/6_finish/shamal_eq.odb FORCE
-	$(call eco_stamp,$(foreach kind,odb def v spef,$(ECO_BUILD)/6_finish/shamal_eq.$(kind)) \
+$(ECO_FINAL)/inputs.sha: $(ECO_BUILD)/3_change/shamal_eq.odb FORCE
+	$(call eco_stamp,$(foreach kind,odb def v spef,$(ECO_BUILD)/3_change/shamal_eq.$(kind)) \
 	    $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt,)
 
 $(ECO_FINAL)/shamal_eq.odb: $(ECO_FINAL)/inputs.sha
 	@mkdir -p $(@D)
-	@for kind in odb def v spef; do cp $(ECO_BUILD)/6_finish/shamal_eq.$$kind $(@D)/; done
+	@for kind in odb def v spef; do cp $(ECO_BUILD)/3_change/shamal_eq.$$kind $(@D)/; done
 	@cp $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt $(@D)/
 
 $(ECO_FINAL)/gds.sha: $(ECO_FINAL)/shamal_eq.odb FORCE

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # Reads the change's gate form (SPARE_LOGIC) against the routed top and
-# writes the metal-only change list that flow/metal/change.tcl makes. Every
-# name in the list comes from the layout: registers are found by their RTL
-# names and spares by their cluster names, so the same gate form serves any
-# relayout of the top.
+# writes the change list. Every name in the list comes from the layout:
+# registers are found by their RTL names and spares by their cluster names,
+# so the same gate form serves any relayout of the top. A gate of kind
+# new:MASTER is a new cell, placed where its pins pull it.
 
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(START_DIR)/$design.odb
@@ -62,8 +62,18 @@ proc register_pin {register pin} {
     return $iterm
 }
 
-# Nets that carry the same value behind non-inverting buffers and delay
-# cells, in both directions
+# Nets that carry the same value behind buffers, in both directions. Delay
+# cells are not followed, and a copy whose only loads are scan inputs is
+# left out, so that no gate hangs on a hold path or a scan link.
+proc scan_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc copies {net} {
     set found [dict create [$net getName] $net]
     set queue [list $net]
@@ -71,7 +81,7 @@ proc copies {net} {
         set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {![string match BUF* [[$inst getMaster] getName]]} {
                 continue
             }
             foreach other [$inst getITerms] {
@@ -84,7 +94,13 @@ proc copies {net} {
             }
         }
     }
-    return [dict values $found]
+    set usable {}
+    foreach copy [dict values $found] {
+        if {$copy eq [lindex [dict values $found] 0] || ![scan_only $copy]} {
+            lappend usable $copy
+        }
+    }
+    return $usable
 }
 
 # Nearest pin of a net to a place, and its distance
@@ -185,7 +201,72 @@ foreach r $rails {
 set sink_weight 0.1
 set chosen [dict create]
 set taken [dict create]
+set new_cells [dict create]
 set gate_lines [lsearch -all -inline -index 0 $lines gate]
+
+# Input pins of a new cell's master, in name order
+foreach words $gate_lines {
+    set kind [lindex $words 2]
+    if {[regexp {^new:(\S+)$} $kind -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco: no master $master_name"
+        }
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                lappend pins [$mterm getName]
+            }
+        }
+        dict set pins_of $kind [lsort $pins]
+    }
+}
+
+# The place that a set of weighted points pulls a new cell to: the
+# weighted median in x and in y
+proc median_place {points} {
+    set place {}
+    foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $points]
+        set total 0.0
+        foreach point $sorted {
+            set total [expr {$total + [lindex $point 2]}]
+        }
+        set sum 0.0
+        foreach point $sorted {
+            set sum [expr {$sum + [lindex $point 2]}]
+            if {$sum >= $total / 2.0} {
+                lappend place [lindex $point $axis]
+                break
+            }
+        }
+    }
+    return $place
+}
+
+# Nearest pin of any copy of a source to a place
+proc source_pin {r input place} {
+    set best ""
+    foreach net [dict get $::sources $r $input] {
+        foreach iterm [$net getITerms] {
+            set point [centre [$iterm getInst]]
+            set d [distance $point $place]
+            if {$best eq "" || $d < [lindex $best 1]} {
+                set best [list $point $d]
+            }
+        }
+    }
+    return [lindex $best 0]
+}
+
+proc place_of {r name} {
+    set chosen [dict get $::chosen $r $name]
+    if {[llength $chosen] == 2} {
+        return $chosen
+    }
+    return [centre $chosen]
+}
+
 foreach words $gate_lines {
     set inputs [lassign $words - name kind]
     if {![dict exists $pins_of $kind]} {
@@ -196,6 +277,31 @@ foreach words $gate_lines {
     }
     foreach r $rails {
         set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
+        if {[string match new:* $kind]} {
+            set place $sink_place
+            foreach input $inputs {
+                if {[dict exists $chosen $r $input]} {
+                    set place [place_of $r $input]
+                } elseif {[dict exists $sources $r $input]} {
+                    set place [source_pin $r $input $sink_place]
+                }
+                break
+            }
+            for {set pass 0} {$pass < 3} {incr pass} {
+                set points [list [list {*}$sink_place $sink_weight]]
+                foreach input $inputs {
+                    if {[dict exists $sources $r $input]} {
+                        lappend points [list {*}[source_pin $r $input $place] 1.0]
+                    } else {
+                        lappend points [list {*}[place_of $r $input] 1.0]
+                    }
+                }
+                set place [median_place $points]
+            }
+            dict set chosen $r $name $place
+            dict set new_cells "$r $name" [string range $kind 4 end]
+            continue
+        }
         set best ""
         foreach spare [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}] {
             if {[dict exists $taken [$spare getName]]} {
@@ -214,7 +320,7 @@ foreach words $gate_lines {
                     }
                     set cost [expr {$cost + $near}]
                 } elseif {[dict exists $chosen $r $input]} {
-                    set cost [expr {$cost + [distance $place [centre [dict get $chosen $r $input]]]}]
+                    set cost [expr {$cost + [distance $place [place_of $r $input]]}]
                 } else {
                     error "eco: gate $name reads $input before it is made"
                 }
@@ -239,11 +345,15 @@ proc new_net {r name} {
     return "eco_r${r}_$name"
 }
 
-# The copy of a source that lies nearest to the spare that reads it
-proc source_net {r input spare} {
+proc new_cell {r name} {
+    return "eco_r${r}_${name}_gate"
+}
+
+# The copy of a source that lies nearest to the gate that reads it
+proc source_net {r input place} {
     set best ""
     foreach net [dict get $::sources $r $input] {
-        set d [nearest $net [centre $spare]]
+        set d [nearest $net $place]
         if {$best eq "" || $d < [lindex $best 1]} {
             set best [list $net $d]
         }
@@ -254,33 +364,44 @@ proc source_net {r input spare} {
 set list [open $stage_dir/change.txt w]
 set report [open $stage_dir/spares.rpt w]
 puts $list "# Change list written by flow/eco/spares.tcl from $::env(SPARE_LOGIC)"
-puts $report [format "%-4s %-14s %-6s %-28s %8s %8s %10s" rail gate kind spare x y to_sink]
+puts $report [format "%-4s %-14s %-22s %-28s %8s %8s %10s" rail gate kind cell x y to_sink]
 foreach r $rails {
     foreach words $gate_lines {
         puts $list "net        [new_net $r [lindex $words 1]]"
     }
+}
+dict for {key master} $new_cells {
+    lassign $key r name
+    lassign [dict get $chosen $r $name] x y
+    puts $list [format "cell       %s %s %.3f %.3f" [new_cell $r $name] $master $x $y]
 }
 set used [dict create]
 foreach r $rails {
     set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
     foreach words $gate_lines {
         set inputs [lassign $words - name kind]
-        set spare [dict get $chosen $r $name]
-        set spare_name [$spare getName]
-        dict incr used $kind
+        set place [place_of $r $name]
+        if {[dict exists $new_cells "$r $name"]} {
+            set cell_name [new_cell $r $name]
+        } else {
+            set cell_name [[dict get $chosen $r $name] getName]
+            dict incr used $kind
+        }
         foreach pin [dict get $pins_of $kind] input $inputs {
             if {[dict exists $sources $r $input]} {
-                set net [source_net $r $input $spare]
+                set net [source_net $r $input $place]
             } else {
                 set net [new_net $r $input]
             }
-            puts $list "disconnect $spare_name $pin"
-            puts $list "connect    $spare_name $pin $net"
+            if {![dict exists $new_cells "$r $name"]} {
+                puts $list "disconnect $cell_name $pin"
+            }
+            puts $list "connect    $cell_name $pin $net"
         }
-        puts $list "connect    $spare_name Y [new_net $r $name]"
-        lassign [centre $spare] x y
-        puts $report [format "%-4s %-14s %-6s %-28s %8.1f %8.1f %10.1f" $r $name $kind $spare_name $x $y \
-            [distance [centre $spare] $sink_place]]
+        puts $list "connect    $cell_name Y [new_net $r $name]"
+        lassign $place x y
+        puts $report [format "%-4s %-14s %-22s %-28s %8.1f %8.1f %10.1f" $r $name $kind $cell_name $x $y \
+            [distance $place $sink_place]]
     }
     dict for {name sink} [dict get $sinks $r] {
         lassign $sink register iterm
@@ -296,6 +417,7 @@ puts $report ""
 dict for {kind count} $used {
     puts $report [format "used %-8s %4d" $kind $count]
 }
-puts $report [format "used %-8s %4d" all [dict size $taken]]
+puts $report [format "used %-8s %4d" spares [dict size $taken]]
+puts $report [format "used %-8s %4d" new [dict size $new_cells]]
 close $report
-puts "eco: [dict size $taken] spares chosen for [llength $rails] rails"
+puts "eco: [dict size $taken] spares and [dict size $new_cells] new cells for [llength $rails] rails"
