@@ -115,7 +115,14 @@ def check(arguments, report):
     columns, rows = (int(value) for value in arguments.grid.split())
 
     # Clusters by name
+    # Spares that a change has put to use leave their cluster's count, pins
+    # and reach, and every one that the change names must be found.
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as used_file:
+            used = {line.split()[0] for line in used_file if line.strip() and not line.startswith("#")}
     clusters = collections.defaultdict(lambda: collections.defaultdict(list))
+    in_use = collections.defaultdict(lambda: collections.defaultdict(int))
     strays = []
     for component in components.values():
         if not component.name.startswith("spare_"):
@@ -128,8 +135,15 @@ def check(arguments, report):
         if column >= columns or row >= rows:
             strays.append(component.name)
             continue
+        if component.name in used:
+            in_use[(column, row, part)][kind] += 1
+            continue
         clusters[(column, row, part)][kind].append(component)
     report.item(not strays, "names", f"{len(strays)} spare cells outside the naming or the grid {strays[:3]}")
+    found = sum(count for members in in_use.values() for count in members.values())
+    if arguments.used:
+        report.item(found == len(used), "spares in use",
+                    f"{found} of the {len(used)} spares that the change uses found and left out of the checks below")
 
     expected = columns * rows if arguments.every_square else None
     squares = len({key[:2] for key in clusters})
@@ -142,8 +156,9 @@ def check(arguments, report):
     for key, members in sorted(clusters.items()):
         for kind, (master, count) in kinds.items():
             cells = members.get(kind, [])
-            if len(cells) != count or any(cell.master != master for cell in cells):
-                wrong.append(f"c{key[0]}_r{key[1]}_s{key[2]} {kind} {len(cells)}/{count}")
+            left = count - in_use[key][kind]
+            if len(cells) != left or any(cell.master != master for cell in cells):
+                wrong.append(f"c{key[0]}_r{key[1]}_s{key[2]} {kind} {len(cells)}/{left}")
     total = sum(len(cells) for members in clusters.values() for cells in members.values())
     report.item(not wrong, "kinds", f"{total} cells, each cluster holds {', '.join(f'{c} {k}' for k, (m, c) in kinds.items())}"
                 + (f"; wrong: {wrong[:4]}" if wrong else ""))
@@ -243,6 +258,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um from any logic cell to each kind")
     parser.add_argument("--spread", type=float, default=10.0, help="um from a cluster's mean to its cells")
     parser.add_argument("--clock-pin", default="CLK")
+    parser.add_argument("--used", help="file whose lines start with the names of spares put to use")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 

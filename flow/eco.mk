@@ -129,12 +129,12 @@ ECO_FINAL := $(ECO_BUILD)/final
 
 $(ECO_FINAL)/inputs.sha: $(ECO_BUILD)/3_change/shamal_eq.odb FORCE
 	$(call eco_stamp,$(foreach kind,odb def v spef,$(ECO_BUILD)/3_change/shamal_eq.$(kind)) \
-	    $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt,)
+	    $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/2_spares/used.txt $(ECO_BUILD)/3_change/change.rpt,)
 
 $(ECO_FINAL)/shamal_eq.odb: $(ECO_FINAL)/inputs.sha
 	@mkdir -p $(@D)
 	@for kind in odb def v spef; do cp $(ECO_BUILD)/3_change/shamal_eq.$$kind $(@D)/; done
-	@cp $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/3_change/change.rpt $(@D)/
+	@cp $(ECO_BUILD)/2_spares/spares.rpt $(ECO_BUILD)/2_spares/used.txt $(ECO_BUILD)/3_change/change.rpt $(@D)/
 
 $(ECO_FINAL)/gds.sha: $(ECO_FINAL)/shamal_eq.odb FORCE
 	$(call eco_stamp,$(ECO_FINAL)/shamal_eq.def $(TOP_LEF_FILES) $(TILE_GDS_FILES) $(TOP_TILE_GDS) \
@@ -158,5 +158,61 @@ $(ECO_FINAL)/shamal_eq.png: $(ECO_FINAL)/shamal_eq.odb flow/top/picture.tcl
 
 eco-final: $(ECO_FINAL)/shamal_eq.odb $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.png
 
+# Timing views and mode constraints of the changed slice, by the release's
+# rules in a folder of the ECO
+ECO_VIEW_SETTINGS = VIEWS_TOP_FINAL=$(ECO_FINAL) VIEWS_TOP_DIR=$(ECO_FINAL) VIEWS_STAGE=../eco2/handoff
+
+eco-views: $(ECO_FINAL)/shamal_eq.odb
+	$(MAKE) --no-print-directory top-timing-views $(ECO_FINAL)/shamal_eq_func.sdc $(ECO_FINAL)/shamal_eq_shift.sdc \
+	    $(ECO_VIEW_SETTINGS)
+
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# ============================================================================
+# Sign-off and own checks of the changed slice
+# ============================================================================
+
+ECO_SIGNOFF := build/signoff/shamal_eq_eco2$(GRADE_SUFFIX)
+
+eco-signoff: eco-final eco-synth eco-views
+	$(SIGNOFF) run signoff/shamal_eq_eco2$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+# The spare check of the changed top, with the spares that the change uses
+# left out of count, pins and reach
+eco-spares-check: $(ECO_FINAL)/shamal_eq.odb flow/check_spares.py
+	@$(call top_spare_check,$(ECO_FINAL)/shamal_eq.def,$(ECO_FINAL)/spares_check.rpt) --used $(ECO_FINAL)/used.txt
+
+# The project's own checks, by the release's rules, on the changed top over
+# the release's tile: scan shift through every chain, the four-state reset
+# run of the patched RTL, flat timing and skew at SS and FF, idle power,
+# idle clocks and idle hold, power at every corner and by group, SLVT,
+# equivalence with the patched RTL (the release's netlist must fail it),
+# the slice's views against the routed slice, the spares and the abstract.
+ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_FINAL)/shamal_eq.v \
+    CHECK_SLICE_DESIGN=designs/shamal_eq_eco2$(GRADE_SUFFIX).json CHECK_RTL_ROOT=$(ECO_SOURCE) \
+    CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(ECO_FINAL)/shamal_eq.def' \
+    FLAT_BUILD=$(ECO_BUILD)/flat POWER_BUILD=$(ECO_BUILD)/power FLAT_FINAL_shamal_eq=$(ECO_FINAL) \
+    FLAT_SIGNOFF_shamal_eq=$(ECO_SIGNOFF) POWER_BENCH=$(ECO_SOURCE)/tb/shamal_eq_tb.sv POWER_CASE_DIR=$(ECO_CASES) \
+    BENCH_SLICE_RTL='$(patsubst %,$(ECO_SOURCE)/%,$(call bench_design_files,design.json))' \
+    EQUIV_SLICE_BUILD=$(ECO_BUILD)/checks/equiv_slice EQUIV_SLICE_NETLIST=$(ECO_FINAL)/shamal_eq.v \
+    EQUIV_SLICE_RTL='$(ECO_RTL)' EQUIV_SLICE_HINTS=$(ECO_BUILD)/1_synth/stages \
+    EQUIV_SLICE_FAULT_NETLIST=$(TOP_BUILD)/final/shamal_eq.v CHECK_LEF_TOP=$(ECO_BUILD)/lef/shamal_eq.lef \
+    $(ECO_VIEW_SETTINGS)
+
+ECO_CHECKS := check-reset check-reset-fault check-scan-top check-scan-top-fault check-flat check-flat-fault \
+    check-flat-port-fault check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
+    check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups \
+    check-vt check-equiv-slice check-equiv-slice-fault eco-spares-check top-spares-fault check-lef check-lef-fault
+
+.PHONY: eco-signoff eco-spares-check eco-checks
+
+# Every check runs, also after a failure, and the last line counts them.
+eco-checks: eco-final
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS); then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAILED $$check (eco2)"; fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -413,6 +413,12 @@ foreach r $rails {
 }
 close $list
 
+set channel [open $stage_dir/used.txt w]
+foreach name [lsort [dict keys $taken]] {
+    puts $channel $name
+}
+close $channel
+
 puts $report ""
 dict for {kind count} $used {
     puts $report [format "used %-8s %4d" $kind $count]
