@@ -23,7 +23,7 @@ include doc/doc.mk
 
 SIGNOFF := signoff
 
-.PHONY: all views signoff check check-model check-bench check-flow check-early
+.PHONY: all views signoff signoff-base check check-model check-bench check-flow check-early
 
 all: views
 
@@ -38,38 +38,46 @@ VIEWS := $(GRADE_BUILD)/views
 # abstract is held equal to it by check-lef.
 # Its flow picks the tile's views when make reads the makefiles, so in one
 # call from a clean checkout it would take the placed tile's instead.
+# The slice's views are those of ECO 2 on the routed top of release 1.5.
+ECO_VIEWS_DIR = $(GRADE_BUILD)/eco2/final
+
 views: tile-final
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-timing-views handoff-sdc $(if $(GRADE_SUFFIX),,doc/slice_pins.rst)
+	$(MAKE) --no-print-directory eco-final eco-synth
+	$(MAKE) --no-print-directory eco-views
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
 	    $(TILE_BUILD)/final/eq_tile_FF.lib $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc $(VIEWS)/
-	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
-	    $(TOP_BUILD)/final/shamal_eq.spef $(TOP_BUILD)/final/shamal_eq_SS.lib $(TOP_BUILD)/final/shamal_eq_TT.lib \
-	    $(TOP_BUILD)/final/shamal_eq_FF.lib $(TOP_BUILD)/final/shamal_eq_func.sdc $(TOP_BUILD)/final/shamal_eq_shift.sdc $(VIEWS)/
+	cp $(ECO_VIEWS_DIR)/shamal_eq.gds $(GRADE_BUILD)/eco2/lef/shamal_eq.lef $(ECO_VIEWS_DIR)/shamal_eq.v \
+	    $(ECO_VIEWS_DIR)/shamal_eq.spef $(ECO_VIEWS_DIR)/shamal_eq_SS.lib $(ECO_VIEWS_DIR)/shamal_eq_TT.lib \
+	    $(ECO_VIEWS_DIR)/shamal_eq_FF.lib $(ECO_VIEWS_DIR)/shamal_eq_func.sdc $(ECO_VIEWS_DIR)/shamal_eq_shift.sdc $(VIEWS)/
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, the sign-off command on the tile and
-# the top, then the floorplan checks and the project's own checks.
+# Every level from its sources to GDS and the change of ECO 2 on the top,
+# the sign-off command on the tile and on the changed top, then the
+# floorplan checks and the project's own checks, those of the slice on the
+# changed top (eco-checks). The routed top of release 1.5 is the change's
+# start; its own sign-off run is release 1.5's (make signoff-base).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile$(GRADE_SUFFIX)
-	$(SIGNOFF) run signoff/shamal_eq$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq$(GRADE_SUFFIX)
+	$(MAKE) eco-signoff
 	$(MAKE) check-flow
-	$(MAKE) check-own check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
-	    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
-	    check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups
-	$(MAKE) check-vt CHECK_VT_DESIGNS='$(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def'
-	$(MAKE) check-equiv-slice check-equiv-slice-fault
+	$(MAKE) check-own
+	$(MAKE) eco-checks
 	$(MAKE) tile-spares-final top-spares top-spares-fault
-	$(MAKE) check-lef check-lef-fault
+
+# Sign-off of the routed top of release 1.5, which ECO 2 starts from
+signoff-base: views
+	$(SIGNOFF) run signoff/shamal_eq$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq$(GRADE_SUFFIX)
 
 # ============================================================================
 # Pictures
@@ -105,11 +113,15 @@ check:
 check-model:
 	python3 -m pytest -q tests/model
 
+# The ECO's configurations run on the patched sources and their cases.
 check-bench: check-grade-files check-grade-files-fault
 	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
 	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
 	$(SIGNOFF) run signoff/eq_tile_1200.toml --only lock,design,bench --out build/signoff/ci_eq_tile_1200
 	$(SIGNOFF) run signoff/shamal_eq_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_1200
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/shamal_eq_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq_eco2
+	$(SIGNOFF) run signoff/shamal_eq_eco2_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_eco2_1200
 
 # ============================================================================
 # Speed grade files

@@ -30,7 +30,15 @@ the tile's port budgets, the hops of the flat slice, hold after repair,
 SLVT room, utilization and power through it with the worst paths of
 release 1.4 at both levels and flat (findings G-1 to G-10). Three findings
 of a reading of release 1.4 concern the flow and the netlist (R7-1 to
-R7-3). Each
+R7-3). The change of release 1.6, in which a step of 15 holds its class,
+was reviewed before any change by working cases through the requirements,
+the interface specification, the plan's sections 3, 4 and 10 and the
+proposed text, patch and change list: step changes between a read and its
+write, step 15 with freeze, idle and in a follower, each reset alone in
+mid-traffic with an access after it, seeds, readbacks and broadcasts of a
+held index, spares within reach and the new paths' slack at both grades
+(findings ECO2-1 to ECO2-10). Finding ECO2-11 is the metal-only miss of
+that change, set against plan section 10. Each
 finding below gives the failing case, its severity, the fix now in the plan
 or the interface document, and the bench run or check that covers it.
 Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
@@ -549,3 +557,95 @@ and those of release 1.2 as in its section 8.
      - minor
      - ``make signoff`` runs it at both grades.
      - the release runs of 1.5
+   * - ECO2-1
+     - The proposed spare gates hang 27 to 128 um of wire on the settings'
+       next-value nets, which are local nets of 1 to 4 um driven by
+       ``OAI22x1`` or ``INVx1`` cells and carry the same-cycle step paths
+       (+29.1 ps at 1.2 GHz within ``clk``). The slacks of the proposal were
+       those of the ``ring_clk`` to ``clk`` group.
+     - serious
+     - The step is decoded beside the settings registers and one net for
+       each rail goes to its engine on a buffer. Three metal-only forms
+       missed setup (ECO2-11), and the change decodes each class by a new
+       AND4 cell.
+     - run R23; ECO sign-off at both grades; ``check-flat``
+   * - ECO2-2
+     - The copy rule followed delay cells: at 1.2 GHz it put two engines'
+       select on the output of a hold cell whose only load is a scan input
+       (615 ps slew estimated).
+     - moderate
+     - Copies follow buffers only, and a copy whose only loads are scan
+       inputs is left out.
+     - run R23 (spare report); ECO sign-off ``electrical``; scan shift of
+       the changed netlist
+   * - ECO2-3
+     - The choice rule had no bound on wire length, and the distance that
+       decides timing (settings registers to engines, up to 215 um) was not
+       stated.
+     - moderate
+     - The spare report gives each gate's place and distance to its
+       engine, and the gate form keeps a gate beside its inputs with one
+       buffered long net for each rail.
+     - run R23
+   * - ECO2-4
+     - A follower that misses the seed of a held index never catches up,
+       since the leader broadcasts a held index only at a seed or a refresh.
+     - moderate
+     - Interface section 6.2 and the integration notes state it and give
+       the procedure to resynchronize (readback and seed of each held index).
+     - document change; case ``hold_access``
+   * - ECO2-5
+     - One frame that sets ``freeze`` and releases a hold lets up to six
+       reads already in flight update the released class at the new step.
+     - moderate
+     - Interface section 6.2 states it; the integration notes set
+       ``freeze`` and change a held step in separate frames.
+     - document change; case ``hold_edges``
+   * - ECO2-6
+     - A core reset reloads the identity into a held class, and the text
+       did not say so.
+     - moderate
+     - Interface section 6.2 states it; firmware seeds a held class again
+       after a core reset.
+     - case ``hold_resets``
+   * - ECO2-7
+     - The proposal had no model patch, and the cases ``ring`` and
+       ``saturation`` and a model test use a step of 15 as a slow step.
+     - moderate
+     - The patched model holds the class at step 15, and its cases are
+       generated again (``eco/2_model.patch``, ``eco/3_cases.patch``).
+     - model tests; the patched benches at both grades
+   * - ECO2-8
+     - The timing wording was loose: ``freeze`` and ``idle`` act at the
+       read's launch, and a load at the slot's own edge does not decide it.
+     - minor
+     - Interface section 6.2 states that loads at ``s <= n - 1`` decide slot
+       ``n`` and a load at ``s = n`` does not.
+     - case ``hold_edges``
+   * - ECO2-9
+     - Firmware that used a step of 15 to adapt slowly now holds the class.
+     - minor
+     - The release note and the integration notes name the change.
+     - document change
+   * - ECO2-10
+     - Polarity rested on names (the flops have only QN), and the change had
+       no proof, frozen table or configuration.
+     - minor
+     - Equivalence of the changed netlist with the patched RTL at both
+       grades, the release's netlist as its planted fault; a sign-off
+       configuration of each grade with its frozen table and size goals.
+     - ``check-equiv-slice`` and its fault; ECO sign-off ``equiv``, ``rtl``,
+       ``frozen``
+   * - ECO2-11
+     - Against plan section 10: the change needs 16 two-input gates beside
+       the 32 step bits of the core side, which at 1.2 GHz stand within
+       8 um of each other at the east column's south end, where 3 clusters
+       (6 NAND2) lie within 50 um. Three metal-only forms missed setup at
+       SS by 156 and 306, 107 and 195, and 89 and 280 ps at 1.125 and
+       1.2 GHz.
+     - serious
+     - The change adds eight AND4 cells beside the settings registers
+       (base layers) and takes 32 spares for the rest. A later spare plan
+       should count the changes near registers that fan out to several
+       engines, not only logic cells by square.
+     - run R23

@@ -187,7 +187,8 @@ equalizes with the frozen coefficients. At one access per frame, a rail of
 31 coefficients takes 31 frames, about 1.55 ms with 32 slices, and all four
 rails 6.2 ms. After ``freeze`` clears, each coefficient takes the leader's
 value again at the leader's next broadcast write of its index, within
-``K`` cycles while the leader adapts on every slot. A leader whose rail is
+``K`` cycles while the leader adapts on every slot. From release 1.6 a held
+index is written only by a seed or the refresh (section 13). A leader whose rail is
 frozen or idle, or that has no valid input, writes nothing, and the
 follower keeps its values until then.
 
@@ -620,3 +621,36 @@ neighbouring slices (116.1 ps at 1.125 GHz). The routed slice of run R22
 leaves 240.5 ps at SS for them, and hold allows the receiving slice's
 clock to lag by 93.0 ps at FF beyond the wire's minimum delay (``make
 doc-link-figures GRADE=1200``).
+
+13 Release 1.6: a step of 15 holds its class
+============================================
+
+Release 1.6 changes one rule of the LMS update. In a leader, an update
+whose step is 15 makes no write, so that class of the rail keeps its
+integrators while the other class adapts (the interface specification,
+sections 3.4 and 6.2). Firmware can then train a rail's linear taps with
+its kernels held at their seeds (``kernel_step`` 15) and release the
+kernels with a later settings frame. Steps 0 to 14, ``freeze``, ``idle``,
+seeds, readbacks, the refresh, the broadcast repeat and every follower
+behave as in release 1.5. The following points matter to firmware.
+
+- Firmware that used a step of 15 for the slowest adaptation now holds the
+  class. Use 14 for slow adaptation.
+- A held index is broadcast only by a seed or the refresh. After a
+  follower's rail was frozen or reset while the leader held a class, bring
+  it back by a readback of each held index on the leader followed by a seed
+  of the same value, with the follower's rail unfrozen.
+- Change ``freeze`` and a held step in separate frames. A frame that sets
+  ``freeze`` and changes a step from 15 lets up to six reads already
+  launched update the released class at the new step.
+- A core reset loads the identity into a held class as into any other.
+  Seed a held class again after a core reset.
+
+For a chip team, the slice of release 1.6 is the routed slice of release
+1.5 with this change made on its top: eight cells added beside the core
+side's settings registers in room that fillers left, 32 spare cells put to
+use, and 78 nets routed again (run R23). The tiles, their views, the
+slice's LEF, pins and outline, and the constraints are those of release
+1.5 at each grade. ``make views`` writes the slice's GDS, netlist, SPEF and
+Liberty views anew from the changed top. The slice's function at its pins
+differs only in the rule above.

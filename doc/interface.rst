@@ -249,6 +249,13 @@ Each row has an engine with ``K`` 16-bit integrators ``I_k``. Coefficient
 
 Intermediate values are computed without overflow before ``sat16``.
 
+From release 1.6 a step of 15 holds its class. An update whose step ``m``
+is 15 makes no write, so ``I_k`` keeps its value, with neither the gradient
+term nor the leak term (section 6.2). The other class of the same rail
+adapts with its own step, and steps 0 to 14 behave as before. Up to release
+1.5 a step of 15 scaled the gradient like any other step, which moved
+``I_k`` by at most 4 LSBs for a large gradient.
+
 4 Data path timing at the slice
 ===============================
 
@@ -541,7 +548,7 @@ a leader.
      - ``I_j = {coef, 000000}``
      - no
    * - leader, the read of slot ``k`` had ``grad_rd`` and ``grad_seen``
-       set when it returned
+       set when it returned, and the step of ``k`` is not 15
      - ``I_k`` = the LMS update of section 3.4
      - yes
    * - otherwise
@@ -560,10 +567,35 @@ A frozen rail of a follower therefore keeps its integrators, and a readback
 of them while the leader adapts returns one consistent set. After ``freeze``
 of rail ``r`` clears, coefficient ``k`` takes the leader's value again at
 the first broadcast write of ``k`` that reaches the follower. A leader that
-adapts on every slot writes all ``K`` indices within ``K`` cycles. A leader
+adapts on every slot writes every index that is not held (below) within
+``K`` cycles. A leader
 whose rail is frozen or idle, or that receives no valid input, writes
 nothing, and the follower's rail keeps its values. Bits 5:0 of a loaded
 integrator are 0.
+
+The step of slot ``n`` is the one in force at edge ``n``: settings that load
+at an edge ``s <= n - 1`` decide it, and a load at ``s = n`` does not. This
+holds for a change to or from 15 as for any other step, even when the load
+falls between the read of ``k`` (edge ``n - 6``) and its write. ``freeze``
+and ``idle`` act earlier, at the read's launch (section 6.1).
+
+A slot whose step is 15 is held. It falls to the last case and makes no
+write, so ``I_k`` keeps its value, no ``coef_wr`` is launched for it, and
+``bc_out_valid`` stays low for it. The tiles keep coefficient ``k`` as last
+written, which is ``I_k[15:6]``, because every write of ``I_k`` also goes
+to the tiles. A seed, the refresh and a readback of a held index behave as
+for any other index: a seed writes and broadcasts the seed value, the
+refresh writes and broadcasts the unchanged ``I_k``, and a readback
+returns ``I_k``. A follower never updates, so its own steps have no effect.
+
+A held index therefore reaches the followers only through a seed or a
+refresh of the leader. A follower that missed such a load (its rail was
+frozen, or the load lost to its own seed or refresh) keeps its value until
+the leader seeds the index again. A frame that sets ``freeze`` and changes a
+step from 15 in the same load lets the reads already launched (up to six)
+update the released class at the new step, because they were launched
+before ``freeze`` took effect. A core reset loads the identity into the
+held class too, and the refresh writes and broadcasts it.
 
 6.3 Broadcast
 -------------
@@ -670,7 +702,9 @@ edge. The ring register holds the following fields.
 The settings of a rail are, from its most significant bit: ``freeze`` (1),
 ``tap_step`` (4), ``kernel_step`` (4), ``leak`` (4). ``freeze`` stops the
 rail's adaptation in a leader (section 6.1) and, from release 1.2, its
-broadcast loads in a follower (section 6.2).
+broadcast loads in a follower (section 6.2). From release 1.6 a
+``tap_step`` or ``kernel_step`` of 15 holds that class of the rail in a
+leader (section 3.4), while the other class adapts.
 
 8.2 Ring side
 -------------

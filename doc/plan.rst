@@ -801,6 +801,18 @@ changed layout. No cell is added, moved or resized, fill stays, and the
 layout, abstract, netlist, parasitics, GDS and timing views are written
 again.
 
+The first change on the top's spares, ECO 2 of release 1.6, found the
+limit of this plan (review finding ECO2-11). It decodes the 32 step bits of
+the core side's settings registers, which stand within 8 um of each other,
+and needs 16 two-input gates there on nets that also carry same-cycle
+paths. The squares' rule gives the core side 3 clusters within 50 um at
+1.2 GHz, so the metal-only forms hung up to 128 um of wire on those nets
+and missed setup. The change was made with eight new cells beside the
+registers and spares for the rest (run R23). With the spare check's own
+counts, the change leaves the reach of every kind unbroken; the spares it
+uses are left out of count and reach (section 10.5 check with the change's
+list).
+
 11 Register power
 =================
 
