@@ -140,7 +140,7 @@ foreach line [split [read $channel] "\n"] {
     }
     if {[lindex $words 0] eq "rails"} {
         set rails [lrange $words 1 end]
-    } elseif {[lindex $words 0] in {source gate sink}} {
+    } elseif {[lindex $words 0] in {source gate repeater sink}} {
         lappend lines $words
     } else {
         error "eco: cannot read \"$line\""
@@ -193,16 +193,17 @@ foreach r $rails {
 # ============================================================================
 
 # Gate by gate in the order of the form, each rail in turn, the free spare
-# of the kind nearest to the gate's inputs and, at half weight, to its
-# rail's sink. A source counts from its nearest copy, and a gate from the
-# spare chosen for it. The low weight keeps a gate beside its inputs, so
-# that no weak driver of the layout or spare gate takes a long branch
-# unless the gate form puts a buffer there.
+# of the kind nearest to the gate's inputs and, at a tenth of the weight,
+# to its rail's sink. A source counts from its nearest copy, and a gate
+# from the spare chosen for it. The low weight keeps a gate beside its
+# inputs, so that no weak driver of the layout or spare gate takes a long
+# branch unless the gate form puts a buffer there. A repeater stands
+# halfway between its input and the sink.
 set sink_weight 0.1
 set chosen [dict create]
 set taken [dict create]
 set new_cells [dict create]
-set gate_lines [lsearch -all -inline -index 0 $lines gate]
+set gate_lines [lsearch -all -inline -index 0 -regexp $lines {^(gate|repeater)$}]
 
 # Input pins of a new cell's master, in name order
 foreach words $gate_lines {
@@ -268,9 +269,12 @@ proc place_of {r name} {
 }
 
 foreach words $gate_lines {
-    set inputs [lassign $words - name kind]
+    set inputs [lassign $words keyword name kind]
     if {![dict exists $pins_of $kind]} {
         error "eco: gate $name has kind $kind, which has no pins here"
+    }
+    if {$keyword eq "repeater" && ([llength $inputs] != 1 || [string match new:* $kind])} {
+        error "eco: repeater $name takes one input and a spare kind"
     }
     if {[llength $inputs] != [llength [dict get $pins_of $kind]]} {
         error "eco: gate $name has [llength $inputs] inputs for a $kind"
@@ -324,6 +328,11 @@ foreach words $gate_lines {
                 } else {
                     error "eco: gate $name reads $input before it is made"
                 }
+            }
+            if {$keyword eq "repeater"} {
+                set to_input [expr {$cost - $sink_weight * [distance $place $sink_place]}]
+                set to_sink [distance $place $sink_place]
+                set cost [expr {max($to_input, $to_sink) + 0.01 * ($to_input + $to_sink)}]
             }
             if {$best eq "" || $cost < [lindex $best 1] || ($cost == [lindex $best 1] && [$spare getName] < [[lindex $best 0] getName])} {
                 set best [list $spare $cost]
