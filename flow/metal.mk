@@ -2,10 +2,10 @@
 # metal.mk: metal-only change on the routed tile
 # ----------------------------------------------------------------------------
 
-# The stage takes a change list of spare pins to connect and disconnect and
-# makes it on the routed tile, rerouting only the touched nets. The trial's
-# sign-off configuration is signoff/eq_tile_metal.toml; make signoff does
-# not run it.
+# The stage makes a change list of spare pins to connect and disconnect on
+# the routed tile, rerouting only the touched nets. The trial's list is
+# chosen on the routed tile of the grade's build. Its sign-off runs by
+# make metal-signoff; make signoff does not run it.
 
 ifndef TILE_BUILD
 include flow/tile.mk
@@ -14,7 +14,7 @@ include tools/metal.mk
 
 METAL_BUILD   := $(GRADE_BUILD)/eq_tile_metal
 METAL_START   := $(TILE_BUILD)/final
-METAL_LIST    := flow/metal/trial.txt
+METAL_LIST    := $(METAL_BUILD)/choose/trial.txt
 METAL_THREADS := 4
 
 # Stage log, run time and a short tail on failure
@@ -31,6 +31,31 @@ endef
 METAL_COMMON := $(TILE_COMMON) flow/metal.mk tools/metal.mk
 
 # ============================================================================
+# Trial
+# ============================================================================
+
+# A spare inverter pair goes into the data net of the register nearest to a
+# free pair, among those with room for it. Slacks in ps: setup at SS and
+# hold at FF after the change, and the setup that the pair and its detour
+# take at SS, which the choice holds in reserve. The data net's driver
+# keeps the setup minimum for its other loads.
+METAL_SETUP_MIN := 100
+METAL_HOLD_MIN  := 20
+METAL_PAIR_ROOM := 50
+
+metal_limits = TRIAL_SETUP_MIN=$(1) TRIAL_HOLD_MIN=$(METAL_HOLD_MIN) TRIAL_PAIR_ROOM=$(METAL_PAIR_ROOM)
+
+# The choice reads the timing of the routed tile with its parasitics, in a
+# session with the end checks of the stage's last session.
+$(METAL_BUILD)/choose/inputs.sha: $(METAL_START)/eq_tile.odb $(TILE_MENDED_LIBS) FORCE
+	$(call tile_stamp,$(METAL_START)/eq_tile.odb $(METAL_START)/eq_tile.spef $(TILE_MENDED_LIBS) $(METAL_COMMON) \
+	    flow/metal/choose.tcl flow/metal/slack.tcl,$(TILE_KIT))
+
+$(METAL_LIST): $(METAL_BUILD)/choose/inputs.sha
+	$(call metal_run,choose,export START_DIR=$(METAL_START) $(call metal_limits,$(METAL_SETUP_MIN)); \
+	    $(call PNR_RUN,flow/metal/choose.tcl,metal))
+
+# ============================================================================
 # Change, route, splice and load
 # ============================================================================
 
@@ -38,7 +63,7 @@ METAL_COMMON := $(TILE_COMMON) flow/metal.mk tools/metal.mk
 # lays them in a scratch session that holds every other net; splice.py takes
 # their wires, and only theirs, into the changed layout; load.tcl reads it
 # back; finish.tcl checks the cells against the start and writes the files.
-$(METAL_BUILD)/change/inputs.sha: $(METAL_START)/eq_tile.odb FORCE
+$(METAL_BUILD)/change/inputs.sha: $(METAL_START)/eq_tile.odb $(METAL_LIST) FORCE
 	$(call tile_stamp,$(METAL_START)/eq_tile.odb $(METAL_LIST) $(METAL_COMMON) flow/metal/change.tcl,$(TILE_KIT))
 
 $(METAL_BUILD)/change/patched.def: $(METAL_BUILD)/change/inputs.sha
@@ -104,8 +129,20 @@ $(METAL_FINAL)/eq_tile_%.lib: $(METAL_FINAL)/views_%.sha
 	$(call metal_run,views/$*,export VIEW_CORNER=$* FINAL_DIR=$(METAL_FINAL) \
 	    LIB_FILES='$(strip $(call tile_corner_libs,$*))'; $(call PNR_RUN,flow/tile/views.tcl,views))
 
-# Planted fault: the change session on the list with its first connect
-# moved to a net that the routed tile lacks must stop and name that net.
+# The trial's register timed again on the changed tile, against the same
+# minima
+$(METAL_FINAL)/trial.rpt: $(METAL_FINAL)/eq_tile.odb $(METAL_LIST) $(TILE_MENDED_LIBS) flow/metal/check_trial.tcl \
+    flow/metal/slack.tcl
+	$(call metal_run,check,export FINAL_DIR=$(METAL_FINAL) CHOICE_REPORT=$(METAL_BUILD)/choose/choice.rpt \
+	    $(call metal_limits,$(METAL_SETUP_MIN)); $(call PNR_RUN,flow/metal/check_trial.tcl,metal) \
+	    && cp $(METAL_BUILD)/check/trial.rpt $@)
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# The change session on the list with its first connect moved to a net
+# that the routed tile lacks must stop and name that net.
 METAL_FAULT := $(METAL_BUILD)/list_fault
 
 metal-list-fault: $(METAL_START)/eq_tile.odb flow/metal/change.tcl $(METAL_LIST)
@@ -120,16 +157,39 @@ metal-list-fault: $(METAL_START)/eq_tile.odb flow/metal/change.tcl $(METAL_LIST)
 	    || { echo "metal-list-fault: FAIL, the session stopped without naming the net"; tail -n 20 $(METAL_FAULT)/log.txt; exit 1; }
 	@echo "metal-list-fault: pass, the change session stopped on: $$(grep -o 'metal: no net [^ ]*' $(METAL_FAULT)/log.txt | head -n 1)"
 
-.PHONY: metal-change metal-final metal-signoff metal-clean metal-list-fault
+# The choice asked for more setup slack than the grade's whole period finds
+# no register, and must stop without writing a list.
+METAL_CHOOSE_FAULT := $(METAL_BUILD)/choose_fault
+
+metal-choose-fault: $(METAL_START)/eq_tile.odb $(TILE_MENDED_LIBS) flow/metal/choose.tcl flow/metal/slack.tcl
+	@mkdir -p $(METAL_CHOOSE_FAULT)
+	@export $(tile_exports) THREADS=$(METAL_THREADS) STAGE_DIR=$(METAL_CHOOSE_FAULT) START_DIR=$(METAL_START) \
+	    $(call metal_limits,$(GRADE_PERIOD_PS)); \
+	 if { $(call PNR_RUN,flow/metal/choose.tcl,metal); } > $(METAL_CHOOSE_FAULT)/log.txt 2>&1; then \
+	    echo "metal-choose-fault: FAIL, the choice passed with no register that qualifies"; exit 1; fi
+	@grep -q "metal: no register of" $(METAL_CHOOSE_FAULT)/log.txt \
+	    || { echo "metal-choose-fault: FAIL, the session stopped for another cause"; tail -n 20 $(METAL_CHOOSE_FAULT)/log.txt; exit 1; }
+	@test ! -e $(METAL_CHOOSE_FAULT)/trial.txt \
+	    || { echo "metal-choose-fault: FAIL, the session left a change list"; exit 1; }
+	@echo "metal-choose-fault: pass, the choice stopped on: $$(grep -o 'metal: no register of.*' $(METAL_CHOOSE_FAULT)/log.txt | head -n 1)"
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: metal-choose metal-change metal-final metal-signoff metal-clean metal-list-fault metal-choose-fault
+
+metal-choose: $(METAL_LIST)
 
 metal-change: $(METAL_BUILD)/finish/eq_tile.odb
 
-metal-final: $(METAL_FINAL)/eq_tile.odb $(METAL_FINAL)/eq_tile.gds \
+metal-final: $(METAL_FINAL)/eq_tile.odb $(METAL_FINAL)/eq_tile.gds $(METAL_FINAL)/trial.rpt \
     $(foreach corner,$(TILE_VIEW_CORNERS),$(METAL_FINAL)/eq_tile_$(corner).lib)
 
-# The trial's own sign-off run
+# The trial's own sign-off run, at the grade of the build
 metal-signoff: metal-final
-	$(SIGNOFF) run signoff/eq_tile_metal.toml -j $(SIGNOFF_CORES) --out build/signoff/eq_tile_metal
+	$(SIGNOFF) run signoff/eq_tile_metal$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    --out build/signoff/eq_tile_metal$(GRADE_SUFFIX)
 
 metal-clean:
 	rm -rf $(METAL_BUILD)
