@@ -449,3 +449,85 @@ power-groups:
 	        --period-ns $(POWER_PERIOD_NS) --title "$(level): power by group at TT on the sign-off workload" \
 	        --report $(POWER_BUILD)/groups_$(level).txt > /dev/null || exit 1;)
 	@echo "power-groups: $(foreach level,$(POWER_GROUP_LEVELS),$(POWER_BUILD)/groups_$(level).txt)"
+
+# ============================================================================
+# Tile power in the slice against the tile's own run
+# ============================================================================
+
+# Sign-off counts every tile at the power of its own bench run. The full-load
+# dump is priced again here cell by cell, and one tile netlist is priced
+# alone, on its bench's rates and on each tile's scope of the same dump, so
+# that the difference splits by tile, by group and into activity and the
+# tile's surroundings.
+POWER_TILES_BUILD   ?= $(POWER_BUILD)/tiles
+POWER_TILES_TOL_PCT := 0.1
+POWER_TILE_NAMES    := $(foreach row,0 1 2 3,$(foreach column,0 1 2 3,u_tile_r$(row)_c$(column)))
+POWER_TILE_SIGNOFF   = $(FLAT_SIGNOFF_eq_tile)
+POWER_TOP_SIGNOFF    = $(FLAT_SIGNOFF_shamal_eq)
+POWER_TILE_INPUTS    = $(FLAT_TIMED)/eq_tile.v $(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef \
+    $(POWER_TILE_SIGNOFF)/power/ports.sdc tests/power/tile_alone.tcl tests/power/power_tables.tcl tools/flat.mk
+
+$(POWER_TILES_BUILD)/slice/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(POWER_INPUTS) \
+    tests/power/slice_instances.tcl tests/power/power_tables.tcl
+	@mkdir -p $(@D)
+	@echo "power: full load cell by cell at $(POWER_CORNER)"
+	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$(@D) POWER_DESIGN_SCRIPT=tests/flat/slice_design.tcl \
+	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(POWER_CORNER)))' \
+	    SLICE_TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v SLICE_TOP_NETLIST=$(FLAT_TIMED)/shamal_eq.v \
+	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(POWER_CORNER).spef \
+	    POWER_SDC=$(TOP_SDC_FILE) POWER_SCOPE=$(POWER_SCOPE_full) POWER_VCD=$< \
+	    POWER_CYCLES=$(POWER_FULL_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS); \
+	$(call FLAT_RUN,tests/power/slice_instances.tcl,$(@D)) > $(@D)/power.log 2>&1 \
+	    || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
+
+# tile_alone_run(label, activity settings)
+define tile_alone_run
+	@mkdir -p $(@D)
+	@echo "power: eq_tile alone, $(1)"
+	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$(@D) \
+	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(POWER_CORNER)))' \
+	    TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef \
+	    TILE_PORTS_SDC=$(POWER_TILE_SIGNOFF)/power/ports.sdc $(2); \
+	$(call FLAT_RUN,tests/power/tile_alone.tcl,$(@D)) > $(@D)/power.log 2>&1 \
+	    || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
+endef
+
+$(POWER_TILES_BUILD)/bench/instances.tsv: $(POWER_TILE_INPUTS) $(POWER_TILE_SIGNOFF)/activity/activity.tcl
+	$(call tile_alone_run,bench rates,TILE_BENCH_ACTIVITY=$(POWER_TILE_SIGNOFF)/activity/activity.tcl)
+
+$(POWER_TILES_BUILD)/alone/%/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(POWER_TILE_INPUTS)
+	$(call tile_alone_run,$* of the full-load dump,POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE_full)/$* \
+	    POWER_CYCLES=$(POWER_FULL_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS))
+
+POWER_TILES_RUNS = $(POWER_TILES_BUILD)/slice/instances.tsv $(POWER_TILES_BUILD)/bench/instances.tsv \
+    $(POWER_TILE_NAMES:%=$(POWER_TILES_BUILD)/alone/%/instances.tsv)
+
+# tile_compare(slice instance table, report)
+tile_compare = python3 tests/power/tile_compare.py --period-ns $(POWER_PERIOD_NS) --tolerance-pct $(POWER_TILES_TOL_PCT) \
+    --tile-netlist $(FLAT_INPUT)/eq_tile.v --top-netlist $(FLAT_INPUT)/shamal_eq.v \
+    --tile-signoff $(POWER_TILE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
+    --bench $(POWER_TILES_BUILD)/bench --alone $(POWER_TILES_BUILD)/alone \
+    --slice-instances $(1) --slice $(POWER_TILES_BUILD)/slice --full $(POWER_BUILD)/full/power.json --report $(2)
+
+.PHONY: check-power-tiles check-power-tiles-fault
+
+check-power-tiles: $(POWER_TILES_RUNS) tests/power/tile_compare.py tests/power/power_groups.py
+	@$(call tile_compare,$(POWER_TILES_BUILD)/slice/instances.tsv,$(POWER_TILES_BUILD)/report.txt)
+
+# The planted fault leaves one tile out of the slice's table. This target
+# passes only when the comparison fails.
+POWER_TILES_FAULT := $(POWER_TILES_BUILD)/fault/instances.tsv
+
+$(POWER_TILES_FAULT): $(POWER_TILES_BUILD)/slice/instances.tsv
+	@mkdir -p $(@D)
+	@grep -v '^u_tile_r2_c1/' $< > $@
+	@! cmp -s $< $@ || { rm -f $@; echo "$<: no cell of u_tile_r2_c1 to leave out"; exit 1; }
+
+check-power-tiles-fault: $(POWER_TILES_RUNS) $(POWER_TILES_FAULT) tests/power/tile_compare.py
+	@rm -f $(POWER_TILES_BUILD)/fault/report.txt
+	@if $(call tile_compare,$(POWER_TILES_FAULT),$(POWER_TILES_BUILD)/fault/report.txt) > /dev/null; then \
+	    echo "check-power-tiles-fault: the comparison missed the tile left out"; exit 1; \
+	fi
+	@grep -qE '^slice tiles +FAIL +cells missing in u_tile_r2_c1 ' $(POWER_TILES_BUILD)/fault/report.txt \
+	    || { echo "check-power-tiles-fault: the comparison failed, but not on the tile left out"; exit 1; }
+	@echo "check-power-tiles-fault: the comparison caught the tile left out: $$(grep -m1 FAIL $(POWER_TILES_BUILD)/fault/report.txt)"
