@@ -369,12 +369,13 @@ clocks must keep running in a parked slice, because it repeats the
 broadcast. Parking the leader stops adaptation in all slices, so the leader
 must be a slice that stays active in 400G mode.
 
-In run R22 (release 1.5) the idle check measured 8.39 mW against 221.50
-mW at full load (3.79%) at 1.125 GHz, and 9.84 mW against 237.29 mW
-(4.14%) at 1.2 GHz, from gate-level simulations of the whole slice at TT
-(section 10). Its slice is a leader with the idle bit set, all rails
-frozen and no input, broadcast or ring traffic. A parked follower that
-repeats broadcast traffic draws more, which has not been measured.
+In run R22 (release 1.5) the idle check measured 8.39 mW against the
+slice's full load of 221.50 mW (3.79%) at 1.125 GHz, and 9.84 mW against
+237.29 mW (4.14%) at 1.2 GHz. Both figures come from gate-level
+simulations of the whole slice at TT, and the full-load figure is the one
+to budget (section 10.1). The idle slice is a leader with the idle bit set,
+all rails frozen and no input, broadcast or ring traffic. A parked follower
+that repeats broadcast traffic draws more. That case has not been measured.
 
 8 Scan
 ======
@@ -485,12 +486,17 @@ run.
    * - cell area of one tile, spares included
      - 3,196.4 um2
      - R22
-   * - full load, sign-off on the workload benches, TT
-     - 195.7 mW: 16 tiles at the 11.385 mW of their own run and 13.6 mW of
-       the top's own cells
-     - R22
+   * - full load at TT, whole slice at gate level on the workload case,
+       the figure to budget
+     - 221.5 mW: 16 tiles of 12.61 to 13.13 mW (205.6 mW in all) and
+       15.9 mW of the top's own cells
+     - R22, R24
    * - full load, whole slice at gate level
      - 183.6 mW at SS, 221.5 mW at TT, 288.4 mW at FF
+     - R22
+   * - full load at TT, sign-off
+     - 195.7 mW: 16 tiles at the 11.385 mW of the tile's bench case and
+       13.6 mW of the top's own cells
      - R22
    * - idle, whole slice at gate level
      - 11.4 mW at SS (6.22%), 8.4 mW at TT (3.79%), 10.6 mW at FF (3.66%)
@@ -499,14 +505,93 @@ run.
      - 4.34 / 5.16 mW at SS, 0.56 / 0.65 mW at TT, 0.34 / 0.39 mW at FF
      - R22
 
-The two full-load figures come from different methods. Sign-off counts
-each tile at the power of the tile's run on its bench, while the idle check
-simulates the whole slice at gate level on the workload case; ``make
-power-corners`` prices the same two simulations at SS and FF with each
-corner's extracted parasitics. SS is the kit's 0.63 V at 100 C, where
+``make power-corners`` prices the gate-level simulations at SS and FF with
+each corner's extracted parasitics. SS is the kit's 0.63 V at 100 C, where
 leakage is about seven times that at TT. Release 1.0 took 237.1 mW by
 sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
-(run R10). Glitches are not counted by either method.
+(run R10).
+
+10.1 Power budget
+-----------------
+
+A chip's power budget must take the gate-level figure of the whole slice:
+221.5 mW at TT for the 1.125 GHz grade and 237.3 mW for the 1.2 GHz grade,
+or the SS and FF figures above where the budget is set at a corner. That
+simulation runs the workload case on the routed netlists of both levels
+with their extracted parasitics, and power is taken over cycles 4,000 to
+5,000, within the case's sustained adaptation. There every tile receives
+a word, a coefficient write and a gradient read on every cycle, as in a
+leader whose rails adapt. Sign-off counts each tile at the power of
+the tile's own bench case (``tile_xi``), a verification case with random
+gaps, and its 195.7 mW is 25.75 mW (11.6%) below the gate-level figure.
+Sign-off's figure is the one that the design's power goals are judged on.
+
+The difference between the two figures is split in the following table
+(run R24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 1.125 GHz (mW)
+     - 1.2 GHz (mW)
+   * - 16 tiles, at the slice's activity against the bench case's
+     - +30.39
+     - +32.25
+   * - 16 tiles, with their outputs loaded by the top's wires against
+       sign-off's 10 fF
+     - -6.92
+     - -7.44
+   * - top's own cells, with the engines adapting in every cycle of the
+       window against 62% of the cycles of the whole case
+     - +2.28
+     - +2.16
+   * - gate level against sign-off
+     - +25.75
+     - +26.97
+
+The tile's inputs and clock gates in the two runs are compared in the
+following table. Figures are the share of cycles, except the toggles of
+a sample bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile bench case
+     - Tile in the slice
+   * - word on ``sample_valid_in``
+     - 78.7%
+     - 100%
+   * - coefficient write on ``coef_wr_in``
+     - 22.6%
+     - 100%
+   * - gradient read on ``grad_rd_in``
+     - 30.9%
+     - 100%
+   * - ``grad_en_in`` high
+     - 85.6%
+     - 100%
+   * - toggles of a ``sample_in`` bit per cycle
+     - 0.46
+     - 0.50
+   * - pipeline stage clock gates open
+     - 79%
+     - 100%
+   * - accumulator clock gates open
+     - 68%
+     - 100%
+
+A tile in the slice draws 12.61 to 13.13 mW at 1.125 GHz and 13.54 to
+14.10 mW at 1.2 GHz. Row 2 draws the most, and its coefficient values
+toggle on 0.51 of their bits per cycle against 0.30 to 0.35 in the other
+rows. Column 0 draws the least, because its gradient sum and result inputs
+are tied. The tiles of column 3 spend less in their port buffers, because
+the outputs that pass samples, coefficient writes and gradient reads east
+drive nothing there. Neither the gate-level nor the sign-off
+figure counts glitches, because both simulations run without cell delays.
+The static drop of section 9 was computed with sign-off's tile figure and
+has not been repeated at the gate-level one.
 
 11 Hand-off views
 =================
@@ -595,12 +680,15 @@ the following table.
    * - ring ports, scan shift, uncertainty
      - as at 1.125 GHz
      - as at 1.125 GHz
-   * - full load at TT, sign-off on the workload
-     - 195.75 mW, 16 tiles at 11.385 mW
-     - 210.32 mW, 16 tiles at 12.251 mW
+   * - full load at TT, whole slice at gate level, the figure to budget
+     - 221.5 mW, a tile 12.61 to 13.13 mW
+     - 237.3 mW, a tile 13.54 to 14.10 mW
    * - whole slice at gate level, SS / TT / FF
      - 183.6 / 221.5 / 288.4 mW
      - 198.0 / 237.3 / 308.8 mW
+   * - full load at TT, sign-off, each tile at its bench case
+     - 195.75 mW, 16 tiles at 11.385 mW
+     - 210.32 mW, 16 tiles at 12.251 mW
    * - idle at TT, whole slice at gate level
      - 3.79% of full load
      - 4.14% of full load
@@ -648,8 +736,8 @@ behave as in release 1.5. The following points matter to firmware.
 
 For a chip team, the slice of release 1.6 is the routed slice of release
 1.5 with this change made on its top: eight cells added beside the core
-side's settings registers in room that fillers left, 32 spare cells put to
-use, and 78 nets routed again (run R23). The tiles, their views, the
+side's settings registers in room that fillers left, 24 spare cells put to
+use, and 86 nets routed again (run R23). The tiles, their views, the
 slice's LEF, pins and outline, and the constraints are those of release
 1.5 at each grade. ``make views`` writes the slice's GDS, netlist, SPEF and
 Liberty views anew from the changed top. The slice's function at its pins

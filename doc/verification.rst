@@ -669,6 +669,14 @@ signal but a clock net changes in the window. The sign-off draw of release
 1.4 left the counter's enable stuck at 1 alive; tying that enable high is
 the check's planted fault, which it fails on ``u_gradient.slot_q``.
 
+The tile power check (``make check-power-tiles``) prices the idle check's
+full-load dump cell by cell and each tile alone, on its bench's rates and
+on its own scope of that dump, and reports the slice's power by tile and
+group against sign-off's. It fails unless every table adds up to its
+run's total and to the sign-off figures within 0.1%, and unless every tile
+of the slice holds all its cells. Its planted fault leaves one tile out of
+the slice's table.
+
 10 Speed grade at 1.2 GHz
 =========================
 
