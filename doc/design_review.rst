@@ -593,21 +593,22 @@ and those of release 1.2 as in its section 8.
      - moderate
      - Interface section 6.2 and the integration notes state it and give
        the procedure to resynchronize (readback and seed of each held index).
-     - document change; case ``hold_access``
+     - document change; part ``hold_class`` of run ``ring`` (seed and
+       readback of a held index, no broadcast of it)
    * - ECO2-5
      - One frame that sets ``freeze`` and releases a hold lets up to six
        reads already in flight update the released class at the new step.
      - moderate
      - Interface section 6.2 states it; the integration notes set
        ``freeze`` and change a held step in separate frames.
-     - document change; case ``hold_edges``
+     - document change; part ``hold_modes`` of run ``saturation``
    * - ECO2-6
      - A core reset reloads the identity into a held class, and the text
        did not say so.
      - moderate
      - Interface section 6.2 states it; firmware seeds a held class again
        after a core reset.
-     - case ``hold_resets``
+     - part ``hold_resets`` of run ``saturation``
    * - ECO2-7
      - The proposal had no model patch, and the cases ``ring`` and
        ``saturation`` and a model test use a step of 15 as a slow step.
@@ -621,7 +622,7 @@ and those of release 1.2 as in its section 8.
      - minor
      - Interface section 6.2 states that loads at ``s <= n - 1`` decide slot
        ``n`` and a load at ``s = n`` does not.
-     - case ``hold_edges``
+     - part ``hold_edges`` of run ``ring``
    * - ECO2-9
      - Firmware that used a step of 15 to adapt slowly now holds the class.
      - minor
@@ -645,7 +646,7 @@ and those of release 1.2 as in its section 8.
        1.2 GHz.
      - serious
      - The change adds eight AND4 cells beside the settings registers
-       (base layers) and takes 32 spares for the rest. A later spare plan
+       (base layers) and takes 24 spares for the rest. A later spare plan
        should count the changes near registers that fan out to several
        engines, not only logic cells by square.
      - run R23
