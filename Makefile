@@ -120,6 +120,7 @@ check-bench: check-grade-files check-grade-files-fault
 	$(SIGNOFF) run signoff/eq_tile_1200.toml --only lock,design,bench --out build/signoff/ci_eq_tile_1200
 	$(SIGNOFF) run signoff/shamal_eq_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_1200
 	$(MAKE) --no-print-directory eco-sources
+	cd $(ECO_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model
 	$(SIGNOFF) run signoff/shamal_eq_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq_eco2
 	$(SIGNOFF) run signoff/shamal_eq_eco2_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_eco2_1200
 

@@ -646,7 +646,8 @@ and those of release 1.2 as in its section 8.
        1.2 GHz.
      - serious
      - The change adds eight AND4 cells beside the settings registers
-       (base layers) and takes 24 spares for the rest. A later spare plan
-       should count the changes near registers that fan out to several
-       engines, not only logic cells by square.
+       (base layers) and takes 20 spares (21 at 1.2 GHz) for the rest,
+       none that would leave a logic cell beyond 50 um of its kind. A
+       later spare plan should count the changes near registers that fan
+       out to several engines, not only logic cells by square.
      - run R23

@@ -736,9 +736,9 @@ behave as in release 1.5. The following points matter to firmware.
 
 For a chip team, the slice of release 1.6 is the routed slice of release
 1.5 with this change made on its top: eight cells added beside the core
-side's settings registers in room that fillers left, 24 spare cells put to
-use, and 86 nets routed again (run R23). The tiles, their views, the
-slice's LEF, pins and outline, and the constraints are those of release
-1.5 at each grade. ``make views`` writes the slice's GDS, netlist, SPEF and
+side's settings registers in room that fillers left, 20 spare cells (21 at
+1.2 GHz) put to use, and 78 nets (79) routed again (run R23). The tiles,
+their views, the slice's LEF, pins and outline, and the constraints are
+those of release 1.5 at each grade. ``make views`` writes the slice's GDS, netlist, SPEF and
 Liberty views anew from the changed top. The slice's function at its pins
 differs only in the rule above.

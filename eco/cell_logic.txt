@@ -14,9 +14,10 @@
 #   prefetch_kernel's QN is the inverted value.
 # gate NAME KIND INPUTS...: a spare of KIND drives the new net NAME, or a
 #   new cell of MASTER for KIND new:MASTER.
-# repeater NAME KIND INPUT: a spare buffer halfway between its input and
-#   the sink. A BUFx4 alone drove the 210 um of rail 0 at 1.2 GHz with a
-#   slew of 386 ps at SS, over the limit of 320.
+# repeater NAME KIND INPUT LENGTH: a spare buffer halfway between its
+#   input and the sink where they stand more than LENGTH um apart. A BUFx4
+#   alone drove the 210 um of rail 0 at 1.2 GHz with a slew of 386 ps at
+#   SS, over the limit of 320.
 # sink NAME REGISTER PIN: the pin is taken off its net and put on NAME.
 #
 # The metal-only form (spare_logic.txt) made the step's 16 first gates of
@@ -51,7 +52,7 @@ gate    kernel_held   new:AND4x2_ASAP7_75t_L  kernel_0 kernel_1 kernel_2 kernel_
 gate    kernel_slot   inv    kernel_slot_n
 gate    held          ao22   kernel_slot kernel_held kernel_slot_n tap_held
 gate    held_drive    buf    held
-repeater held_far     buf    held_drive
+repeater held_far     buf    held_drive 150
 
 # ============================================================================
 # Seen flag

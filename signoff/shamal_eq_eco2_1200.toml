@@ -60,7 +60,7 @@ layers = ["M8", "M9"]
 
 # Eight AND4 cells decode the steps beside the settings registers, where the
 # core side lacks spares. Every other gate of the change is a spare, and no
-# cell moves or changes size. The change reroutes the 78 nets whose pins
+# cell moves or changes size. The change reroutes the 79 nets whose pins
 # change.
 [[goal]]
 figure = "cells_added"
@@ -76,7 +76,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 78
+max    = 79
 
 # ============================================================================
 # Power goal

@@ -198,9 +198,10 @@ foreach r $rails {
 # from the spare chosen for it. The low weight keeps a gate beside its
 # inputs, so that no weak driver of the layout or spare gate takes a long
 # branch unless the gate form puts a buffer there. A repeater stands
-# halfway between its input and the sink.
+# halfway between its input and the sink, on a net longer than its length.
 set sink_weight 0.1
 set chosen [dict create]
+set alias [dict create]
 set taken [dict create]
 set new_cells [dict create]
 set gate_lines [lsearch -all -inline -index 0 -regexp $lines {^(gate|repeater)$}]
@@ -268,19 +269,95 @@ proc place_of {r name} {
     return [centre $chosen]
 }
 
+# Reach of the spares left. A spare is taken only if every logic cell
+# within the plan's reach of it keeps another free spare of its kind
+# within that reach, measured between cell centres as the spare check
+# measures it. New cells count as logic once placed.
+set reach $::env(SPARE_REACH)
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]] || [string match TIE* [$master getName]]} {
+        continue
+    }
+    lappend logic [centre $inst]
+}
+
+proc within_reach {place} {
+    lassign $place x y
+    set covered {}
+    set index 0
+    foreach point $::logic {
+        if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $::reach} {
+            lappend covered $index
+        }
+        incr index
+    }
+    return $covered
+}
+
+set cover [dict create]
+set covers [dict create]
+foreach words $gate_lines {
+    set kind [lindex $words 2]
+    if {[string match new:* $kind] || [dict exists $cover $kind] || ![dict exists $spares $kind]} {
+        continue
+    }
+    set counts [lrepeat [llength $logic] 0]
+    foreach spare [dict get $spares $kind] {
+        set covered [within_reach [centre $spare]]
+        dict set covers [$spare getName] $covered
+        foreach index $covered {
+            lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+    }
+    dict set cover $kind $counts
+}
+
+proc keeps_reach {kind spare} {
+    set counts [dict get $::cover $kind]
+    foreach index [dict get $::covers [$spare getName]] {
+        if {[lindex $counts $index] < 2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc take_spare {kind spare} {
+    set counts [dict get $::cover $kind]
+    foreach index [dict get $::covers [$spare getName]] {
+        lset counts $index [expr {[lindex $counts $index] - 1}]
+    }
+    dict set ::cover $kind $counts
+}
+
 foreach words $gate_lines {
     set inputs [lassign $words keyword name kind]
     if {![dict exists $pins_of $kind]} {
         error "eco: gate $name has kind $kind, which has no pins here"
     }
-    if {$keyword eq "repeater" && ([llength $inputs] != 1 || [string match new:* $kind])} {
-        error "eco: repeater $name takes one input and a spare kind"
+    set beyond 0
+    if {$keyword eq "repeater"} {
+        set inputs [lassign $inputs input beyond]
+        if {[llength $inputs] || ![string is double -strict $beyond] || [string match new:* $kind]} {
+            error "eco: repeater $name takes a spare kind, one input and a length"
+        }
+        set inputs [list $input]
     }
     if {[llength $inputs] != [llength [dict get $pins_of $kind]]} {
         error "eco: gate $name has [llength $inputs] inputs for a $kind"
     }
     foreach r $rails {
         set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
+
+        # A repeater on a net no longer than its length is left out, and its
+        # name stands for its input's net.
+        if {$keyword eq "repeater" && [distance [place_of $r $input] $sink_place] <= $beyond} {
+            dict set alias $r $name $input
+            dict set chosen $r $name [place_of $r $input]
+            continue
+        }
         if {[string match new:* $kind]} {
             set place $sink_place
             foreach input $inputs {
@@ -304,11 +381,26 @@ foreach words $gate_lines {
             }
             dict set chosen $r $name $place
             dict set new_cells "$r $name" [string range $kind 4 end]
+            lappend logic $place
+            foreach other [dict keys $cover] {
+                set counts [dict get $cover $other]
+                set near 0
+                dict for {spare_name covered} $covers {
+                    if {[string match *_${other}_* $spare_name] && ![dict exists $taken $spare_name]
+                        && hypot([lindex [centre [$block findInst $spare_name]] 0] - [lindex $place 0],
+                                 [lindex [centre [$block findInst $spare_name]] 1] - [lindex $place 1]) <= $reach} {
+                        incr near
+                        dict lappend covers $spare_name [llength $counts]
+                    }
+                }
+                lappend counts $near
+                dict set cover $other $counts
+            }
             continue
         }
         set best ""
         foreach spare [expr {[dict exists $spares $kind] ? [dict get $spares $kind] : {}}] {
-            if {[dict exists $taken [$spare getName]]} {
+            if {[dict exists $taken [$spare getName]] || ![keeps_reach $kind $spare]} {
                 continue
             }
             set place [centre $spare]
@@ -339,10 +431,11 @@ foreach words $gate_lines {
             }
         }
         if {$best eq ""} {
-            error "eco: no free $kind spare is left for gate $name of rail $r"
+            error "eco: no free $kind spare for gate $name of rail $r keeps every logic cell within $reach um of another"
         }
         dict set chosen $r $name [lindex $best 0]
         dict set taken [[lindex $best 0] getName] 1
+        take_spare $kind [lindex $best 0]
     }
 }
 
@@ -351,6 +444,9 @@ foreach words $gate_lines {
 # ============================================================================
 
 proc new_net {r name} {
+    while {[dict exists $::alias $r $name]} {
+        set name [dict get $::alias $r $name]
+    }
     return "eco_r${r}_$name"
 }
 
@@ -376,7 +472,9 @@ puts $list "# Change list written by flow/eco/spares.tcl from $::env(SPARE_LOGIC
 puts $report [format "%-4s %-14s %-22s %-28s %8s %8s %10s" rail gate kind cell x y to_sink]
 foreach r $rails {
     foreach words $gate_lines {
-        puts $list "net        [new_net $r [lindex $words 1]]"
+        if {![dict exists $alias $r [lindex $words 1]]} {
+            puts $list "net        [new_net $r [lindex $words 1]]"
+        }
     }
 }
 dict for {key master} $new_cells {
@@ -388,7 +486,13 @@ set used [dict create]
 foreach r $rails {
     set sink_place [lindex [lindex [dict values [dict get $sinks $r]] 0] 2]
     foreach words $gate_lines {
-        set inputs [lassign $words - name kind]
+        set inputs [lassign $words keyword name kind]
+        if {[dict exists $alias $r $name]} {
+            continue
+        }
+        if {$keyword eq "repeater"} {
+            set inputs [lrange $inputs 0 0]
+        }
         set place [place_of $r $name]
         if {[dict exists $new_cells "$r $name"]} {
             set cell_name [new_cell $r $name]
