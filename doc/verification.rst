@@ -207,7 +207,7 @@ near core edge 1,950 at the earliest.
        every update has a gradient of 0 and no coefficient may move.
      - DR-7
    * - ``follower``
-     - 3,900
+     - 15,300
      - 173
      - Follower with random broadcast loads on all lanes, indices of ``K``
        and above, dense loads around both refreshes, a core reset of 6
@@ -492,7 +492,7 @@ compares (``check-grade-files``), and fails them written at 0.8889 ns
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
 case has a fixed seed, so the files are identical from run to run. The
-twelve slice cases hold 63,085 core cycles and all cases take 16.1 MB.
+twelve slice cases hold 75,285 core cycles and all cases take 16.1 MB.
 
 7 Limits
 ========
@@ -691,4 +691,73 @@ spare checks, each with its planted fault. The abstract check (``make
 check-lef``) holds each grade's tile and slice abstracts to the outlines
 and pins of release 1.4. Its planted fault moves the tile's clock pin by
 one track.
+
+11 Step 15 holds its class (release 1.6)
+========================================
+
+Release 1.6 is ECO 2 on the routed top of release 1.5. Its RTL, model,
+case and testbench changes are patches in ``eco/`` that ``make
+eco-sources`` applies to a copy of the release's sources in
+``build/eco2/src``, where the patched model generates the cases again. The
+release's own sources, cases and benches stay as they were, and the locked
+benches run on them unchanged at both grades.
+
+The patched model holds a leader's class when the step in force at the
+slot's edge is 15 (``Core.slot_held``). Sixteen model tests cover the
+hold of either class with the other adapting, a held class with a
+non-zero leak, seeds of held indices, step changes both ways with reads
+in flight, and freeze, idle and a follower against the release's model.
+Each test also runs against wrong rules (the release's rule, a hold of
+the whole rail, a hold that keeps the leak, a rewrite of the unchanged
+value, the step of the return edge, of the read's launch and of a load at
+the slot's own edge) and must fail on each.
+
+The sign-off command's bench takes twelve runs at most, so the four new
+scenarios are further parts of the two runs whose vectors a step of 15
+changes anyway. Each part after the first starts from both resets. The
+other ten runs are the release's, file for file. The ECO's copy of the
+slice testbench holds up to 32,768 core cycles a run, against 16,384.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Parts
+     - Core cycles
+   * - ``ring``
+     - ``ring``; ``hold_class``: the firmware flow, taps trained with the
+       kernels held at their seeds and released by a later frame, a seed
+       of a held kernel in its slot and a readback of a held tap, no lane
+       broadcasting a held index; ``hold_edges``: steps 8 to 15 and 15 to
+       8 on both classes, loaded while the changed indices' reads are in
+       flight
+     - 17,750
+   * - ``saturation``
+     - ``saturation``; ``accumulators``, whose rail XI at step 15 now
+       holds where it adapted slowly, while its accumulators still
+       saturate; ``hold_modes``: freeze and idle loaded with reads in
+       flight, and a follower at step 15 that must keep loading the
+       broadcast; ``hold_resets``: a ring reset and a core reset, each alone
+       in mid-traffic with classes held, and a seed or readback in the
+       first slot after each
+     - 19,550
+
+Each hold part fails on the RTL of release 1.5 at its first held slot
+(core edge 1956, ``bc_out_valid``), and passes on the patched RTL, in the
+simulator and in Verilator. On variants of the patched RTL written to be
+wrong (the hold one edge early, a step of 15 in either class holding the
+whole rail, a hold that keeps the leak term, the tap step for every index,
+and a hold gated by ``freeze`` and ``idle``), every variant fails ``ring``
+or ``saturation``; the last is caught only by ``hold_modes``. The port
+checks cannot see a write of an unchanged value to the tiles without a
+broadcast; the equivalence proof of each changed top against the patched
+RTL stands for it.
+
+On the patched RTL the benches reach 100% of lines and 99.1% of branches,
+with the branch of release 1.5 (``core_side.sv``, line 200) the only one
+missed, and nothing of ``lms_engine`` uncovered. The mutant draw caught
+30 of 30 and 18 of 20 in control logic, with the two survivors of release
+1.5. One mutant fell on the changed line (the step term stuck at 0 in
+engine 2) and was caught; the term stuck at 1 and each bit of the
+constant 15 inverted, in each engine, fail both runs in the simulator.
 
