@@ -87,7 +87,7 @@ define eco_run
  echo "$$(( $$(date +%s) - start ))" > $(ECO_BUILD)/$(1)/seconds.txt
 endef
 
-ECO_COMMON := $(TOP_COMMON) flow/eco.mk tools/eco.mk
+ECO_COMMON := $(TOP_COMMON) tools/eco.mk
 
 # Synthesis of the patched RTL, by the top's script and settings. Sign-off
 # proves the changed layout against it.
@@ -156,7 +156,17 @@ $(ECO_FINAL)/shamal_eq.png: $(ECO_FINAL)/shamal_eq.odb flow/top/picture.tcl
 	    PICTURE_RESOLUTION=$(TOP_FINAL_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/top/picture.tcl > $(ECO_FINAL)/picture.log 2>&1
 
-eco-final: $(ECO_FINAL)/shamal_eq.odb $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.png
+# The change alone: the nets that it routed again, over the cells of the
+# east column, where the core side and the engines stand
+ECO_PICTURE_AREA := 300 0 396.144 286.2
+
+$(ECO_FINAL)/change.png: $(ECO_FINAL)/shamal_eq.odb flow/eco/picture.tcl
+	LEF_FILES='$(strip $(TOP_LEF_FILES))' PICTURE_DEF=$(ECO_FINAL)/shamal_eq.def PICTURE=$@ \
+	    TOUCHED_NETS=$(ECO_BUILD)/3_change/touched.txt PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_RESOLUTION=0.06 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/eco/picture.tcl > $(ECO_FINAL)/change_picture.log 2>&1
+
+eco-final: $(ECO_FINAL)/shamal_eq.odb $(ECO_FINAL)/shamal_eq.gds $(ECO_BUILD)/lef/shamal_eq.lef $(ECO_FINAL)/shamal_eq.png \
+    $(ECO_FINAL)/change.png
 
 # Timing views and mode constraints of the changed slice, by the release's
 # rules in a folder of the ECO
