@@ -369,7 +369,7 @@ $(IDLE_HOLD_FAULT): rtl/tile/eq_tile.sv
 	@! cmp -s $< $@
 
 $(IDLE_HOLD_BUILD)/fault/activity.vcd: $(IDLE_HOLD_FILES) $(IDLE_HOLD_FAULT)
-	$(call idle_hold_sim,$(subst rtl/tile/eq_tile.sv,$(IDLE_HOLD_FAULT),$(IDLE_HOLD_FILES)))
+	$(call idle_hold_sim,$(patsubst %rtl/tile/eq_tile.sv,$(IDLE_HOLD_FAULT),$(IDLE_HOLD_FILES)))
 
 idle_hold = python3 tests/power/idle_hold.py --vcd $(1)/activity.vcd --tiles idle_tb.dut.u_tile_ --report $(1)/report.txt
 
