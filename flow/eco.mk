@@ -113,7 +113,7 @@ eco-spares: $(ECO_BUILD)/2_spares/change.txt
 # The change on the routed top
 $(ECO_BUILD)/3_change/inputs.sha: $(ECO_BUILD)/2_spares/change.txt $(TILE_MENDED_LIBS) FORCE
 	$(call eco_stamp,$< $(ECO_START)/shamal_eq.odb $(TILE_MENDED_LIBS) $(TOP_VIEW_INPUTS) $(ECO_COMMON) \
-	    flow/eco/change.tcl,$(TOP_KIT) CTS_WIRE_LAYERS ROUTE_BOTTOM_LAYER FILL_CELLS)
+	    flow/change_list.tcl flow/eco/change.tcl,$(TOP_KIT) CTS_WIRE_LAYERS ROUTE_BOTTOM_LAYER FILL_CELLS)
 
 $(ECO_BUILD)/3_change/shamal_eq.odb: $(ECO_BUILD)/3_change/inputs.sha
 	$(call eco_run,3_change,export START_DIR=$(ECO_START) CHANGE_LIST=$(ECO_BUILD)/2_spares/change.txt; \

@@ -64,7 +64,7 @@ $(METAL_LIST): $(METAL_BUILD)/choose/inputs.sha
 # their wires, and only theirs, into the changed layout; load.tcl reads it
 # back; finish.tcl checks the cells against the start and writes the files.
 $(METAL_BUILD)/change/inputs.sha: $(METAL_START)/eq_tile.odb $(METAL_LIST) FORCE
-	$(call tile_stamp,$(METAL_START)/eq_tile.odb $(METAL_LIST) $(METAL_COMMON) flow/metal/change.tcl,$(TILE_KIT))
+	$(call tile_stamp,$(METAL_START)/eq_tile.odb $(METAL_LIST) $(METAL_COMMON) flow/change_list.tcl flow/metal/change.tcl,$(TILE_KIT))
 
 $(METAL_BUILD)/change/patched.def: $(METAL_BUILD)/change/inputs.sha
 	$(call metal_run,change,export START_DIR=$(METAL_START) CHANGE_LIST=$(METAL_LIST); \
@@ -145,7 +145,7 @@ $(METAL_FINAL)/trial.rpt: $(METAL_FINAL)/eq_tile.odb $(METAL_LIST) $(TILE_MENDED
 # that the routed tile lacks must stop and name that net.
 METAL_FAULT := $(METAL_BUILD)/list_fault
 
-metal-list-fault: $(METAL_START)/eq_tile.odb flow/metal/change.tcl $(METAL_LIST)
+metal-list-fault: $(METAL_START)/eq_tile.odb flow/change_list.tcl flow/metal/change.tcl $(METAL_LIST)
 	@mkdir -p $(METAL_FAULT)
 	@awk '!done && $$1 == "connect" { $$4 = "metal_fault_absent"; done = 1 } { print }' $(METAL_LIST) > $(METAL_FAULT)/list.txt
 	@grep -q metal_fault_absent $(METAL_FAULT)/list.txt

@@ -13,128 +13,42 @@ set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/change_list.tcl
+set change_prefix eco
 
-# ============================================================================
-# Start
-# ============================================================================
-
-set start [dict create]
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set start_pins [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set start_pins [$net getName] [net_pins $net]
-    }
-}
+set start      [start_cells $block]
+set start_pins [start_pins $block]
 
 # ============================================================================
 # Change list
 # ============================================================================
 
-# "cell NAME MASTER X Y" adds a cell near X Y (um); "net", "disconnect" and
-# "connect" are those of the metal-only stage. Spares and their tie nets are
-# dont_touch, which bars the edit: a spare put to use stays free, and a tie
-# net is held again afterwards.
-proc find_iterm {name pin} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no instance $name"
+# Beside the edits of the metal-only stage, "cell NAME MASTER X Y" adds a
+# cell near X Y (um).
+set ::added {}
+proc add_cell {line} {
+    if {[lindex $line 0] ne "cell"} {
+        return 0
     }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "eco: $name has no pin $pin"
+    lassign $line - name master_name x y
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
     }
-    $inst setDoNotTouch 0
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-        dict set ::held_nets [$net getName] 1
-        $net setDoNotTouch 0
+    if {[$::block findInst $name] ne "NULL"} {
+        error "eco: cell $name exists already"
     }
-    return $iterm
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    lappend ::added $inst
+    return 1
 }
-set held_nets [dict create]
 
 global_route -start_incremental
-
-set added {}
-set edits 0
-set list [open $::env(CHANGE_LIST)]
-foreach line [split [read $list] "\n"] {
-    set line [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-    if {![llength $line]} {
-        continue
-    }
-    switch -- [lindex $line 0] {
-        cell {
-            lassign $line - name master_name x y
-            set master [[ord::get_db] findMaster $master_name]
-            if {$master eq "NULL"} {
-                error "eco: no master $master_name"
-            }
-            if {[$block findInst $name] ne "NULL"} {
-                error "eco: cell $name exists already"
-            }
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
-                [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
-            $inst setPlacementStatus PLACED
-            lappend added $inst
-        }
-        disconnect {
-            lassign $line - name pin
-            set iterm [find_iterm $name $pin]
-            if {[$iterm getNet] eq "NULL"} {
-                error "eco: $name/$pin is not connected"
-            }
-            $iterm disconnect
-        }
-        connect {
-            lassign $line - name pin net_name
-            set iterm [find_iterm $name $pin]
-            if {[$iterm getNet] ne "NULL"} {
-                error "eco: $name/$pin is still on [[$iterm getNet] getName]"
-            }
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} {
-                error "eco: no net $net_name"
-            }
-            $iterm connect $net
-        }
-        net {
-            lassign $line - net_name
-            if {[$block findNet $net_name] ne "NULL"} {
-                error "eco: net $net_name exists already"
-            }
-            odb::dbNet_create $block $net_name
-            continue
-        }
-        default {
-            error "eco: cannot read \"$line\""
-        }
-    }
-    incr edits
-}
-close $list
-foreach name [dict keys $held_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 1
-    }
-}
+set edits [make_change_list $block $::env(CHANGE_LIST) add_cell]
+set added $::added
 
 # ============================================================================
 # Placement
@@ -190,16 +104,11 @@ global_connect
 
 # The router moves sound wires to make way, also under dont_touch, but not
 # fixed ones, so every other routed signal net is fixed for the route.
-set touched [dict create]
+set touched [touched_nets $block $start_pins]
 set held {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    } elseif {[$net getWireType] eq "ROUTED"} {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]
+        && [$net getWireType] eq "ROUTED"} {
         lappend held $net
     }
 }

@@ -14,126 +14,21 @@ read_db $::env(START_DIR)/$design.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/change_list.tcl
+set change_prefix metal
 
-# ============================================================================
-# Start
-# ============================================================================
-
-set start [dict create]
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set start_pins [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set start_pins [$net getName] [net_pins $net]
-    }
-}
+set start      [start_cells $block]
+set start_pins [start_pins $block]
 
 # ============================================================================
 # Change list
 # ============================================================================
 
-# One edit a line: "disconnect INSTANCE PIN", "connect INSTANCE PIN NET" or
-# "net NAME", which makes a new net. A connect names a net of the routed
-# database or one made above it, and a pin is connected only once it has
-# been freed, so a list written for another netlist stops the stage.
-proc find_iterm {name pin} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "metal: no instance $name"
-    }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "metal: $name has no pin $pin"
-    }
-    # Spares and their tie nets are dont_touch, which bars the edit. A spare
-    # that is put to use stays free; a tie net is held again afterwards.
-    $inst setDoNotTouch 0
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-        dict set ::held_nets [$net getName] 1
-        $net setDoNotTouch 0
-    }
-    return $iterm
-}
-set held_nets [dict create]
-
-set edits 0
-set list [open $::env(CHANGE_LIST)]
-foreach line [split [read $list] "\n"] {
-    # Words split at blanks, so that escaped names stand as they are
-    set line [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-    if {![llength $line]} {
-        continue
-    }
-    switch -- [lindex $line 0] {
-        disconnect {
-            lassign $line - name pin
-            set iterm [find_iterm $name $pin]
-            if {[$iterm getNet] eq "NULL"} {
-                error "metal: $name/$pin is not connected"
-            }
-            $iterm disconnect
-        }
-        connect {
-            lassign $line - name pin net_name
-            set iterm [find_iterm $name $pin]
-            if {[$iterm getNet] ne "NULL"} {
-                error "metal: $name/$pin is still on [[$iterm getNet] getName]"
-            }
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} {
-                error "metal: no net $net_name"
-            }
-            $iterm connect $net
-        }
-        net {
-            lassign $line - net_name
-            if {[$block findNet $net_name] ne "NULL"} {
-                error "metal: net $net_name exists already"
-            }
-            odb::dbNet_create $block $net_name
-            continue
-        }
-        default {
-            error "metal: cannot read \"$line\""
-        }
-    }
-    incr edits
-}
-close $list
-foreach name [dict keys $held_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setDoNotTouch 1
-    }
-}
+set edits [make_change_list $block $::env(CHANGE_LIST)]
 
 # Every net whose pins changed loses its wires and is laid again by the
 # route session (route.tcl), where every other net is held.
-set touched [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    }
-}
+set touched [touched_nets $block $start_pins]
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
