@@ -35,6 +35,18 @@ eq_tile_metal,setup_slack_ns,0.039144
 eq_tile_metal,synth_cells,20398
 eq_tile_metal,timed_endpoints,12218
 eq_tile_metal,wire_length_um,137834
+eq_tile_metal_1200,cell_area_um2,3182.45
+eq_tile_metal_1200,core_area_um2,4785.74
+eq_tile_metal_1200,die_area_um2,4938.07
+eq_tile_metal_1200,excepted_endpoints,0
+eq_tile_metal_1200,exceptions,2
+eq_tile_metal_1200,hold_slack_ns,0.007066
+eq_tile_metal_1200,period_ns,0.8333
+eq_tile_metal_1200,power_mw,12.2517
+eq_tile_metal_1200,setup_slack_ns,0.010813
+eq_tile_metal_1200,synth_cells,19628
+eq_tile_metal_1200,timed_endpoints,12218
+eq_tile_metal_1200,wire_length_um,139591
 shamal_eq,bench_latency_cycles,10
 shamal_eq,bench_samples_per_cycle,16
 shamal_eq,cell_area_um2,3218.19
