@@ -2,6 +2,285 @@
 Shamal-EQ releases
 ==================
 
+Release 1.6
+===========
+
+Release 1.6 of the Shamal-EQ slice is the design at commit ``6af5ff7``.
+It is release 1.5 of both speed grades with one change of function, ECO 2,
+made on the routed top of each grade:
+
+- In a leader, an update whose step is 15 makes no write, so that class of
+  the rail holds its integrators while the other class adapts (the
+  interface specification, sections 3.4 and 6.2). Steps 0 to 14, freeze,
+  idle, seeds, readbacks, the refresh, the broadcast repeat and every
+  follower behave as in 1.5, and ports, pin order, outlines, latency,
+  throughput and the ring frame are unchanged.
+- The change was asked for in the metal and via layers alone. Three
+  metal-only forms on the top's spares missed setup at both grades, so it
+  adds eight cells beside the core side's settings registers and takes
+  every other gate from the spares (review finding ECO2-11, run R23).
+- The tiles, their layouts and their sign-off, the slice's LEF, pins and
+  outline, and the constraints are those of release 1.5 at each grade.
+- The tile's metal-only trial is chosen by query on the routed tile, and
+  runs on the 1.5 tiles of both grades.
+- The integration notes now give the gate-level figure of the whole slice
+  as the one to budget (finding R8-1, run R24).
+
+Its figures come from run R25, two ``make signoff SIGNOFF_FLAGS=--record``
+runs of that commit, one for each grade, each from a clean checkout with an
+empty home and build folder. Each built both levels of release 1.5, made
+ECO 2 on the routed top, signed off the tile and the changed top, and ran
+every own check of the changed slice with its fault target. All four
+levels ended in SIGNOFF PASS and every own check passed. This note, the
+README's figures and the run records were written after the runs, in
+later commits that change no design, constraint or flow file. Release 1.5
+stays buildable from commit ``35567c4``, and ``make signoff-base`` signs
+off its top from this commit.
+
+1.6.1 Change list
+-----------------
+
+The RTL patch (``eco/1_rtl.patch``) clears ``gradient_seen`` at the return
+edge when the step that scales the gradient is 15, so the slot makes no
+integrator write, no ``coef_wr`` and no broadcast. The gate form of that
+line (``eco/cell_logic.txt``) names its inputs by register and pin, and
+``flow/eco/spares.tcl`` finds them in each grade's layout and picks the
+spares. Each rail takes the following cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Inputs
+   * - tap step is 15
+     - new ``AND4x2_ASAP7_75t_L``
+     - D pins of the rail's ``tap_step`` bits of ``u_core_side.settings``
+   * - kernel step is 15
+     - new ``AND4x2_ASAP7_75t_L``
+     - D pins of the rail's ``kernel_step`` bits
+   * - class select
+     - spare ``INVx2``
+     - QN of ``u_sweep.prefetch_kernel`` (the inverted select), a copy
+       behind buffers
+   * - step of the slot is 15
+     - spare ``AO22x1``
+     - the two above and the select
+   * - long net to the engine
+     - spare ``BUFx4``, and a second halfway on a net over 150 um
+     - the step
+   * - ``return_seen`` inverted
+     - spare ``INVx2``
+     - D pin of ``u_engine_r.gradient_seen``
+   * - new D of ``gradient_seen``
+     - spare ``NOR2x1``
+     - the two above
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - cells added, moved, resized
+     - 8, 0, 0
+     - 8, 0, 0
+   * - spares used
+     - 20
+     - 21
+   * - nets rerouted
+     - 78
+     - 79
+   * - fillers taken out and placed again
+     - 275
+     - 108
+   * - spare reach after the change, spares in use left out
+     - 45.7 um (50)
+     - 45.8 um (50)
+
+1.6.2 Timing and power before and after
+---------------------------------------
+
+Slack is sign-off's in ps, setup at SS and hold at FF; flat timing is the
+project's check over every path of the slice; power is at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz, 1.5
+     - 1.125 GHz, 1.6
+     - 1.2 GHz, 1.5
+     - 1.2 GHz, 1.6
+   * - top setup / hold
+     - +20.3 / +19.1
+     - +20.1 / +18.3
+     - +7.7 / +15.8
+     - +3.0 / +18.5
+   * - flat setup SS / hold FF
+     - +19.8 / +5.6
+     - +18.8 / +5.6
+     - +5.4 / +6.1
+     - +0.3 / +6.5
+   * - flat skew SS / FF
+     - 64.3 / 43.8
+     - 64.2 / 44.6
+     - 62.2 / 57.6
+     - 65.1 / 59.3
+   * - slice power, sign-off (mW)
+     - 195.75
+     - 195.76
+     - 210.32
+     - 210.33
+   * - whole slice at gate level, TT (mW); idle share
+     - 221.50; 3.79%
+     - 221.51; 3.79%
+     - 237.29; 4.14%
+     - 237.30; 4.15%
+   * - tile setup / hold, power
+     - +24.5 / +5.7, 11.385 mW
+     - unchanged
+     - +10.8 / +7.1, 12.251 mW
+     - unchanged
+
+At 1.125 GHz the change moves no figure by more than 1.0 ps. At 1.2 GHz
+the top's setup fell by 4.7 ps and flat setup by 5.1 ps. The
+worst paths are those of release 1.5, from an engine's registers into its
+broadcast registers, and none of them runs through the change: the new
+wires pass beside the clock tree's trunks in the east column and add up
+to 2 fF to the clock nets, which makes a launch clock later. The paths
+through the change keep 170 ps of setup and 38 ps of hold at either grade
+in the flow's timing.
+
+1.6.3 Tests
+-----------
+
+The RTL, model, case and testbench changes are patches in ``eco/`` that
+``make eco-sources`` applies to a copy of the sources, where the patched
+model generates the cases again; the release's own sources, benches and
+cases are those of 1.5, and the locked benches pass on them unchanged at
+both grades (CI, and the base sign-off of run R22). The patched model has
+16 new tests, each also run against wrong rules that it must fail. Four
+hold scenarios join the two bench runs whose vectors a step of 15 changes
+(``ring`` and ``saturation``) as parts from both resets, so the bench
+keeps the sign-off command's limit of twelve runs: the firmware flow with
+seeds and readbacks of held indices, step changes both ways with reads in
+flight, freeze, idle and a follower at step 15, and each reset alone in
+mid-traffic with an access in the first slot after it. Each part fails on
+the 1.5 RTL at its first held slot and passes on the patched RTL and, in
+sign-off's gate-level runs, on the synthesized and the changed routed
+netlists of both grades. Coverage of the patched RTL is 100% of lines
+and 99.1% of branches, with nothing of ``lms_engine`` uncovered. The
+mutant draw caught 30 of 30 and 18 of 20 in control logic with release
+1.5's two survivors; its one mutant on the changed line was caught. Each
+changed top is proved equal to the patched RTL (``check-equiv-slice``),
+and the release's top fails that proof, as its planted fault requires.
+
+1.6.4 Metal-only trial on the tile
+----------------------------------
+
+A script now chooses the trial on the routed tile: a data register with
+150 ps of setup and 20 ps of hold room and the nearest free inverter
+pair, which goes into the register's data net (``flow/metal/choose.tcl``).
+On the 1.5 tiles it took ``u_gradient.operand_s5_q[114]`` and cluster
+``spare_c3_r2_s0`` at 1.125 GHz, and ``u_gradient.operand_s5_q[159]`` and
+``spare_c4_r2_s0`` at 1.2 GHz, each 0.6 um away. Both made 8 edits and
+rerouted 4 nets, and the register kept 170.0 and 186.1 ps of setup.
+``eq_tile_metal`` and ``eq_tile_metal_1200`` reached SIGNOFF PASS, with
+0 cells added, moved or resized and ``frozen`` passed on base layers,
+logic and clock tree.
+
+1.6.5 Power budget
+------------------
+
+Sign-off counts each tile at the power of its own bench case, which has a
+word on 78.7% of its cycles, a coefficient write on 22.6% and a gradient
+read on 30.9%, where a tile of a working slice has all three on every
+cycle. A tile in the slice draws 12.61 to 13.13 mW at 1.125 GHz against
+11.385 mW on its bench, and the difference of 25.75 mW between sign-off
+and the whole slice at gate level is +30.39 mW of activity, -6.92 mW of
+lighter output loads than sign-off's 10 fF and +2.28 mW of the top's own
+window (run R24). A chip's power budget must take the gate-level figure,
+221.5 mW at 1.125 GHz and 237.3 mW at 1.2 GHz at TT (integration notes,
+section 10.1). The goals stay sign-off's, on which both grades pass.
+
+1.6.6 Views
+-----------
+
+``make views`` builds the tile's views of release 1.5 and the changed
+slice's views into ``build/views`` (``build/g1200/views`` with
+``GRADE=1200``). The slice's GDS, netlist, SPEF and Liberty views are new;
+its LEF equals 1.5's (``check-lef``, 723 pins), and the mode constraints
+are unchanged. The slice's view agrees with the routed changed slice
+within 1.34 ps, at most 0.22 ps optimistic, at 1.125 GHz and within 0.88 ps, at most 0.31 ps
+optimistic, at 1.2 GHz.
+
+1.6.7 Closed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+   * - ECO 2 at both grades, SIGNOFF PASS with every own check of the slice
+     - R25
+   * - Review of ECO 2 before any change (findings ECO2-1 to ECO2-10)
+     - R23
+   * - Tile's metal-only trial on the 1.5 tiles of both grades, chosen by
+       query (finding SP-5 in part)
+     - R25
+   * - Cause of the gap between sign-off's and the gate-level slice power
+       (finding R8-1)
+     - R24
+
+1.6.8 Open and listed items
+---------------------------
+
+Every item of section 1.5.5 stands but the metal-only trial, which closes
+above. The following are new or changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - ECO 2 is not metal-only
+     - 8 cells added in the base layers
+     - The change needs 16 two-input gates beside 32 step bits that stand
+       within 8 um of each other, where the top's plan put 3 clusters within
+       50 um; three metal-only forms missed setup by 89 to 306 ps (finding
+       ECO2-11, run R23).
+   * - Thin margins at 1.2 GHz after the change
+     - top +3.0 ps, flat +0.3 ps at SS
+     - The change's new wires pass the clock trunks of the east column and
+       make a launch clock later; no path through the change is near
+       its limit.
+   * - A held index reaches followers only by a seed or the refresh
+     - --
+     - The leader writes and broadcasts nothing for a held slot (finding
+       ECO2-4); the integration notes give the resynchronization.
+   * - Freeze and a held step in one frame
+     - up to 6 slots
+     - Reads already launched update the released class at the new step
+       (finding ECO2-5); firmware changes them in separate frames.
+   * - Step 15 no longer adapts slowly
+     - --
+     - Firmware that used it now holds the class (finding ECO2-9).
+   * - The ECO's bench differs from 1.5's in one constant
+     - up to 32,768 core cycles a run
+     - The hold parts lengthen two runs, since the bench may have twelve
+       runs at most.
+   * - A rewrite of an unchanged value to the tiles is not seen at the ports
+     - --
+     - The equivalence proof of each changed top stands for it.
+   * - Gate-level slice power above the goals
+     - 221.5 mW against 213.4 at 1.125 GHz, 237.3 against 227.6 at 1.2 GHz
+     - The goals are judged on sign-off's figure, which counts each tile at
+       its bench case; a chip's budget takes the gate-level figure (run
+       R24). Glitch power and a follower's workload are not measured.
+
 Release 1.5
 ===========
 

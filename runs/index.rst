@@ -279,6 +279,41 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,196 tile, 3,218 top's own; 3,182 tile, 2,994 top's own
+   * - R23
+     - ``7d001ea`` to ``bea6654``
+     - top at both grades, ECO 2: three metal-only forms, the change with
+       eight new cells and its trials
+     - sign-off of the changed top at both grades; flow of the rest
+     - +20.1 top at 1.125 GHz, +3.0 top at 1.2 GHz (metal-only: -156 to
+       -306 in the flow)
+     - 0
+     - +18.3, +18.5
+     - 0
+     - 0
+     - 3,219 and 2,995 top's own
+   * - R24
+     - ``91e9257``
+     - whole slice at gate level against sign-off, both grades, by tile
+       and group
+     - power of the release 1.5 dumps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R25
+     - ``6af5ff7``
+     - tile and changed top at both grades, ``make signoff`` from clean
+       checkouts, release 1.6
+     - sign-off, SIGNOFF PASS at all four levels
+     - +24.5 tile, +20.1 top at 1.125 GHz; +10.8 tile, +3.0 top at 1.2
+       GHz
+     - 0
+     - +5.7 tile, +18.3 top; +7.1 tile, +18.5 top
+     - 0
+     - 0
+     - 3,196 tile, 3,219 top's own; 3,182 tile, 2,995 top's own
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

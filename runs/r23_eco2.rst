@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 R23 ECO 2: a step of 15 holds its class, on the routed top
-=========================================================
+==========================================================
 
 From release 1.6 an update whose step is 15 makes no write, so that class
 of a leader's rail holds while the other adapts (the interface
@@ -9,7 +9,7 @@ metal and via layers alone on the routed top of release 1.5 at both
 grades, with the release's RTL, benches, scripts and cases left as they
 are, so that ``make`` still builds 1.5's routed databases. The runs below
 were made on the release builds of run R22 at commits ``7d001ea`` to
-``4dc463f``.
+``bea6654``; run R25 signed off the result.
 
 1 Patch and gate form
 =====================
@@ -110,10 +110,18 @@ Four trials decided its form:
   count, pins and reach, reads a reach of 45.7 um (1.125 GHz) and 45.8 um
   (1.2 GHz), as before the change.
 
+The nets that the change routed again at 1.2 GHz are drawn below over
+the east column's cells (``make eco-final`` writes the picture beside the
+changed top; the tiles of column 3 fill its left part).
+
+.. image:: images/shamal_eq_eco2_1200_change.png
+   :width: 30%
+
 4 Timing before and after
 =========================
 
-Slack is in ps, from sign-off's timing checks.
+Slack is in ps: the top's from sign-off's timing checks, and that of the
+paths through the change from the change session's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -125,24 +133,30 @@ Slack is in ps, from sign-off's timing checks.
      - 1.2 GHz, ECO 2
    * - top setup at SS
      - +20.3
-     - +20.8
+     - +20.1
      - +7.7
-     - +3.6
+     - +3.0
    * - top hold at FF
      - +19.1
-     - +19.1
+     - +18.3
      - +15.8
-     - +16.0
-   * - worst path through the change, setup at SS (flow)
+     - +18.5
+   * - worst path through the change, setup at SS
      - --
-     - +166.6
+     - +176.5
      - --
-     - +170.2
-   * - worst path through the change, hold at FF (flow)
+     - +170.5
+   * - worst path through the change, hold at FF
      - --
      - +37.0
      - --
-     - +38.1
+     - +38.2
+
+The top's worst setup paths at 1.2 GHz are release 1.5's, from an
+engine's registers into its broadcast registers; none runs through the
+change. They lost 4.7 ps because a launch clock arrives later: the new
+wires pass the clock trunks in the east column, and extraction adds up to
+2 fF to the clock nets that they pass.
 
 5 Proofs
 ========

@@ -11,35 +11,42 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.5 is commit `35567c4`. It adds the 1.2 GHz speed grade (833.3
-ps, 153.6 GBd), built from the same RTL, constraint files and flow with
-`GRADE=1200`, and keeps the 1.125 GHz grade, laid out again by the
-release's flow, which now returns SLVT cells to LVT wherever 20 ps of
-setup stays (plan, section 12). Function, ports, the model and the cases
-are those of release 1.4, and both grades' abstracts equal 1.4's, so a
-chip team can take either in place of 1.4. One `make signoff` of each
-grade from a clean checkout of the release commit built both levels,
-signed them off and ran every own check (run R22): all four levels ended
-in SIGNOFF PASS. At 1.125 GHz the tile takes 11.39 mW against 12.5 and the
-slice 195.75 mW against 213.4; at 1.2 GHz the tile takes 12.25 mW against
-13.33 and the slice 210.32 mW against 227.6. `signoff/pending` is empty
-for both grades. The release note (`doc/release.rst`) lists the views, 1.4
-against 1.5 at 1.125 GHz, the grade's figures with their causes, and every
-open item, and the integration notes (`doc/integration.rst`) tell a chip
-team how to array 32 slices and what differs at 1.2 GHz. Release 1.4 stays
-buildable from commit `43997a1` (see Use).
+Release 1.6 is commit `6af5ff7`. It is release 1.5 at both grades with
+one change of function, ECO 2, made on the routed top of each grade: in a
+leader, an update whose step is 15 makes no write, so that class of a rail
+holds while the other adapts (interface specification, sections 3.4 and
+6.2). The tiles, the slice's LEF, pins and outline, and the constraints
+are 1.5's. The change was asked for in the metal layers alone; three
+metal-only forms on the top's spares missed setup, so it adds eight cells
+beside the core side's settings registers and takes 20 spares (21 at
+1.2 GHz) for the rest, leaving every kind of spare within reach of every
+logic cell. One `make signoff` of each grade from a clean checkout of the
+release commit built both levels, made the change, signed off the tile and
+the changed top, and ran every own check of the changed slice (run R25):
+all four sign-off runs ended in SIGNOFF PASS. The tile's metal-only trial
+is now chosen by query and passes sign-off on the 1.5 tiles of both
+grades, and the integration notes give the whole slice at gate level as
+the figure for a chip's power budget (run R24). The release note
+(`doc/release.rst`) gives the change list, timing and power before and
+after, and every open item; the integration notes (`doc/integration.rst`,
+section 13) say what changes for firmware and for a chip team. Release 1.5
+stays buildable from commit `35567c4`, and `make signoff-base` signs off
+its routed top from this commit.
 
 ## Targets and results
 
-Figures come from run R22 (commit `35567c4`, one `make signoff` of each
-grade from a clean checkout, record `runs/r22_release.rst`, report
-excerpts in `runs/signoff/`) unless a row names another run. Limits are
-those of the 1.125 GHz grade; where the 1.2 GHz grade's differ, they
-follow after a slash. The tile synthesizes to 20,398 cells at 1.125 GHz
-and 19,628 at 1.2 GHz, and the top to 8,409 and 7,774, 334,777 and
-321,822 in all at seven taps against the estimate of 465,000, because the tile
-synthesizes to about 20,000 cells where 28,000 were estimated (run R01
-gave 18,110 before synthesis priced power).
+Figures come from run R25 (commit `6af5ff7`, one `make signoff` of each
+grade from a clean checkout, record `runs/r25_release.rst`, report
+excerpts in `runs/signoff/`) unless a row names another run. The tile's
+figures are release 1.5's, since ECO 2 does not change it; the slice's are
+those of the changed top. Limits are those of the 1.125 GHz grade; where
+the 1.2 GHz grade's differ, they follow after a slash. The tile
+synthesizes to 20,398 cells at 1.125 GHz and 19,628 at 1.2 GHz, and the
+top to 8,409 and 7,774 (the patched RTL, synthesized for the proofs, to
+8,207 and 7,770), 334,777 and 321,822 in all at seven taps against the
+estimate of 465,000, because the tile synthesizes to about 20,000 cells
+where 28,000 were estimated (run R01 gave 18,110 before synthesis priced
+power).
 
 | Target | Limit | Tile, 1.125 GHz | Slice, 1.125 GHz | Tile, 1.2 GHz | Slice, 1.2 GHz | Check or run |
 |---|---|---|---|---|---|---|
@@ -48,31 +55,41 @@ gave 18,110 before synthesis priced power).
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | | | R01 |
 | Top's own size | about 16,000 cells | | 8,409 synthesized | | 7,774 synthesized | sign-off `size` |
 | Tile utilization | 58% at RTL freeze; bounds of plan section 7 from each netlist | 65.55% placed (bound 66.00%), 67.26% routed (68.00%) | | 64.99% placed (65.13%), 66.97% routed (67.13%) | | `tile-check`, plan sections 7 and 12.3 |
-| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, reach 13.2 um (bound 15) | reach 45.7 um (bound 50) | 300 in 20 clusters, reach 13.4 um | reach 45.8 um | `tile-spares-final`, `top-spares`, plan section 10 |
+| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, reach 13.2 um (bound 15) | 20 in use after ECO 2, reach of those left 45.7 um (bound 50) | 300 in 20 clusters, reach 13.4 um | 21 in use, reach 45.8 um | `tile-spares-final`, `eco-spares-check`, plan section 10 |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | same | same | R02 |
 | Pins, pin order and outlines | equal to release 1.4's | 848 pins equal | 723 pins equal | 848 pins equal | 723 pins equal | `check-lef` |
-| Setup slack, SS, both modes | at least 0 | +24.5 ps | +20.3 ps | +10.8 ps | +7.7 ps | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +5.7 ps | +19.1 ps | +7.1 ps | +15.8 ps | sign-off |
+| Setup slack, SS, both modes | at least 0 | +24.5 ps | +20.1 ps (+20.3 in 1.5) | +10.8 ps | +3.0 ps (+7.7 in 1.5) | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +5.7 ps | +18.3 ps | +7.1 ps | +18.5 ps | sign-off |
 | Tile port budgets | a hop between tiles closes | per interface, plan section 6 | | per interface, plan section 12.4 | | R08, R21 |
-| Flat setup and hold across the levels, every path | at least 0 | | setup +19.8 ps at SS, hold +5.6 ps at FF | | setup +5.4 ps at SS, hold +6.1 ps at FF | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | | 64.3 ps at SS, 43.8 ps at FF, 48,711 registers | | 62.2 ps at SS, 57.6 ps at FF | `check-flat` |
+| Flat setup and hold across the levels, every path | at least 0 | | setup +18.8 ps at SS, hold +5.6 ps at FF | | setup +0.3 ps at SS, hold +6.5 ps at FF | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | | 64.2 ps at SS, 44.6 ps at FF, 48,711 registers | | 65.1 ps at SS, 59.3 ps at FF | `check-flat` |
 | SLVT share | at most 32% per level | 5.97% | 3.26% of the top's own cells | 9.35% | 6.14% | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.40%, bumps as points on M9 | 0.21% | 1.53% | sign-off |
-| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 11.39 mW | 195.75 mW | 12.25 mW | 210.32 mW | sign-off goal `power_mw` |
-| Whole slice at gate level, full load | | | 183.6, 221.5 and 288.4 mW at SS, TT and FF | | 198.0, 237.3 and 308.8 mW | `power-corners` |
-| Idle power | at most 15% of full load | | 3.79% at TT | | 4.14% at TT | `check-idle-power` |
+| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.40%, bumps as points on M9 | 0.21% | 1.54% | sign-off |
+| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 11.39 mW | 195.76 mW | 12.25 mW | 210.33 mW | sign-off goal `power_mw` |
+| Whole slice at gate level, full load, the figure to budget | | 12.61 to 13.13 mW a tile in the slice | 183.6, 221.5 and 288.4 mW at SS, TT and FF | 13.54 to 14.10 mW | 198.1, 237.3 and 308.9 mW | `power-corners`, `check-power-tiles`, R24 |
+| Idle power | at most 15% of full load | | 3.79% at TT | | 4.15% at TT | `check-idle-power` |
 | Registers clocked at idle | only the groups of plan section 5 | 6 groups in each tile | 65 groups of the top's own | 6 groups | 65 groups | `check-idle-clocks` |
 | Tile signals held at idle | none but clock nets change | pass | | pass | | `check-idle-hold` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 90% | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 90% | sign-off |
 | Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.34 ps, at most 0.22 ps optimistic | | within 0.88 ps, at most 0.31 ps optimistic | `check-views` |
-| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | SIGNOFF PASS on the 1.4 tile, not run on 1.5's | | not run | | R20, sign-off of `signoff/eq_tile_metal.toml` |
+| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | SIGNOFF PASS on the 1.5 tile, 4 nets | | SIGNOFF PASS on the 1.5 tile, 4 nets | | R25, `signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` |
+| ECO 2 on the routed top | in the metal layers alone; base layers only where the spares fall short | | 8 cells added, 20 spares, 78 nets rerouted, no cell moved or resized | | 8 cells added, 21 spares, 79 nets rerouted | sign-off `frozen` and goals, R23 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ![Routed 1.2 GHz tile](runs/images/eq_tile_1200_routed.png)
 
 ## Status
+
+Closed in release 1.6: ECO 2 at both grades (a step of 15 holds its
+class), reviewed before any change (findings ECO2-1 to ECO2-10), made
+with its patched RTL, model, cases and bench in `eco/`, proved equal to
+the patched RTL, signed off with SIGNOFF PASS and every own check of the
+slice on the changed top; the tile's metal-only trial chosen by query and
+signed off on the 1.5 tiles of both grades; and the cause of the gap
+between sign-off's and the gate-level slice power (finding R8-1, run
+R24), with the integration notes' power budget corrected.
 
 Closed at both grades: the specification, the plan and its review table,
 the reference model, the RTL at full size (frozen at commit `569bad3`:
@@ -99,18 +116,31 @@ to G-10).
 
 Open or listed, each with its figure and reason in the release note:
 
-* the 1.2 GHz grade closes with thin margins: tile +10.8 ps, top +7.7 ps
-  and flat +5.4 ps at SS;
+* ECO 2 is not metal-only: three metal-only forms on the top's spares
+  missed setup by 89 to 306 ps, because the change needs 16 two-input
+  gates beside 32 step bits where the top's spare plan put 3 clusters
+  within 50 um, so it adds eight cells in the base layers (finding
+  ECO2-11);
+* after ECO 2 the 1.2 GHz top closes at +3.0 ps and flat timing at
+  +0.3 ps at SS: the change's wires pass the clock trunks of the east
+  column and make a launch clock later;
+* a held index reaches followers only by a seed or the refresh, a frame
+  that sets `freeze` and releases a hold lets up to six reads in flight
+  update the released class, and firmware that used step 15 to adapt
+  slowly now holds the class (findings ECO2-4, ECO2-5, ECO2-9);
+* the ECO's copy of the slice bench holds up to 32,768 core cycles a run,
+  and a rewrite of an unchanged value to the tiles is not seen at the
+  ports (the equivalence proof stands for it);
+* the whole slice at gate level, the figure a chip must budget, stands
+  above the power goals (221.5 against 213.4 mW and 237.3 against 227.6
+  mW at TT), which are judged on sign-off's figure; glitch power and a
+  follower's workload are not measured (run R24);
+* the 1.2 GHz grade closes with thin margins: tile +10.8 ps at SS;
 * the 1.2 GHz grade's constraints time `ring_clk` at 18.72 ns, 22.5
   periods of the 832 ps at which the locked testbench runs the core clock,
   where the specification gives 20 ns (finding G-8);
-* the whole slice at gate level draws 237.3 mW at TT at 1.2 GHz, above
-  the grade's goal of 227.6 mW, which sign-off judges on its own figure of
-  210.32 mW; the two methods differ by 25.75 mW at 1.125 GHz too;
 * the tile's hold at 1.125 GHz is +5.7 ps (+8.1 in 1.4), since hold
   padding now goes only to ends that miss their margin;
-* the metal-only trial did not run on the 1.5 tiles (its change list
-  names nets of the 1.4 tile);
 * mutants of the operand store that change only the power pass every
   bench run: the top's draw leaves `words_in_flight` stuck at 1 alive,
   which the idle hold check catches, and a read select without its valid
@@ -131,8 +161,7 @@ Open or listed, each with its figure and reason in the release note:
   and spare flops, clocked at the root, count in the slice's skew;
 * spares serve single gates: no bus cluster of multiplexers stands beside
   the broadcast registers, a spare flop put to use must be stitched into a
-  chain in the same change, and the metal-only stage was tried on the tile
-  alone (review findings SP-1, SP-4 and SP-5);
+  chain in the same change (review findings SP-1 and SP-4);
 * by the specification's ring budgets alone (8 ns each way on 20 ns), a
   link between slices has no time for its wire; the slice's own times
   close it.
@@ -142,7 +171,10 @@ Open or listed, each with its figure and reason in the release note:
 `make check` is the test command; CI runs it through `.ci/run`. It runs the
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks on both levels, its lock, design and bench checks on both
-levels of the 1.2 GHz grade with the check of the grade's generated files, the tile and top flows through placement
+levels of the 1.2 GHz grade with the check of the grade's generated files,
+the patched model's tests and the lock, design and bench checks of ECO 2 at
+both grades on the patched sources (with coverage and mutants at
+1.125 GHz), the tile and top flows through placement
 with their floorplan checks and the tile's spare check with its planted
 fault, the early sign-off run on both levels, the reset, scan and SLVT
 checks, and the equivalence proof of the placed tile with its fault
