@@ -205,8 +205,8 @@ target.
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
 
 Earlier releases are built from their commits, each with its own README,
-in a clean checkout with an empty `build/`: `git checkout 43997a1 && make
-signoff` for release 1.4, `376f721` for release 1.3, `7aabc9e` for release 1.2 (it rebuilds release
+in a clean checkout with an empty `build/`: `git checkout 35567c4 && make
+signoff` (and `GRADE=1200`) for release 1.5, `43997a1` for release 1.4, `376f721` for release 1.3, `7aabc9e` for release 1.2 (it rebuilds release
 1.1 and makes ECO 1 on its routed top), `77eec2d` for release 1.1 and
 `68aef43` for release 1.0. A clone carries no tags, so the commits name
 the releases.
