@@ -104,7 +104,16 @@ passed every bench run, the hold parts among them, on the synthesized and
 the changed netlists from three random starts and from all ones. The
 bench passed 16 of 16 items at each grade.
 
-3 Not run here
+3 Continuous integration
+========================
+
+``.ci/run`` passed from a clean clone of commit ``69f583b``, whose design,
+constraint and flow files are those of the release, with an empty home, in
+17.8 minutes. It now also runs the patched model's 44 tests and the lock,
+design and bench checks of both ECO configurations on the patched sources,
+with coverage and mutants at 1.125 GHz.
+
+4 Not run here
 ==============
 
 The metal-only trials of the tile (``eq_tile_metal`` and
