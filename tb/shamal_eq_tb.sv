@@ -14,7 +14,7 @@ module shamal_eq_tb;
   localparam int RAIL_BITS = 8 * W;
   localparam int LATENCY = 10;
   localparam int REFRESH_EDGES = 4 + K + 6;
-  localparam int MAX_CORE = 16384;
+  localparam int MAX_CORE = 32768;
   localparam int MAX_RING = 1024;
   localparam int MAX_REPORTS = 20;
   localparam int CHAINS = 35;
