@@ -97,7 +97,8 @@ module lms_engine
 
   // The gradient is shifted by the step on its way in, with the settings
   // that the slot one edge later will use. One extra bit below the point
-  // keeps the rounding bit after the shift.
+  // keeps the rounding bit after the shift. A slot whose step is 15 counts
+  // as not seen and makes no write, which holds its class.
   logic               gradient_valid;
   logic               gradient_seen;
   logic [3:0]         step;
@@ -125,7 +126,7 @@ module lms_engine
   end
 
   always_ff @(posedge return_clk) begin
-    gradient_seen <= return_seen;
+    gradient_seen <= return_seen && step != 4'd15;
     step_shift    <= step_scaled[18:1];
     step_round    <= step_scaled[0];
   end

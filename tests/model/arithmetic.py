@@ -122,6 +122,13 @@ def slice_output(total):
 # Engine update
 # ----------------------------------------------------------------------------
 
+# From release 1.6 a step of 15 holds its class: an update whose step is 15
+# writes nothing, so I_k keeps its value with neither the gradient term nor
+# the leak term (interface specification, section 3.4). The slice model
+# applies it, since it decides whether a slot writes at all (section 6.2).
+HOLD_STEP = 15
+
+
 def lms_step(gradient, step):
     return gradient if step == 0 else round_half_up(gradient, step)
 

@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 from typing import NamedTuple
 
 from arithmetic import (
+    HOLD_STEP,
     coefficient_of,
     identity_integrators,
     integrator_of,
@@ -170,6 +171,7 @@ class Core:
         self.access = None
         self.acc_ack = None
         self.returned_value = None
+        self.held_rows = set()
 
     # ------------------------------------------------------------------------
     # One clock edge
@@ -304,6 +306,7 @@ class Core:
         adapting = [int(leader and not rail.freeze and not self.idle) for rail in self.rails]
 
         # row writes
+        self.held_rows = set()
         seed = self.access if self.acc_state == WAIT and self.access.op == SEED else None
         integrators = [list(row) for row in self.integrators]
         writes = [self.row_write(row, slot, refresh, leader, seed, integrators[row]) for row in range(4)]
@@ -332,8 +335,11 @@ class Core:
                 write = writes[access.rail]
                 if write is not None and write.index != access.index:
                     write = None
+                held = access.rail in self.held_rows and access.index == slot
+                if held and access.op != SEED:
+                    self.coverage["readback_at_held_slot"] += 1
                 self.log(kind, rail=access.rail, index=access.index, slot=slot, value=returned_value,
-                         refresh=refresh, write=write and write.kind)
+                         refresh=refresh, write=write and write.kind, held=held)
         elif not acc_req_seen:
             acc_ack = 0
             acc_state = IDLE
@@ -425,21 +431,34 @@ class Core:
         if load:
             index = self.capture_index[row]
             candidates.append(Write("load", index, integrator_of(self.capture_coef[row]), False))
+        held = False
         if leader and slot is not None and self.return_read[row]:
             if self.read_saw_word(row):
                 rail = self.rails[row]
                 step = rail.tap_step if slot < sizes.fir_count else rail.kernel_step
-                gradient = self.return_sum[row]
-                if gradient is None:
-                    raise UnknownControl("gradient unknown")
-                value = self.update(integrators[slot], gradient, step, rail.leak)
-                candidates.append(Write("update", slot, value, True))
+                if self.slot_held(row, slot, step):
+                    # release 1.6: the slot falls to "otherwise: none"
+                    held = True
+                    coverage["update_held"] += 1
+                    coverage[f"update_held_{'tap' if slot < sizes.fir_count else 'kernel'}"] += 1
+                    if rail.leak:
+                        coverage["update_held_leak_nonzero"] += 1
+                    self.held_rows.add(row)
+                    self.log("update_held", row=row, index=slot)
+                else:
+                    gradient = self.return_sum[row]
+                    if gradient is None:
+                        raise UnknownControl("gradient unknown")
+                    value = self.update(integrators[slot], gradient, step, rail.leak)
+                    candidates.append(Write("update", slot, value, True))
             else:
                 coverage["update_skipped_unseen"] += 1
         if not candidates:
             return None
 
         write = candidates[0]
+        if held:
+            coverage[f"{write.kind}_at_held_slot"] += 1
         for loser in candidates[1:]:
             coverage[f"{write.kind}_over_{loser.kind}"] += 1
             self.log("write_lost", row=row, winner=write.kind, loser=loser.kind, index=loser.index)
@@ -451,6 +470,14 @@ class Core:
 
     def read_saw_word(self, row):
         return self.return_seen[row]
+
+    def slot_held(self, row, slot, step):
+        """
+        From release 1.6 a leader's update whose step is 15 makes no write.
+        The step is the one in force at the slot's edge, the settings held
+        before it, as for every setting (interface section 8.3).
+        """
+        return step == HOLD_STEP
 
     def load_frozen(self, row):
         """Freeze of the row's rail sampled at the load edge, which is the setting held before it."""
