@@ -17,13 +17,12 @@ include tests/checks.mk
 include tests/flat_power.mk
 include flow/views.mk
 include flow/metal.mk
-include flow/eco.mk
 include flow/recover_trial.mk
 include doc/doc.mk
 
 SIGNOFF := signoff
 
-.PHONY: all views signoff signoff-base check check-model check-bench check-flow check-early
+.PHONY: all views signoff check check-model check-bench check-flow check-early
 
 all: views
 
@@ -38,46 +37,58 @@ VIEWS := $(GRADE_BUILD)/views
 # abstract is held equal to it by check-lef.
 # Its flow picks the tile's views when make reads the makefiles, so in one
 # call from a clean checkout it would take the placed tile's instead.
-# The slice's views are those of ECO 2 on the routed top of release 1.5.
-ECO_VIEWS_DIR = $(GRADE_BUILD)/eco2/final
-
 views: tile-final
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-timing-views handoff-sdc $(if $(GRADE_SUFFIX),,doc/slice_pins.rst)
-	$(MAKE) --no-print-directory eco-final eco-synth
-	$(MAKE) --no-print-directory eco-views
 	mkdir -p $(VIEWS)
 	cp $(TILE_BUILD)/final/eq_tile.gds $(TILE_BUILD)/final/eq_tile.lef $(TILE_BUILD)/final/eq_tile.v \
 	    $(TILE_BUILD)/final/eq_tile.spef $(TILE_BUILD)/final/eq_tile_SS.lib $(TILE_BUILD)/final/eq_tile_TT.lib \
 	    $(TILE_BUILD)/final/eq_tile_FF.lib $(TILE_BUILD)/final/eq_tile_func.sdc $(TILE_BUILD)/final/eq_tile_shift.sdc $(VIEWS)/
-	cp $(ECO_VIEWS_DIR)/shamal_eq.gds $(GRADE_BUILD)/eco2/lef/shamal_eq.lef $(ECO_VIEWS_DIR)/shamal_eq.v \
-	    $(ECO_VIEWS_DIR)/shamal_eq.spef $(ECO_VIEWS_DIR)/shamal_eq_SS.lib $(ECO_VIEWS_DIR)/shamal_eq_TT.lib \
-	    $(ECO_VIEWS_DIR)/shamal_eq_FF.lib $(ECO_VIEWS_DIR)/shamal_eq_func.sdc $(ECO_VIEWS_DIR)/shamal_eq_shift.sdc $(VIEWS)/
+	cp $(TOP_BUILD)/final/shamal_eq.gds $(TOP_BUILD)/lef/shamal_eq.lef $(TOP_BUILD)/final/shamal_eq.v \
+	    $(TOP_BUILD)/final/shamal_eq.spef $(TOP_BUILD)/final/shamal_eq_SS.lib $(TOP_BUILD)/final/shamal_eq_TT.lib \
+	    $(TOP_BUILD)/final/shamal_eq_FF.lib $(TOP_BUILD)/final/shamal_eq_func.sdc $(TOP_BUILD)/final/shamal_eq_shift.sdc $(VIEWS)/
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS and the change of ECO 2 on the top,
-# the sign-off command on the tile and on the changed top, then the
-# floorplan checks and the project's own checks, those of the slice on the
-# changed top (eco-checks). The routed top of release 1.5 is the change's
-# start; its own sign-off run is release 1.5's (make signoff-base).
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# run_steps(steps): each step in a make call of its own, also after a
+# failure, and a last line that counts them. A step may carry settings
+# after its target, in single quotes. Each call is marked + as a recursive
+# make, which make cannot see through the call.
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+    if eval "$(MAKE) --no-print-directory $$step"; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# Every level from its sources to GDS, the sign-off command on the tile and
+# the top, then the floorplan checks and the project's own checks with
+# their planted faults. SIGNOFF_FLAGS=--record renews runs/signoff.csv from
+# the run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# The SLVT check runs once more on the routed DEFs. Its fault target stays
+# on the placed ones, whose shares stand above the fault's 10%.
+SIGNOFF_VT_DESIGNS := $(TILE_BUILD)/final/eq_tile.def $(TOP_BUILD)/final/shamal_eq.def
+
+SIGNOFF_CHECKS := check-flow check-reset check-reset-fault check-scan-tile check-scan-fault \
+    check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
+    check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
+    check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups \
+    check-power-tiles check-power-tiles-fault check-vt check-vt-fault \
+    'check-vt CHECK_VT_DESIGNS="$(SIGNOFF_VT_DESIGNS)"' check-equiv check-equiv-fault \
+    check-equiv-slice check-equiv-slice-fault tile-spares-final top-spares top-spares-fault check-lef check-lef-fault
+
 signoff: views
 	$(SIGNOFF) run signoff/eq_tile$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/eq_tile$(GRADE_SUFFIX)
-	$(MAKE) eco-signoff
-	$(MAKE) check-flow
-	$(MAKE) check-own
-	$(MAKE) eco-checks
-	$(MAKE) tile-spares-final top-spares top-spares-fault
-
-# Sign-off of the routed top of release 1.5, which ECO 2 starts from
-signoff-base: views
 	$(SIGNOFF) run signoff/shamal_eq$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/shamal_eq$(GRADE_SUFFIX)
+	+$(call run_steps,$(SIGNOFF_CHECKS))
 
 # ============================================================================
 # Pictures
@@ -100,29 +111,17 @@ runs/images/eq_tile_routed.png: $(TILE_BUILD)/final/eq_tile.odb
 
 CHECK_STEPS := check-model check-bench check-flow check-early check-own
 
-# Every step runs, also after a failure, and the last line counts them.
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECK_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	+$(call run_steps,$(CHECK_STEPS))
 
 check-model:
 	python3 -m pytest -q tests/model
 
-# The ECO's configurations run on the patched sources and their cases.
 check-bench: check-grade-files check-grade-files-fault
-	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_tile
-	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq
-	$(SIGNOFF) run signoff/eq_tile_1200.toml --only lock,design,bench --out build/signoff/ci_eq_tile_1200
-	$(SIGNOFF) run signoff/shamal_eq_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_1200
-	$(MAKE) --no-print-directory eco-sources
-	cd $(ECO_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/model
-	$(SIGNOFF) run signoff/shamal_eq_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_shamal_eq_eco2
-	$(SIGNOFF) run signoff/shamal_eq_eco2_1200.toml --only lock,design,bench --out build/signoff/ci_shamal_eq_eco2_1200
+	$(SIGNOFF) run signoff/eq_tile.toml --only lock,design,bench,coverage,mutants -j $(NPROC) --out build/signoff/ci_eq_tile
+	$(SIGNOFF) run signoff/shamal_eq.toml --only lock,design,bench,coverage,mutants -j $(NPROC) --out build/signoff/ci_shamal_eq
+	$(SIGNOFF) run signoff/eq_tile_1200.toml --only lock,design,bench -j $(NPROC) --out build/signoff/ci_eq_tile_1200
+	$(SIGNOFF) run signoff/shamal_eq_1200.toml --only lock,design,bench -j $(NPROC) --out build/signoff/ci_shamal_eq_1200
 
 # ============================================================================
 # Speed grade files

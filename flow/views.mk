@@ -195,12 +195,9 @@ LEF_REFERENCE := flow/reference
 
 .PHONY: check-lef check-lef-fault
 
-# An ECO's checks point CHECK_LEF_TOP at its own abstract.
-CHECK_LEF_TOP ?= $(TOP_BUILD)/lef/shamal_eq.lef
-
-check-lef: $(TILE_BUILD)/final/eq_tile.lef $(CHECK_LEF_TOP)
+check-lef: $(TILE_BUILD)/final/eq_tile.lef $(TOP_BUILD)/lef/shamal_eq.lef
 	python3 flow/lef_pins.py $(TILE_BUILD)/final/eq_tile.lef --reference $(LEF_REFERENCE)/eq_tile_1.4.pins
-	python3 flow/lef_pins.py $(CHECK_LEF_TOP) --reference $(LEF_REFERENCE)/shamal_eq_1.4.pins
+	python3 flow/lef_pins.py $(TOP_BUILD)/lef/shamal_eq.lef --reference $(LEF_REFERENCE)/shamal_eq_1.4.pins
 
 check-lef-fault: $(TILE_BUILD)/final/eq_tile.lef
 	@mkdir -p $(CHECK_BUILD)/lef_fault

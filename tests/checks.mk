@@ -24,11 +24,6 @@ CHECK_ICG_MODEL  := $(CHECK_KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_VT_LIMIT_PCT := 32
 CHECK_VT_DESIGNS   ?= $(TILE_BUILD)/6_place/eq_tile.def $(TOP_BUILD)/4_place/shamal_eq.def
 
-# The slice's design file and the folder that holds its rtl/, which an
-# ECO's checks point at its patched copy
-CHECK_SLICE_DESIGN ?= design.json
-CHECK_RTL_ROOT     ?= .
-
 check_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 .PHONY: check-own check-reset check-reset-fault check-scan-tile check-scan-fault check-scan-top check-scan-top-fault check-vt check-vt-fault
@@ -63,9 +58,9 @@ endef
 
 CHECK_RESET := $(CHECK_BUILD)/reset
 
-$(CHECK_RESET)/reset_x_tb.f: $(CHECK_SLICE_DESIGN) tests/reset/reset_x_tb.sv FORCE
+$(CHECK_RESET)/reset_x_tb.f: design.json tests/reset/reset_x_tb.sv FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(CHECK_ICG_MODEL) $(call check_design_files,$(CHECK_SLICE_DESIGN)) tests/reset/reset_x_tb.sv > $@
+	@printf '%s\n' $(CHECK_ICG_MODEL) $(call check_design_files,design.json) tests/reset/reset_x_tb.sv > $@
 
 $(CHECK_RESET)/tile_reset_x_tb.f: designs/eq_tile.json tests/reset/tile_reset_x_tb.sv FORCE
 	@mkdir -p $(@D)
@@ -82,9 +77,9 @@ CHECK_RESET_FAULT := $(CHECK_BUILD)/reset_fault
 check-reset-fault: $(CHECK_RESET)/reset_x_tb.f $(CHECK_RESET)/tile_reset_x_tb.f
 	@rm -rf $(CHECK_RESET_FAULT)
 	@mkdir -p $(CHECK_RESET_FAULT)
-	@cp -r $(CHECK_RTL_ROOT)/rtl $(CHECK_RESET_FAULT)/
+	@cp -r rtl $(CHECK_RESET_FAULT)/
 	@patch -s -d $(CHECK_RESET_FAULT) -p1 < tests/reset/reset_fault.patch
-	@sed 's#^$(patsubst ./%,%,$(CHECK_RTL_ROOT)/)rtl/#$(CHECK_RESET_FAULT)/rtl/#' $(CHECK_RESET)/reset_x_tb.f > $(CHECK_RESET_FAULT)/reset_x_tb.f
+	@sed 's#^rtl/#$(CHECK_RESET_FAULT)/rtl/#' $(CHECK_RESET)/reset_x_tb.f > $(CHECK_RESET_FAULT)/reset_x_tb.f
 	@sed 's#^rtl/#$(CHECK_RESET_FAULT)/rtl/#' $(CHECK_RESET)/tile_reset_x_tb.f > $(CHECK_RESET_FAULT)/tile_reset_x_tb.f
 	$(call check_sim,$(CHECK_RESET_FAULT)/reset_x_tb.f,reset_x_tb,$(CHECK_RESET_FAULT)/slice.log,FAIL)
 	$(call check_sim,$(CHECK_RESET_FAULT)/tile_reset_x_tb.f,tile_reset_x_tb,$(CHECK_RESET_FAULT)/tile.log,FAIL)

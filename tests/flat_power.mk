@@ -36,7 +36,7 @@ FLAT_FINAL_shamal_eq  := $(TOP_BUILD)/final
 FLAT_PLACED_eq_tile   := $(TILE_BUILD)/6_place/eq_tile.odb
 FLAT_PLACED_shamal_eq := $(TOP_BUILD)/4_place/shamal_eq.odb
 
-# Each level's sign-off run, which an ECO's checks point at its own
+# Each level's sign-off run
 FLAT_SIGNOFF_eq_tile   ?= $(SIGNOFF_BUILD)/eq_tile$(GRADE_SUFFIX)
 FLAT_SIGNOFF_shamal_eq ?= $(SIGNOFF_BUILD)/shamal_eq$(GRADE_SUFFIX)
 
@@ -369,7 +369,7 @@ $(IDLE_HOLD_FAULT): rtl/tile/eq_tile.sv
 	@! cmp -s $< $@
 
 $(IDLE_HOLD_BUILD)/fault/activity.vcd: $(IDLE_HOLD_FILES) $(IDLE_HOLD_FAULT)
-	$(call idle_hold_sim,$(patsubst %rtl/tile/eq_tile.sv,$(IDLE_HOLD_FAULT),$(IDLE_HOLD_FILES)))
+	$(call idle_hold_sim,$(subst rtl/tile/eq_tile.sv,$(IDLE_HOLD_FAULT),$(IDLE_HOLD_FILES)))
 
 idle_hold = python3 tests/power/idle_hold.py --vcd $(1)/activity.vcd --tiles idle_tb.dut.u_tile_ --report $(1)/report.txt
 
