@@ -115,7 +115,7 @@ check-equiv-slice: $(EQUIV_SLICE_NETLIST)
 
 # The same proof on a copy of the routed top's netlist in which the first
 # XOR2 (spares aside) is an XNOR2. This target passes only when the proof fails.
-EQUIV_SLICE_FAULT_NETLIST ?= $(EQUIV_SLICE_BUILD)_fault_netlist/shamal_eq.v
+EQUIV_SLICE_FAULT_NETLIST := $(EQUIV_SLICE_BUILD)_fault_netlist/shamal_eq.v
 
 $(EQUIV_SLICE_BUILD)_fault_netlist/shamal_eq.v: $(EQUIV_SLICE_NETLIST)
 	@mkdir -p $(@D)
