@@ -172,13 +172,10 @@ Open or listed, each with its figure and reason in the release note:
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks on both levels, its lock, design and bench checks on both
 levels of the 1.2 GHz grade with the check of the grade's generated files,
-the patched model's tests and the lock, design and bench checks of ECO 2 at
-both grades on the patched sources (with coverage and mutants at
-1.125 GHz), the tile and top flows through placement
-with their floorplan checks and the tile's spare check with its planted
-fault, the early sign-off run on both levels, the reset, scan and SLVT
-checks, and the equivalence proof of the placed tile with its fault
-target.
+the tile and top flows through placement with their floorplan checks and
+the tile's spare check with its planted fault, the early sign-off run on
+both levels, the reset, scan and SLVT checks, and the equivalence proof of
+the placed tile with its fault target.
 
 | Target | Result |
 |---|---|
@@ -187,15 +184,13 @@ target.
 | `make tile-place`, `make top-place` | each level from synthesis through placement, spares included |
 | `make tile-final`, `make top-final` | each level to its routed database and GDS; from a clean checkout `make top-final` alone takes the placed tile's views |
 | `make check` | the continuous-integration checks |
-| `make views` | both levels to GDS, ECO 2 on the routed top, and the hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode |
-| `make signoff` | `make views`, the sign-off command on the tile and on the top changed by ECO 2, the floorplan checks, and the project's own checks with their fault targets on the changed slice, the spare and abstract checks among them; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | both levels to GDS and the hand-off views in `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of each mode |
+| `make signoff` | `make views`, the sign-off command on the tile and the top, the floorplan checks, and the project's own checks with their fault targets, the spare and abstract checks among them; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `GRADE=1200` on any target | the 1.2 GHz grade, built under `build/g1200` and signed off with `signoff/eq_tile_1200.toml` and `signoff/shamal_eq_1200.toml` |
 | `make grade-files` | the 1.2 GHz grade's cases (`tests/cases_1200`) and design descriptions, from the 1.125 GHz ones |
 | `make check-lef` | each level's abstract against release 1.4's outline and pins (`check-lef-fault` plants a fault) |
 | `make tile-spares-final`, `make top-spares` | the spare check of each routed level (`top-spares-fault` and `tile-spares-fault` plant a fault) |
 | `make metal-final`, `make metal-signoff` | the metal-only trial on the routed tile: a register with room and the nearest free inverter pair chosen by query, the change made, its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` with `GRADE=1200`); not part of `make signoff` |
-| `make eco-sources`, `make eco-final`, `make eco-signoff`, `make eco-checks` | ECO 2 of release 1.6: the patches of `eco/` applied to a copy of the sources with its cases, the change made on the routed top of release 1.5 (`eco/cell_logic.txt`), its GDS, abstract, views and pictures in `build/eco2/final`, its sign-off run (`signoff/shamal_eq_eco2.toml`) and every own check of the slice on the changed top |
-| `make signoff-base` | the sign-off run of the routed top of release 1.5, from which ECO 2 starts |
 | `make check-power-tiles` | every tile's power in the running slice against its own bench, by group (`check-power-tiles-fault` plants a fault) |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
 | `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
@@ -225,9 +220,8 @@ steps each one runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `tile/`, `top/` |
 | `tb/` | slice and tile benches |
 | `tests/` | reference model, generated cases, own checks |
-| `eco/` | ECO 2: the RTL, model and case patches and the change's gate form |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the metal-only stage (`flow/metal/`) and ECO 2 (`flow/eco/`) |
+| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the metal-only stage (`flow/metal/`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table and run records |
