@@ -1,12 +1,13 @@
 # ----------------------------------------------------------------------------
-# spares.tcl: spare cell clusters placed by grid query
+# spares.tcl: spare cell clusters placed by grid and gate form
 # ----------------------------------------------------------------------------
 
 # Sourced by a placement stage after global placement, with the design
 # open. A square of the grid gets one cluster, or one for each
 # SPARE_CELLS_PER_CLUSTER logic cells in it where that is set, in equal
-# parts along its longer side. Spare names are
-# spare_c<column>_r<row>_s<part>_<kind>_<n>, ties included.
+# parts along its longer side. Each gate form in SPARE_FORMS adds one
+# cluster of its gates for each rail beside the registers that it sizes.
+# Spare names are spare_c<column>_r<row>_s<part>_<kind>_<n>, ties included.
 
 set spare_block [ord::get_db_block]
 set spare_db    [ord::get_db]
@@ -50,6 +51,7 @@ foreach inst [$spare_block getInsts] {
 
 set spare_per_cluster [expr {[info exists ::env(SPARE_CELLS_PER_CLUSTER)] ? $::env(SPARE_CELLS_PER_CLUSTER) : 0}]
 set spare_nearest [dict create]
+set spare_next_part [dict create]
 foreach key [dict keys $spare_cells] {
     lassign [split $key ,] column row
     set members [dict get $spare_cells $key]
@@ -82,6 +84,7 @@ foreach key [dict keys $spare_cells] {
         }
         if {$best ne {}} {
             dict set spare_nearest $key,$part $best
+            dict set spare_next_part $key [expr {$part + 1}]
         }
     }
 }
@@ -141,6 +144,9 @@ if {![llength $spare_registers]} {
 # root, each next one the nearest register's on another root within
 # SPARE_REACH, or the first's where there is none.
 proc spare_flop_clocks {x y count} {
+    if {$count == 0} {
+        return {}
+    }
     set reach [expr {$::env(SPARE_REACH) * $::spare_dbu}]
     set roots {}
     set nearest {}
@@ -166,6 +172,162 @@ proc spare_flop_clocks {x y count} {
 }
 
 # ============================================================================
+# Gate forms
+# ============================================================================
+
+# Each rail of a form gets a cluster of exactly the form's gates, centred
+# on the logic cell whose farthest source is nearest. The sources are those
+# that the rail reads from the form's near registers, each at the nearest
+# pin of its net or of a copy behind buffers, where a metal change would
+# tap it. At 1.125 GHz rail 2's step bits stand 70 um apart on either side
+# of a tile's corner, so the middle of the registers would not do.
+set spare_cells_of [dict create]
+foreach entry $::env(SPARE_KINDS) {
+    lassign [split $entry :] kind cell count
+    dict set spare_cells_of $kind $cell
+}
+
+set spare_register_of [dict create]
+foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+        regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {} register
+        dict lappend spare_register_of $register $inst
+    }
+}
+
+set spare_logic {}
+dict for {key members} $spare_cells {
+    lappend spare_logic {*}$members
+}
+
+# Places of a source's pins: its net's and, with copies, those of every
+# net behind non-inverting buffers either way. Delay cells are not
+# followed, and a copy whose only loads are scan inputs is left out.
+proc spare_source_places {net copies} {
+    set found [list $net]
+    set queue [list $net]
+    while {$copies && [llength $queue]} {
+        set queue [lassign $queue next]
+        foreach iterm [$next getITerms] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                set copy [$other getNet]
+                if {$copy ne "NULL" && [$copy getSigType] ni {POWER GROUND} && $copy ni $found} {
+                    lappend found $copy
+                    lappend queue $copy
+                }
+            }
+        }
+    }
+    set places {}
+    foreach copy $found {
+        set loads 0
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SI SE}} {
+                incr loads
+            }
+        }
+        if {$copy ne $net && $loads == 0} {
+            continue
+        }
+        foreach iterm [$copy getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend places [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    return $places
+}
+
+set spare_form_clusters {}
+set spare_forms [expr {[info exists ::env(SPARE_FORMS)] ? $::env(SPARE_FORMS) : {}}]
+foreach form $spare_forms {
+    set rails {}
+    set near {}
+    set sources {}
+    set gates [dict create]
+    set channel [open $form]
+    foreach line [split [read $channel] "\n"] {
+        set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+        switch -- [lindex $words 0] {
+            "" {}
+            rails  { set rails [lrange $words 1 end] }
+            near   { set near [lindex $words 1] }
+            source { lappend sources [lrange $words 2 4] }
+            gate   { dict incr gates [lindex $words 2] }
+            sink   {}
+            default { error "spares: $form cannot be read at \"$line\"" }
+        }
+    }
+    close $channel
+    if {![llength $rails] || $near eq {} || ![dict size $gates]} {
+        error "spares: $form lacks its rails, its near registers or its gates"
+    }
+
+    set kinds {}
+    dict for {kind count} $gates {
+        if {![dict exists $spare_cells_of $kind]} {
+            error "spares: $form needs a $kind, which is not a spare kind"
+        }
+        lappend kinds $kind:[dict get $spare_cells_of $kind]:$count
+    }
+
+    foreach r $rails {
+        set anchors {}
+        foreach source $sources {
+            lassign $source register pin mode
+            while {[regexp {%\{([^\}]*)\}} $register all expression]} {
+                set register [string map [list $all [expr [string map [list {$r} $r] $expression]]] $register]
+            }
+            if {$register ne $near && ![string match $near\\\[* $register] && ![string match $near.* $register]} {
+                continue
+            }
+            if {![dict exists $spare_register_of $register] || [llength [dict get $spare_register_of $register]] != 1} {
+                error "spares: $form names $register, which is not one register of the layout"
+            }
+            set iterm [[dict get $spare_register_of $register] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $mode ni {copies exact}} {
+                error "spares: $form reads $register $pin $mode, which is not a net of the layout"
+            }
+            lappend anchors [spare_source_places [$iterm getNet] [expr {$mode eq "copies"}]]
+        }
+        if {![llength $anchors]} {
+            error "spares: rail $r of $form reads no register of $near"
+        }
+
+        set best {}
+        foreach member $spare_logic {
+            lassign $member x y inst
+            set farthest 0.0
+            foreach places $anchors {
+                set nearest {}
+                foreach place $places {
+                    set distance [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+                    if {$nearest eq {} || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+                set farthest [expr {max($farthest, $nearest)}]
+            }
+            if {$best eq {} || $farthest < [lindex $best 0]} {
+                set best [list $farthest [$inst getLocation] [$inst getName] $x $y]
+            }
+        }
+        lassign [lrange $best 3 4] x y
+        set column [expr {min($spare_columns - 1, int(floor(($x - $spare_x0) / $spare_dx)))}]
+        set row    [expr {min($spare_rows - 1, int(floor(($y - $spare_y0) / $spare_dy)))}]
+        set part   [expr {[dict exists $spare_next_part $column,$row] ? [dict get $spare_next_part $column,$row] : 0}]
+        dict set spare_next_part $column,$row [expr {$part + 1}]
+        # The next free part of the square, so that no name starts another
+        lappend spare_form_clusters [list spare_c${column}_r${row}_s${part} $kinds [lindex $best 1] [lindex $best 2]]
+        puts [format "spares: rail %s of %s at %.1f um from its farthest source" $r [file tail $form] \
+            [expr {[lindex $best 0] / $spare_dbu}]]
+    }
+}
+
+# ============================================================================
 # Clusters
 # ============================================================================
 
@@ -176,27 +338,23 @@ set spare_report [open $::env(STAGE_DIR)/spares.rpt w]
 puts $spare_report [format "%-16s %10s %10s %6s  %-10s %s" cluster x_um y_um cells clocks nearest]
 set spare_total 0
 
-foreach key [lsort -dictionary [dict keys $spare_nearest]] {
-    lassign [split $key ,] column row part
-    lassign [dict get $spare_nearest $key] distance location nearest
+proc spare_cluster {prefix kinds location nearest} {
     lassign $location x y
-    set prefix spare_c${column}_r${row}_s${part}
-
     set cells {}
-    foreach entry $::env(SPARE_KINDS) {
+    foreach entry $kinds {
         lassign [split $entry :] kind cell count
-        set master [$spare_db findMaster $cell]
+        set master [$::spare_db findMaster $cell]
         if {$master eq "NULL"} {
             error "spares: no cell $cell"
         }
         for {set index 0} {$index < $count} {incr index} {
-            lappend cells [odb::dbInst_create $spare_block $master ${prefix}_${kind}_${index}]
+            lappend cells [odb::dbInst_create $::spare_block $master ${prefix}_${kind}_${index}]
         }
     }
     set ties {}
     for {set index 0} {$index < $::env(SPARE_TIE_COUNT)} {incr index} {
-        set tie [odb::dbInst_create $spare_block $spare_tie_master ${prefix}_tie_${index}]
-        set net [odb::dbNet_create $spare_block ${prefix}_tie_${index}_net]
+        set tie [odb::dbInst_create $::spare_block $::spare_tie_master ${prefix}_tie_${index}]
+        set net [odb::dbNet_create $::spare_block ${prefix}_tie_${index}_net]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net
@@ -256,14 +414,25 @@ foreach key [lsort -dictionary [dict keys $spare_nearest]] {
         $net setDoNotTouch 1
     }
 
-    incr spare_total [llength $all]
-    puts $spare_report [format "%-16s %10.3f %10.3f %6d  %-10s %s" $prefix \
-        [expr {double($x) / $spare_dbu}] [expr {double($y) / $spare_dbu}] [llength $all] \
+    incr ::spare_total [llength $all]
+    puts $::spare_report [format "%-16s %10.3f %10.3f %6d  %-10s %s" $prefix \
+        [expr {double($x) / $::spare_dbu}] [expr {double($y) / $::spare_dbu}] [llength $all] \
         [join [lmap net $clocks { $net getName }] ,] $nearest]
 }
-puts $spare_report "clusters [dict size $spare_nearest], cells $spare_total"
+
+foreach key [lsort -dictionary [dict keys $spare_nearest]] {
+    lassign [split $key ,] column row part
+    lassign [dict get $spare_nearest $key] distance location nearest
+    spare_cluster spare_c${column}_r${row}_s${part} $::env(SPARE_KINDS) $location $nearest
+}
+foreach cluster $spare_form_clusters {
+    spare_cluster {*}$cluster
+}
+
+set spare_count [expr {[dict size $spare_nearest] + [llength $spare_form_clusters]}]
+puts $spare_report "clusters $spare_count, [llength $spare_form_clusters] of them for gate forms, cells $spare_total"
 close $spare_report
-puts "spares: [dict size $spare_nearest] clusters, $spare_total cells"
+puts "spares: $spare_count clusters, $spare_total cells"
 
 # The stage calls this once the clusters are legal: spares are FIRM from
 # then on, so that later legalization and repair leave them where the query

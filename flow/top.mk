@@ -114,7 +114,8 @@ TOP_SCAN_TAIL_HEIGHT := 8.64
 
 # Spare cells (plan section 10): a cluster in each square of a 7 x 5 grid
 # over the die that holds the top's own logic, one for each 1,000 logic
-# cells of a square, in equal parts along its longer side
+# cells of a square, in equal parts along its longer side, and a cluster of
+# each gate form's gates for each of its rails beside the registers it names
 TOP_SPARE_KINDS      := $(SPARE_CELLS) buf:BUFx4_ASAP7_75t_R:1 flop:SDFHx1_ASAP7_75t_R:2
 TOP_SPARE_GRID       := 7 5
 TOP_SPARE_AREA       := die
@@ -123,6 +124,8 @@ TOP_SPARE_TIE_COUNT  := $(TILE_SPARE_TIE_COUNT)
 TOP_SPARE_TIE_FANOUT := $(TILE_SPARE_TIE_FANOUT)
 TOP_SPARE_CELLS_PER_CLUSTER := 1000
 TOP_SPARE_REACH      := 50
+TOP_SPARE_FORMS      := flow/spare_forms/eco2_metal_only.txt
+TOP_SPARE_SHARE      := 1 3
 
 # Clock tree and repair
 # The trunk to the tiles is built of one cell, and each side that reaches
@@ -296,7 +299,7 @@ $(TOP_BUILD)/4_place/shamal_eq.odb: $(TOP_BUILD)/4_place/inputs.sha
 
 # Scan
 $(TOP_BUILD)/5_scan/inputs.sha: $(TOP_BUILD)/4_place/shamal_eq.odb FORCE
-	$(call top_stamp,$< $(TOP_COMMON) flow/top/scan.tcl flow/spares.tcl,$(TOP_KIT) $(TOP_SCAN))
+	$(call top_stamp,$< $(TOP_COMMON) flow/top/scan.tcl flow/spares.tcl $(TOP_SPARE_FORMS),$(TOP_KIT) $(TOP_SCAN))
 
 $(TOP_BUILD)/5_scan/shamal_eq.odb: $(TOP_BUILD)/5_scan/inputs.sha
 	$(call top_run,5_scan,4_place,$(call PNR_RUN,flow/top/scan.tcl,top_scan))
