@@ -367,34 +367,33 @@ $(TOP_BUILD)/4_place/check.rpt: $(TOP_BUILD)/4_place/shamal_eq.odb flow/check_to
 	    --layers $(TOP_CHECK_LAYERS) \
 	    --report $@
 
-# Spare cells of the routed top against the plan, and once with a spare
-# taken out of a cluster, which must fail. The plan's check adds the area
-# share and each gate form's spares beside its registers, and lists the
-# spares that the form's gates take.
+# Spare cells of the routed top against the plan, with the area share and
+# each gate form's spares beside its registers, and once with a spare taken
+# out of a cluster, which must fail. $(3), where given, lists the spares
+# that the forms' gates take.
 top_spare_check = python3 flow/check_spares.py --def $(1) --lef $(TOP_LEF_FILES) --kinds '$(TOP_SPARE_KINDS)' \
     --tie $(TOP_SPARE_TIE) --tie-count $(TOP_SPARE_TIE_COUNT) --tie-fanout $(TOP_SPARE_TIE_FANOUT) \
-    --grid '$(TOP_SPARE_GRID)' --reach $(TOP_SPARE_REACH) --report $(2)
-top_spare_plan = $(call top_spare_check,$(1),$(2)) --share $(TOP_SPARE_SHARE) $(addprefix --form ,$(TOP_SPARE_FORMS)) \
-    $(if $(3),--form-list $(3))
+    --grid '$(TOP_SPARE_GRID)' --reach $(TOP_SPARE_REACH) --share $(TOP_SPARE_SHARE) \
+    $(addprefix --form ,$(TOP_SPARE_FORMS)) $(if $(3),--form-list $(3)) --report $(2)
 
 # The forms' fault: the same layout without the spares that the forms'
 # gates take, as the grid alone would leave the registers, must fail the
 # forms' lines. $(1) is the stage's folder.
 define top_spare_form_fault
-@$(call top_spare_plan,$(1)/shamal_eq.def,$(1)/spares_form_base.rpt,$(1)/spares_form_base.txt) > /dev/null || true
+@$(call top_spare_check,$(1)/shamal_eq.def,$(1)/spares_form_base.rpt,$(1)/spares_form_base.txt) > /dev/null || true
 @awk '{ print $$5 }' $(1)/spares_form_base.txt > $(1)/spares_form_fault.names
 @test -s $(1)/spares_form_fault.names || { echo "top-spares: no spare taken by a form in $(1)"; exit 1; }
 @perl -e 'open(my $$names, "<", shift) or die; my %drop = map { chomp; ($$_, 1) } <$$names>; \
     while (<>) { next if /^\s*- (\S+) / && $$drop{$$1}; print }' \
     $(1)/spares_form_fault.names $(1)/shamal_eq.def > $(1)/spares_form_fault.def
-@if $(call top_spare_plan,$(1)/spares_form_fault.def,$(1)/spares_form_fault.rpt) > /dev/null; then \
+@if $(call top_spare_check,$(1)/spares_form_fault.def,$(1)/spares_form_fault.rpt) > /dev/null; then \
     echo "top-spares: the spare check passed $(1) without the $$(wc -l < $(1)/spares_form_fault.names) spares of the forms"; exit 1; fi
 @grep '^FAIL  form ' $(1)/spares_form_fault.rpt
 @echo "top-spares: the spare check caught $(1) without the $$(wc -l < $(1)/spares_form_fault.names) spares of the forms"
 endef
 
 top-spares: $(TOP_BUILD)/final/shamal_eq.odb flow/check_spares.py $(TOP_SPARE_FORMS)
-	@$(call top_spare_plan,$(TOP_BUILD)/final/shamal_eq.def,$(TOP_BUILD)/final/spares.rpt,$(TOP_BUILD)/final/spares_forms.txt)
+	@$(call top_spare_check,$(TOP_BUILD)/final/shamal_eq.def,$(TOP_BUILD)/final/spares.rpt,$(TOP_BUILD)/final/spares_forms.txt)
 
 top-spares-fault: $(TOP_BUILD)/final/shamal_eq.odb flow/check_spares.py $(TOP_SPARE_FORMS)
 	@perl -ne 'if (!$$done && /^\s*- spare_\S+_nand2_0 /) { $$done = 1; next } print' \
@@ -409,7 +408,7 @@ top-spares-fault: $(TOP_BUILD)/final/shamal_eq.odb flow/check_spares.py $(TOP_SP
 
 # The same on the placed top after the scan stage, which places the spares
 top-spares-scan: $(TOP_BUILD)/5_scan/shamal_eq.odb flow/check_spares.py $(TOP_SPARE_FORMS)
-	@$(call top_spare_plan,$(TOP_BUILD)/5_scan/shamal_eq.def,$(TOP_BUILD)/5_scan/spares_check.rpt,$(TOP_BUILD)/5_scan/spares_forms.txt)
+	@$(call top_spare_check,$(TOP_BUILD)/5_scan/shamal_eq.def,$(TOP_BUILD)/5_scan/spares_check.rpt,$(TOP_BUILD)/5_scan/spares_forms.txt)
 
 top-spares-scan-fault: $(TOP_BUILD)/5_scan/shamal_eq.odb flow/check_spares.py $(TOP_SPARE_FORMS)
 	$(call top_spare_form_fault,$(TOP_BUILD)/5_scan)
