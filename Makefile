@@ -156,7 +156,7 @@ check-grade-files-fault:
 	@grep -q '^diff\|^<\|^>' build/grade_files_fault.log
 	@echo "check-grade-files-fault: the check caught the grade's files written at 0.8889 ns"
 
-check-flow: tile-check tile-check-fault tile-spares tile-spares-fault top-check
+check-flow: tile-check tile-check-fault tile-spares tile-spares-fault top-check top-spares-scan top-spares-scan-fault
 
 check-early: tile-place top-place
 	$(SIGNOFF) run signoff/eq_tile.toml --early $(TILE_BUILD)/6_place/eq_tile.def --out build/signoff/early_eq_tile

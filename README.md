@@ -175,8 +175,8 @@ levels of the 1.2 GHz grade with the check of the grade's generated files,
 the patched model's tests and the lock, design and bench checks of ECO 2 at
 both grades on the patched sources (with coverage and mutants at
 1.125 GHz), the tile and top flows through placement
-with their floorplan checks and the tile's spare check with its planted
-fault, the early sign-off run on both levels, the reset, scan and SLVT
+with their floorplan checks, the tile's spare check and the placed top's
+spare check with their planted faults, the early sign-off run on both levels, the reset, scan and SLVT
 checks, and the equivalence proof of the placed tile with its fault
 target.
 
@@ -192,7 +192,8 @@ target.
 | `GRADE=1200` on any target | the 1.2 GHz grade, built under `build/g1200` and signed off with `signoff/eq_tile_1200.toml` and `signoff/shamal_eq_1200.toml` |
 | `make grade-files` | the 1.2 GHz grade's cases (`tests/cases_1200`) and design descriptions, from the 1.125 GHz ones |
 | `make check-lef` | each level's abstract against release 1.4's outline and pins (`check-lef-fault` plants a fault) |
-| `make tile-spares-final`, `make top-spares` | the spare check of each routed level (`top-spares-fault` and `tile-spares-fault` plant a fault) |
+| `make tile-spares-final`, `make top-spares` | the spare check of each routed level, the top's with the gate forms of `flow/spare_forms/` (plan section 10.6); `top-spares-fault` and `tile-spares-fault` plant faults |
+| `make top-spares-scan` | the top's spare check on the placed top after the scan stage, which places the spares (`top-spares-scan-fault` plants a fault) |
 | `make metal-final`, `make metal-signoff` | the metal-only trial on the routed tile: a register with room and the nearest free inverter pair chosen by query, the change made, its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` with `GRADE=1200`); not part of `make signoff` |
 | `make eco-sources`, `make eco-final`, `make eco-signoff`, `make eco-checks` | ECO 2 of release 1.6: the patches of `eco/` applied to a copy of the sources with its cases, the change made on the routed top of release 1.5 (`eco/cell_logic.txt`), its GDS, abstract, views and pictures in `build/eco2/final`, its sign-off run (`signoff/shamal_eq_eco2.toml`) and every own check of the slice on the changed top |
 | `make signoff-base` | the sign-off run of the routed top of release 1.5, from which ECO 2 starts |
@@ -227,7 +228,7 @@ steps each one runs are listed in `tools/README.rst`.
 | `tests/` | reference model, generated cases, own checks |
 | `eco/` | ECO 2: the RTL, model and case patches and the change's gate form |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the metal-only stage (`flow/metal/`) and ECO 2 (`flow/eco/`) |
+| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the gate forms that size the top's spares (`flow/spare_forms/`); the metal-only stage (`flow/metal/`) and ECO 2 (`flow/eco/`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table and run records |
