@@ -565,8 +565,10 @@ From release 1.3 both levels carry spare cells, so that a later change can
 be made in the metal and via layers alone, after the base layers are
 fixed. A spare is an unused cell whose inputs are tied and whose outputs
 are open; a metal-only change reconnects its pins. Spares stand in
-clusters. Each cluster holds every kind of its level, so that a change
-near any gate finds every kind within a stated distance.
+clusters. Each cluster of the grid holds every kind of its level, so that a
+change near any gate finds every kind within a stated distance. From
+release 1.7 the top also holds clusters sized by a gate form beside the
+registers that the form reads (section 10.6).
 
 10.1 Kinds and counts
 ---------------------
@@ -666,7 +668,9 @@ tile's 3,124.89 um2 of cells in run R14, and 0.756% of its core. The top
 has clusters where its own logic is, one for each 1,000 logic cells of a
 grid square (section 10.2); on the placed top of release 1.3 that query
 gives 39 clusters, 585 cells and 76.76 um2, 2.47% of the top's own
-3,112.7 um2 of cells in run R16. Designs commonly carry one to three percent. The tile
+3,112.7 um2 of cells in run R16. The clusters of section 10.6 add 52
+cells and 4.20 um2, which bring the top of release 1.7 to 637 spares and
+80.96 um2. Designs commonly carry one to three percent. The tile
 stays near the low end because its outline is frozen and its utilization
 margin is under a point, and its clusters stand closer together, so that
 a change reaches each kind within a short wire; the top, whose rows are
@@ -786,7 +790,9 @@ A short own check reads each level's routed DEF and holds it to this
 section: the count of each kind in each cluster, every spare input but a
 flop's clock tied to a tie cell of its cluster, each tie cell's fan-out,
 no spare output connected, cluster spread, and the distance bound for
-every logic cell and every kind. It holds a level as built, before any
+every logic cell and every kind. On the top it also holds the spares'
+share of the level's own cells, fill aside, to one to three percent, and
+every gate form of section 10.6 to its count and reach. It holds a level as built, before any
 metal-only change: a change that uses spares leaves their clusters short
 of a kind, and its own sign-off configuration and change report then
 stand for it.
@@ -811,7 +817,130 @@ and missed setup. The change was made with eight new cells beside the
 registers and spares for the rest (run R23). With the spare check's own
 counts, the change leaves the reach of every kind unbroken; the spares it
 uses are left out of count and reach (section 10.5 check with the change's
-list).
+list). Section 10.6 sizes the top's spares for that form.
+
+10.6 Clusters beside the settings registers
+-------------------------------------------
+
+The grid's rule counts logic cells by square. At 1.2 GHz it left 3
+clusters within 50 um of the core side's 32 step bits, where the
+metal-only form of ECO 2 needs 16 two-input gates (finding ECO2-11). From
+release 1.7 the top's placement stage reads the gate forms in
+``flow/spare_forms/`` and places, for each rail of a form, one cluster that
+holds exactly that rail's gates, beside the registers that the form's
+``near`` line names. The one form is ``eco2_metal_only.txt``, the
+metal-only form of ECO 2, whose near registers are ``u_core_side.settings``.
+The count follows from the form, as the following table shows: each rail's
+copy takes the gates listed, in the cells of section 10.1, and the form has
+four rails.
+
+.. list-table:: Clusters of the metal-only form of ECO 2
+   :header-rows: 1
+
+   * - Kind
+     - Gates of one rail
+     - One cluster
+     - Four rails
+   * - NAND2
+     - ``tap_low_n``, ``tap_high_n``, ``kernel_low_n``, ``kernel_high_n``
+     - 4
+     - 16
+   * - NOR2
+     - ``tap_held``, ``kernel_held``, ``seen``
+     - 3
+     - 12
+   * - inverter
+     - ``kernel_slot``, ``return_seen_n``
+     - 2
+     - 8
+   * - AO22
+     - ``held``
+     - 1
+     - 4
+   * - buffer
+     - ``held_drive``
+     - 1
+     - 4
+   * - tie cell
+     -
+     - 2
+     - 8
+   * - **total**
+     -
+     - 13 cells, 1.04976 um2
+     - 52 cells, 4.19904 um2
+
+Clusters of the grid's kinds would have needed eight, one for each two
+NAND2: 120 cells and 15.75 um2, which would bring the placed top at
+1.2 GHz to 3.28% of its own cells, above the three percent of section 10.1. The
+form's clusters hold only the kinds that it needs, and the grid's clusters
+nearby supply the rest. The two gates of the seen flag read the engine's
+``gradient_seen`` and stood by the engines in release 1.6. They are
+counted here as well, because they chain to the buffer, at a cost of 8
+cells (0.58 um2).
+
+Each cluster is centred on the logic cell whose farthest source is
+nearest. The sources are those that the rail's copy reads from the near
+registers, each measured to the nearest pin of its net or, where the form
+allows copies, of a copy behind non-inverting buffers, because a metal
+change taps the net rather than the register. The middle of the registers
+would not do: at 1.125 GHz the step bits of rails 0 and 2 stand in two
+channels about 70 um apart, north and south of a tile of column 3. The
+cluster is named for the next free part of its grid square
+(``spare_c6_r0_s3`` and on), and it is legalized, tied and fixed in place
+as the grid's clusters are (sections 10.2 and 10.3).
+
+The spare check reads the same forms. For each rail in turn, it gives every
+gate its own free spare of the gate's kind within 50 um of each source that
+the gate reads from the near registers, measured as above, and of the spare
+of each gate that it chains to, as input or as load. It tries a whole copy
+in one cluster first, and otherwise goes gate by gate over every cluster.
+Sources outside the near registers (the copies of ``prefetch_kernel``'s
+select and the engines' ``gradient_seen``) and the sinks are not held to a
+distance, but every register that the form names must be found as one
+register of the layout, and a line of the form that cannot be read fails
+the check. The choice is greedy, so a failure can miss a choice that
+exists; it is then a failure all the same. The check's fault takes the
+spares that the form's gates took out of the layout, which leaves the
+registers as the grid alone would, and the check must fail on the form's
+lines.
+
+The figures of the following table come from the routed top of each grade
+in run R26. A distance is the farthest of a rail's gates from a source or
+from a gate that it chains to.
+
+.. list-table:: Metal-only form of ECO 2 on the routed top
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz
+     - 1.2 GHz
+   * - rail 0, farthest (um)
+     - 22.9
+     - 3.6
+   * - rail 1, farthest (um)
+     - 2.5
+     - 3.8
+   * - rail 2, farthest (um)
+     - 48.9
+     - 4.8
+   * - rail 3, farthest (um)
+     - 1.8
+     - 2.5
+   * - gates on spares, release 1.7
+     - 44 of 44
+     - 44 of 44
+   * - gates on spares, routed top of release 1.6
+     - 38 of 44
+     - 29 of 44
+   * - spares' share of the top's own cells
+     - 2.38%
+     - 2.49%
+
+Rail 2 at 1.125 GHz keeps 1.1 um of the reach: its step bits stand on both
+sides of the tile, and the nearest place to all of them is in the east
+column beside it. A later relayout that parts them further leaves no place
+within the reach, and the check then fails.
 
 11 Register power
 =================

@@ -179,8 +179,8 @@ proc spare_flop_clocks {x y count} {
 # on the logic cell whose farthest source is nearest. The sources are those
 # that the rail reads from the form's near registers, each at the nearest
 # pin of its net or of a copy behind buffers, where a metal change would
-# tap it. At 1.125 GHz rail 2's step bits stand 70 um apart on either side
-# of a tile's corner, so the middle of the registers would not do.
+# tap it. At 1.125 GHz rail 2's step bits stand 70 um apart, north and south
+# of a tile, so the middle of the registers would not do.
 set spare_cells_of [dict create]
 foreach entry $::env(SPARE_KINDS) {
     lassign [split $entry :] kind cell count
