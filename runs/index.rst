@@ -314,6 +314,17 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,196 tile, 3,219 top's own; 3,182 tile, 2,995 top's own
+   * - R26
+     - ``3b9ccc8``
+     - top at both grades, spare clusters of the metal-only form of ECO 2
+       beside the settings registers
+     - flow from the scan stage to the final database
+     - +13.1 at 1.125 GHz, +14.5 at 1.2 GHz
+     - 0
+     - +20.0, +20.1
+     - --
+     - --
+     - 3,396 and 3,251 top's own, in the flow
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and
