@@ -2,7 +2,7 @@
 # change_list.tcl: edits of a change list on a routed level
 # ----------------------------------------------------------------------------
 
-# Shared by the metal-only stage and ECO 2. One edit a line:
+# Read by the metal-only stage. One edit a line:
 # "disconnect INSTANCE PIN", "connect INSTANCE PIN NET" or "net NAME",
 # which makes a new net. A connect names a net of the routed database or
 # one made above it, and a pin is connected only once it has been freed, so

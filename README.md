@@ -172,10 +172,11 @@ Open or listed, each with its figure and reason in the release note:
 model's tests, the sign-off command's lock, design, bench, coverage and
 mutant checks on both levels, its lock, design and bench checks on both
 levels of the 1.2 GHz grade with the check of the grade's generated files,
-the tile and top flows through placement with their floorplan checks and
-the tile's spare check with its planted fault, the early sign-off run on
-both levels, the reset, scan and SLVT checks, and the equivalence proof of
-the placed tile with its fault target.
+the tile and top flows through placement with their floorplan checks,
+the tile's spare check and the placed top's spare check with their
+planted faults, the early sign-off run on both levels, the reset, scan and
+SLVT checks, and the equivalence proof of the placed tile with its fault
+target.
 
 | Target | Result |
 |---|---|
@@ -189,7 +190,8 @@ the placed tile with its fault target.
 | `GRADE=1200` on any target | the 1.2 GHz grade, built under `build/g1200` and signed off with `signoff/eq_tile_1200.toml` and `signoff/shamal_eq_1200.toml` |
 | `make grade-files` | the 1.2 GHz grade's cases (`tests/cases_1200`) and design descriptions, from the 1.125 GHz ones |
 | `make check-lef` | each level's abstract against release 1.4's outline and pins (`check-lef-fault` plants a fault) |
-| `make tile-spares-final`, `make top-spares` | the spare check of each routed level (`top-spares-fault` and `tile-spares-fault` plant a fault) |
+| `make tile-spares-final`, `make top-spares` | the spare check of each routed level, the top's with the gate forms of `flow/spare_forms/` (plan section 10.6); `top-spares-fault` and `tile-spares-fault` plant faults |
+| `make top-spares-scan` | the top's spare check on the placed top after the scan stage, which places the spares (`top-spares-scan-fault` plants a fault) |
 | `make metal-final`, `make metal-signoff` | the metal-only trial on the routed tile: a register with room and the nearest free inverter pair chosen by query, the change made, its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` with `GRADE=1200`); not part of `make signoff` |
 | `make check-power-tiles` | every tile's power in the running slice against its own bench, by group (`check-power-tiles-fault` plants a fault) |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
@@ -221,7 +223,7 @@ steps each one runs are listed in `tools/README.rst`.
 | `tb/` | slice and tile benches |
 | `tests/` | reference model, generated cases, own checks |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the metal-only stage (`flow/metal/`) |
+| `flow/` | floorplan, power grid, placement, spares and later stages of each level; the gate forms that size the top's spares (`flow/spare_forms/`); the metal-only stage (`flow/metal/`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | run table and run records |
