@@ -51,3 +51,20 @@ lib  = { slow = "$tile_views/eq_tile_SS.lib", typical = "$tile_views/eq_tile_TT.
 figure = "power_mw"
 max    = 213.4
 
+
+# The top's own cells are priced over the slice's full-load window, the
+# 1,000 cycles from core cycle 4,000 of the workload case in which every
+# engine adapts, as in the gate-level power check (888.9 ps a cycle).
+[power]
+from_ns = 3552.0
+to_ns   = 4440.9
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# A leader whose update has a step of 15 writes again, as before release
+# 1.6: the hold parts of the runs ring and saturation must fail.
+[[fault]]
+patch = "tests/faults/no_step15_hold.patch"
+fails = "bench"
