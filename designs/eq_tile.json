@@ -42,7 +42,8 @@
       "+case=tile_xi",
       "+case=tile_xq",
       "+case=tile_yi",
-      "+case=tile_yq"
+      "+case=tile_yq",
+      "+case=tile_load"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,7 +43,8 @@
       "+case=tile_xi +case_dir=tests/cases_1200",
       "+case=tile_xq +case_dir=tests/cases_1200",
       "+case=tile_yi +case_dir=tests/cases_1200",
-      "+case=tile_yq +case_dir=tests/cases_1200"
+      "+case=tile_yq +case_dir=tests/cases_1200",
+      "+case=tile_load +case_dir=tests/cases_1200"
     ]
   },
   "spec": "doc/interface.rst",

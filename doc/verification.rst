@@ -318,7 +318,7 @@ table gives the cases that reach each point.
      - every slice case but ``leak_zero``
    * - ``y`` saturated high and low
      - ``extremes``, ``follower``, ``ring``, ``core_reset``,
-       ``collisions``, ``saturation``, ``release_window``, tile cases
+       ``collisions``, ``saturation``, ``release_window``, random tile cases
    * - error saturated
      - the cases of the row above and ``ring_reset``
    * - integrator saturated
@@ -343,21 +343,36 @@ table gives the cases that reach each point.
    * - frame while the settings or the access transfer is busy
      - ``ring``, ``collisions``, ``saturation``, ``release_window``
    * - accumulator saturated
-     - ``saturation``, tile cases
+     - ``saturation``, random tile cases
 
 4 Tile cases
 ============
 
-There are four tile cases, ``tile_xi``, ``tile_xq``, ``tile_yi`` and
-``tile_yq``, one for each value of ``tile_row``, of 1,223 cycles each. Each
-case visits all four values of ``tile_col`` and, at every position, writes
-every coefficient in random order together with indices of ``K`` and 31.
-Samples, coefficient writes, gradient reads with random indices, the
-gradient enable, ``grad_sum_in``, ``grad_seen_in`` and ``result_in`` are
-random. ``grad_sum_in`` stays within three accumulators' range, so the sum
-never wraps. The second position saturates the accumulators both ways with
-full-scale coefficients and no reads, then reads every index. The third
-position has a reset of 2 cycles in mid-traffic.
+There are four random tile cases, ``tile_xi``, ``tile_xq``, ``tile_yi``
+and ``tile_yq``, one for each value of ``tile_row``, of 1,223 cycles each.
+Each case visits all four values of ``tile_col`` and, at every position,
+writes every coefficient in random order together with indices of ``K``
+and 31. Samples, coefficient writes, gradient reads with random indices,
+the gradient enable, ``grad_sum_in``, ``grad_seen_in`` and ``result_in``
+are random. ``grad_sum_in`` stays within three accumulators' range, so the
+sum never wraps. The second position saturates the accumulators both ways
+with full-scale coefficients and no reads, then reads every index. The
+third position has a reset of 2 cycles in mid-traffic.
+
+The fifth case, ``tile_load``, is the tile's full load, on which sign-off
+prices its power. It replays the ports of ``u_tile_r0_c3`` in the model of
+the running slice on the ``workload`` case, so rates, coefficient values
+and sample statistics are the slice's. Its 1,113 cycles are a reset of 3
+cycles, 100 cycles of warm-up from core edge 3,899 of the workload case,
+the 1,000 edges of the slice's gate-level power window (3,999 to 4,998)
+and 10 more. A word, a coefficient write, a gradient read and the
+gradient enable arrive on every cycle. Every coefficient is written again
+within ``K`` edges and every accumulator read within ``K`` more, so the
+model knows every output bit from cycle 69. The generator asserts that
+over the window the tile alone gives exactly the outputs that the slice
+model's tile gives. The tile was chosen because, priced alone on the
+slice's window, it lies nearest the mean of the 16 tiles at both grades
+(run R24).
 
 5 Vector format
 ===============
@@ -492,7 +507,7 @@ compares (``check-grade-files``), and fails them written at 0.8889 ns
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
 case has a fixed seed, so the files are identical from run to run. The
-twelve slice cases hold 75,285 core cycles and all cases take 16.1 MB.
+twelve slice cases hold 75,285 core cycles and all cases take 19.0 MB.
 
 7 Limits
 ========

@@ -843,11 +843,53 @@ def tile_case(sizes, seed, row):
     return stimulus
 
 
+# The slice's gate-level power window covers core edges 3,999 to 4,998 of
+# the workload case, in which every engine adapts. The full-load case
+# replays one tile's ports over that window, after a reset and enough
+# edges for every coefficient to be written and every accumulator read.
+LOAD_WINDOW = (3999, 4999)
+LOAD_WARM_UP = 100
+LOAD_TAIL = 10
+LOAD_RESET = 3
+
+
+def tile_load(sizes, seed, row, col=3):
+    """
+    The tile at row XI and column 3 is taken because, priced alone on the
+    slice's window, it lies nearest the mean of the 16 tiles at both grades
+    (run R24: 13.277 against 13.285 mW, and 14.278 against 14.267 mW).
+    """
+    workload, _ = case_workload(sizes, SLICE_CASES["workload"][1])
+    ports, slice_outputs = workload.tile_ports(row, col)
+    first = LOAD_WINDOW[0] - LOAD_WARM_UP
+    stop = LOAD_WINDOW[1] + LOAD_TAIL
+    assert all(ports[edge] is not None and not ports[edge].rst for edge in range(first, stop))
+
+    stimulus = TileStimulus(sizes, seed)
+    for edge in range(LOAD_RESET):
+        stimulus.add(rst=1, tile_row=row, tile_col=col, sample_in=ports[first].sample_in,
+                     result_in=ports[first].result_in)
+    stimulus.inputs += ports[first:stop]
+
+    # Over the window the tile alone gives the outputs that it gives in the
+    # slice, and every bit is known (sample_valid_out, the top bit, is known
+    # from reset on).
+    outputs, coverage = stimulus.run()
+    for edge in range(*LOAD_WINDOW):
+        word, mask = outputs[LOAD_RESET + edge - first]
+        assert (word, mask) == slice_outputs[edge]
+        assert mask == (1 << mask.bit_length()) - 1
+    window = [ports[edge] for edge in range(*LOAD_WINDOW)]
+    assert all(inputs.sample_valid_in and inputs.coef_wr_in and inputs.grad_rd_in for inputs in window)
+    return stimulus
+
+
 TILE_CASES = {
-    "tile_xi": 0,
-    "tile_xq": 1,
-    "tile_yi": 2,
-    "tile_yq": 3,
+    "tile_xi": (tile_case, 0),
+    "tile_xq": (tile_case, 1),
+    "tile_yi": (tile_case, 2),
+    "tile_yq": (tile_case, 3),
+    "tile_load": (tile_load, 0),
 }
 
 
@@ -865,8 +907,8 @@ def build(job):
         trace = stimulus.run()
         write_slice_case(folder, sizes, stimulus.core, stimulus.ring, trace, workload)
         return name, len(stimulus.core), len(stimulus.ring), dict(trace.coverage)
-    row = TILE_CASES[name]
-    stimulus = tile_case(sizes, 100 + row, row)
+    function, row = TILE_CASES[name]
+    stimulus = function(sizes, 100 + row, row)
     outputs, coverage = stimulus.run()
     write_tile_case(folder, sizes, stimulus.inputs, outputs)
     return name, len(stimulus.inputs), 0, dict(coverage)

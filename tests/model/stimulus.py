@@ -194,6 +194,24 @@ class SliceStimulus:
         model = Slice(self.sizes) if model is None else model
         return model.run(self.core, self.ring, watch)
 
+    def tile_ports(self, row, col):
+        """
+        The inputs of one tile and its outputs after each core edge of a model
+        run, by edge; None at the edges before the core is first reset.
+        """
+        model = Slice(self.sizes)
+        inputs = [None] * len(self.core)
+        outputs = [None] * len(self.core)
+
+        # The tile's inputs at an edge follow from the state after the edge before.
+        def watch(edge, core):
+            outputs[edge] = pack(tile_output_fields(core.tiles[row][col], self.sizes))
+            if edge + 1 < len(self.core) and model.core_reset[edge + 1] is not None:
+                inputs[edge + 1] = core.tile_inputs(row, col, int(model.core_reset[edge + 1]))
+
+        self.run(model, watch)
+        return inputs, outputs
+
 
 def replace_lane(values, lane, value):
     values = list(values)
