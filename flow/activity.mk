@@ -20,10 +20,11 @@ ACTIVITY_CASE_DIR   := $(GRADE_CASE_DIR)
 
 activity_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# The tile's workload is its first bench run, which sign-off takes for power.
+# The tile's workload is its full-load case, which sign-off takes for power.
+# The dump spans the whole case, its reset and warm-up included.
 TILE_ACTIVITY       := $(ACTIVITY_BUILD)/tile_ports.vcd
 TILE_ACTIVITY_SCOPE := tile_ports_dump/bench/dut
-TILE_ACTIVITY_CASE  := tile_xi
+TILE_ACTIVITY_CASE  := tile_load
 TILE_ACTIVITY_FILES  = $(ACTIVITY_KIT_CELLS) $(call activity_design_files,designs/eq_tile.json) \
     tb/eq_tile_tb.sv tests/power/tile_ports_dump.sv
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # The tile and the metal-only trial on it share these: modes, port budgets,
-# scan and the power goal.
+# scan, the power goal and the power run.
 
 # ============================================================================
 # Modes
@@ -149,3 +149,15 @@ reason = "scan flops are swapped in after the floorplan and chained after placem
 [[goal]]
 figure = "power_mw"
 max    = 12.5
+
+# The full-load case, whose first 103 cycles are the reset and the warm-up.
+# The window covers the 1,000 cycles that replay the slice's power window,
+# at 888 ps a cycle. The case is a variable so that the power check's
+# planted fault can price the old bench case (-D power_case=tile_xi).
+[vars]
+power_case = "tile_load"
+
+[power]
+workload = "case=$power_case"
+from_ns  = 91.464
+to_ns    = 979.464

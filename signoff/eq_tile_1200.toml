@@ -153,3 +153,13 @@ reason = "scan flops are swapped in after the floorplan and chained after placem
 [[goal]]
 figure = "power_mw"
 max    = 13.33
+
+# The full-load case over the same 1,000 cycles as at 1.125 GHz, at 832 ps
+# a cycle
+[vars]
+power_case = "tile_load"
+
+[power]
+workload = "case=$power_case,case_dir=cases_1200"
+from_ns  = 85.696
+to_ns    = 917.696

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The settings that the 1.125 GHz tile shares with its trial would time the
-# tile at that grade's period, so the modes, port budgets, scan and power
-# goal here are those of the 1.2 GHz tile.
+# tile at that grade's period, so the modes, port budgets, scan, the power
+# goal and the power run here are those of the 1.2 GHz tile.
 include = ["signoff/eq_tile_1200.limits.toml"]
 design  = "designs/eq_tile_1200.json"
 
@@ -158,6 +158,16 @@ reason = "scan flops are swapped in after the floorplan and chained after placem
 [[goal]]
 figure = "power_mw"
 max    = 13.33
+
+# The full-load case over the same 1,000 cycles as at 1.125 GHz, at 832 ps
+# a cycle
+[vars]
+power_case = "tile_load"
+
+[power]
+workload = "case=$power_case,case_dir=cases_1200"
+from_ns  = 85.696
+to_ns    = 917.696
 
 # ============================================================================
 # Frozen tile
