@@ -213,7 +213,8 @@ ECO_CHECK_SETTINGS = CHECK_BUILD=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_FIN
 ECO_CHECKS := check-reset check-reset-fault check-scan-top check-scan-top-fault check-flat check-flat-fault \
     check-flat-port-fault check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
     check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups \
-    check-power-tiles check-power-tiles-fault check-vt check-equiv-slice check-equiv-slice-fault eco-spares-check top-spares-fault check-lef check-lef-fault
+    check-power-tiles check-power-tiles-fault check-power-tiles-case-fault check-vt check-equiv-slice \
+    check-equiv-slice-fault eco-spares-check top-spares-fault check-lef check-lef-fault
 
 .PHONY: eco-signoff eco-spares-check eco-checks
 

@@ -458,61 +458,82 @@ power-groups:
 # dump is priced again here cell by cell, and one tile netlist is priced
 # alone, on its bench's rates and on each tile's scope of the same dump, so
 # that the difference splits by tile, by group and into activity and the
-# tile's surroundings.
-POWER_TILES_BUILD   ?= $(POWER_BUILD)/tiles
-POWER_TILES_TOL_PCT := 0.1
-POWER_TILE_NAMES    := $(foreach row,0 1 2 3,$(foreach column,0 1 2 3,u_tile_r$(row)_c$(column)))
-POWER_TILE_SIGNOFF   = $(FLAT_SIGNOFF_eq_tile)
-POWER_TOP_SIGNOFF    = $(FLAT_SIGNOFF_shamal_eq)
-POWER_TILE_INPUTS    = $(FLAT_TIMED)/eq_tile.v $(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef \
-    $(POWER_TILE_SIGNOFF)/power/ports.sdc tests/power/tile_alone.tcl tests/power/power_tables.tcl tools/flat.mk
+# tile's surroundings. The tile's sign-off run must price the full-load
+# case. The case's rates of words, coefficient writes and gradient reads
+# and the toggles of its sample bus must lie within 2% of every tile's in
+# the slice, and sign-off's figure within 3% of the mean tile alone.
+POWER_TILES_BUILD    ?= $(POWER_BUILD)/tiles
+POWER_TILES_TOL_PCT  := 0.1
+POWER_CASE_RATE_PCT  := 2
+POWER_CASE_POWER_PCT := 3
+POWER_TILE_CASE      ?= $(TILE_ACTIVITY_CASE)
+POWER_TILE_NAMES     := $(foreach row,0 1 2 3,$(foreach column,0 1 2 3,u_tile_r$(row)_c$(column)))
+POWER_TILE_SIGNOFF   ?= $(FLAT_SIGNOFF_eq_tile)
+POWER_TOP_SIGNOFF     = $(FLAT_SIGNOFF_shamal_eq)
+POWER_TILE_SCRIPTS   := tests/power/tile_alone.tcl tests/power/power_tables.tcl tools/flat.mk
+POWER_SLICE_SCRIPTS  := tests/power/slice_instances.tcl tests/power/slice_power.tcl tests/power/power_tables.tcl \
+    tests/flat/slice_design.tcl tools/flat.mk
 
-$(POWER_TILES_BUILD)/slice/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(POWER_INPUTS) \
-    tests/power/slice_instances.tcl tests/power/power_tables.tcl
-	@mkdir -p $(@D)
-	@echo "power: full load cell by cell at $(POWER_CORNER)"
-	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$(@D) POWER_DESIGN_SCRIPT=tests/flat/slice_design.tcl \
-	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(POWER_CORNER)))' \
+# slice_instances_rule(corner): the full-load dump cell by cell
+define slice_instances_rule
+$(POWER_TILES_BUILD)/slice/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLAT_TIMED)/eq_tile.v \
+    $(FLAT_TIMED)/shamal_eq.v $(FLAT_INPUT)/eq_tile_$(1).spef $(FLAT_INPUT)/shamal_eq_$(1).spef $(TOP_SDC_FILE) \
+    $(POWER_SLICE_SCRIPTS)
+	@mkdir -p $$(@D)
+	@echo "power: full load cell by cell at $(1)"
+	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$$(@D) POWER_DESIGN_SCRIPT=tests/flat/slice_design.tcl \
+	    SLICE_LIB_FILES='$$(strip $$(call top_corner_libs,$(1)))' \
 	    SLICE_TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v SLICE_TOP_NETLIST=$(FLAT_TIMED)/shamal_eq.v \
-	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(POWER_CORNER).spef \
-	    POWER_SDC=$(TOP_SDC_FILE) POWER_SCOPE=$(POWER_SCOPE_full) POWER_VCD=$< \
+	    SLICE_TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(1).spef SLICE_TOP_SPEF=$(FLAT_INPUT)/shamal_eq_$(1).spef \
+	    POWER_SDC=$(TOP_SDC_FILE) POWER_SCOPE=$(POWER_SCOPE_full) POWER_VCD=$$< \
 	    POWER_CYCLES=$(POWER_FULL_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS); \
-	$(call FLAT_RUN,tests/power/slice_instances.tcl,$(@D)) > $(@D)/power.log 2>&1 \
-	    || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
+	$$(call FLAT_RUN,tests/power/slice_instances.tcl,$$(@D)) > $$(@D)/power.log 2>&1 \
+	    || { tail -n 20 $$(@D)/power.log; rm -f $$@; exit 1; }
+endef
 
-# tile_alone_run(label, activity settings)
+$(eval $(call slice_instances_rule,$(POWER_CORNER)))
+
+# tile_alone_run(label, corner, tile sign-off run, activity settings)
 define tile_alone_run
 	@mkdir -p $(@D)
-	@echo "power: eq_tile alone, $(1)"
+	@echo "power: eq_tile alone, $(1) at $(2)"
 	@export POWER_THREADS=$(POWER_THREADS) POWER_FOLDER=$(@D) \
-	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(POWER_CORNER)))' \
-	    TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef \
-	    TILE_PORTS_SDC=$(POWER_TILE_SIGNOFF)/power/ports.sdc $(2); \
+	    SLICE_LIB_FILES='$(strip $(call top_corner_libs,$(2)))' \
+	    TILE_NETLIST=$(FLAT_TIMED)/eq_tile.v TILE_SPEF=$(FLAT_INPUT)/eq_tile_$(2).spef \
+	    TILE_PORTS_SDC=$(3)/power/ports.sdc $(4); \
 	$(call FLAT_RUN,tests/power/tile_alone.tcl,$(@D)) > $(@D)/power.log 2>&1 \
 	    || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
 endef
 
-$(POWER_TILES_BUILD)/bench/instances.tsv: $(POWER_TILE_INPUTS) $(POWER_TILE_SIGNOFF)/activity/activity.tcl
-	$(call tile_alone_run,bench rates,TILE_BENCH_ACTIVITY=$(POWER_TILE_SIGNOFF)/activity/activity.tcl)
+# tile_bench_rule(folder, corner, tile sign-off run): the tile alone on the
+# rates that the sign-off run counted on its case
+define tile_bench_rule
+$(1)/instances.tsv: $(FLAT_TIMED)/eq_tile.v $(FLAT_INPUT)/eq_tile_$(2).spef $(3)/power/ports.sdc \
+    $(3)/activity/activity.tcl $(POWER_TILE_SCRIPTS)
+	$$(call tile_alone_run,bench rates,$(2),$(3),TILE_BENCH_ACTIVITY=$(3)/activity/activity.tcl)
+endef
 
-$(POWER_TILES_BUILD)/alone/%/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(POWER_TILE_INPUTS)
-	$(call tile_alone_run,$* of the full-load dump,POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE_full)/$* \
-	    POWER_CYCLES=$(POWER_FULL_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS))
+$(eval $(call tile_bench_rule,$(POWER_TILES_BUILD)/bench,$(POWER_CORNER),$(POWER_TILE_SIGNOFF)))
+
+$(POWER_TILES_BUILD)/alone/%/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLAT_TIMED)/eq_tile.v \
+    $(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef $(POWER_TILE_SIGNOFF)/power/ports.sdc $(POWER_TILE_SCRIPTS)
+	$(call tile_alone_run,$* of the full-load dump,$(POWER_CORNER),$(POWER_TILE_SIGNOFF), \
+	    POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE_full)/$* POWER_CYCLES=$(POWER_FULL_CYCLES) POWER_PERIOD_PS=$(POWER_PERIOD_PS))
 
 POWER_TILES_RUNS = $(POWER_TILES_BUILD)/slice/instances.tsv $(POWER_TILES_BUILD)/bench/instances.tsv \
     $(POWER_TILE_NAMES:%=$(POWER_TILES_BUILD)/alone/%/instances.tsv)
 
-# tile_compare(slice instance table, report)
+# tile_compare(slice instance table, tile sign-off run, its bench-rate run, report)
 tile_compare = python3 tests/power/tile_compare.py --period-ns $(POWER_PERIOD_NS) --tolerance-pct $(POWER_TILES_TOL_PCT) \
+    --case '$(POWER_TILE_CASE)' --rate-tolerance-pct $(POWER_CASE_RATE_PCT) --power-tolerance-pct $(POWER_CASE_POWER_PCT) \
     --tile-netlist $(FLAT_INPUT)/eq_tile.v --top-netlist $(FLAT_INPUT)/shamal_eq.v \
-    --tile-signoff $(POWER_TILE_SIGNOFF) --top-signoff $(POWER_TOP_SIGNOFF) \
-    --bench $(POWER_TILES_BUILD)/bench --alone $(POWER_TILES_BUILD)/alone \
-    --slice-instances $(1) --slice $(POWER_TILES_BUILD)/slice --full $(POWER_BUILD)/full/power.json --report $(2)
+    --tile-signoff $(2) --top-signoff $(POWER_TOP_SIGNOFF) --bench $(3) --alone $(POWER_TILES_BUILD)/alone \
+    --slice-instances $(1) --slice $(POWER_TILES_BUILD)/slice --full $(POWER_BUILD)/full/power.json --report $(4)
 
-.PHONY: check-power-tiles check-power-tiles-fault
+.PHONY: check-power-tiles check-power-tiles-fault check-power-tiles-case-fault
 
 check-power-tiles: $(POWER_TILES_RUNS) tests/power/tile_compare.py tests/power/power_groups.py
-	@$(call tile_compare,$(POWER_TILES_BUILD)/slice/instances.tsv,$(POWER_TILES_BUILD)/report.txt)
+	@$(call tile_compare,$(POWER_TILES_BUILD)/slice/instances.tsv,$(POWER_TILE_SIGNOFF),$(POWER_TILES_BUILD)/bench,$(POWER_TILES_BUILD)/report.txt)
 
 # The planted fault leaves one tile out of the slice's table. This target
 # passes only when the comparison fails.
@@ -525,9 +546,42 @@ $(POWER_TILES_FAULT): $(POWER_TILES_BUILD)/slice/instances.tsv
 
 check-power-tiles-fault: $(POWER_TILES_RUNS) $(POWER_TILES_FAULT) tests/power/tile_compare.py
 	@rm -f $(POWER_TILES_BUILD)/fault/report.txt
-	@if $(call tile_compare,$(POWER_TILES_FAULT),$(POWER_TILES_BUILD)/fault/report.txt) > /dev/null; then \
+	@if $(call tile_compare,$(POWER_TILES_FAULT),$(POWER_TILE_SIGNOFF),$(POWER_TILES_BUILD)/bench,$(POWER_TILES_BUILD)/fault/report.txt) > /dev/null; then \
 	    echo "check-power-tiles-fault: the comparison missed the tile left out"; exit 1; \
 	fi
 	@grep -qE '^slice tiles +FAIL +cells missing in u_tile_r2_c1 ' $(POWER_TILES_BUILD)/fault/report.txt \
 	    || { echo "check-power-tiles-fault: the comparison failed, but not on the tile left out"; exit 1; }
 	@echo "check-power-tiles-fault: the comparison caught the tile left out: $$(grep -m1 FAIL $(POWER_TILES_BUILD)/fault/report.txt)"
+
+# The second planted fault is the tile's old bench case, tile_xi: a power
+# run of sign-off on it (the configurations take the case as a variable),
+# priced alone as sign-off priced it. This target passes only when the
+# comparison fails on the case's rates and on its power.
+POWER_CASE_FAULT         := tile_xi
+POWER_CASE_FAULT_SIGNOFF := $(SIGNOFF_BUILD)/eq_tile$(GRADE_SUFFIX)_$(POWER_CASE_FAULT)
+POWER_CASE_FAULT_BUILD   := $(POWER_TILES_BUILD)/case_fault
+
+$(POWER_CASE_FAULT_SIGNOFF)/activity/activity.tcl: signoff/eq_tile$(GRADE_SUFFIX).toml signoff/eq_tile.common.toml \
+    $(wildcard $(GRADE_CASE_DIR)/$(POWER_CASE_FAULT)/*.hex)
+	@echo "power: sign-off's power run of eq_tile on $(POWER_CASE_FAULT)"
+	@mkdir -p $(POWER_CASE_FAULT_BUILD)
+	@$(SIGNOFF) run signoff/eq_tile$(GRADE_SUFFIX).toml --only power -j $(POWER_THREADS) -D power_case=$(POWER_CASE_FAULT) \
+	    --out $(POWER_CASE_FAULT_SIGNOFF) > $(POWER_CASE_FAULT_BUILD)/signoff.log 2>&1 \
+	    || { tail -n 20 $(POWER_CASE_FAULT_BUILD)/signoff.log; exit 1; }
+	@test -f $@ || { echo "$@: the power run wrote no activity"; exit 1; }
+
+$(POWER_CASE_FAULT_SIGNOFF)/power/ports.sdc: $(POWER_CASE_FAULT_SIGNOFF)/activity/activity.tcl ;
+
+$(eval $(call tile_bench_rule,$(POWER_CASE_FAULT_BUILD)/bench,$(POWER_CORNER),$(POWER_CASE_FAULT_SIGNOFF)))
+
+check-power-tiles-case-fault: $(POWER_TILES_RUNS) $(POWER_CASE_FAULT_BUILD)/bench/instances.tsv tests/power/tile_compare.py
+	@rm -f $(POWER_CASE_FAULT_BUILD)/report.txt
+	@if $(call tile_compare,$(POWER_TILES_BUILD)/slice/instances.tsv,$(POWER_CASE_FAULT_SIGNOFF),$(POWER_CASE_FAULT_BUILD)/bench,$(POWER_CASE_FAULT_BUILD)/report.txt) > /dev/null; then \
+	    echo "check-power-tiles-case-fault: the comparison missed the old case"; exit 1; \
+	fi
+	@for check in words writes reads 'sample bus' power; do \
+	    grep -qE "^case $$check +FAIL " $(POWER_CASE_FAULT_BUILD)/report.txt \
+	        || { echo "check-power-tiles-case-fault: the comparison failed, but not on the case's $$check"; exit 1; }; \
+	done
+	@echo "check-power-tiles-case-fault: the comparison caught the old case:"
+	@grep -E '^(bench alone|case [a-z ]+) ' $(POWER_CASE_FAULT_BUILD)/report.txt

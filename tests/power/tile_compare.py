@@ -40,6 +40,14 @@ PORTS = [
 BY_TILE = [("coef_value_in[]", "toggles"), ("grad_sum_in[]", "toggles"), ("grad_seen_in", "duty"),
            ("result_in[]", "toggles"), ("sample_out[]", "toggles")]
 
+# Rates of the tile's sign-off case that must match every tile in the slice
+CASE_PORTS = [
+    ("words", "sample_valid_in", "duty", "a cycle"),
+    ("writes", "coef_wr_in", "duty", "a cycle"),
+    ("reads", "grad_rd_in", "duty", "a cycle"),
+    ("sample bus", "sample_in[]", "toggles", "toggles a bit and cycle"),
+]
+
 
 def column_of(group):
     if group is None or group == "hardened tiles":
@@ -80,8 +88,20 @@ def total_of(path):
     return 1e3 * float(json.loads(pathlib.Path(path).read_text())["Total"]["total"])
 
 
-def signoff_figure(folder):
-    return float(json.loads((folder / "report.json").read_text())["figures"]["power_mw"])
+def signoff_figure(folder, figure="power_mw"):
+    return float(json.loads((folder / "report.json").read_text())["figures"][figure])
+
+
+def signoff_run(folder):
+    """The bench run on which a passed sign-off power check priced the level."""
+    check = json.loads((folder / "report.json").read_text())["checks"]["power"]
+    if check["status"] != "pass":
+        raise ReportError(f"{folder}/report.json: the power check did not pass ({check['status']})")
+    for item in check["items"]:
+        match = re.search(r" on the run (.+), mode \S+, corner \S+$", item["text"])
+        if item["name"] == "total" and match:
+            return match.group(1)
+    raise ReportError(f"{folder}/report.json: the power check names no run")
 
 
 class Level:
@@ -154,6 +174,11 @@ def main():
     parser.add_argument("--full", required=True, type=pathlib.Path, help="power.json of the idle check's full-load run")
     parser.add_argument("--period-ns", required=True, type=float)
     parser.add_argument("--tolerance-pct", required=True, type=float)
+    parser.add_argument("--case", required=True, help="the tile's full-load case, which sign-off must price")
+    parser.add_argument("--rate-tolerance-pct", required=True, type=float,
+                        help="largest difference of a rate of the case from any tile's in the slice")
+    parser.add_argument("--power-tolerance-pct", required=True, type=float,
+                        help="largest difference of sign-off's figure from the mean tile alone on the slice's dump")
     parser.add_argument("--report", required=True, type=pathlib.Path)
     arguments = parser.parse_args()
 
@@ -172,7 +197,9 @@ def main():
         tile_domain, tile_gates = clock_domains(tile_cells, tile_outputs, tile_loads, "clk")
         top_domain, top_gates = clock_domains(top_cells, top_outputs, top_loads, "clk")
         tile_figure = signoff_figure(arguments.tile_signoff)
+        tile_run = signoff_run(arguments.tile_signoff)
         top_figure = signoff_figure(arguments.top_signoff)
+        top_tiles_figure = signoff_figure(arguments.top_signoff, "macro_power_mw")
 
         # Sign-off: the tile on its bench, the top's own cells on the slice's workload
         bench_ports = read_signoff_activity(arguments.tile_signoff / "activity/activity.tcl")
@@ -225,10 +252,17 @@ def main():
           f"{bench.total * 1e3:.3f} mW in the tile's sign-off table, {tile_figure:.3f} mW signed off")
     check("bench alone", close(bench_alone, tile_figure),
           f"{bench_alone:.3f} mW for the tile alone on its bench's rates, {tile_figure:.3f} mW signed off")
+    # The top's sign-off counts each tile at the figure of the tile's run that
+    # it was given, which the tile's present run may have replaced.
+    top_tile = top_tiles_figure / hardened if hardened else 0.0
+    check("top table", hardened == len(TILES) and close(signoff_top.total * 1e3 + top_tiles_figure, top_figure),
+          f"{signoff_top.total * 1e3:.3f} mW of own cells and {hardened} tiles at {top_tile:.3f} mW "
+          f"give {signoff_top.total * 1e3 + top_tiles_figure:.2f} mW, {top_figure:.2f} mW signed off")
     signoff_slice = signoff_top.total * 1e3 + hardened * tile_figure
-    check("top table", hardened == len(TILES) and close(signoff_slice, top_figure),
-          f"{signoff_top.total * 1e3:.3f} mW of own cells and {hardened} tiles at {tile_figure:.3f} mW "
-          f"give {signoff_slice:.2f} mW, {top_figure:.2f} mW signed off")
+    notes = []
+    if not close(top_tile, tile_figure):
+        notes.append(f"The top's sign-off counts each tile at {top_tile:.3f} mW, the tile's sign-off run gives "
+                     f"{tile_figure:.3f} mW; with it the top's sign-off would give {signoff_slice:.2f} mW.")
     missing = [tile for tile in TILES if tiles[tile].cells != len(tile_cells)]
     check("slice tiles", not missing,
           "every tile holds all of its " + str(len(tile_cells)) + " cells" if not missing else
@@ -238,6 +272,26 @@ def main():
     full_total = total_of(arguments.full)
     check("slice table", close(flat_total, slice_total) and close(flat_total, full_total),
           f"{flat_total:.3f} mW in the table, {slice_total:.3f} mW in its run, {full_total:.3f} mW in the idle check's run")
+
+    # Sign-off's case against the slice
+    case = re.search(r"(?:^|,)case=([^,]+)", tile_run)
+    check("case run", case is not None and case.group(1) == arguments.case,
+          f"sign-off priced the tile on the run {tile_run}; the full-load case is {arguments.case}")
+    for label, port, kind, unit in CASE_PORTS:
+        figure = port_figure(bench_ports, "", port, kind, frequency)
+        values = [port_figure(slice_activity, f"{tile}/", port, kind, frequency) for tile in TILES]
+        if figure is None or None in values:
+            check(f"case {label}", False, f"{port} is missing from sign-off's activity or from a tile's in the slice")
+            continue
+        apart = max(abs(figure - value) / value if value else float("inf") for value in values)
+        check(f"case {label}", apart <= arguments.rate_tolerance_pct / 100,
+              f"{figure:.3f} {unit} on the case, {min(values):.3f} to {max(values):.3f} in the 16 tiles, "
+              f"at most {100 * apart:.2f}% apart (limit {arguments.rate_tolerance_pct:g}%)")
+    mean_alone = statistics.mean(alone[tile].total for tile in TILES) * 1e3
+    apart = (tile_figure - mean_alone) / mean_alone
+    check("case power", abs(apart) <= arguments.power_tolerance_pct / 100,
+          f"{tile_figure:.3f} mW signed off on the case, {mean_alone:.3f} mW for the mean tile alone "
+          f"on the slice's dump, {100 * apart:+.2f}% (limit {arguments.power_tolerance_pct:g}%)")
     verdict = "PASS" if all(good for _, good, _ in checks) else "FAIL"
 
     # ------------------------------------------------------------------------
@@ -250,6 +304,7 @@ def main():
     lines = ["Tile power in the gate-level slice against the tile's own sign-off run, TT, mode func", "",
              f"{'check':<18} {'verdict':<8} figures"]
     lines += [f"{name:<18} {'PASS' if good else 'FAIL':<8} {text}" for name, good, text in checks]
+    lines += [""] + notes if notes else []
 
     # Totals by tile
     lines += ["", "1 Power by tile (mW). 'alone' is the tile netlist priced by itself, driven and loaded as in",
