@@ -422,30 +422,41 @@ POWER_CORNER_RESULTS := $(foreach run,full idle,$(foreach corner,$(POWER_REPORT_
 
 .PHONY: power-corners
 
-# The slice's power at every corner: a table, which fails on a missing or
-# unread figure.
+# The slice's power at every corner, then full-load power by group at every
+# corner (below): tables, which fail on a missing or unread figure.
 power-corners: $(POWER_CORNER_RESULTS)
 	@python3 tests/power/corner_table.py --report $(POWER_BUILD)/corners.txt \
 	    --simulated "$(strip $(POWER_SIMULATED))" --wires "$(FLAT_WIRES)" \
 	    $(foreach corner,$(POWER_REPORT_CORNERS),--corner $(corner) \
 	    $(call power_corner_folder,full,$(corner)) $(call power_corner_folder,idle,$(corner)))
+	@echo
+	@python3 tests/power/load_groups.py --report $(POWER_BUILD)/load_groups.txt --tolerance-pct $(POWER_TILES_TOL_PCT) \
+	    --period-ns $(POWER_PERIOD_NS) --tile-netlist $(FLAT_INPUT)/eq_tile.v --top-netlist $(FLAT_INPUT)/shamal_eq.v \
+	    --tile-signoff $(POWER_TILE_SIGNOFF) --case '$(POWER_TILE_CASE)' --typical $(POWER_CORNER) \
+	    --simulated "the whole slice at gate level (shamal_eq over 16 eq_tile netlists) on the workload case" \
+	    --wires "$(FLAT_WIRES)" \
+	    $(foreach corner,$(POWER_REPORT_CORNERS),--corner $(corner) $(call power_tiles_folder,bench,$(corner)) \
+	    $(call power_tiles_folder,slice,$(corner)) $(call power_corner_folder,full,$(corner)))
 
 # ============================================================================
 # Power by group
 # ============================================================================
 
 # Each level's power by group and its registers' clock edges and changes,
-# from the tables and activity of its last sign-off run.
+# from the tables and activity of its last sign-off run. The tile's is the
+# run that the tile power check reads.
 POWER_GROUP_LEVELS := eq_tile shamal_eq
 power_group_netlist = $(FLAT_FINAL_$(1))/$(1).v
+power_group_signoff_eq_tile   = $(POWER_TILE_SIGNOFF)
+power_group_signoff_shamal_eq = $(FLAT_SIGNOFF_shamal_eq)
 
 .PHONY: power-groups
 
 power-groups:
 	@mkdir -p $(POWER_BUILD)
 	@$(foreach level,$(POWER_GROUP_LEVELS), \
-	    python3 tests/power/power_groups.py --instances $(FLAT_SIGNOFF_$(level))/power/instances.tsv \
-	        --activity $(FLAT_SIGNOFF_$(level))/activity/activity.tcl --netlist $(call power_group_netlist,$(level)) \
+	    python3 tests/power/power_groups.py --instances $(power_group_signoff_$(level))/power/instances.tsv \
+	        --activity $(power_group_signoff_$(level))/activity/activity.tcl --netlist $(call power_group_netlist,$(level)) \
 	        --period-ns $(POWER_PERIOD_NS) --title "$(level): power by group at TT on the sign-off workload" \
 	        --report $(POWER_BUILD)/groups_$(level).txt > /dev/null || exit 1;)
 	@echo "power-groups: $(foreach level,$(POWER_GROUP_LEVELS),$(POWER_BUILD)/groups_$(level).txt)"
@@ -474,9 +485,13 @@ POWER_TILE_SCRIPTS   := tests/power/tile_alone.tcl tests/power/power_tables.tcl 
 POWER_SLICE_SCRIPTS  := tests/power/slice_instances.tcl tests/power/slice_power.tcl tests/power/power_tables.tcl \
     tests/flat/slice_design.tcl tools/flat.mk
 
+# Runs at the slow and fast corners go to folders named with the corner,
+# those at the typical corner to plain ones.
+power_tiles_folder = $(POWER_TILES_BUILD)/$(1)$(if $(filter $(2),$(POWER_CORNER)),,_$(2))
+
 # slice_instances_rule(corner): the full-load dump cell by cell
 define slice_instances_rule
-$(POWER_TILES_BUILD)/slice/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLAT_TIMED)/eq_tile.v \
+$(call power_tiles_folder,slice,$(1))/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLAT_TIMED)/eq_tile.v \
     $(FLAT_TIMED)/shamal_eq.v $(FLAT_INPUT)/eq_tile_$(1).spef $(FLAT_INPUT)/shamal_eq_$(1).spef $(TOP_SDC_FILE) \
     $(POWER_SLICE_SCRIPTS)
 	@mkdir -p $$(@D)
@@ -491,7 +506,7 @@ $(POWER_TILES_BUILD)/slice/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLA
 	    || { tail -n 20 $$(@D)/power.log; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call slice_instances_rule,$(POWER_CORNER)))
+$(foreach corner,$(POWER_REPORT_CORNERS),$(eval $(call slice_instances_rule,$(corner))))
 
 # tile_alone_run(label, corner, tile sign-off run, activity settings)
 define tile_alone_run
@@ -513,7 +528,8 @@ $(1)/instances.tsv: $(FLAT_TIMED)/eq_tile.v $(FLAT_INPUT)/eq_tile_$(2).spef $(3)
 	$$(call tile_alone_run,bench rates,$(2),$(3),TILE_BENCH_ACTIVITY=$(3)/activity/activity.tcl)
 endef
 
-$(eval $(call tile_bench_rule,$(POWER_TILES_BUILD)/bench,$(POWER_CORNER),$(POWER_TILE_SIGNOFF)))
+$(foreach corner,$(POWER_REPORT_CORNERS), \
+    $(eval $(call tile_bench_rule,$(call power_tiles_folder,bench,$(corner)),$(corner),$(POWER_TILE_SIGNOFF))))
 
 $(POWER_TILES_BUILD)/alone/%/instances.tsv: $(POWER_BUILD)/full/activity.vcd $(FLAT_TIMED)/eq_tile.v \
     $(FLAT_INPUT)/eq_tile_$(POWER_CORNER).spef $(POWER_TILE_SIGNOFF)/power/ports.sdc $(POWER_TILE_SCRIPTS)
@@ -585,3 +601,15 @@ check-power-tiles-case-fault: $(POWER_TILES_RUNS) $(POWER_CASE_FAULT_BUILD)/benc
 	done
 	@echo "check-power-tiles-case-fault: the comparison caught the old case:"
 	@grep -E '^(bench alone|case [a-z ]+) ' $(POWER_CASE_FAULT_BUILD)/report.txt
+
+# ============================================================================
+# Full-load power by group at every corner
+# ============================================================================
+
+# The tile alone on its sign-off case, the top's own cells and the whole
+# slice in the full-load dump, by group, at the slow, typical and fast
+# corners. power-corners prints this table after the slice's totals.
+POWER_LOAD_GROUP_RUNS := $(foreach corner,$(POWER_REPORT_CORNERS), \
+    $(call power_tiles_folder,bench,$(corner))/instances.tsv $(call power_tiles_folder,slice,$(corner))/instances.tsv)
+
+power-corners: $(POWER_LOAD_GROUP_RUNS) tests/power/load_groups.py
