@@ -314,6 +314,18 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 0
      - 3,196 tile, 3,219 top's own; 3,182 tile, 2,995 top's own
+   * - R26
+     - ``2874c4c``
+     - tile on its full-load case ``tile_load``, top's own cells and whole
+       slice at gate level, both grades, by group at SS, TT and FF
+     - power of the release 1.6 builds; tile 13.377 and 14.385 mW at TT,
+       above its goals
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, written by the sign-off command with ``--record``, and

@@ -65,7 +65,7 @@ power).
 | Skew through the hierarchy | at most 100 ps | | 64.2 ps at SS, 44.6 ps at FF, 48,711 registers | | 65.1 ps at SS, 59.3 ps at FF | `check-flat` |
 | SLVT share | at most 32% per level | 5.97% | 3.26% of the top's own cells | 9.35% | 6.14% | `check-vt` on the routed DEFs |
 | Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.40%, bumps as points on M9 | 0.21% | 1.54% | sign-off |
-| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 11.39 mW | 195.76 mW | 12.25 mW | 210.33 mW | sign-off goal `power_mw` |
+| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 13.38 mW on `tile_load` (R26), 11.39 on `tile_xi` | 195.76 mW | 14.39 mW (R26), 12.25 | 210.33 mW | sign-off goal `power_mw` |
 | Whole slice at gate level, full load, the figure to budget | | 12.61 to 13.13 mW a tile in the slice | 183.6, 221.5 and 288.4 mW at SS, TT and FF | 13.54 to 14.10 mW | 198.1, 237.3 and 308.9 mW | `power-corners`, `check-power-tiles`, R24 |
 | Idle power | at most 15% of full load | | 3.79% at TT | | 4.15% at TT | `check-idle-power` |
 | Registers clocked at idle | only the groups of plan section 5 | 6 groups in each tile | 65 groups of the top's own | 6 groups | 65 groups | `check-idle-clocks` |
@@ -113,6 +113,13 @@ and the routed top against its RTL), view, spare and abstract checks,
 each seen to fail once on a planted fault. The 1.2 GHz grade needed no
 RTL change; its timing plan was reviewed before any change (findings G-1
 to G-10).
+
+After release 1.6 sign-off prices the tile on its full-load case
+`tile_load` (run R26). There the tile draws 13.38 mW at 1.125 GHz and
+14.39 mW at 1.2 GHz at TT, above its goals of 12.5 and 13.33 mW, so its
+sign-off fails the power goal until a design change. The top's next
+sign-off, which counts each tile at that figure, will give about 227.6
+and 244.5 mW against 213.4 and 227.6 mW.
 
 Open or listed, each with its figure and reason in the release note:
 
@@ -196,9 +203,9 @@ target.
 | `make metal-final`, `make metal-signoff` | the metal-only trial on the routed tile: a register with room and the nearest free inverter pair chosen by query, the change made, its GDS and views in `build/eq_tile_metal/final`, and its sign-off run (`signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` with `GRADE=1200`); not part of `make signoff` |
 | `make eco-sources`, `make eco-final`, `make eco-signoff`, `make eco-checks` | ECO 2 of release 1.6: the patches of `eco/` applied to a copy of the sources with its cases, the change made on the routed top of release 1.5 (`eco/cell_logic.txt`), its GDS, abstract, views and pictures in `build/eco2/final`, its sign-off run (`signoff/shamal_eq_eco2.toml`) and every own check of the slice on the changed top |
 | `make signoff-base` | the sign-off run of the routed top of release 1.5, from which ECO 2 starts |
-| `make check-power-tiles` | every tile's power in the running slice against its own bench, by group (`check-power-tiles-fault` plants a fault) |
+| `make check-power-tiles` | every tile's power in the running slice against its own bench, by group, and the tile's full-load case against the slice's tiles in rates and power (`check-power-tiles-fault` and `check-power-tiles-case-fault` plant faults) |
 | `make check-flat`, `make check-views` | flat timing of every path of the slice; the slice's timing view against the routed slice |
-| `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF |
+| `make power-groups`, `make power-corners` | each level's sign-off power by group and register group; the whole slice's power at SS, TT and FF, and full-load power by group of the tile on its case, the top's own cells and the slice at each corner |
 | `make check-idle-power`, `make check-idle-clocks`, `make check-idle-hold` | idle power of the whole slice against full load; the registers clocked at idle in every tile and the top against the plan's list; tile signals that change at idle on the RTL |
 | `make tile-depth` | logic depth either side of each register group of the placed tile at SS |
 | `make activity` | the dumps of each level's ports on its workload, by which synthesis and layout price power |
