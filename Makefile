@@ -81,7 +81,7 @@ SIGNOFF_CHECKS := check-flow check-reset check-reset-fault check-scan-tile check
     check-scan-top check-scan-top-fault check-flat check-flat-fault check-flat-port-fault \
     check-views check-views-fault check-views-wire-fault check-idle-power check-idle-power-fault \
     check-idle-clocks check-idle-clocks-fault check-idle-hold check-idle-hold-fault power-corners power-groups \
-    check-power-tiles check-power-tiles-fault check-vt check-vt-fault \
+    check-power-tiles check-power-tiles-fault check-power-tiles-case-fault check-vt check-vt-fault \
     'check-vt CHECK_VT_DESIGNS="$(SIGNOFF_VT_DESIGNS)"' check-equiv check-equiv-fault \
     check-equiv-slice check-equiv-slice-fault tile-spares-final top-spares top-spares-fault check-lef check-lef-fault
 

@@ -906,7 +906,7 @@ registers as the grid alone would, and the check must fail on the form's
 lines.
 
 The figures of the following table come from the routed top of each grade
-in run R26. A distance is the farthest of a rail's gates from a source or
+in run R27. A distance is the farthest of a rail's gates from a source or
 from a gate that it chains to.
 
 .. list-table:: Metal-only form of ECO 2 on the routed top

@@ -315,6 +315,18 @@ figure. Each run has a record of its own in this folder.
      - 0
      - 3,196 tile, 3,219 top's own; 3,182 tile, 2,995 top's own
    * - R26
+     - ``2874c4c``
+     - tile on its full-load case ``tile_load``, top's own cells and whole
+       slice at gate level, both grades, by group at SS, TT and FF
+     - power of the release 1.6 builds; tile 13.377 and 14.385 mW at TT,
+       above its goals
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - R27
      - ``3b9ccc8``
      - top at both grades, spare clusters of the metal-only form of ECO 2
        beside the settings registers

@@ -1,5 +1,5 @@
 ===========================================================
-R26 Spares beside the core side's settings registers
+R27 Spares beside the core side's settings registers
 ===========================================================
 
 Release 1.6 found that the top's grid of spare clusters left the core
