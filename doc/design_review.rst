@@ -38,7 +38,18 @@ write, step 15 with freeze, idle and in a follower, each reset alone in
 mid-traffic with an access after it, seeds, readbacks and broadcasts of a
 held index, spares within reach and the new paths' slack at both grades
 (findings ECO2-1 to ECO2-10). Finding ECO2-11 is the metal-only miss of
-that change, set against plan section 10. Each
+that change, set against plan section 10. The proposed changes of release
+1.7 (a full-load power case for the tile, power recovery, ECO 2 in the RTL
+and a spare plan at the top) were reviewed before any change by working
+cases through the requirements, the interface specification, the plan and
+the proposal with the release 1.6 builds of both grades: the case's rates
+against each of the 16 tiles of the slice's dump, each power change at SS
+and FF at both levels and flat, idle, scan, register sites, SLVT, static
+drop, ECO 2's hold after the fold, and the spare plan's counts, distances
+and area (findings FL-1 to FL-14). The hold after the fold was found to
+agree with the interface specification, sections 3.4 and 6.2, and with the
+patched model, with a bench part for each of its cases, and the fixes of
+these findings are proposed for release 1.7 and not yet in the plan. Each
 finding below gives the failing case, its severity, the fix now in the plan
 or the interface document, and the bench run or check that covers it.
 Bench runs are named as in the Shamal-EQ verification plan, section 3.1,
@@ -651,3 +662,255 @@ and those of release 1.2 as in its section 8.
        later spare plan should count the changes near registers that fan
        out to several engines, not only logic cells by square.
      - run R23
+   * - FL-1
+     - The worst setup path of the 1.2 GHz top (+3.0 ps at sign-off) runs
+       from ``u_core_side.u_set_req_sync.q`` through the next-value net of
+       ``u_core_side.settings[49]`` (``OAI22x1`` ``_16198_``), which also
+       drives input B of ECO 2's ``eco_r0_tap_held_gate``, into
+       ``u_engine_0.step_shift[10]``. Flat timing at SS lists eight of its
+       ten worst paths in this class, at +0.28 to +9.30 ps. Run R23 and the
+       release note, section 1.6.2, give the engines' broadcast paths as the
+       worst and none through the change. The folded line reads the same
+       next-value steps in every engine, so it adds an endpoint to this
+       class, and the proposal gives no figure for it at either grade.
+     - serious
+     - The hold is decided at the slot's edge from registered values. The
+       core side keeps one flag for each rail and class, loaded with the
+       settings from the ring side's held settings, and the engine drops its
+       update when the flag of the slot's class is set. Settings that load
+       at ``s <= n - 1`` still decide slot ``n``, and no decode hangs on a
+       next-value net. Run R23 and the release note are corrected, and the
+       respin's run record gives this class's slack at both grades.
+     - model tests of the hold; runs ``ring`` (part ``hold_edges``) and
+       ``saturation`` (parts ``hold_modes`` and ``hold_resets``) at both
+       grades; sign-off ``slack`` of the 1.2 GHz top; ``check-flat`` with
+       ``GRADE=1200``
+   * - FL-2
+     - Without ``SDFHx2`` to ``SDFHx4`` (candidate 3), 336 registers of the
+       1.125 GHz tile (321 ``SDFHx2``, 11 ``SDFHx3``, 4 ``SDFHx4``) and 332
+       at 1.2 GHz lose their drive, where the breakdown names ``SDFHx1`` and
+       ``SDFHx2`` only. Among them are ``u_slicer.error_q`` (``SDFHx4``
+       SLVT), which starts sign-off's worst path at both grades (into
+       ``u_gradient.acc_q[270]``, +24.5 and +10.8 ps), and 93 ``coef_q`` and
+       146 ``operand_q`` bits of the S2 path (``coef_q[179]`` at 11.1 fF,
+       +16.1 ps in the flow at 1.125 GHz). By the kit's tables at SS an
+       ``SDFHx1`` takes 29 ps more than the SLVT ``SDFHx4`` at 7.8 fF (56.6
+       to 85.7 ps) and 20 ps more than an LVT ``SDFHx2`` at 11.1 fF, so the
+       1.2 GHz tile would start near -18 ps. Its repair buffers would need
+       room where that tile keeps 0.14 point placed (64.99 against 65.13%)
+       and 0.16 point routed (66.97 against 67.13%).
+     - serious
+     - No ban by cell. A register is sized down only under the limits of the
+       threshold-voltage recovery, one batch at a time, and the error,
+       coefficient and operand registers keep their drive. The register
+       columns keep their gap of 0.324 um, in which repair may still size a
+       fixed register up.
+     - sign-off ``slack`` of ``eq_tile`` and ``eq_tile_1200``;
+       ``tile-check`` of the placed and routed tile at both grades
+   * - FL-3
+     - At 1.125 GHz the 32 step bits of the 1.6 top spread over x 295.5 to
+       351.8 um and y 2.4 to 146.6 um. Within 50 um of a step bit stand 26
+       NAND2, 26 NOR2, 26 inverters, 13 AO22 and 13 buffers, and within
+       50 um of each rail's own bits at least 6, 6, 6, 3 and 3, so the 1.6
+       top passes the proposed count, although the three metal-only forms
+       missed setup on it by 156, 107 and 89 ps. Rails 1 and 3, whose bits
+       stand within 8 um of each other, count the same 6 NAND2 where they
+       need 8. The forms failed by the wire that their first gates hung on
+       the next-value nets, about 0.8 ps a micrometre at SS (3.1 ps a fF
+       for ``OAI22x1``, and 33 fF on up to 128 um in run R23), which a reach
+       of 50 um does not bound. Only at 1.2 GHz, with 8 NAND2 within 50 um,
+       does the planted 1.6 DEF fail.
+     - serious
+     - The check gives each spare to one copy of the form, so that no spare
+       counts for two rails, and holds each first gate to a distance
+       derived from the slack of the net it loads. The form reads registered
+       nets (finding FL-1), not next-value nets. The planted fault that
+       takes one needed spare out of a rail's group must fail at each grade.
+     - ``top-spares`` and ``top-spares-fault`` with the form's check at both
+       grades; a metal-only trial of the form on the routed 1.7 top of each
+       grade, to be added as the tile's trial is
+   * - FL-4
+     - The recovery leaves registers and clock gates out because each sets
+       the clock-to-q of every path it launches and the setup of every path
+       it ends, and candidate 1 does not answer that reason. At SS an LVT
+       ``SDFHx1`` turned RVT launches 26.8 ps later at 3 fF (79.1 to
+       105.9 ps) and needs 11.3 ps more setup, and at FF it launches 10.8 ps
+       later and its scan input needs 1.2 to 1.9 ps more hold. The candidate
+       filter reads output slack only, and a batch is accepted on each
+       scene's worst slack alone. At 1.2 GHz that worst lies below the 20 ps
+       margin (tile +10.8, top +3.0 ps), so a batch of 256 cells may take
+       any number of paths from 20 ps down to it, and flat timing (+0.28 ps)
+       has no guard. The tile's worst hold is a scan link (``store_q[259]``
+       to ``store_q[507]``, +5.67 ps at FF, and +7.07 ps at 1.2 GHz), which
+       the limit of 5 ps lets the recovery spend, and no hold repair follows
+       it in the tile's route stage.
+     - moderate
+     - Registers are recovered in a pass of their own whose filter reads
+       the slack at D and at Q against the margin plus the flavour's cost
+       (about 27 and 11 ps at SS). A batch is kept only while no endpoint
+       that had the margin falls below it. Registers that capture a scan
+       link are left out, or hold is repaired after the recovery.
+     - ``make tile-recover-trial`` at both grades, with the count of
+       endpoints below the margin in its log; sign-off ``slack`` in
+       ``shift`` at FF; ``check-flat`` at both grades
+   * - FL-5
+     - The candidates are judged at placement or global route of the tile
+       and by the tile's power, which cannot see the slice. RVT tree
+       buffers are about 26% slower at SS and 16% at FF (``BUFx8``, 39.5 to
+       49.9 ps and 22.6 to 26.2 ps), and the tile's path to
+       ``u_coefs.coef_q[179]`` holds 179 ps of tree buffers at SS, so the
+       tile's registers would see their clock about 47 ps later at SS and
+       15 ps later at FF against the top's registers (candidate 2). That
+       moves the skew through the hierarchy (64.2 and 65.1 ps at SS against
+       100), flat hold at FF (+5.6 and +6.5 ps) and every hop between the top
+       and tiles (``r``, 0) and (``r``, 3). A port register turned RVT moves
+       the tile's timing views by up to 27 ps at SS. Idle power is measured
+       only on the routed slice.
+     - moderate
+     - A candidate is taken only from a build of the slice on it, with the
+       top timed against the candidate tile's SS and FF views, flat timing
+       and skew at both grades, and idle power and the registers clocked at
+       idle at every corner.
+     - ``check-flat``, ``check-idle-power``, ``check-idle-clocks`` and
+       ``power-corners`` at both grades on the trial's slice; top sign-off
+       at 1.2 GHz
+   * - FL-6
+     - Sign-off prices the top's own cells over the whole workload case
+       (4,535 ns), of which the engines adapt in 3,150 cycles, so they count
+       13.59 mW where the slice's window gives 15.88 mW (14.30 against
+       16.46 mW at 1.2 GHz). With the tile on the full-load case the slice's
+       figure becomes 16 x 13.377 + 13.59 = 227.6 mW, a tile at full load
+       beside a top at part load, where the top at full load gives
+       229.9 mW.
+     - moderate
+     - The top's power run covers the edges of the tile's case (3,999 to
+       4,998 of the workload case), from 3551.556 to 4439.556 ns at
+       1.125 GHz and from 3327.584 to 4159.584 ns at 1.2 GHz.
+     - sign-off ``power`` of the top at both grades; a line of
+       ``check-power-tiles`` that compares the top's own cells in sign-off
+       with those of the slice's window
+   * - FL-7
+     - Sign-off's first figure on ``tile_load``, 13.377 mW, lies 0.100 mW
+       (0.75%) above the 13.277 mW that ``u_tile_r0_c3`` draws alone on the
+       slice's dump over the same edges, although the case replays that
+       tile's ports and the bench's own replay (``bench alone``) agrees with
+       sign-off to 0.001 mW. The proposed bound of 3% on the mean of the 16
+       tiles (13.285 mW) accepts 12.89 to 13.68 mW and cannot show the
+       cause.
+     - moderate
+     - The cause is found before the case is taken. ``check-power-tiles``
+       compares sign-off's figure with the alone figure of the tile that the
+       case replays within 0.1%, as it does for the bench.
+     - ``check-power-tiles`` (a line for the replayed tile)
+   * - FL-8
+     - The four rates that the check compares (word, write and read duty,
+       sample bus toggles) are the same in all 16 tiles (1.000, 1.000, 1.000
+       and 0.499), so no case taken from another tile can fail them. The
+       inputs that differ are left out. Coefficient values toggle on 0.302
+       (row 1) to 0.507 (row 2), gradient sums on 0 (column 0) to 0.527,
+       and results on 0, 0.123, 0.247 and 0.373 by column, so a bound of 2%
+       against each of the 16 tiles cannot hold for them. A replay of
+       ``u_tile_r0_c0``, whose sum and result inputs are tied, passes every
+       line (12.995 mW, 2.2% below the mean), while the planted fault
+       (``tile_xi``) differs by 21% in its word rate.
+     - moderate
+     - Every tile input, these four included, is compared with the tile that
+       the case replays (``u_tile_r0_c3``, with 0.337, 0.519, 1.000 and
+       0.371 for ``coef_value_in``, ``grad_sum_in``, ``grad_seen_in`` and
+       ``result_in``) within 2%. The planted fault is a replay of
+       ``u_tile_r0_c0``.
+     - ``check-power-tiles``, ``check-power-tiles-fault``
+   * - FL-9
+     - ``u_tile_r0_c3`` lies near the mean (13.277 against 13.285 mW) because
+       two differences cancel. Its row's coefficient values toggle on 0.337,
+       so its data logic draws 3.258 mW against 3.416 to 3.441 mW in row 2,
+       while its column's result inputs toggle most (0.371) and its mapping
+       buffers draw 1.273 against 1.251 mW. Eight tiles draw more, up to
+       13.621 mW (``u_tile_r2_c3``, +2.6%), and 14.654 mW at 1.2 GHz. The
+       tile's goal (12.5 and 13.33 mW) holds for each instance, but it is
+       judged on one that half the tiles exceed by up to 0.344 mW.
+     - moderate
+     - The sign-off case stays the mean tile, which the slice's sum needs.
+       ``check-power-tiles`` also holds the heaviest tile alone to the
+       tile's goal and reports it, and the tile's static drop is given at
+       that tile's current (0.240% at 11.385 mW scales to about 0.29%,
+       within 0.5%).
+     - ``check-power-tiles`` (a line for the heaviest tile); sign-off ``ir``
+       of the tile
+   * - FL-10
+     - On the full-load case the tile stands at 13.377 mW against 12.5
+       (+7.0%) and the slice at 227.6 mW against 213.4 (+6.7%). The slice's
+       goal needs the tile at (213.4 - 13.59) / 16 = 12.488 mW, or 12.345 mW
+       with the top at full load (finding FL-6), 0.89 to 1.03 mW below the case.
+       The only measured candidate saved 0.157 mW (1.4%, on ``tile_xi``),
+       the RVT tree is taken as a dead end and the register drive has no
+       estimate. No 1.2 GHz figure is given, where the same tile alone draws
+       14.278 against 13.33 mW.
+     - moderate
+     - Each candidate gets an estimate from the breakdown (registers
+       5.16 mW, clock tree 1.45 mW, logic 6.46 mW) before its trial, and the
+       1.2 GHz figure is measured. The proposal states that the goals will
+       stand in ``signoff/pending`` unless the estimates reach the gap, and
+       names its three attempts.
+     - sign-off ``goals`` of both levels at both grades; ``signoff/pending``
+       with the best figure and its cause
+   * - FL-11
+     - The group's kinds leave out the second buffer of a long net (rail 0
+       at 1.2 GHz, 210 um, 386 ps of slew against 320). The inverter of
+       ``return_seen`` and the NOR2 of the seen flag belong beside each
+       engine's ``gradient_seen`` (y 45 to 218 um), up to 210 um from the
+       step bits, and the class select comes from
+       ``u_sweep.prefetch_kernel``, which stands 210 um from the bits of
+       rails 1 and 3 at 1.125 GHz. At that grade the bits stand in two
+       places (rail 0 at y 79 to 147 um, the others at y 2 to 75 um). Made
+       of whole clusters of plan section 10.1, 16 NAND2 take 8 clusters
+       (15.75 um2), which puts the 1.2 GHz top at (76.76 + 15.75) /
+       (2,994.9 + 15.75) = 3.07%, over 3%, with 16 more flops clocked at
+       idle (about 32 uW at TT).
+     - moderate
+     - Each rail gets a group of the form's own kinds beside its step bits,
+       found by query after placement (4 NAND2, 2 NOR2, 1 AO22 and
+       1 buffer, with their ties, about 3.4 um2 for the four rails and
+       2.67% at 1.2 GHz, no flops). The seen flag's gates are counted at
+       each engine and the second buffer along the long net, from the
+       grid's clusters.
+     - ``top-spares`` at both grades, with the spare share of the top's
+       spare report
+   * - FL-12
+     - The case's window (91.464 to 979.464 ns) opens half a period before
+       tile edge 103 (91.908 ns), where the slice's window opens at edge
+       3,999 itself (3551.556 ns). It therefore counts the input changes for
+       slice edges 3,999 to 4,998 where the slice counts those for 4,000 to
+       4,999, and it loses what settles later than 444 ps after the last
+       edge. Run R24 gives the window as cycles 4,000 to 5,000.
+     - minor
+     - The window runs from 91.908 to 979.908 ns at 1.125 GHz and from
+       86.112 to 918.112 ns at 1.2 GHz. Run R24 and the integration notes
+       name the edges 3,999 to 4,998.
+     - ``check-power-tiles`` (the line of finding FL-7)
+   * - FL-13
+     - Larger repair margins (candidate 3) swap cells to SLVT before the
+       recovery returns them, and the share is checked at placement as well.
+       The placed 1.2 GHz tile stands at 24.25% and the placed top at 19.61%
+       against 32%, so 7.75 points (1,720 of 22,181 cells) are all the room
+       in the tile, whose share rose by 12.5 points in one release before
+       (finding R7-1).
+     - minor
+     - Each margin trial reports the SLVT share of the placed and the final
+       DEF at both grades, and a margin is kept only below 32% at placement.
+     - ``check-vt`` and ``check-vt-fault`` with ``GRADE=1200``
+   * - FL-14
+     - After the fold no configuration shows that the hold parts catch a
+       missing hold, as each did on the 1.5 RTL in release 1.6, and the
+       documents still describe the change as patches in ``eco/`` beside
+       unchanged cases. The verification plan gives four tile cases
+       (section 4) and twelve slice cases of 75,285 core cycles (section 6),
+       where its table already sums to 74,485, and the fold and the new case
+       give five tile cases and 96,270 core cycles (``ring`` 17,750,
+       ``saturation`` 19,550).
+     - minor
+     - The top's configurations of both grades gain a fault that patches
+       the line back to release 1.5's and must fail runs ``ring`` and
+       ``saturation``. The verification plan (sections 4, 6 and 11), the
+       release note and the README follow the fold.
+     - sign-off ``bench`` with that fault at both grades; document change
