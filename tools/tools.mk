@@ -12,7 +12,8 @@ SYNTH_SCRIPT := tools/synth.tcl
 # --no-guess turns an SDC line that matches nothing (SDC-002) into an error.
 # The run record states how the run ended and hashes its inputs and outputs.
 # $(1) is the run record, $(2) an optional script in place of SYNTH_SCRIPT.
-SYNTH_RUN = SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+# $(3) names a level whose power weight differs (SYNTH_POWER_WEIGHT_$(3)).
+SYNTH_RUN = SYNTH_POWER_WEIGHT=$(if $(3),$(SYNTH_POWER_WEIGHT_$(3)),$(SYNTH_POWER_WEIGHT)) SYNTH_EFFORT=$(SYNTH_EFFORT) \
     $(SYNTH) --no-guess --run-record $(1) $(if $(2),$(2),$(SYNTH_SCRIPT))
 
 # At 1.2 GHz the default effort misses the tile's clock by 41 ps (4.9%) by
@@ -25,6 +26,11 @@ SYNTH_EFFORT = $(if $(filter 1200,$(GRADE)),high,medium)
 # prices switching power by it: 1% of power is worth 1% of area. Clock
 # gates stay those of the RTL (run R12).
 SYNTH_POWER_WEIGHT := 1
+
+# The tile at 1.125 GHz takes 20 on its full-load dump, which saved 1.5%
+# of its full-load power at the same routed utilization (run R28). At
+# 1.2 GHz a weight of 5 already cost 19 ps of setup, so that grade keeps 1.
+SYNTH_POWER_WEIGHT_TILE = $(if $(filter 1200,$(GRADE)),1,20)
 
 # ============================================================================
 # Layout
