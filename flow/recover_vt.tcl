@@ -6,6 +6,8 @@ namespace eval recover_vt {
     variable limits {}
     variable electrical {}
     variable tries 0
+    variable registers 0
+    variable negative {}
 }
 
 # Each pass names two flavor suffixes (SL L) and moves cells from the first
@@ -14,11 +16,14 @@ namespace eval recover_vt {
 # where that was less, and no slew, load or fanout limit is broken anew. A
 # batch that fails is taken back and tried again in halves.
 #
-# Registers and clock gates are left out: each one sets the clock-to-q of
-# every path it launches and the setup of every path it ends, and the scan
-# shift paths between them hold the tile's worst hold. Clock tree cells are
-# left out too, since the port budgets count from the tree's arrivals.
-proc recover_vt {setup_margin hold_margin {passes {SL L}} {batch 256}} {
+# Clock gates and clock tree cells are left out, since the port budgets
+# count from the tree's arrivals. Registers join only with registers = 1:
+# each one sets the clock-to-q of every path it launches and the setup of
+# every path it ends, and the scan shift paths between them hold the tile's
+# worst hold, which the hold limit then guards. Where a scene already
+# misses the margin, a batch must also leave its total negative slack as it
+# was, so that no path falls to the worst one.
+proc recover_vt {setup_margin hold_margin {passes {SL L}} {batch 256} {registers 0}} {
     set block [ord::get_db_block]
     set start [clock milliseconds]
 
@@ -29,6 +34,13 @@ proc recover_vt {setup_margin hold_margin {passes {SL L}} {batch 256}} {
             dict set recover_vt::limits $scene -max [expr {min($setup_margin, [worst_slack -max -scene $scene])}]
         } elseif {[string match *_fast $scene]} {
             dict set recover_vt::limits $scene -min [expr {min($hold_margin, [worst_slack -min -scene $scene])}]
+        }
+    }
+    set recover_vt::registers $registers
+    set recover_vt::negative {}
+    foreach scene $::scenes {
+        if {[string match *_slow $scene]} {
+            dict set recover_vt::negative $scene [total_negative_slack -max -scene $scene]
         }
     }
     set recover_vt::electrical [recover_vt::electrical_violations]
@@ -94,7 +106,8 @@ namespace eval recover_vt {
                 continue
             }
             set own_cell [lindex [get_lib_cells -quiet [$master getName]] 0]
-            if {$own_cell eq "" || [get_property $own_cell is_sequential] || [get_property $own_cell is_clock_gate]} {
+            if {$own_cell eq "" || [get_property $own_cell is_clock_gate]
+                || ([get_property $own_cell is_sequential] && !$recover_vt::registers)} {
                 continue
             }
             if {[drives_clock $inst]} {
@@ -159,6 +172,7 @@ namespace eval recover_vt {
     proc fits {} {
         variable limits
         variable electrical
+        variable negative
         variable tries
         incr tries
         dict for {scene checks} $limits {
@@ -166,6 +180,11 @@ namespace eval recover_vt {
                 if {[worst_slack $side -scene $scene] < $limit} {
                     return 0
                 }
+            }
+        }
+        dict for {scene tns} $negative {
+            if {$tns < 0 && [total_negative_slack -max -scene $scene] < $tns} {
+                return 0
             }
         }
         foreach count [electrical_violations] allowed $electrical {

@@ -167,8 +167,12 @@ TILE_ROUTE_SETUP_MARGIN := 10
 TILE_ROUTE_HOLD_MARGIN  := 5
 
 # Threshold voltage recovery after repair keeps this setup slack (ps) on
-# the global routes, and the hold margin above.
-TILE_ROUTE_RECOVER_MARGIN := 20
+# the global routes, and the hold margin above. At full load the LVT to RVT
+# pass and the registers' own flavors save about 0.2 mW of the tile's 13.4
+# (run R28), so both join the SLVT to LVT pass.
+TILE_ROUTE_RECOVER_MARGIN    := 20
+TILE_ROUTE_RECOVER_PASSES    := SL L L R
+TILE_ROUTE_RECOVER_REGISTERS := 1
 
 # Finish
 # Plain fillers of each flavor close every row, since a gap takes the
@@ -263,7 +267,7 @@ $(TILE_BUILD)/1_synth/inputs.sha: $(TILE_ACTIVITY) FORCE
 	$(call tile_stamp,$(TILE_RTL) $(TILE_SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(TILE_ACTIVITY),$(TILE_SYNTH))
 
 $(TILE_BUILD)/1_synth/eq_tile.v: $(TILE_BUILD)/1_synth/inputs.sha
-	$(call tile_run,1_synth,,$(call SYNTH_RUN,$(TILE_BUILD)/1_synth/run.json))
+	$(call tile_run,1_synth,,$(call SYNTH_RUN,$(TILE_BUILD)/1_synth/run.json,,TILE))
 
 $(TILE_BUILD)/2_floorplan/inputs.sha: $(TILE_BUILD)/1_synth/eq_tile.v FORCE
 	$(call tile_stamp,$< $(TILE_COMMON) flow/tile/floorplan.tcl,$(TILE_KIT) $(TILE_FLOORPLAN))

@@ -44,9 +44,10 @@ report_scenes repaired
 # ============================================================================
 
 # Setup repair after the tree and here swaps cells to SLVT and never back.
-# Those whose paths keep the margin return to LVT. The footprints match,
-# so no route changes.
-recover_vt $::env(ROUTE_RECOVER_MARGIN) $::env(ROUTE_HOLD_MARGIN)
+# Those whose paths keep the margin return to LVT, and then to RVT,
+# registers included. The footprints match, so no route changes.
+recover_vt $::env(ROUTE_RECOVER_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_RECOVER_PASSES) 256 \
+    $::env(ROUTE_RECOVER_REGISTERS)
 report_scenes recovered
 
 # ============================================================================

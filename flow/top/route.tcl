@@ -32,9 +32,14 @@ report_scenes global
 # also sharpens every net into or over a tile, which added some
 # 5,800 buffers and left the mouths of the channels beyond what detailed
 # routing can fill.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+# Setup repair takes its whole result back where it costs hold slack, so
+# ends that already miss hold on the global routes are padded to 0 first.
 # The kit's delay cells pad hold as the tile's do, in place of buffers.
+global_route -start_incremental
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin 0 {*}[hold_repair_options]
+set_dont_use $::env(HOLD_CELLS)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}[hold_repair_options]
 set_dont_use $::env(HOLD_CELLS)
