@@ -171,7 +171,11 @@ TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_PORT_HOLD_MARGIN := 15
 # Delay cells on paths that miss setup by this margin (ps) step down while
 # their hold slack, the port margin above included, stays above the trim's.
-TOP_ECO_TRIM_SETUP_MARGIN := 10
+# At 1.125 GHz the flow reads the broadcast inputs' setup about 16 ps above
+# sign-off, whose reference register clocks 20 ps later, and a path at
+# +10.9 ps in the flow with 46 ps of hold missed setup by 4.8 ps at
+# sign-off (run R29), so that grade trims up to 30 ps.
+TOP_ECO_TRIM_SETUP_MARGIN := $(if $(filter 1200,$(GRADE)),10,30)
 TOP_ECO_TRIM_HOLD_MARGIN  := 10
 
 # Finish
