@@ -361,9 +361,17 @@ proc band {row left right} {
 # repeaters of the sample bus, which the launch regions keep out.
 set west_lane [snap_down [expr {$::env(WEST_LANE) * $dbu}] $grid_x]
 
+# The core side's settings registers stand alone in a closed region in the
+# channel below tile (3, 3). Left free, or only suggested there, a rail's
+# step bits split between the channels above and below that tile, some
+# 65 um apart, where no spare gate of a metal-only change can stand within
+# reach of both (run R29). The placer kept no register in an open region.
+set settings_width [snap_down [expr {$::env(SETTINGS_WIDTH) * $dbu}] $grid_x]
+
 set fences [list \
     broadcast [list $east_left [expr {$die_height - $channel_y}] $die_width $die_height] {u_engine_?.u_broadcast.*} \
-    ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*}]
+    ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*} \
+    settings  [list [expr {$array_east - $settings_width}] 0 $array_east $channel_y] {u_core_side.settings\[*}]
 for {set row 0} {$row < 4} {incr row} {
     lappend fences launch_$row [band $row $west_lane $west_right] [lmap name {grad_read grad_index} {
         string cat u_engine_$row. $name *
@@ -375,11 +383,12 @@ for {set row 0} {$row < 4} {incr row} {
 # that kept out the engines' own logic, which synthesis names without the
 # module, and every repeater, which piled up in the east lane and the
 # mouths of the channels, so the regions there let other cells in. The
-# launch regions stay closed, which keeps the west lane for the sample bus.
+# launch regions stay closed, which keeps the west lane for the sample bus,
+# and so does the settings region.
 set groups {}
 foreach {fence box patterns} $fences {
     set region [odb::dbRegion_create $block $fence]
-    if {![string match launch_* $fence]} {
+    if {![string match launch_* $fence] && $fence ne "settings"} {
         $region setRegionType SUGGESTED
     }
     odb::dbBox_create $region {*}$box
