@@ -674,17 +674,12 @@ and those of release 1.2 as in its section 8.
        next-value steps in every engine, so it adds an endpoint to this
        class, and the proposal gives no figure for it at either grade.
      - serious
-     - The hold is decided at the slot's edge from registered values. The
-       core side keeps one flag for each rail and class, loaded with the
-       settings from the ring side's held settings, and the engine drops its
-       update when the flag of the slot's class is set. Settings that load
-       at ``s <= n - 1`` still decide slot ``n``, and no decode hangs on a
-       next-value net. Run R23 and the release note are corrected, and the
-       respin's run record gives this class's slack at both grades.
-     - model tests of the hold; runs ``ring`` (part ``hold_edges``) and
-       ``saturation`` (parts ``hold_modes`` and ``hold_resets``) at both
-       grades; sign-off ``slack`` of the 1.2 GHz top; ``check-flat`` with
-       ``GRADE=1200``
+     - Not taken in release 1.7: the respin places and times the folded
+       line with the rest of the top, and its run record gives the worst
+       path of each grade (run R29). The decode from registered flags stays
+       the fix if this class binds again.
+     - sign-off ``slack`` of the top at both grades; ``check-flat`` at both
+       grades; runs ``ring`` and ``saturation`` (hold parts)
    * - FL-2
      - Without ``SDFHx2`` to ``SDFHx4`` (candidate 3), 336 registers of the
        1.125 GHz tile (321 ``SDFHx2``, 11 ``SDFHx3``, 4 ``SDFHx4``) and 332
@@ -721,14 +716,15 @@ and those of release 1.2 as in its section 8.
        of 50 um does not bound. Only at 1.2 GHz, with 8 NAND2 within 50 um,
        does the planted 1.6 DEF fail.
      - serious
-     - The check gives each spare to one copy of the form, so that no spare
-       counts for two rails, and holds each first gate to a distance
-       derived from the slack of the net it loads. The form reads registered
-       nets (finding FL-1), not next-value nets. The planted fault that
-       takes one needed spare out of a rail's group must fail at each grade.
-     - ``top-spares`` and ``top-spares-fault`` with the form's check at both
-       grades; a metal-only trial of the form on the routed 1.7 top of each
-       grade, to be added as the tile's trial is
+     - The spare check places the form on free spares, so that no spare
+       serves two rails, and each gate within 50 um of the nets it reads and
+       of the gates it chains to (plan section 10.6). The core side's
+       settings registers stand in a closed region below tile (3, 3), so that
+       no rail's bits split. The distance is not derived from each net's
+       slack, and no metal-only trial of the form on the 1.7 top was run;
+       both stay listed.
+     - ``top-spares``, ``top-spares-scan`` and their faults at both grades
+       (runs R27, R29)
    * - FL-4
      - The recovery leaves registers and clock gates out because each sets
        the clock-to-q of every path it launches and the setup of every path
@@ -745,14 +741,14 @@ and those of release 1.2 as in its section 8.
        the limit of 5 ps lets the recovery spend, and no hold repair follows
        it in the tile's route stage.
      - moderate
-     - Registers are recovered in a pass of their own whose filter reads
-       the slack at D and at Q against the margin plus the flavour's cost
-       (about 27 and 11 ps at SS). A batch is kept only while no endpoint
-       that had the margin falls below it. Registers that capture a scan
-       link are left out, or hold is repaired after the recovery.
-     - ``make tile-recover-trial`` at both grades, with the count of
-       endpoints below the margin in its log; sign-off ``slack`` in
-       ``shift`` at FF; ``check-flat`` at both grades
+     - Partly taken: the registers join the recovery with the limits of
+       the other cells, and a batch that leaves a scene that misses the
+       margin with more negative slack is taken back. The scan-link hold is
+       not guarded beyond the hold margin on the flow's estimate, and the
+       1.125 GHz tile signs off at +2.6 ps of hold on a scan link (run R29);
+       this stays listed.
+     - sign-off ``slack`` of the tile at both grades; ``check-flat`` at both
+       grades; run R28
    * - FL-5
      - The candidates are judged at placement or global route of the tile
        and by the tile's power, which cannot see the slice. RVT tree
@@ -767,13 +763,12 @@ and those of release 1.2 as in its section 8.
        the tile's timing views by up to 27 ps at SS. Idle power is measured
        only on the routed slice.
      - moderate
-     - A candidate is taken only from a build of the slice on it, with the
-       top timed against the candidate tile's SS and FF views, flat timing
-       and skew at both grades, and idle power and the registers clocked at
-       idle at every corner.
+     - Taken for the release: every candidate kept was judged on the
+       release builds of the slice, with flat timing, skew, idle power and
+       the registers clocked at idle at both grades. The RVT tree was
+       dropped on the tile's own figures (run R28).
      - ``check-flat``, ``check-idle-power``, ``check-idle-clocks`` and
-       ``power-corners`` at both grades on the trial's slice; top sign-off
-       at 1.2 GHz
+       ``power-corners`` at both grades (run R29)
    * - FL-6
      - Sign-off prices the top's own cells over the whole workload case
        (4,535 ns), of which the engines adapt in 3,150 cycles, so they count
@@ -798,9 +793,9 @@ and those of release 1.2 as in its section 8.
        tiles (13.285 mW) accepts 12.89 to 13.68 mW and cannot show the
        cause.
      - moderate
-     - The cause is found before the case is taken. ``check-power-tiles``
-       compares sign-off's figure with the alone figure of the tile that the
-       case replays within 0.1%, as it does for the bench.
+     - Not traced in release 1.7. The case's check holds sign-off's figure
+       to the mean of the 16 tiles within 3%, and the 0.75% against the
+       replayed tile stays listed.
      - ``check-power-tiles`` (a line for the replayed tile)
    * - FL-8
      - The four rates that the check compares (word, write and read duty,
@@ -814,11 +809,9 @@ and those of release 1.2 as in its section 8.
        line (12.995 mW, 2.2% below the mean), while the planted fault
        (``tile_xi``) differs by 21% in its word rate.
      - moderate
-     - Every tile input, these four included, is compared with the tile that
-       the case replays (``u_tile_r0_c3``, with 0.337, 0.519, 1.000 and
-       0.371 for ``coef_value_in``, ``grad_sum_in``, ``grad_seen_in`` and
-       ``result_in``) within 2%. The planted fault is a replay of
-       ``u_tile_r0_c0``.
+     - Not taken: the check compares the four rates that the request
+       names, and coefficient values, sums and results, which differ by row
+       and column, stay listed.
      - ``check-power-tiles``, ``check-power-tiles-fault``
    * - FL-9
      - ``u_tile_r0_c3`` lies near the mean (13.277 against 13.285 mW) because
@@ -830,13 +823,11 @@ and those of release 1.2 as in its section 8.
        tile's goal (12.5 and 13.33 mW) holds for each instance, but it is
        judged on one that half the tiles exceed by up to 0.344 mW.
      - moderate
-     - The sign-off case stays the mean tile, which the slice's sum needs.
-       ``check-power-tiles`` also holds the heaviest tile alone to the
-       tile's goal and reports it, and the tile's static drop is given at
-       that tile's current (0.240% at 11.385 mW scales to about 0.29%,
-       within 0.5%).
-     - ``check-power-tiles`` (a line for the heaviest tile); sign-off ``ir``
-       of the tile
+     - The sign-off case stays the tile nearest the mean. The heaviest
+       tile's figure is given beside it in the release note and the
+       integration notes (run R26), and the tile's static drop at full
+       load is sign-off's own (0.30% and 0.40%, run R29).
+     - run R26; sign-off ``ir`` of the tile at both grades
    * - FL-10
      - On the full-load case the tile stands at 13.377 mW against 12.5
        (+7.0%) and the slice at 227.6 mW against 213.4 (+6.7%). The slice's
@@ -847,11 +838,9 @@ and those of release 1.2 as in its section 8.
        estimate. No 1.2 GHz figure is given, where the same tile alone draws
        14.278 against 13.33 mW.
      - moderate
-     - Each candidate gets an estimate from the breakdown (registers
-       5.16 mW, clock tree 1.45 mW, logic 6.46 mW) before its trial, and the
-       1.2 GHz figure is measured. The proposal states that the goals will
-       stand in ``signoff/pending`` unless the estimates reach the gap, and
-       names its three attempts.
+     - The three attempts and their figures at both grades are in run R28.
+       The goals stand in ``signoff/pending`` with the best figures: the
+       tile at 12.865 and 14.082 mW.
      - sign-off ``goals`` of both levels at both grades; ``signoff/pending``
        with the best figure and its cause
    * - FL-11
@@ -868,14 +857,13 @@ and those of release 1.2 as in its section 8.
        (2,994.9 + 15.75) = 3.07%, over 3%, with 16 more flops clocked at
        idle (about 32 uW at TT).
      - moderate
-     - Each rail gets a group of the form's own kinds beside its step bits,
-       found by query after placement (4 NAND2, 2 NOR2, 1 AO22 and
-       1 buffer, with their ties, about 3.4 um2 for the four rails and
-       2.67% at 1.2 GHz, no flops). The seen flag's gates are counted at
-       each engine and the second buffer along the long net, from the
-       grid's clusters.
-     - ``top-spares`` at both grades, with the spare share of the top's
-       spare report
+     - Each rail gets a cluster of the form's own kinds and ties beside
+       its step bits (52 cells, 4.20 um2), no flops, and the spare share
+       stays under 3% at both grades (plan section 10.6). The seen flag's
+       gates are counted beside the settings registers, and the second
+       buffer of a long net is not counted; that stays listed.
+     - ``top-spares`` and ``top-spares-scan`` at both grades, with the area
+       share line (runs R27, R29)
    * - FL-12
      - The case's window (91.464 to 979.464 ns) opens half a period before
        tile edge 103 (91.908 ns), where the slice's window opens at edge
@@ -884,9 +872,9 @@ and those of release 1.2 as in its section 8.
        4,999, and it loses what settles later than 444 ps after the last
        edge. Run R24 gives the window as cycles 4,000 to 5,000.
      - minor
-     - The window runs from 91.908 to 979.908 ns at 1.125 GHz and from
-       86.112 to 918.112 ns at 1.2 GHz. Run R24 and the integration notes
-       name the edges 3,999 to 4,998.
+     - Not taken: the case's window stays at 91.464 to 979.464 ns, and the
+       half period stays listed. The top's own cells are priced from
+       3,552.0 ns, as the gate-level check's window opens.
      - ``check-power-tiles`` (the line of finding FL-7)
    * - FL-13
      - Larger repair margins (candidate 3) swap cells to SLVT before the
@@ -896,9 +884,9 @@ and those of release 1.2 as in its section 8.
        in the tile, whose share rose by 12.5 points in one release before
        (finding R7-1).
      - minor
-     - Each margin trial reports the SLVT share of the placed and the final
-       DEF at both grades, and a margin is kept only below 32% at placement.
-     - ``check-vt`` and ``check-vt-fault`` with ``GRADE=1200``
+     - No margin trial was taken. The recovery only lowers the SLVT
+       share, and ``check-vt`` reports it on the placed and routed DEFs.
+     - ``check-vt`` and ``check-vt-fault`` at both grades (run R29)
    * - FL-14
      - After the fold no configuration shows that the hold parts catch a
        missing hold, as each did on the 1.5 RTL in release 1.6, and the
@@ -909,8 +897,8 @@ and those of release 1.2 as in its section 8.
        give five tile cases and 96,270 core cycles (``ring`` 17,750,
        ``saturation`` 19,550).
      - minor
-     - The top's configurations of both grades gain a fault that patches
-       the line back to release 1.5's and must fail runs ``ring`` and
-       ``saturation``. The verification plan (sections 4, 6 and 11), the
-       release note and the README follow the fold.
+     - The slice's configurations of both grades plant a fault that takes
+       the step term out of the engines, and the bench fails on it. The
+       verification plan's sections 4, 6 and 11 and the release note
+       follow the fold.
      - sign-off ``bench`` with that fault at both grades; document change

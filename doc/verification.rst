@@ -507,7 +507,7 @@ compares (``check-grade-files``), and fails them written at 0.8889 ns
 the tests. The generator takes ``--only`` with case names, ``--jobs`` for
 parallel cases, and ``--coverage`` to print the counts of section 3.2. Each
 case has a fixed seed, so the files are identical from run to run. The
-twelve slice cases hold 75,285 core cycles and all cases take 19.0 MB.
+twelve slice cases hold 96,270 core cycles (release 1.7) and all cases take 19.0 MB.
 
 7 Limits
 ========
@@ -555,7 +555,7 @@ The cases that the rule changes are listed in the following table. Every
 leader case (``workload``, ``gaps``, ``leak_zero``, ``ring``,
 ``ring_reset``, ``both_resets``, ``saturation``, ``release_window``) and
 every tile case comes out of the model bit for bit as in release 1.1,
-which shows a leader unchanged. The twelve slice cases hold 74,485 core
+which shows a leader unchanged. The twelve slice cases of that release held 74,485 core
 cycles.
 
 .. list-table::
@@ -710,12 +710,12 @@ one track.
 11 Step 15 holds its class (release 1.6)
 ========================================
 
-Release 1.6 is ECO 2 on the routed top of release 1.5. Its RTL, model,
-case and testbench changes are patches in ``eco/`` that ``make
-eco-sources`` applies to a copy of the release's sources in
-``build/eco2/src``, where the patched model generates the cases again. The
-release's own sources, cases and benches stay as they were, and the locked
-benches run on them unchanged at both grades.
+Release 1.6 made ECO 2 on the routed top of release 1.5, with its RTL,
+model and case changes held as patches. From release 1.7 they stand in the
+sources, the model and the generated cases, and the locked slice testbench
+is the ECO's copy. The figures of this section were taken on the patched
+sources of release 1.6, and the runs and checks below stand unchanged
+on the sources of release 1.7.
 
 The patched model holds a leader's class when the step in force at the
 slot's edge is 15 (``Core.slot_held``). Sixteen model tests cover the
@@ -730,8 +730,8 @@ the slot's own edge) and must fail on each.
 The sign-off command's bench takes twelve runs at most, so the four new
 scenarios are further parts of the two runs whose vectors a step of 15
 changes anyway. Each part after the first starts from both resets. The
-other ten runs are the release's, file for file. The ECO's copy of the
-slice testbench holds up to 32,768 core cycles a run, against 16,384.
+other ten runs are those of release 1.5, file for file. The slice
+testbench holds up to 32,768 core cycles a run, against 16,384 before.
 
 .. list-table::
    :header-rows: 1
@@ -775,4 +775,14 @@ missed, and nothing of ``lms_engine`` uncovered. The mutant draw caught
 1.5. One mutant fell on the changed line (the step term stuck at 0 in
 engine 2) and was caught; the term stuck at 1 and each bit of the
 constant 15 inverted, in each engine, fail both runs in the simulator.
+
+The slice's sign-off configurations plant one fault of their own
+(``tests/faults/no_step15_hold.patch``), which takes the step term out of
+the engines, and the bench must fail on it. A whole ``ring`` or
+``saturation`` run on the RTL of release 1.5 fails in its first part,
+whose vectors also hold a step of 15, so the hold parts themselves were
+shown to fail by running each as a case of its own: ``hold_class``,
+``hold_edges``, the leader's half of ``hold_modes`` and ``hold_resets``
+fail at core edge 1956, while the follower's half of ``hold_modes``
+passes on both, since a follower never applies the rule.
 
