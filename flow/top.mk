@@ -73,8 +73,10 @@ TOP_CHANNEL_MAX    := 12.0
 TOP_WEST_LANE      := 7.0
 
 # Width (um) of the region that holds the core side's settings registers in
-# the channel below tile (3, 3)
-TOP_SETTINGS_WIDTH := 24
+# the channel below tile (3, 3); none at 1.2 GHz. There the bits stayed
+# together without it, and with it the placement of the top moved so that
+# din_valid missed the input gates' setup by 6.8 ps at sign-off (run R29).
+TOP_SETTINGS_WIDTH := $(if $(filter 1200,$(GRADE)),0,24)
 TOP_EAST_MOUTH     := 20.0
 TOP_TRUNK_WINDOW   := 2.16
 TOP_NORTH_MARGIN   := 1.0

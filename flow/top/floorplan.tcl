@@ -370,8 +370,10 @@ set settings_width [snap_down [expr {$::env(SETTINGS_WIDTH) * $dbu}] $grid_x]
 
 set fences [list \
     broadcast [list $east_left [expr {$die_height - $channel_y}] $die_width $die_height] {u_engine_?.u_broadcast.*} \
-    ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*} \
-    settings  [list [expr {$array_east - $settings_width}] 0 $array_east $channel_y] {u_core_side.settings*}]
+    ring      [list $east_left 0 $die_width $channel_y] {u_ring_side.* u_*_reset_sync.* u_strap_sync.*}]
+if {$settings_width > 0} {
+    lappend fences settings [list [expr {$array_east - $settings_width}] 0 $array_east $channel_y] {u_core_side.settings*}
+}
 for {set row 0} {$row < 4} {incr row} {
     lappend fences launch_$row [band $row $west_lane $west_right] [lmap name {grad_read grad_index} {
         string cat u_engine_$row. $name *
