@@ -1137,6 +1137,54 @@ metal-only change can use them (section 10.3). A clock gate draws about
 uses one. A flop put to use would also need the gate's enable and test
 enable rewired. The spare flops therefore stay on the root.
 
+11.5 Full-load power
+--------------------
+
+From release 1.7 the power goals are judged at full load. The tile is
+priced on ``tile_load``, the ports of one tile of the running slice over
+the slice's power window, where a word, a coefficient write and a gradient
+read arrive on every cycle (verification plan, section 4). The top's own
+cells are priced over the same 1,000 cycles of the workload case. At full
+load every stage clock gate is open, so the register stages of section
+11.1 pay their clock pins on every cycle, and the release 1.6 tile drew
+13.377 mW at 1.125 GHz and 14.385 mW at 1.2 GHz (run R26), of which its
+registers took 5.18 and 5.51 mW and its clock tree 1.45 and 1.63 mW.
+
+The flow takes two changes (run R28). Threshold voltage recovery after
+the repair on global routes also moves LVT cells to RVT and includes the
+registers, and synthesis and layout price switching power on the
+full-load dump. At 1.125 GHz synthesis weighs 1% of power as 20% of area.
+At 1.2 GHz a weight of 5 already cost the tile its setup, so that grade
+keeps a weight of 1. An RVT clock tree cost 23 ps of setup and more power
+in repair, and is not taken. The tile's registers, stages and widths are
+those of sections 11.1 to 11.3, since a cut of the pipeline would change
+port behaviour that the interface specification fixes.
+
+The following table gives the goals and the release figures at TT
+(run R29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Goal, 1.125 GHz
+     - Release 1.7, 1.125 GHz
+     - Goal, 1.2 GHz
+     - Release 1.7, 1.2 GHz
+   * - tile on ``tile_load``
+     - 12.5 mW
+     - 12.865 mW
+     - 13.33 mW
+     - 14.082 mW
+   * - slice, 16 tiles and the top's own cells at full load
+     - 213.4 mW
+     - 220.79 mW
+     - 227.6 mW
+     - 242.02 mW
+
+Both goals are missed at both grades and stand in ``signoff/pending``
+with these figures.
+
 12 Speed grade at 1.2 GHz
 =========================
 

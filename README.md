@@ -11,33 +11,28 @@ the coefficient broadcast, the register ring and the resets.
 
 ![Routed slice, 16 tiles in a 4x4 array under the top](doc/images/shamal_eq_routed.png)
 
-Release 1.6 is commit `6af5ff7`. It is release 1.5 at both grades with
-one change of function, ECO 2, made on the routed top of each grade: in a
-leader, an update whose step is 15 makes no write, so that class of a rail
-holds while the other adapts (interface specification, sections 3.4 and
-6.2). The tiles, the slice's LEF, pins and outline, and the constraints
-are 1.5's. The change was asked for in the metal layers alone; three
-metal-only forms on the top's spares missed setup, so it adds eight cells
-beside the core side's settings registers and takes 20 spares (21 at
-1.2 GHz) for the rest, leaving every kind of spare within reach of every
-logic cell. One `make signoff` of each grade from a clean checkout of the
-release commit built both levels, made the change, signed off the tile and
-the changed top, and ran every own check of the changed slice (run R25):
-all four sign-off runs ended in SIGNOFF PASS. The tile's metal-only trial
-is now chosen by query and passes sign-off on the 1.5 tiles of both
-grades, and the integration notes give the whole slice at gate level as
-the figure for a chip's power budget (run R24). The release note
-(`doc/release.rst`) gives the change list, timing and power before and
-after, and every open item; the integration notes (`doc/integration.rst`,
-section 13) say what changes for firmware and for a chip team. Release 1.5
-stays buildable from commit `35567c4`, and `make signoff-base` signs off
-its routed top from this commit.
+Release 1.7 is commit `d11bb48`. It lays out both grades again from the
+RTL on release 1.5's outlines and pins, with ECO 2 (a step of 15 holds its
+class) in the RTL, and judges power at full load: sign-off prices the tile
+on its full-load case `tile_load` and the top's own cells over the slice's
+full-load window. The top's spare plan now holds ECO 2's metal-only gate
+form beside the core side's settings registers. One `make signoff` and one
+`make metal-signoff` of each grade from a clean checkout (run R29) ended in
+SIGNOFF OPEN at every level, with every check passed but the power goals,
+which three kinds of change missed (run R28) and `signoff/pending` lists:
+the tile at 12.865 mW against 12.5 and 14.082 against 13.33, the slice at
+220.79 mW against 213.4 and 242.02 against 227.6. All 36 own checks passed
+at both grades. The release note (`doc/release.rst`, section 1.7) gives
+the figures before and after and every open item. Release 1.6 stays
+buildable from commit `6af5ff7` and release 1.5 from `35567c4`.
 
 ## Targets and results
 
-Figures come from run R25 (commit `6af5ff7`, one `make signoff` of each
-grade from a clean checkout, record `runs/r25_release.rst`, report
-excerpts in `runs/signoff/`) unless a row names another run. The tile's
+The table below gives release 1.6's figures (run R25, commit `6af5ff7`)
+unless a row names another run; release 1.7's figures (run R29, commit
+`d11bb48`, record `runs/r29_release.rst`, report excerpts in
+`runs/signoff/`) are in the release note, section 1.7.3, and the run
+record. The tile's
 figures are release 1.5's, since ECO 2 does not change it; the slice's are
 those of the changed top. Limits are those of the 1.125 GHz grade; where
 the 1.2 GHz grade's differ, they follow after a slash. The tile
@@ -81,6 +76,16 @@ power).
 ![Routed 1.2 GHz tile](runs/images/eq_tile_1200_routed.png)
 
 ## Status
+
+Closed in release 1.7: the full-load tile case and its check against the
+slice (runs R26, R29), ECO 2 in the RTL with its tests and a planted fault,
+the review of the release's changes (findings FL-1 to FL-14), the top's
+spare plan for ECO 2's metal-only form at both grades, both grades laid out
+again with their LEFs equal to 1.5's, the metal-only tile trial on the 1.7
+tiles, and every own check at both grades (run R29). Open in release 1.7:
+the power goals at full load at both grades (`signoff/pending`, run R28),
+the tile's hold of +2.6 ps and skew of 93.1 ps at 1.125 GHz, and the items
+of the release note, section 1.7.5.
 
 Closed in release 1.6: ECO 2 at both grades (a step of 15 holds its
 class), reviewed before any change (findings ECO2-1 to ECO2-10), made
@@ -209,8 +214,9 @@ target.
 | `make doc/slice_pins.rst` | the pin table of the integration notes, from the slice's LEF |
 
 Earlier releases are built from their commits, each with its own README,
-in a clean checkout with an empty `build/`: `git checkout 35567c4 && make
-signoff` (and `GRADE=1200`) for release 1.5, `43997a1` for release 1.4, `376f721` for release 1.3, `7aabc9e` for release 1.2 (it rebuilds release
+in a clean checkout with an empty `build/`: `git checkout 6af5ff7 && make
+signoff` (and `GRADE=1200`) for release 1.6, which rebuilds release 1.5
+and makes ECO 2 on its routed top, `35567c4` for release 1.5, `43997a1` for release 1.4, `376f721` for release 1.3, `7aabc9e` for release 1.2 (it rebuilds release
 1.1 and makes ECO 1 on its routed top), `77eec2d` for release 1.1 and
 `68aef43` for release 1.0. A clone carries no tags, so the commits name
 the releases.
