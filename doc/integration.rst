@@ -92,14 +92,17 @@ column. The ring, reset and strap pins, ``scan_in`` 32 to 34 and all
 -------------
 
 One slice, the leader, adapts. For each write of row ``r`` that the
-interface specification, section 6.2, marks for broadcast, the leader
-drives lane ``r`` of ``bc_out_*`` for one cycle. A follower captures
-``bc_in_*`` at each edge. One edge later it drives the captured word on
-``bc_out_*``, whatever its settings, and loads the coefficient into its
-integrator if ``freeze`` of rail ``r`` is 0 (the interface specification,
-sections 6.2 and 6.3). From release 1.2 a follower's frozen rail drops the
-loads; in releases 1.0 and 1.1 a follower loads whatever its settings. The
-leader ignores ``bc_in_*``, so the chain must start at the leader.
+interface specification, section 6.2, marks for broadcast, the leader drives
+lane ``r`` of ``bc_out_*`` for one cycle. A follower captures
+``bc_in_valid`` at each edge, and a lane's index and coefficient only when
+its valid is high. A word sampled on ``bc_in_*`` at edge ``e`` is driven on
+``bc_out_*`` from edge ``e + 1``, two cycles behind ``bc_in_*`` at the pins,
+whatever the follower's settings, and the follower loads the coefficient
+into its integrator if ``freeze`` of rail ``r`` is 0 (the interface
+specification, sections 6.2 and 6.3). From release 1.2 a follower's frozen
+rail drops the loads; in releases 1.0 and 1.1 a follower loads whatever its
+settings. The leader ignores ``bc_in_*``, so the chain must start at the
+leader.
 
 A write that the leader makes at edge ``n`` is loaded by follower ``i`` of
 the chain at edge ``n + 2i``. The last of 32 slices loads it 62 cycles
@@ -259,6 +262,9 @@ slice (the design plan, section 5).
      - 10 ns
      - south edge, beside the ring pins at the east end
 
+Outside a reset and a parked slice, ``ring_clk`` may stop between any two
+edges, and the ring and its transfers continue when it runs again.
+
 The slice's trunk carries ``clk`` up the channel between tile columns 1
 and 2 and along the four horizontal channels to the tiles. Port budgets
 count from the mean clock arrival at the top's own registers, as sign-off
@@ -337,22 +343,25 @@ identity or at stale coefficients from release 1.2 on.
 A core reset loads every integrator with the identity. The leader's refresh
 after its reset broadcasts those values, so a core reset of the leader sets
 every follower whose rails are unfrozen to the identity as well. A follower
-reset alone also returns to the identity, runs with the safe settings until
-the ring sends its held settings again, three to four ``ring_clk`` cycles
-after release (the interface specification, section 8.3), and takes each coefficient again only when the leader broadcasts
-it, at an update, a seed or a refresh of the leader. The host can restore
-it sooner by seeding it through the ring. A ring reset alone clears the
-ring side and loads its held settings with the safe values, while the core
-keeps running with the settings it holds, so a follower keeps loading. The
-host must then shift a whole frame before its next strobe, since a strobe
-sends the ring's settings fields to every core.
+reset alone also returns to the identity and runs with the safe settings
+until the ring sends its held settings again: the ring raises its request at
+the third or fourth ``ring_clk`` rising edge after ``rst_n`` rises, and the
+core loads them two to three core cycles later (the interface specification,
+sections 8.2 and 8.3). It takes each coefficient again only when the leader
+broadcasts it, at an update, a seed or a refresh of the leader. The host can
+restore it sooner by seeding it through the ring. A ring reset alone clears
+the ring side and loads its held settings with the safe values, while the
+core keeps running with the settings it holds, so a follower keeps loading.
+The host must then shift a whole frame before its next strobe, since a
+strobe sends the ring's settings fields to every core.
 
 7 Strap and idle
 ================
 
 ``strap_follower`` is 0 on the leader and 1 on all other slices. It is
 static, may change only while ``rst_n`` is low and enters a two-flop
-synchronizer.
+synchronizer. The synchronizer is not reset, so the slice takes its role
+from the strap's level during the reset.
 
 In 400G mode the chip parks half its slices by setting the idle bit (bit 25
 of the frame) through the ring. While idle is 1, the slice drops its input

@@ -269,7 +269,8 @@ from edge ``n + 10`` to edge ``n + 11``. The latency is 10 cycles and every
 cycle can carry a word, so the slice gives 16 equalized samples per cycle.
 
 While ``dout_valid`` is low, ``dout_*`` hold the last valid word's values.
-Before the first valid word after power-up they are undefined.
+They also hold through a core reset. Before the first valid word after
+power-up they are undefined.
 
 4.2 Coefficients in use
 -----------------------
@@ -601,11 +602,13 @@ held class too, and the refresh writes and broadcasts it.
 -------------
 
 A leader drives ``bc_out_valid[r]`` high for one cycle for each write of
-row ``r`` marked in section 6.2. A follower captures ``bc_in_*`` at every
-edge and drives the captured values on ``bc_out_*`` after the next edge, so
-``bc_out`` repeats ``bc_in`` one cycle later, whatever its settings. While a
-lane's valid is low, its index and coefficient hold their last values.
-``bc_out_valid`` is 0 in reset.
+row ``r`` marked in section 6.2. A follower captures ``bc_in_valid`` at
+every edge, and a lane's index and coefficient only when its valid is high.
+It drives the captured values on ``bc_out_*`` after the next edge, so a word
+sampled on ``bc_in_*`` at edge ``e`` is driven on ``bc_out_*`` from edge
+``e + 1``, two cycles behind ``bc_in_*`` at the pins, whatever its settings.
+While a lane's valid is low, its index and coefficient hold their last
+values, also through a core reset. ``bc_out_valid`` is 0 in reset.
 
 7 Resets
 ========
@@ -639,19 +642,20 @@ a follower takes no broadcast load before it (section 6.2). ``dout_valid`` and
 --------------
 
 ``ring_rst_n`` is synchronized in the same way on ring edges, with the same
-edge counts. A ring reset clears the ring register, both transfer machines,
-their pending flags and ``req``, the ``last_*`` fields and the
-synchronizers of the ring side, and loads the held settings with the safe
-values. The ring register itself loads the safe settings with ``idle = 0``
-and ``op = 0`` in its shifted fields and zeros elsewhere, so a frame strobe
-before the host has shifted a whole frame starts no access and leaves
-``idle`` at 0. It does load the settings fields into the held settings and
-send them to the core, so the host must shift a whole frame before its
-first strobe after a ring reset. The core keeps running with the settings
-it holds, and a transfer that the core had already taken completes on the
-core side. A follower whose rails the host had unfrozen therefore keeps
-loading the broadcast after a ring reset alone, until a strobe or a core
-reset brings the safe settings to its core.
+edge counts. A ring reset alone must hold ``ring_rst_n`` low for at least
+one ``ring_clk`` period (20 ns). A ring reset clears the ring register, both
+transfer machines, their pending flags and ``req``, the ``last_*`` fields
+and the synchronizers of the ring side, and loads the held settings with the
+safe values. The ring register itself loads the safe settings with
+``idle = 0`` and ``op = 0`` in its shifted fields and zeros elsewhere, so a
+frame strobe after fewer than 24 shifts starts no access and leaves ``idle`` at 0.
+It does load the settings fields into the held settings and send them to the
+core, so the host must shift a whole frame before its first strobe after a
+ring reset. The core keeps running with the settings it holds, and a
+transfer that the core had already taken completes on the core side. A
+follower whose rails the host had unfrozen therefore keeps loading the
+broadcast after a ring reset alone, until a strobe or a core reset brings
+the safe settings to its core.
 
 8 Register ring
 ===============

@@ -70,14 +70,14 @@ first reset edge of their domain, and datapath registers from their first
 capture. An output field is compared only when every value it depends on is
 known. A field is ``dout_valid``, one rail of ``dout_*`` (40 bits), one rail
 of ``dout_dec_*`` (8 bits), one lane of ``bc_out_valid``, ``bc_out_index`` or
-``bc_out_coef``, ``ring_out``, or one tile output port. The model also leaves
-the following values unknown, because the specification does not fix them.
+``bc_out_coef``, ``ring_out``, or one tile output port. The model also does
+not compare the following values.
 
 .. list-table::
    :header-rows: 1
 
    * - Value
-     - Unknown
+     - Not compared
    * - every core output
      - after the two core edges following a fall of ``rst_n`` (``A`` and
        ``A + 1``)
@@ -94,8 +94,8 @@ the following values unknown, because the specification does not fix them.
 1.4 Stimulus rules
 ------------------
 
-The model stops with an error on stimulus whose outcome the specification
-leaves open, and on any use of an unknown control value. Every case obeys the
+The model stops with an error on stimulus whose outcome it does not
+decide, and on any use of an unknown control value. Every case obeys the
 rules of the following table.
 
 .. list-table::
@@ -112,13 +112,11 @@ rules of the following table.
      - The strap is static while ``rst_n`` is high.
    * - No ring edge samples ``crs`` within three core edges of a change of
        the core's reset state.
-     - The register that drives ``crs`` is not fixed, so a sample close to
-       the change can go either way.
-   * - Both flops of each request synchronizer agree at ``F``.
-     - Whether the core reset clears these flops is not fixed.
+     - A ring edge close to the change samples it asynchronously, and the
+       model does not decide which way it goes.
    * - No transfer starts and no held ring field changes at the two ring
        edges after ``ring_rst_n`` falls.
-     - The ring reset may take effect at either of these edges.
+     - The model does not decide the ring side's state at these edges.
    * - ``tile_row`` and ``tile_col`` change only after the tile pipeline has
        drained.
      - They are tied in the slice.
@@ -545,8 +543,9 @@ the load edge, so settings that load at edge ``s`` decide the loads from
        the old setting and the load at ``s + 1`` the new one.
      - the rule of release 1.1, ``freeze`` read from settings that load at
        the same edge, and ``freeze`` read one edge early
-   * - ``bc_out`` repeats ``bc_in`` one cycle later whatever the settings,
-       idle included.
+   * - A word sampled on ``bc_in_*`` at edge ``e`` is driven on
+       ``bc_out_*`` from edge ``e + 1``, two cycles behind ``bc_in_*`` at
+       the pins, whatever the settings, idle included.
      -
    * - A leader's outputs equal those under the rule of release 1.1.
      -

@@ -31,7 +31,7 @@ ZERO_SLOTS = ((0, 0),) * 4
 
 
 class AmbiguousStimulus(Exception):
-    """The outcome of this stimulus is not fixed, so a case must avoid it."""
+    """Stimulus whose outcome the model does not decide, so a case must avoid it."""
 
 
 @dataclass(slots=True)
@@ -577,7 +577,7 @@ class Slice:
         if ring.acc_req and not before[1]:
             self.events.append(("ring", number, "access_request", {}))
 
-        # A ring reset may take effect at either of its first two edges.
+        # The model does not decide the first two ring edges after ring_rst_n falls.
         if open_outcome:
             rose = (after[0] and not before[0]) or (after[1] and not before[1])
             if rose or after[2:] != before[2:]:
