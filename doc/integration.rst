@@ -9,6 +9,7 @@ transmitter-nonlinearity compensation, in ASAP7 at a core clock of
 array under the control top. An 800G coherent DSP at 144 GBd runs 32 slices
 side by side. The ports are listed in the interface specification,
 section 2, and the budgets are derived in the design plan, section 6.
+These notes describe release 1.7, and each figure names its run.
 
 1 Arraying the slices
 =====================
@@ -131,7 +132,7 @@ setup uncertainty of 27 ps and hold uncertainty of 8 ps.
 
 The routed slice has more margin than its budgets. The following table
 gives the link's figures in ps from the budgets and from sign-off's timing
-of the routed slice of run R14, in ``func`` mode (``make
+of the routed slice of run R30, in ``func`` mode (``make
 doc-link-figures``). Each figure is the worst over the pins of its
 direction.
 
@@ -140,41 +141,39 @@ direction.
 
    * - Figure
      - Budgets
-     - Run R14, SS
-     - Run R14, FF
+     - Run R30, SS
+     - Run R30, FF
    * - ``bc_out_*`` valid after the sending slice's clock, latest
      - 372.9
-     - 248.0
-     - 120.1
+     - 202.0
+     - 102.9
    * - ``bc_in_*`` accepted after the receiving slice's clock, latest
      - 489.0
-     - 512.3
-     - 688.2
+     - 514.2
+     - 698.1
    * - left for the wire and the skew (setup)
      - 116.1
-     - 264.3
-     - 568.1
+     - 312.3
+     - 595.1
    * - ``bc_out_*`` change after the sending slice's clock, earliest
      - 8.0
-     - 128.2
-     - 68.3
+     - 116.6
+     - 56.7
    * - ``bc_in_*`` change accepted after the receiving slice's clock,
        earliest
      - 0.0
-     - -77.2
-     - -21.4
+     - -76.1
+     - -30.6
    * - lag of the receiving slice's clock allowed beyond the wire's
        minimum delay (hold)
      - 8.0
-     - 205.4
-     - 89.8
+     - 192.7
+     - 87.2
 
-A link may therefore spend up to 264.3 ps at SS on the wire and the skew
+A link may therefore spend up to 312.3 ps at SS on the wire and the skew
 between neighbouring slices, against 116.1 ps from the budgets alone. Hold
 is tightest at FF, where the receiving slice's clock may lag the sending
-slice's by 89.8 ps plus the wire's minimum delay. Release 1.0 (run R09)
-left 349.4 ps and 90.5 ps: the top's ECO of release 1.1 pads the
-broadcast inputs for flat hold, which takes some of their setup.
+slice's by 87.2 ps plus the wire's minimum delay.
 
 3.3 Readback of a follower
 --------------------------
@@ -230,13 +229,13 @@ The ring ports have budgets of 8 ns each way on the 20 ns period. By the
 rule of section 3.2 an output becomes valid 11,973 ps after the clock while
 the next slice accepts its input only until 8,000 ps, so the budgets alone
 leave no time for the link. The link is closed by the slice's actual times.
-In sign-off's timing of the routed slice of run R14 at SS, ``ring_out`` is
-valid 210.1 ps after the mean ``ring_clk`` arrival, and every path from
-``ring_in`` has at least 11.4 ns of setup slack over its budget, which
-leaves more than 19.2 ns for the wire and the skew. At FF, ``ring_out``
-changes no earlier than 84.1 ps after the clock and ``ring_in`` accepts a
-change 27.5 ps before the receiving slice's clock. The receiving slice's
-``ring_clk`` may therefore lag the sending slice's by 111.6 ps plus the
+In sign-off's timing of the routed slice of run R30 at SS, ``ring_out`` is
+valid 190.0 ps after the mean ``ring_clk`` arrival, and every path from
+``ring_in`` has at least 11.5 ns of setup slack over its budget, which
+leaves more than 19.3 ns for the wire and the skew. At FF, ``ring_out``
+changes no earlier than 72.7 ps after the clock and ``ring_in`` accepts a
+change 26.1 ps before the receiving slice's clock. The receiving slice's
+``ring_clk`` may therefore lag the sending slice's by 98.9 ps plus the
 wire's minimum delay.
 
 5 Clocks
@@ -276,9 +275,10 @@ hold uncertainty and 5% on-chip variation on cells and nets.
 
 The insertion delay of each clock from its pin to the slice's registers is
 stated by the slice's Liberty view of each corner and listed in the
-following table, in ps, for run R14. The earliest and the latest register
-bound the spread. The view agrees with the routed slice's own timing within
-0.01 ps on these figures (``check-views``).
+following table, in ps, for a rising edge at the pin with no transition
+time, for run R30. The earliest and the latest register bound the spread.
+The view agrees with the routed slice's own timing within 0.01 ps on these
+figures (``check-views``).
 
 .. list-table::
    :header-rows: 1
@@ -289,15 +289,15 @@ bound the spread. The view agrees with the routed slice's own timing within
      - FF, earliest
      - FF, latest
    * - ``clk``
-     - 370.2
-     - 442.6
-     - 221.2
-     - 270.9
+     - 346.4
+     - 457.8
+     - 209.3
+     - 286.7
    * - ``ring_clk``
-     - 117.7
-     - 132.3
-     - 69.7
-     - 78.2
+     - 105.0
+     - 119.5
+     - 61.1
+     - 69.9
 
 6 Resets
 ========
@@ -378,9 +378,9 @@ clocks must keep running in a parked slice, because it repeats the
 broadcast. Parking the leader stops adaptation in all slices, so the leader
 must be a slice that stays active in 400G mode.
 
-In run R22 (release 1.5) the idle check measured 8.39 mW against the
-slice's full load of 221.50 mW (3.79%) at 1.125 GHz, and 9.84 mW against
-237.29 mW (4.14%) at 1.2 GHz. Both figures come from gate-level
+In run R29 the idle check measured 8.98 mW against the slice's full load
+of 213.78 mW (4.20%) at 1.125 GHz, and 9.90 mW against 234.29 mW (4.23%) at
+1.2 GHz. Both figures come from gate-level
 simulations of the whole slice at TT, and the full-load figure is the one
 to budget (section 10.1). The idle slice is a leader with the idle bit set,
 all rails frozen and no input, broadcast or ring traffic. A parked follower
@@ -391,8 +391,8 @@ that repeats broadcast traffic draws more. That case has not been measured.
 
 In ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and every
 clock gate is open. The slice has 35 chains, listed in the following table
-with their lengths in the routed slice of run R14. The reset synchronizers
-are not scanned.
+with their lengths in the routed slice of run R30, the same at both
+grades. The reset synchronizers are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,7 @@ are not scanned.
      - ``clk``
      - chain ``i`` of each tile of row ``r``, from tile (``r``, 0) to tile
        (``r``, 3), as chain ``8r + i``
-     - 1,557 for ``i`` = 0, 2 and 5, 1,561 for the others
+     - 1,409 for even ``i``, 1,413 for odd ``i``
      - inverted
    * - 32
      - ``clk``
@@ -424,9 +424,9 @@ are not scanned.
      - 192
      - true
 
-Chains 0 to 31 each run through one row of four tiles, with 389 or 390
+Chains 0 to 31 each run through one row of four tiles, with 352 or 353
 flops in each tile, and end on one of the top's own registers beside their
-``scan_out`` pin. The slice holds 53,259 scan flops in all. Chains 0 to 32
+``scan_out`` pin. The slice holds 48,507 scan flops in all. Chains 0 to 32
 return the complement of the bits shifted in. In ``func`` mode
 ``scan_en`` must be 0, and the scan outputs carry nothing.
 
@@ -450,23 +450,27 @@ map.
 
 The static drop limit of 3% per rail is shared as 0.5% inside each tile and
 2.5% in the top, because the drops of the two levels add. The results of
-run R14 are listed in the following table.
+run R29 are listed in the following table.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Limit
-     - Static drop
+     - 1.125 GHz
+     - 1.2 GHz
    * - tile
      - 0.5%
-     - 0.26%
+     - 0.30%
+     - 0.40%
    * - top
      - 2.5%
-     - 1.91%
+     - 2.03%
+     - 1.71%
    * - both levels
      - 3%
-     - 2.17%
+     - 2.33%
+     - 2.11%
 
 Only static drop was checked, with ideal supplies at the bump points.
 Dynamic drop has not been analysed.
@@ -474,8 +478,8 @@ Dynamic drop has not been analysed.
 10 Area and power
 =================
 
-The slice's area and power are listed in the following table, each with its
-run.
+The slice's area and power at 1.125 GHz are listed in the following table,
+each with its run; section 12 gives the 1.2 GHz grade's.
 
 .. list-table::
    :header-rows: 1
@@ -490,53 +494,52 @@ run.
      - 81.648 x 60.480 um (4,938 um2)
      - R14
    * - cell area of the top's own cells, spares included
-     - 3,218.2 um2
-     - R22
+     - 3,016.6 um2
+     - R29
    * - cell area of one tile, spares included
-     - 3,196.4 um2
-     - R22
+     - 3,256.4 um2
+     - R29
    * - full load at TT, whole slice at gate level on the workload case,
        the figure to budget
-     - 221.5 mW: 16 tiles of 12.61 to 13.13 mW (205.6 mW in all) and
-       15.9 mW of the top's own cells
-     - R22, R24
+     - 213.8 mW: 16 tiles of 12.20 to 12.73 mW (198.7 mW in all) and
+       15.1 mW of the top's own cells
+     - R29, R30
    * - full load, whole slice at gate level
-     - 183.6 mW at SS, 221.5 mW at TT, 288.4 mW at FF
-     - R22
+     - 176.2 mW at SS, 213.8 mW at TT, 277.4 mW at FF
+     - R29
    * - full load at TT, sign-off
-     - 195.7 mW: 16 tiles at the 11.385 mW of the tile's bench case and
-       13.6 mW of the top's own cells
-     - R22
+     - 220.79 mW: 16 tiles at the 12.865 mW of the tile's full-load case
+       and 14.9 mW of the top's own cells
+     - R29
    * - idle, whole slice at gate level
-     - 11.4 mW at SS (6.22%), 8.4 mW at TT (3.79%), 10.6 mW at FF (3.66%)
-     - R22
+     - 11.6 mW at SS (6.55%), 9.0 mW at TT (4.20%), 11.4 mW at FF (4.10%)
+     - R30
    * - leakage, whole slice at gate level, full load / idle
-     - 4.34 / 5.16 mW at SS, 0.56 / 0.65 mW at TT, 0.34 / 0.39 mW at FF
-     - R22
+     - 4.11 / 4.81 mW at SS, 0.55 / 0.64 mW at TT, 0.34 / 0.39 mW at FF
+     - R30
 
 ``make power-corners`` prices the gate-level simulations at SS and FF with
 each corner's extracted parasitics. SS is the kit's 0.63 V at 100 C, where
-leakage is about seven times that at TT. Release 1.0 took 237.1 mW by
-sign-off and 243.6, 286.2 and 373.5 mW at SS, TT and FF at gate level
-(run R10).
+leakage is about seven times that at TT.
 
 10.1 Power budget
 -----------------
 
 A chip's power budget must take the gate-level figure of the whole slice:
-221.5 mW at TT for the 1.125 GHz grade and 237.3 mW for the 1.2 GHz grade,
-or the SS and FF figures above where the budget is set at a corner. That
+213.8 mW at TT for the 1.125 GHz grade and 234.3 mW for the 1.2 GHz grade,
+or the SS and FF figures where the budget is set at a corner. That
 simulation runs the workload case on the routed netlists of both levels
-with their extracted parasitics, and power is taken over cycles 4,000 to
-5,000, within the case's sustained adaptation. There every tile receives
-a word, a coefficient write and a gradient read on every cycle, as in a
-leader whose rails adapt. Sign-off counts each tile at the power of
-the tile's own bench case (``tile_xi``), a verification case with random
-gaps, and its 195.7 mW is 25.75 mW (11.6%) below the gate-level figure.
-Sign-off's figure is the one that the design's power goals are judged on.
+with their extracted parasitics, and power is taken over core cycles 4,000
+to 5,000, within the case's sustained adaptation. There every tile
+receives a word, a coefficient write and a gradient read on every cycle,
+as in a leader whose rails adapt. Sign-off prices the tile on its
+full-load case ``tile_load`` with every output at 10 fF, and the top's own
+cells over the same 1,000 cycles. Sign-off's figure, 220.79 and 242.02 mW,
+is the one that the design's power goals are judged on, and it is 7.0 and
+7.7 mW above the gate-level figure.
 
 The difference between the two figures is split in the following table
-(run R24).
+(``check-power-tiles``, run R30).
 
 .. list-table::
    :header-rows: 1
@@ -544,73 +547,38 @@ The difference between the two figures is split in the following table
    * - Part
      - 1.125 GHz (mW)
      - 1.2 GHz (mW)
-   * - 16 tiles, at the slice's activity against the bench case's
-     - +30.39
-     - +32.25
+   * - 16 tiles, at the slice's activity against the full-load case's
+     - -0.06
+     - -0.41
    * - 16 tiles, with their outputs loaded by the top's wires against
        sign-off's 10 fF
-     - -6.92
-     - -7.44
-   * - top's own cells, with the engines adapting in every cycle of the
-       window against 62% of the cycles of the whole case
-     - +2.28
-     - +2.16
+     - -7.09
+     - -7.50
+   * - top's own cells in the slice against sign-off's run of them
+     - +0.13
+     - +0.18
    * - gate level against sign-off
-     - +25.75
-     - +26.97
+     - -7.01
+     - -7.73
 
-The tile's inputs and clock gates in the two runs are compared in the
-following table. Figures are the share of cycles, except the toggles of
-a sample bit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Tile bench case
-     - Tile in the slice
-   * - word on ``sample_valid_in``
-     - 78.7%
-     - 100%
-   * - coefficient write on ``coef_wr_in``
-     - 22.6%
-     - 100%
-   * - gradient read on ``grad_rd_in``
-     - 30.9%
-     - 100%
-   * - ``grad_en_in`` high
-     - 85.6%
-     - 100%
-   * - toggles of a ``sample_in`` bit per cycle
-     - 0.46
-     - 0.50
-   * - pipeline stage clock gates open
-     - 79%
-     - 100%
-   * - accumulator clock gates open
-     - 68%
-     - 100%
-
-A tile in the slice draws 12.61 to 13.13 mW at 1.125 GHz and 13.54 to
-14.10 mW at 1.2 GHz. Row 2 draws the most, and its coefficient values
+A tile in the slice draws 12.20 to 12.73 mW at 1.125 GHz and 13.30 to
+13.92 mW at 1.2 GHz. Row 2 draws the most, and its coefficient values
 toggle on 0.51 of their bits per cycle against 0.30 to 0.35 in the other
-rows. Column 0 draws the least, because its gradient sum and result inputs
-are tied. The tiles of column 3 spend less in their port buffers, because
-the outputs that pass samples, coefficient writes and gradient reads east
-drive nothing there. Neither the gate-level nor the sign-off
-figure counts glitches, because both simulations run without cell delays.
-The static drop of section 9 was computed with sign-off's tile figure and
-has not been repeated at the gate-level one.
+rows. Columns 0 and 3 draw the least in every row: column 0 because its
+gradient sum and result inputs are tied, column 3 because the outputs that
+pass samples, coefficient writes and gradient reads east drive nothing
+there. Neither the gate-level nor the sign-off figure counts
+glitches, because both simulations run without cell delays. The static
+drop of section 9 was computed with sign-off's tile figure.
 
 11 Hand-off views
 =================
 
 ``make views`` builds the following views of both levels from a clean
-checkout into ``build/views``. From release 1.3 both levels are built
-from the sources with their spare cells, and the tile's and the slice's
-LEF hold the same pins, pin order and outlines as in releases 1.1 to 1.3
-(runs R17 and R19), so a chip team can take a later release in place of an
-earlier one. The release note lists the views with their release.
+checkout into ``build/views``. The tile's and the slice's LEF hold the same
+pins, pin order and outlines in every release from 1.1 (``check-lef``), so
+a chip team can take a later release in place of an earlier one. The
+release note lists the views with their release.
 
 .. list-table::
    :header-rows: 1
@@ -641,15 +609,11 @@ the routed wire between the pin and its driver inside the slice, and the
 load axis of the pin's clock-to-output and transition tables begins at
 that value. A timer adds the pin's capacitance to the load outside, so the
 tables give the driver and the wire together at every load. At 10 fF
-outside, clock-to-output agrees with the routed slice within 1.25 ps at SS
-and FF, and is at most 0.24 ps optimistic (``check-views``, run R14;
-within 1.26 ps for the changed top of release 1.2, run R16; within 1.19 ps
-and at most 0.10 ps optimistic in release 1.3, run R18; within 0.77 ps
-and at most 0.21 ps optimistic in release 1.4, run R20; within 1.34 ps
-and at most 0.22 ps optimistic at 1.125 GHz and within 0.88 ps and at
-most 0.31 ps optimistic at 1.2 GHz in release 1.5, run R22). A timer that
-left the capacitance of a driving pin out of the load would read these
-arcs early, by up to 11.6 ps at SS (``scan_out[22]``). The view cannot
+outside, clock-to-output agrees with the routed slice within 0.95 ps at SS
+and FF and is at most 0.07 ps optimistic at 1.125 GHz, and within 1.23 ps
+and at most 0.23 ps optimistic at 1.2 GHz (``check-views``, run R30). A
+timer that left the capacitance of a driving pin out of the load would
+read these arcs early, by up to 9.0 ps at SS (``scan_out[8]``). The view cannot
 hold the bound of ``rst_n``, ``ring_rst_n`` and ``strap_follower``, which
 the constraints set by maximum delays, and gives them plain setup arcs.
 
@@ -660,7 +624,7 @@ The 1.2 GHz grade of the slice has the outlines, pins, pin order and
 supply pins of the 1.125 GHz grade, so it drops into the same place of a
 chip. ``make views GRADE=1200`` builds its views into ``build/g1200/views``
 with the names of section 11. What differs for a chip team is listed in
-the following table.
+the following table (runs R29 and R30).
 
 .. list-table::
    :header-rows: 1
@@ -689,18 +653,30 @@ the following table.
    * - ring ports, scan shift, uncertainty
      - as at 1.125 GHz
      - as at 1.125 GHz
+   * - ``clk`` insertion delay, earliest to latest register, SS / FF
+     - 346.4 to 457.8 / 209.3 to 286.7 ps
+     - 392.8 to 484.2 / 236.7 to 295.9 ps
+   * - ``ring_clk`` insertion delay, SS / FF
+     - 105.0 to 119.5 / 61.1 to 69.9 ps
+     - 75.0 to 100.7 / 45.0 to 60.7 ps
    * - full load at TT, whole slice at gate level, the figure to budget
-     - 221.5 mW, a tile 12.61 to 13.13 mW
-     - 237.3 mW, a tile 13.54 to 14.10 mW
+     - 213.8 mW, a tile 12.20 to 12.73 mW
+     - 234.3 mW, a tile 13.30 to 13.92 mW
    * - whole slice at gate level, SS / TT / FF
-     - 183.6 / 221.5 / 288.4 mW
-     - 198.0 / 237.3 / 308.8 mW
-   * - full load at TT, sign-off, each tile at its bench case
-     - 195.75 mW, 16 tiles at 11.385 mW
-     - 210.32 mW, 16 tiles at 12.251 mW
+     - 176.2 / 213.8 / 277.4 mW
+     - 194.0 / 234.3 / 304.5 mW
+   * - full load at TT, sign-off, each tile at its full-load case
+     - 220.79 mW, 16 tiles at 12.865 mW
+     - 242.02 mW, 16 tiles at 14.082 mW
+   * - cell area of one tile / of the top's own cells
+     - 3,256.4 / 3,016.6 um2
+     - 3,217.7 / 3,115.4 um2
+   * - static drop, tile / top
+     - 0.30% / 2.03%
+     - 0.40% / 1.71%
    * - idle at TT, whole slice at gate level
-     - 3.79% of full load
-     - 4.14% of full load
+     - 4.20% of full load
+     - 4.23% of full load
    * - Liberty views, netlists, SPEF and GDS
      - from the 1.125 GHz layouts
      - from the grade's own layouts
@@ -714,22 +690,22 @@ GDS of one grade must not be mixed with the other's.
 A broadcast link between slices of this grade leaves 833.3 - 27 - 459 =
 347.3 ps for the output to become valid and accepts the input until 459
 ps, so the budgets leave 111.7 ps for the wire and the skew between
-neighbouring slices (116.1 ps at 1.125 GHz). The routed slice of run R22
-leaves 240.5 ps at SS for them, and hold allows the receiving slice's
-clock to lag by 93.0 ps at FF beyond the wire's minimum delay (``make
+neighbouring slices (116.1 ps at 1.125 GHz). The routed slice of run R30
+leaves 251.7 ps at SS for them, and hold allows the receiving slice's
+clock to lag by 88.6 ps at FF beyond the wire's minimum delay (``make
 doc-link-figures GRADE=1200``).
 
-13 Release 1.6: a step of 15 holds its class
-============================================
+13 A step of 15 holds its class
+===============================
 
-Release 1.6 changes one rule of the LMS update. In a leader, an update
-whose step is 15 makes no write, so that class of the rail keeps its
-integrators while the other class adapts (the interface specification,
-sections 3.4 and 6.2). Firmware can then train a rail's linear taps with
-its kernels held at their seeds (``kernel_step`` 15) and release the
-kernels with a later settings frame. Steps 0 to 14, ``freeze``, ``idle``,
-seeds, readbacks, the refresh, the broadcast repeat and every follower
-behave as in release 1.5. The following points matter to firmware.
+From release 1.6, in a leader, an update whose step is 15 makes no write,
+so that class of the rail keeps its integrators while the other class
+adapts (the interface specification, sections 3.4 and 6.2). Firmware can
+then train a rail's linear taps with its kernels held at their seeds
+(``kernel_step`` 15) and release the kernels with a later settings frame.
+Steps 0 to 14, ``freeze``, ``idle``, seeds, readbacks, the refresh, the
+broadcast repeat and every follower are as in release 1.5. The following
+points matter to firmware.
 
 - Firmware that used a step of 15 for the slowest adaptation now holds the
   class. Use 14 for slow adaptation.
@@ -743,11 +719,5 @@ behave as in release 1.5. The following points matter to firmware.
 - A core reset loads the identity into a held class as into any other.
   Seed a held class again after a core reset.
 
-For a chip team, the slice of release 1.6 is the routed slice of release
-1.5 with this change made on its top: eight cells added beside the core
-side's settings registers in room that fillers left, 20 spare cells (21 at
-1.2 GHz) put to use, and 78 nets (79) routed again (run R23). The tiles,
-their views, the slice's LEF, pins and outline, and the constraints are
-those of release 1.5 at each grade. ``make views`` writes the slice's GDS, netlist, SPEF and
-Liberty views anew from the changed top. The slice's function at its pins
-differs only in the rule above.
+From release 1.7 the rule stands in the RTL, and both levels of both
+grades are laid out from it on the outlines and pins of release 1.5.

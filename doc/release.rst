@@ -172,6 +172,30 @@ the spare plan, and the thin 1.2 GHz top). The following are new.
      - --
      - findings FL-7, FL-8, FL-9 and FL-12
 
+1.7.6 Documents after the release
+---------------------------------
+
+The slice of release 1.7 behaved as below; the documents did not say so,
+or said otherwise, until commit ``462e655``. No design file changed.
+
+- A word sampled on ``bc_in_*`` at edge ``e`` is driven on ``bc_out_*``
+  from edge ``e + 1``, two cycles behind ``bc_in_*`` at the pins; a lane's
+  index and coefficient are captured only with its valid (interface
+  specification, section 6.3).
+- ``dout_*``, ``bc_out_index`` and ``bc_out_coef`` hold through a core
+  reset (sections 4.1 and 6.3).
+- A ring reset alone holds ``ring_rst_n`` low for at least one
+  ``ring_clk`` period, 20 ns (section 7.2): a new rule for the host.
+- A strobe after fewer than 24 shifts starts no access and leaves idle at
+  0; from 24 shifts it can start one (section 7.2).
+- ``ring_clk`` may stop between any two edges outside a reset and a parked
+  slice; the strap synchronizer is not reset; after a core reset the ring
+  requests its settings at the third or fourth ``ring_clk`` rising edge
+  after ``rst_n`` rises, and the core loads them two to three core cycles
+  later (integration notes, sections 5, 6 and 7).
+- The verification plan's masks and stimulus rules are the model's own
+  choices (sections 1.3 and 1.4).
+
 Release 1.6
 ===========
 

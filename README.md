@@ -28,50 +28,47 @@ buildable from commit `6af5ff7` and release 1.5 from `35567c4`.
 
 ## Targets and results
 
-The table below gives release 1.6's figures (run R25, commit `6af5ff7`)
-unless a row names another run; release 1.7's figures (run R29, commit
-`d11bb48`, record `runs/r29_release.rst`, report excerpts in
-`runs/signoff/`) are in the release note, section 1.7.3, and the run
-record. The tile's
-figures are release 1.5's, since ECO 2 does not change it; the slice's are
-those of the changed top. Limits are those of the 1.125 GHz grade; where
-the 1.2 GHz grade's differ, they follow after a slash. The tile
-synthesizes to 20,398 cells at 1.125 GHz and 19,628 at 1.2 GHz, and the
-top to 8,409 and 7,774 (the patched RTL, synthesized for the proofs, to
-8,207 and 7,770), 334,777 and 321,822 in all at seven taps against the
-estimate of 465,000, because the tile synthesizes to about 20,000 cells
-where 28,000 were estimated (run R01 gave 18,110 before synthesis priced
-power).
+The table below gives release 1.7's figures (run R29, commit `d11bb48`,
+record `runs/r29_release.rst`, report excerpts in `runs/signoff/`) unless
+a row names another run; run R30 repeated R29 at commit `462e655` with
+equal results and gave the rows that name it. Limits are those of the
+1.125 GHz grade; where the 1.2 GHz grade's differ, they follow after a
+slash. The tile synthesizes to 20,620 cells at 1.125 GHz and 19,986 at
+1.2 GHz, and the top to 8,224 and 7,659, 338,144 and 327,435 in all at
+seven taps against the estimate of 465,000, because the tile synthesizes
+to about 20,000 cells where 28,000 were estimated (run R01 gave 18,110
+before synthesis priced power).
 
 | Target | Limit | Tile, 1.125 GHz | Slice, 1.125 GHz | Tile, 1.2 GHz | Slice, 1.2 GHz | Check or run |
 |---|---|---|---|---|---|---|
 | Throughput | at least 16 samples per cycle | | 16.0 | | 16.0 | bench `workload`, RTL and routed netlists |
 | Latency, sample in to equalized out | at most 12 cycles | | 10 | | 10 | bench `workload` |
 | Tile size | about 28,000 cells, TAPS 3 to 7 | 18,110 at TAPS = 7, the nearest | | | | R01 |
-| Top's own size | about 16,000 cells | | 8,409 synthesized | | 7,774 synthesized | sign-off `size` |
-| Tile utilization | 58% at RTL freeze; bounds of plan section 7 from each netlist | 65.55% placed (bound 66.00%), 67.26% routed (68.00%) | | 64.99% placed (65.13%), 66.97% routed (67.13%) | | `tile-check`, plan sections 7 and 12.3 |
-| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, reach 13.2 um (bound 15) | 20 in use after ECO 2, reach of those left 45.7 um (bound 50) | 300 in 20 clusters, reach 13.4 um | 21 in use, reach 45.8 um | `tile-spares-final`, `eco-spares-check`, plan section 10 |
+| Top's own size | about 16,000 cells | | 8,224 synthesized | | 7,659 synthesized | sign-off `size` |
+| Tile utilization | 58% at RTL freeze; bounds of plan section 7 from each netlist | 66.68% placed (bound 66.94%), 68.52% routed (68.94%) | | 65.67% placed (66.05%), 67.71% routed (68.05%) | | `tile-check`, plan sections 7 and 12.3, R30 |
+| Spare cells | one to three percent of cell area, every logic cell within reach of each kind | 300 in 20 clusters, reach 13.6 um (bound 15) | 637 in 43 clusters, 2.93% of own cells placed, 2.55% routed, reach 46.5 um (bound 50) | 300 in 20 clusters, reach 13.8 um | 2.88% placed, 2.47% routed, reach 46.3 um | `tile-spares-final`, `top-spares`, plan section 10, R30 |
+| ECO 2's metal-only form on the top's spares | every gate on a free spare within 50 um of its sources | | 44 of 44 gates, farthest 6.0 um placed and 5.6 um routed | | 44 of 44 gates, farthest 3.6 um placed and 3.6 um routed | `top-spares`, plan section 10.6 |
 | Outline | near 1.4:1 | 81.648 x 60.480 um | 396.144 x 286.200 um (1.38) | same | same | R02 |
 | Pins, pin order and outlines | equal to release 1.4's | 848 pins equal | 723 pins equal | 848 pins equal | 723 pins equal | `check-lef` |
-| Setup slack, SS, both modes | at least 0 | +24.5 ps | +20.1 ps (+20.3 in 1.5) | +10.8 ps | +3.0 ps (+7.7 in 1.5) | sign-off |
-| Hold slack, SS and FF, both modes | at least 0 | +5.7 ps | +18.3 ps | +7.1 ps | +18.5 ps | sign-off |
+| Setup slack, SS, both modes | at least 0 | +21.5 ps | +18.3 ps | +11.1 ps | +8.6 ps | sign-off |
+| Hold slack, SS and FF, both modes | at least 0 | +2.6 ps | +16.2 ps | +5.3 ps | +18.8 ps | sign-off |
 | Tile port budgets | a hop between tiles closes | per interface, plan section 6 | | per interface, plan section 12.4 | | R08, R21 |
-| Flat setup and hold across the levels, every path | at least 0 | | setup +18.8 ps at SS, hold +5.6 ps at FF | | setup +0.3 ps at SS, hold +6.5 ps at FF | `check-flat` |
-| Skew through the hierarchy | at most 100 ps | | 64.2 ps at SS, 44.6 ps at FF, 48,711 registers | | 65.1 ps at SS, 59.3 ps at FF | `check-flat` |
-| SLVT share | at most 32% per level | 5.97% | 3.26% of the top's own cells | 9.35% | 6.14% | `check-vt` on the routed DEFs |
-| Static IR drop | 0.5% tile, 2.5% top | 0.24% | 1.40%, bumps as points on M9 | 0.21% | 1.54% | sign-off |
-| Full-load power, TT, on each level's workload | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 13.38 mW on `tile_load` (R26), 11.39 on `tile_xi` | 195.76 mW | 14.39 mW (R26), 12.25 | 210.33 mW | sign-off goal `power_mw` |
-| Whole slice at gate level, full load, the figure to budget | | 12.61 to 13.13 mW a tile in the slice | 183.6, 221.5 and 288.4 mW at SS, TT and FF | 13.54 to 14.10 mW | 198.1, 237.3 and 308.9 mW | `power-corners`, `check-power-tiles`, R24 |
-| Idle power | at most 15% of full load | | 3.79% at TT | | 4.15% at TT | `check-idle-power` |
+| Flat setup and hold across the levels, every path | at least 0 | | setup +18.3 ps at SS, hold +2.1 ps at FF | | setup +8.2 ps at SS, hold +5.3 ps at FF | `check-flat` |
+| Skew through the hierarchy | at most 100 ps | | 93.1 ps at SS, 69.2 ps at FF | | 77.8 ps at SS, 49.4 ps at FF | `check-flat` |
+| SLVT share | at most 32% per level | 7.61% | 4.68% of the top's own cells | 9.34% | 5.91% | `check-vt` on the routed DEFs |
+| Static IR drop | 0.5% tile, 2.5% top | 0.30% | 2.03%, bumps as points on M9 | 0.40% | 1.71% | sign-off |
+| Full-load power, TT | at most 12.5 mW tile, 213.4 mW slice / 13.33 and 227.6 mW | 12.865 mW on `tile_load` (pending) | 220.79 mW (pending) | 14.082 mW (pending) | 242.02 mW (pending) | sign-off goal `power_mw`, `signoff/pending` |
+| Whole slice at gate level, full load, the figure to budget | | 12.20 to 12.73 mW a tile in the slice | 176.2, 213.8 and 277.4 mW at SS, TT and FF | 13.30 to 13.92 mW | 194.0, 234.3 and 304.5 mW | `power-corners`, `check-power-tiles`, R30 |
+| Tile case against the slice's mean tile | at most 3% apart | +0.03% | | +0.18% | | `check-power-tiles` |
+| Idle power | at most 15% of full load | | 4.20% at TT | | 4.23% at TT | `check-idle-power` |
 | Registers clocked at idle | only the groups of plan section 5 | 6 groups in each tile | 65 groups of the top's own | 6 groups | 65 groups | `check-idle-clocks` |
 | Tile signals held at idle | none but clock nets change | pass | | pass | | `check-idle-hold` |
 | Bit-slice registers after routing | within 2 um of their sites | 0.000 um | | 0.000 um | | sign-off, `tile-final` check |
 | DRC and LVS | no class beyond a stock block's | clean | clean | clean | clean | sign-off |
 | Bench, coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 90% | 100%, 100%, 100% and 100% | 100%, 99.1%, 100% and 90% | sign-off |
-| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 1.34 ps, at most 0.22 ps optimistic | | within 0.88 ps, at most 0.31 ps optimistic | `check-views` |
-| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | SIGNOFF PASS on the 1.5 tile, 4 nets | | SIGNOFF PASS on the 1.5 tile, 4 nets | | R25, `signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` |
-| ECO 2 on the routed top | in the metal layers alone; base layers only where the spares fall short | | 8 cells added, 20 spares, 78 nets rerouted, no cell moved or resized | | 8 cells added, 21 spares, 79 nets rerouted | sign-off `frozen` and goals, R23 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Timing view against the routed slice | within 5 ps, at most 1 ps optimistic | | within 0.95 ps, at most 0.07 ps optimistic | | within 1.23 ps, at most 0.23 ps optimistic | `check-views`, R30 |
+| Metal-only trial on the tile | 0 cells added, moved or resized; at most 4 nets rerouted; base layers, pins, clock tree and logic frozen | every check passed but the pending power goal, on the 1.7 tile | | the same | | R29, `signoff/eq_tile_metal.toml`, `eq_tile_metal_1200.toml` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN, power goal pending | SIGNOFF OPEN | SIGNOFF OPEN | sign-off |
 
 ![Routed 1.2 GHz tile](runs/images/eq_tile_1200_routed.png)
 
@@ -85,7 +82,11 @@ again with their LEFs equal to 1.5's, the metal-only tile trial on the 1.7
 tiles, and every own check at both grades (run R29). Open in release 1.7:
 the power goals at full load at both grades (`signoff/pending`, run R28),
 the tile's hold of +2.6 ps and skew of 93.1 ps at 1.125 GHz, and the items
-of the release note, section 1.7.5.
+of the release note, section 1.7.5. After the release, the interface
+specification, the integration notes and the verification plan state nine
+points of the slice's behaviour that they left unclear or misstated
+(release note, section 1.7.6), and the integration notes give release
+1.7's figures (run R30); no design file changed.
 
 Closed in release 1.6: ECO 2 at both grades (a step of 15 holds its
 class), reviewed before any change (findings ECO2-1 to ECO2-10), made
